@@ -1,0 +1,1156 @@
+`timescale 1ps / 1ps
+
+module mcr_regs_tb;
+  import mcr_pkg::*;
+
+  localparam int CORE_HALF      = 357;
+  localparam int CORE_PERIOD    = 714;
+  localparam int LITE_PERIOD    = 1428;
+  localparam int PIX_PERIOD     = 5710;
+  localparam int CORE_RESET_MIN = 2 * PIX_PERIOD + 3 * CORE_PERIOD;
+  localparam int LITE_RESET_MIN = LITE_PERIOD;
+  localparam int WORDS          = 1024;
+
+  // word kinds of the register map
+  localparam int KIND_UNMAPPED = 0;
+  localparam int KIND_RW       = 1;
+  localparam int KIND_ID       = 2;
+  localparam int KIND_COMMAND  = 3;
+  localparam int KIND_STATUS   = 4;
+  localparam int KIND_COUNTER  = 5;
+  localparam int KIND_RESULT   = 6;
+  localparam int KIND_PHASE    = 7;
+
+  int errors = 0;
+  bit checking = 0;
+
+  // clocks, lite rising edges on every other core rising edge
+  logic core_clk = 1'b0;
+  logic lite_clk = 1'b0;
+
+  initial begin
+    forever begin
+      #CORE_HALF;
+      core_clk = ~core_clk;
+    end
+  end
+
+  initial begin
+    #CORE_HALF;
+    forever begin
+      lite_clk = 1'b1;
+      #CORE_PERIOD;
+      lite_clk = 1'b0;
+      #CORE_PERIOD;
+    end
+  end
+
+  // resets
+  logic core_rst_n;
+  logic lite_rst_n;
+  logic core_rst;
+  logic lite_rst;
+
+  mcr_reset_sync u_core_reset (
+    .clk    (core_clk),
+    .arst_n (core_rst_n),
+    .rst    (core_rst)
+  );
+
+  mcr_reset_sync u_lite_reset (
+    .clk    (lite_clk),
+    .arst_n (lite_rst_n),
+    .rst    (lite_rst)
+  );
+
+  // register port
+  logic [11:0] awaddr;
+  logic        awvalid;
+  logic        awready;
+  logic [31:0] wdata;
+  logic [3:0]  wstrb;
+  logic        wvalid;
+  logic        wready;
+  logic [1:0]  bresp;
+  logic        bvalid;
+  logic        bready;
+  logic [11:0] araddr;
+  logic        arvalid;
+  logic        arready;
+  logic [31:0] rdata;
+  logic [1:0]  rresp;
+  logic        rvalid;
+  logic        rready;
+
+  // configuration and core state
+  logic                   cfg_enable;
+  logic [2:0]             cfg_update_shift;
+  logic                   cfg_resp_enable;
+  logic [10:0]            cfg_width;
+  logic [10:0]            cfg_height;
+  logic [15:0]            cfg_resp_scale_x;
+  logic [15:0]            cfg_resp_scale_y;
+  logic [31:0]            cfg_det_threshold;
+  logic [31:0]            cfg_roadmap_base;
+  logic [31:0]            cfg_roadmap_phase_stride;
+  logic [15:0]            cfg_roadmap_row_stride;
+  logic [7:0][9:0]        cfg_window_x;
+  logic [7:0][9:0]        cfg_window_y;
+  logic [7:0]             cfg_window_enable;
+  logic [7:0]             cfg_window_diaphragm;
+  logic [7:0][7:0]        cfg_window_weight;
+  logic [7:0][9:0]        cfg_template_x;
+  logic [7:0][9:0]        cfg_template_y;
+  logic [7:0]             cmd_capture_template;
+  logic [STATUS_BITS-1:0] status_clear;
+  logic [STATUS_BITS-1:0] status;
+  logic [15:0]            untracked_count;
+  logic [15:0]            frame_count;
+  logic [15:0]            fit_status;
+  logic [7:0][19:0]       result;
+  logic [3:0]             reg_phase_index;
+  logic [ENTRY_WIDTH-1:0] reg_phase_entry;
+
+  // events from the bench
+  logic [STATUS_BITS-1:0] event_drive;
+  logic [STATUS_BITS-1:0] event_with_clear;
+  logic [STATUS_BITS-1:0] event_before_clear;
+  logic [STATUS_BITS-1:0] event_after_clear;
+  logic [STATUS_BITS-1:0] status_clear_late;
+  logic [STATUS_BITS-1:0] event_in;
+  logic                   frame_end_drive;
+  logic                   fit_done_drive;
+  logic [15:0]            fit_status_next;
+
+  // The clear reaches the core as one core cycle inside the two core cycles
+  // of its lite pulse, so the cycle before it is the first half of that pulse.
+  assign event_in = event_drive
+                  | (event_with_clear & status_clear)
+                  | (event_before_clear & u_regs.clear_lite & ~status_clear)
+                  | (event_after_clear & status_clear_late);
+
+  always @(posedge core_clk) begin
+    status_clear_late <= status_clear;
+  end
+
+  // phase table of the fit unit, read one core cycle after the index
+  logic [ENTRY_WIDTH-1:0] phase_table [16];
+
+  always @(posedge core_clk) begin
+    reg_phase_entry <= phase_table[reg_phase_index];
+  end
+
+  mcr_regs u_regs (
+    .lite_clk                 (lite_clk),
+    .lite_rst                 (lite_rst),
+    .core_clk                 (core_clk),
+    .core_rst                 (core_rst),
+    .s_axil_awaddr            (awaddr),
+    .s_axil_awprot            (3'd0),
+    .s_axil_awvalid           (awvalid),
+    .s_axil_awready           (awready),
+    .s_axil_wdata             (wdata),
+    .s_axil_wstrb             (wstrb),
+    .s_axil_wvalid            (wvalid),
+    .s_axil_wready            (wready),
+    .s_axil_bresp             (bresp),
+    .s_axil_bvalid            (bvalid),
+    .s_axil_bready            (bready),
+    .s_axil_araddr            (araddr),
+    .s_axil_arprot            (3'd0),
+    .s_axil_arvalid           (arvalid),
+    .s_axil_arready           (arready),
+    .s_axil_rdata             (rdata),
+    .s_axil_rresp             (rresp),
+    .s_axil_rvalid            (rvalid),
+    .s_axil_rready            (rready),
+    .cfg_enable               (cfg_enable),
+    .cfg_update_shift         (cfg_update_shift),
+    .cfg_resp_enable          (cfg_resp_enable),
+    .cfg_width                (cfg_width),
+    .cfg_height               (cfg_height),
+    .cfg_resp_scale_x         (cfg_resp_scale_x),
+    .cfg_resp_scale_y         (cfg_resp_scale_y),
+    .cfg_det_threshold        (cfg_det_threshold),
+    .cfg_roadmap_base         (cfg_roadmap_base),
+    .cfg_roadmap_phase_stride (cfg_roadmap_phase_stride),
+    .cfg_roadmap_row_stride   (cfg_roadmap_row_stride),
+    .cfg_window_x             (cfg_window_x),
+    .cfg_window_y             (cfg_window_y),
+    .cfg_window_enable        (cfg_window_enable),
+    .cfg_window_diaphragm     (cfg_window_diaphragm),
+    .cfg_window_weight        (cfg_window_weight),
+    .cfg_template_x           (cfg_template_x),
+    .cfg_template_y           (cfg_template_y),
+    .cmd_capture_template     (cmd_capture_template),
+    .status_clear             (status_clear),
+    .status                   (status),
+    .untracked_count          (untracked_count),
+    .frame_count              (frame_count),
+    .fit_status               (fit_status),
+    .result                   (result),
+    .reg_phase_index          (reg_phase_index),
+    .reg_phase_entry          (reg_phase_entry)
+  );
+
+  mcr_events u_events (
+    .clk              (core_clk),
+    .rst              (core_rst),
+    .status_clear     (status_clear),
+    .evt_untracked    (event_in[STATUS_UNTRACKED]),
+    .evt_fallback     (event_in[STATUS_FALLBACK]),
+    .evt_unchanged    (event_in[STATUS_UNCHANGED]),
+    .evt_warp_range   (event_in[STATUS_WARP_RANGE]),
+    .evt_warp_region  (event_in[STATUS_WARP_REGION]),
+    .evt_read_error   (event_in[STATUS_READ_ERROR]),
+    .evt_fifo_overrun (event_in[STATUS_FIFO_OVERRUN]),
+    .evt_peak_edge    (event_in[STATUS_PEAK_EDGE]),
+    .evt_frame_end    (frame_end_drive),
+    .evt_fit_done     (fit_done_drive),
+    .fit_status_next  (fit_status_next),
+    .status           (status),
+    .untracked_count  (untracked_count),
+    .frame_count      (frame_count),
+    .fit_status       (fit_status)
+  );
+
+  // errors
+  task automatic fail(input string message);
+    errors++;
+    $display("BENCH FAIL at %0t ps: %s", $time, message);
+  endtask
+
+  // reference of the core state
+  logic [STATUS_BITS-1:0] model_status;
+  logic [15:0]            model_untracked;
+  logic [15:0]            model_frames;
+  logic [15:0]            model_fit_status;
+
+  always @(posedge core_clk) begin
+    if (checking) begin
+      if (status !== model_status) begin
+        fail($sformatf("status %02h, expected %02h", status, model_status));
+      end
+      if (untracked_count !== model_untracked || frame_count !== model_frames) begin
+        fail("event counters differ from the reference");
+      end
+      if (fit_status !== model_fit_status) begin
+        fail("fit status differs from the reference");
+      end
+    end
+    if (core_rst) begin
+      model_status     <= '0;
+      model_untracked  <= '0;
+      model_frames     <= '0;
+      model_fit_status <= '0;
+    end else begin
+      model_status <= (model_status & ~status_clear) | event_in;
+      if (event_in[STATUS_UNTRACKED] && model_untracked != 16'hFFFF) begin
+        model_untracked <= model_untracked + 16'd1;
+      end
+      if (frame_end_drive) begin
+        model_frames <= model_frames + 16'd1;
+      end
+      if (fit_done_drive) begin
+        model_fit_status <= fit_status_next;
+      end
+    end
+  end
+
+  // handshakes seen at each lite edge
+  logic hs_aw;
+  logic hs_w;
+  logic hs_b;
+  logic hs_ar;
+  logic hs_r;
+  logic [1:0]  seen_bresp;
+  logic [1:0]  seen_rresp;
+  logic [31:0] seen_rdata;
+  logic port_allowed;
+  logic core_rst_last;
+
+  always @(posedge lite_clk) begin
+    hs_aw      <= awvalid & awready;
+    hs_w       <= wvalid & wready;
+    hs_b       <= bvalid & bready;
+    hs_ar      <= arvalid & arready;
+    hs_r       <= rvalid & rready;
+    seen_bresp <= bresp;
+    seen_rresp <= rresp;
+    seen_rdata <= rdata;
+  end
+
+  // The port may accept at an edge when the lite reset is low and the core
+  // reset was low at this edge and at the one before.
+  always @(posedge lite_clk) begin
+    port_allowed  <= !lite_rst && !core_rst && !core_rst_last;
+    core_rst_last <= core_rst;
+  end
+
+  // port rules in reset
+  logic in_reset;
+  logic was_in_reset;
+  logic bvalid_before;
+  logic rvalid_before;
+  logic bready_before;
+  logic rready_before;
+  logic [31:0] rdata_before;
+
+  assign in_reset = !lite_rst_n || lite_rst || !core_rst_n || core_rst;
+
+  always @(posedge lite_clk) begin
+    if (in_reset && ((awvalid && awready) || (wvalid && wready) || (arvalid && arready))) begin
+      fail("a handshake completed in reset");
+    end
+    if (checking && !lite_rst && bvalid && !bvalid_before && was_in_reset) begin
+      fail("a write response started in reset");
+    end
+    if (checking && !lite_rst && rvalid && !rvalid_before && was_in_reset) begin
+      fail("a read response started in reset");
+    end
+    if (checking && !lite_rst && bvalid_before && !bready_before && !bvalid) begin
+      fail("bvalid fell without a handshake");
+    end
+    if (checking && !lite_rst && rvalid_before && !rready_before && (!rvalid || rdata !== rdata_before)) begin
+      fail("rvalid fell or rdata changed without a handshake");
+    end
+    if (checking && lite_rst && (bvalid || rvalid)) begin
+      fail("a response is valid in the lite reset");
+    end
+    was_in_reset  <= in_reset;
+    bvalid_before <= bvalid;
+    rvalid_before <= rvalid;
+    bready_before <= bready;
+    rready_before <= rready;
+    rdata_before  <= rdata;
+  end
+
+  // commands issued and pulses seen
+  int issued [16];
+  int pulses [16];
+  logic [15:0] commands_seen;
+  logic [15:0] pulse_last;
+  logic        aw_taken;
+  logic        w_taken;
+  logic [11:0] aw_taken_address;
+  logic [31:0] w_taken_data;
+  logic [3:0]  w_taken_strobe;
+
+  assign commands_seen = {status_clear, cmd_capture_template};
+
+  always @(posedge core_clk) begin
+    for (int b = 0; b < 16; b++) begin
+      if (checking && commands_seen[b]) begin
+        pulses[b]++;
+        if (pulses[b] > issued[b]) begin
+          fail($sformatf("command bit %0d fired more often than written", b));
+        end
+      end
+    end
+    if (checking && (commands_seen & pulse_last) != 0) begin
+      fail("a command pulse lasted more than one core cycle");
+    end
+    pulse_last <= commands_seen;
+  end
+
+  always @(posedge lite_clk) begin
+    logic aw_now;
+    logic w_now;
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [3:0]  strobe;
+    aw_now  = aw_taken || (awvalid && awready);
+    w_now   = w_taken || (wvalid && wready);
+    address = aw_taken ? aw_taken_address : awaddr;
+    data    = w_taken ? w_taken_data : wdata;
+    strobe  = w_taken ? w_taken_strobe : wstrb;
+    if (lite_rst) begin
+      aw_taken <= 1'b0;
+      w_taken  <= 1'b0;
+    end else if (aw_now && w_now) begin
+      aw_taken <= 1'b0;
+      w_taken  <= 1'b0;
+      if (strobe[0] && address[11:2] == REG_COMMAND[11:2]) begin
+        for (int b = 0; b < 8; b++) begin
+          issued[b] += int'(data[b]);
+        end
+      end
+      if (strobe[0] && address[11:2] == REG_STATUS[11:2]) begin
+        for (int b = 0; b < 8; b++) begin
+          issued[8 + b] += int'(data[b]);
+        end
+      end
+    end else begin
+      if (awvalid && awready) begin
+        aw_taken         <= 1'b1;
+        aw_taken_address <= awaddr;
+      end
+      if (wvalid && wready) begin
+        w_taken        <= 1'b1;
+        w_taken_data   <= wdata;
+        w_taken_strobe <= wstrb;
+      end
+    end
+  end
+
+  task automatic check_commands_delivered();
+    for (int b = 0; b < 16; b++) begin
+      if (pulses[b] != issued[b]) begin
+        fail($sformatf("command bit %0d: %0d pulses for %0d written", b, pulses[b], issued[b]));
+      end
+    end
+  endtask
+
+  // register map reference
+  int          kind [WORDS];
+  logic [31:0] writable [WORDS];
+  logic [31:0] default_value [WORDS];
+  logic [31:0] shadow [WORDS];
+
+  task automatic map_word(input logic [11:0] address, input int word_kind, input logic [31:0] mask, input logic [31:0] value);
+    kind[address[11:2]]          = word_kind;
+    writable[address[11:2]]      = mask;
+    default_value[address[11:2]] = value;
+  endtask
+
+  task automatic build_map();
+    for (int w = 0; w < WORDS; w++) begin
+      kind[w]          = KIND_UNMAPPED;
+      writable[w]      = '0;
+      default_value[w] = '0;
+    end
+    map_word(REG_ID, KIND_ID, 32'h0, ID_VALUE);
+    map_word(REG_CTRL, KIND_RW, 32'h0000_0171, 32'h0);
+    map_word(REG_FRAME_SIZE, KIND_RW, 32'h07FF_07FF, 32'h0400_0400);
+    map_word(REG_COMMAND, KIND_COMMAND, 32'h0, 32'h0);
+    map_word(REG_STATUS, KIND_STATUS, 32'h0, 32'h0);
+    map_word(REG_UNTRACKED_COUNT, KIND_COUNTER, 32'h0, 32'h0);
+    map_word(REG_FRAME_COUNT, KIND_COUNTER, 32'h0, 32'h0);
+    map_word(REG_FIT_STATUS, KIND_COUNTER, 32'h0, 32'h0);
+    map_word(REG_RESP_SCALE, KIND_RW, 32'hFFFF_FFFF, 32'h0);
+    map_word(REG_DET_THRESHOLD, KIND_RW, 32'hFFFF_FFFF, 32'h0);
+    map_word(REG_ROADMAP_BASE, KIND_RW, 32'hFFFF_FFF0, 32'h0);
+    map_word(REG_ROADMAP_PHASE, KIND_RW, 32'hFFFF_F000, 32'h0);
+    map_word(REG_ROADMAP_ROW, KIND_RW, 32'h0000_FFF0, 32'h0000_0400);
+    for (int k = 0; k < 8; k++) begin
+      map_word(REG_WINDOW_BASE + 12'(8 * k), KIND_RW, 32'h03FF_03FF, 32'h0);
+      map_word(REG_WINDOW_BASE + 12'(8 * k + 4), KIND_RW, 32'h0000_FF03, 32'h0);
+      map_word(REG_TEMPLATE_BASE + 12'(4 * k), KIND_RW, 32'h03FF_03FF, 32'h0);
+      map_word(REG_RESULT_BASE + 12'(4 * k), KIND_RESULT, 32'h0, 32'h0);
+    end
+    for (int e = 0; e < 16; e++) begin
+      for (int i = 0; i < 8; i++) begin
+        map_word(REG_PHASE_BASE + 12'(32 * e + 4 * i), KIND_PHASE, 32'h0, 32'h0);
+      end
+    end
+  endtask
+
+  task automatic reset_shadow();
+    for (int w = 0; w < WORDS; w++) begin
+      shadow[w] = default_value[w];
+    end
+  endtask
+
+  function automatic logic [31:0] strobe_mask(input logic [3:0] strobe);
+    return {{8{strobe[3]}}, {8{strobe[2]}}, {8{strobe[1]}}, {8{strobe[0]}}};
+  endfunction
+
+  function automatic logic [31:0] sign_extend(input logic [31:0] value, input int width);
+    logic [31:0] extended;
+    extended = value;
+    for (int b = width; b < 32; b++) begin
+      extended[b] = value[width - 1];
+    end
+    return extended;
+  endfunction
+
+  function automatic logic [31:0] phase_word(input int entry, input int word);
+    logic [ENTRY_WIDTH-1:0] value;
+    value = phase_table[entry];
+    case (word)
+      0: return sign_extend(32'(value[123:106]), 18);
+      1: return sign_extend(32'(value[105:88]), 18);
+      2: return sign_extend(32'(value[87:62]), 26);
+      3: return sign_extend(32'(value[61:44]), 18);
+      4: return sign_extend(32'(value[43:26]), 18);
+      5: return sign_extend(32'(value[25:0]), 26);
+      6: return {31'd0, value[124]};
+      default: return 32'd0;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] expected_word(input int w);
+    case (kind[w])
+      KIND_RW:     return shadow[w];
+      KIND_ID:     return ID_VALUE;
+      KIND_STATUS: return 32'(model_status);
+      KIND_COUNTER: begin
+        if (w == int'(REG_UNTRACKED_COUNT[11:2])) begin
+          return 32'(model_untracked);
+        end
+        if (w == int'(REG_FRAME_COUNT[11:2])) begin
+          return 32'(model_frames);
+        end
+        return 32'(model_fit_status & 16'hFFF3);
+      end
+      KIND_RESULT: return 32'(result[w[2:0]]);
+      KIND_PHASE:  return phase_word({w[7], w[5:3]}, w[2:0]);
+      default:     return 32'd0;
+    endcase
+  endfunction
+
+  // bus master
+  task automatic tick();
+    @(posedge lite_clk);
+    #1;
+  endtask
+
+  task automatic core_tick();
+    @(posedge core_clk);
+    #1;
+  endtask
+
+  function automatic bit master_in_reset();
+    return !lite_rst_n || lite_rst;
+  endfunction
+
+  // Writes give up when the lite reset takes the transfer away.
+  task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe, output bit done);
+    bit aw_done;
+    bit w_done;
+    int wait_cycles;
+    aw_done     = 0;
+    w_done      = 0;
+    done        = 0;
+    wait_cycles = 0;
+    awaddr  = address;
+    wdata   = data;
+    wstrb   = strobe;
+    awvalid = 1'b1;
+    wvalid  = 1'b1;
+    bready  = 1'b1;
+    while (!(aw_done && w_done)) begin
+      tick();
+      wait_cycles++;
+      if (hs_aw) begin
+        aw_done = 1;
+        awvalid = 1'b0;
+      end
+      if (hs_w) begin
+        w_done = 1;
+        wvalid = 1'b0;
+      end
+      if (master_in_reset()) begin
+        awvalid = 1'b0;
+        wvalid  = 1'b0;
+        return;
+      end
+      if (wait_cycles > 500) begin
+        fail("write address or data never accepted");
+        return;
+      end
+    end
+    do begin
+      tick();
+      wait_cycles++;
+      if (master_in_reset()) begin
+        return;
+      end
+      if (wait_cycles > 500) begin
+        fail("write response never came");
+        return;
+      end
+    end while (!hs_b);
+    if (seen_bresp != 2'b00) begin
+      fail("write response not OKAY");
+    end
+    done = 1;
+    if (kind[address[11:2]] == KIND_RW) begin
+      shadow[address[11:2]] = (shadow[address[11:2]] & ~(strobe_mask(strobe) & writable[address[11:2]]))
+                            | (data & strobe_mask(strobe) & writable[address[11:2]]);
+    end
+  endtask
+
+  task automatic axi_read(input logic [11:0] address, output logic [31:0] data, output bit done);
+    int wait_cycles;
+    done        = 0;
+    data        = '0;
+    wait_cycles = 0;
+    araddr  = address;
+    arvalid = 1'b1;
+    rready  = 1'b1;
+    do begin
+      tick();
+      wait_cycles++;
+      if (master_in_reset()) begin
+        arvalid = 1'b0;
+        return;
+      end
+      if (wait_cycles > 500) begin
+        fail("read address never accepted");
+        return;
+      end
+    end while (!hs_ar);
+    arvalid = 1'b0;
+    do begin
+      tick();
+      wait_cycles++;
+      if (master_in_reset()) begin
+        return;
+      end
+      if (wait_cycles > 500) begin
+        fail("read data never came");
+        return;
+      end
+    end while (!hs_r);
+    if (seen_rresp != 2'b00) begin
+      fail("read response not OKAY");
+    end
+    data = seen_rdata;
+    done = 1;
+  endtask
+
+  task automatic write_word(input logic [11:0] address, input logic [31:0] data);
+    bit done;
+    axi_write(address, data, 4'hF, done);
+    if (!done) begin
+      fail($sformatf("write to %03h did not complete", address));
+    end
+  endtask
+
+  task automatic expect_word(input logic [11:0] address, input logic [31:0] value);
+    logic [31:0] data;
+    bit done;
+    axi_read(address, data, done);
+    if (!done || data !== value) begin
+      fail($sformatf("read %03h gave %08h, expected %08h", address, data, value));
+    end
+  endtask
+
+  task automatic check_all_words();
+    for (int w = 0; w < WORDS; w++) begin
+      expect_word(12'(4 * w), expected_word(w));
+    end
+  endtask
+
+  task automatic check_configuration();
+    logic [31:0] expected_fields;
+    expected_fields = {23'd0, cfg_resp_enable, 1'b0, cfg_update_shift, 3'd0, cfg_enable};
+    if (expected_fields !== shadow[REG_CTRL[11:2]]) fail("CTRL outputs");
+    if ({5'd0, cfg_height, 5'd0, cfg_width} !== shadow[REG_FRAME_SIZE[11:2]]) fail("FRAME_SIZE outputs");
+    if ({cfg_resp_scale_y, cfg_resp_scale_x} !== shadow[REG_RESP_SCALE[11:2]]) fail("RESP_SCALE outputs");
+    if (cfg_det_threshold !== shadow[REG_DET_THRESHOLD[11:2]]) fail("DET_THRESHOLD output");
+    if (cfg_roadmap_base !== shadow[REG_ROADMAP_BASE[11:2]]) fail("ROADMAP_BASE output");
+    if (cfg_roadmap_phase_stride !== shadow[REG_ROADMAP_PHASE[11:2]]) fail("ROADMAP_PHASE output");
+    if ({16'd0, cfg_roadmap_row_stride} !== shadow[REG_ROADMAP_ROW[11:2]]) fail("ROADMAP_ROW output");
+    for (int k = 0; k < 8; k++) begin
+      if ({6'd0, cfg_window_y[k], 6'd0, cfg_window_x[k]} !== shadow[REG_WINDOW_BASE[11:2] + 10'(2 * k)]) fail("WINDOW_POS outputs");
+      if ({16'd0, cfg_window_weight[k], 6'd0, cfg_window_diaphragm[k], cfg_window_enable[k]} !== shadow[REG_WINDOW_BASE[11:2] + 10'(2 * k + 1)]) fail("WINDOW_CFG outputs");
+      if ({6'd0, cfg_template_y[k], 6'd0, cfg_template_x[k]} !== shadow[REG_TEMPLATE_BASE[11:2] + 10'(k)]) fail("TEMPLATE_POS outputs");
+    end
+  endtask
+
+  // events
+  task automatic pulse_events(input logic [STATUS_BITS-1:0] bits);
+    @(posedge core_clk);
+    event_drive <= bits;
+    @(posedge core_clk);
+    event_drive <= '0;
+  endtask
+
+  task automatic settle();
+    repeat (8) begin
+      tick();
+    end
+  endtask
+
+  // resets
+  task automatic apply_reset(input bit core, input bit lite, input int length_ps);
+    if (core) begin
+      core_rst_n = 1'b0;
+    end
+    if (lite) begin
+      lite_rst_n = 1'b0;
+    end
+    #(length_ps);
+    core_rst_n = 1'b1;
+    lite_rst_n = 1'b1;
+  endtask
+
+  // tests
+  task automatic test_reset_values();
+    $display("test reset values");
+    reset_shadow();
+    check_configuration();
+    check_all_words();
+  endtask
+
+  task automatic test_read_write();
+    $display("test read and write with byte strobes");
+    for (int pass = 0; pass < 6; pass++) begin
+      for (int w = 0; w < WORDS; w++) begin
+        if (kind[w] == KIND_RW) begin
+          bit done;
+          logic [3:0] strobe;
+          strobe = (pass == 0) ? 4'hF : 4'($urandom);
+          axi_write(12'(4 * w), $urandom, strobe, done);
+          if (!done) fail("write did not complete");
+        end
+      end
+      check_configuration();
+      for (int w = 0; w < WORDS; w++) begin
+        if (kind[w] == KIND_RW) begin
+          expect_word(12'(4 * w), shadow[w]);
+        end
+      end
+    end
+  endtask
+
+  task automatic test_ignored_writes();
+    $display("test writes to read-only and unmapped words");
+    for (int w = 0; w < WORDS; w++) begin
+      if (kind[w] != KIND_RW && kind[w] != KIND_COMMAND && kind[w] != KIND_STATUS) begin
+        write_word(12'(4 * w), $urandom);
+      end
+    end
+    // unaligned byte addresses select the word
+    write_word(REG_CTRL + 12'd3, 32'h0000_0171);
+    expect_word(REG_CTRL + 12'd2, 32'h0000_0171);
+    check_configuration();
+    check_all_words();
+  endtask
+
+  task automatic test_phase_and_results();
+    $display("test phase table and result words");
+    for (int e = 0; e < 16; e++) begin
+      for (int b = 0; b < ENTRY_WIDTH; b += 32) begin
+        logic [31:0] bits;
+        bits = $urandom;
+        for (int i = 0; i < 32 && b + i < ENTRY_WIDTH; i++) begin
+          phase_table[e][b + i] = bits[i];
+        end
+      end
+    end
+    for (int k = 0; k < 8; k++) begin
+      result[k] = 20'($urandom);
+    end
+    check_all_words();
+  endtask
+
+  task automatic test_status_and_counters();
+    $display("test sticky status, counters and fit status");
+    for (int b = 0; b < STATUS_BITS; b++) begin
+      pulse_events(8'(1 << b));
+      settle();
+      expect_word(REG_STATUS, 32'(model_status));
+    end
+    write_word(REG_STATUS, 32'h0000_005A);
+    settle();
+    expect_word(REG_STATUS, 32'h0000_00A5);
+    write_word(REG_STATUS, 32'hFFFF_FFFF);
+    settle();
+    expect_word(REG_STATUS, 32'h0);
+
+    // a clear without strobe on byte 0 does nothing
+    pulse_events(8'hFF);
+    settle();
+    begin
+      bit done;
+      axi_write(REG_STATUS, 32'hFFFF_FFFF, 4'hE, done);
+    end
+    settle();
+    expect_word(REG_STATUS, 32'h0000_00FF);
+    write_word(REG_STATUS, 32'h0000_00FF);
+
+    // fit status holds the value given with the last fit
+    for (int i = 0; i < 4; i++) begin
+      @(posedge core_clk);
+      fit_status_next <= 16'($urandom);
+      fit_done_drive  <= 1'b1;
+      @(posedge core_clk);
+      fit_done_drive  <= 1'b0;
+      fit_status_next <= 16'($urandom);
+      settle();
+      expect_word(REG_FIT_STATUS, 32'(model_fit_status & 16'hFFF3));
+    end
+
+    // the untracked count saturates and the frame count wraps
+    @(posedge core_clk);
+    event_drive[STATUS_UNTRACKED] <= 1'b1;
+    frame_end_drive               <= 1'b1;
+    repeat (65536 + 5) begin
+      @(posedge core_clk);
+    end
+    event_drive[STATUS_UNTRACKED] <= 1'b0;
+    frame_end_drive               <= 1'b0;
+    settle();
+    if (untracked_count != 16'hFFFF) fail("untracked count did not saturate");
+    expect_word(REG_UNTRACKED_COUNT, 32'h0000_FFFF);
+    expect_word(REG_FRAME_COUNT, 32'(model_frames));
+    if (model_frames != 16'd5 && model_frames != 16'd6) fail("frame count did not wrap");
+    write_word(REG_STATUS, 32'h0000_00FF);
+  endtask
+
+  task automatic test_clear_collisions();
+    $display("test status clear against events");
+    for (int b = 0; b < STATUS_BITS; b++) begin
+      // same core cycle, the bit stays set
+      pulse_events(8'(1 << b));
+      settle();
+      event_with_clear = 8'(1 << b);
+      write_word(REG_STATUS, 32'(1 << b));
+      settle();
+      event_with_clear = '0;
+      expect_word(REG_STATUS, 32'(1 << b));
+
+      // event one core cycle before the clear, the bit is cleared
+      event_before_clear = 8'(1 << b);
+      write_word(REG_STATUS, 32'(1 << b));
+      settle();
+      event_before_clear = '0;
+      expect_word(REG_STATUS, 32'h0);
+
+      // event one core cycle after the clear, the bit is set
+      event_after_clear = 8'(1 << b);
+      write_word(REG_STATUS, 32'(1 << b));
+      settle();
+      event_after_clear = '0;
+      expect_word(REG_STATUS, 32'(1 << b));
+      write_word(REG_STATUS, 32'(1 << b));
+      settle();
+      expect_word(REG_STATUS, 32'h0);
+    end
+  endtask
+
+  // Read and write presented together to one word.
+  task automatic read_with_write(input logic [11:0] address, input logic [31:0] data, input int read_delay, output logic [31:0] read_value);
+    bit aw_done;
+    bit w_done;
+    bit ar_done;
+    int cycles;
+    aw_done = 0;
+    w_done  = 0;
+    ar_done = 0;
+    cycles  = 0;
+    awaddr  = address;
+    wdata   = data;
+    wstrb   = 4'hF;
+    awvalid = 1'b1;
+    wvalid  = 1'b1;
+    bready  = 1'b1;
+    araddr  = address;
+    rready  = 1'b1;
+    arvalid = (read_delay == 0);
+    while (!(aw_done && w_done && ar_done)) begin
+      tick();
+      cycles++;
+      if (hs_aw) begin
+        aw_done = 1;
+        awvalid = 1'b0;
+      end
+      if (hs_w) begin
+        w_done = 1;
+        wvalid = 1'b0;
+      end
+      if (hs_ar) begin
+        ar_done = 1;
+        arvalid = 1'b0;
+        if (cycles != read_delay + 1) fail("read address not taken in the planned cycle");
+      end
+      if (cycles == read_delay) begin
+        arvalid = 1'b1;
+      end
+      if (hs_aw && cycles != 1) fail("write not taken in the first cycle");
+    end
+    while (!hs_r) begin
+      tick();
+    end
+    read_value = seen_rdata;
+    settle();
+    if (kind[address[11:2]] == KIND_RW) begin
+      shadow[address[11:2]] = data & writable[address[11:2]];
+    end
+  endtask
+
+  task automatic test_same_cycle();
+    logic [31:0] value;
+    $display("test read and write of one word in one cycle");
+    write_word(REG_CTRL, 32'h0000_0001);
+    read_with_write(REG_CTRL, 32'h0000_0170, 0, value);
+    if (value !== 32'h0000_0001) fail("same-cycle read of CTRL did not return the old value");
+    expect_word(REG_CTRL, 32'h0000_0170);
+
+    read_with_write(REG_CTRL, 32'h0000_0051, 1, value);
+    if (value !== 32'h0000_0051) fail("read one cycle after a CTRL write did not return the new value");
+
+    pulse_events(8'h81);
+    settle();
+    read_with_write(REG_STATUS, 32'h0000_0001, 0, value);
+    if (value !== 32'h0000_0081) fail("same-cycle read of STATUS did not return the old value");
+    expect_word(REG_STATUS, 32'h0000_0080);
+
+    read_with_write(REG_STATUS, 32'h0000_0080, 1, value);
+    if (value !== 32'h0000_0080) fail("read one cycle after a STATUS clear did not return the old value");
+    expect_word(REG_STATUS, 32'h0);
+
+    pulse_events(8'h10);
+    settle();
+    read_with_write(REG_STATUS, 32'h0000_0010, 2, value);
+    if (value !== 32'h0) fail("read two cycles after a STATUS clear did not return the new value");
+  endtask
+
+  task automatic test_commands();
+    $display("test commands as one-cycle core pulses");
+    for (int i = 0; i < 40; i++) begin
+      write_word(REG_COMMAND, $urandom);
+    end
+    for (int i = 0; i < 10; i++) begin
+      write_word(REG_STATUS, $urandom);
+    end
+    settle();
+    check_commands_delivered();
+    expect_word(REG_COMMAND, 32'h0);
+  endtask
+
+  // An odd number of commands followed by a reset creates none.
+  task automatic test_reset_alone(input bit core, input bit lite);
+    logic [STATUS_BITS-1:0] status_before;
+    logic [15:0]            untracked_before;
+    $display("test reset alone: core %0d lite %0d", core, lite);
+    write_word(REG_CTRL, 32'h0000_0161);
+    write_word(REG_WINDOW_BASE, 32'h0123_0045);
+    pulse_events(8'h3C);
+    event_drive[STATUS_UNTRACKED] = 1'b1;
+    core_tick();
+    event_drive[STATUS_UNTRACKED] = 1'b0;
+    write_word(REG_COMMAND, 32'h0000_0015);
+    write_word(REG_COMMAND, 32'h0000_0081);
+    write_word(REG_COMMAND, 32'h0000_0004);
+    settle();
+    check_commands_delivered();
+    status_before    = status;
+    untracked_before = untracked_count;
+
+    // reset from a random phase of both clocks
+    #($urandom_range(0, LITE_PERIOD - 1));
+    apply_reset(core, lite, core ? CORE_RESET_MIN : LITE_RESET_MIN);
+    settle();
+    settle();
+    check_commands_delivered();
+    if (lite) begin
+      reset_shadow();
+    end
+    check_configuration();
+    if (!core && (status !== status_before || untracked_count !== untracked_before)) begin
+      fail("a lite reset changed the core state");
+    end
+    if (core && (status !== '0 || untracked_count !== '0 || frame_count !== '0)) begin
+      fail("a core reset left core state");
+    end
+    check_all_words();
+  endtask
+
+  // An access waiting at the port when a reset ends is taken at the first
+  // edge that the specification allows.
+  task automatic test_first_access(input bit core, input bit lite);
+    int expected_edge;
+    int taken_edge;
+    $display("test first access after reset: core %0d lite %0d", core, lite);
+    settle();
+    #($urandom_range(0, LITE_PERIOD - 1));
+    if (core) core_rst_n = 1'b0;
+    if (lite) lite_rst_n = 1'b0;
+    #(core ? CORE_RESET_MIN : LITE_RESET_MIN);
+    core_rst_n = 1'b1;
+    lite_rst_n = 1'b1;
+
+    // present a write and a read at once
+    awaddr  = REG_RESP_SCALE;
+    wdata   = 32'h1357_9BDF;
+    wstrb   = 4'hF;
+    awvalid = 1'b1;
+    wvalid  = 1'b1;
+    bready  = 1'b1;
+    araddr  = REG_ID;
+    arvalid = 1'b1;
+    rready  = 1'b1;
+
+    expected_edge = -1;
+    taken_edge    = -1;
+    for (int cycle = 0; cycle < 100 && taken_edge < 0; cycle++) begin
+      tick();
+      if (expected_edge < 0 && port_allowed) begin
+        expected_edge = cycle;
+      end
+      if (hs_aw) begin
+        taken_edge = cycle;
+        if (!hs_w || !hs_ar) fail("write data or read address not taken with the write address");
+      end
+    end
+    awvalid = 1'b0;
+    wvalid  = 1'b0;
+    arvalid = 1'b0;
+    if (taken_edge != expected_edge) begin
+      fail($sformatf("first access taken at lite edge %0d, expected %0d", taken_edge, expected_edge));
+    end
+    while (!hs_b) tick();
+    shadow[REG_RESP_SCALE[11:2]] = 32'h1357_9BDF;
+    if (lite) begin
+      reset_shadow();
+      shadow[REG_RESP_SCALE[11:2]] = 32'h1357_9BDF;
+    end
+    settle();
+    expect_word(REG_RESP_SCALE, 32'h1357_9BDF);
+  endtask
+
+  // traffic with resets at random times
+  bit traffic_on;
+  bit storm_on;
+
+  task automatic random_access();
+    logic [11:0] address;
+    logic [31:0] data;
+    bit done;
+    case ($urandom_range(0, 5))
+      0: address = REG_COMMAND;
+      1: address = REG_STATUS;
+      2: address = 12'($urandom_range(0, 63) * 4);
+      3: address = REG_PHASE_BASE + 12'($urandom_range(0, 127) * 4);
+      default: address = 12'($urandom);
+    endcase
+    if ($urandom_range(0, 1) == 1) begin
+      axi_write(address, $urandom, 4'($urandom), done);
+    end else begin
+      axi_read(address, data, done);
+    end
+    if (master_in_reset()) begin
+      awvalid = 1'b0;
+      wvalid  = 1'b0;
+      arvalid = 1'b0;
+      while (master_in_reset()) tick();
+    end
+  endtask
+
+  task automatic test_mid_traffic();
+    $display("test resets in mid-traffic");
+    storm_on = 1;
+    fork
+      begin
+        for (int i = 0; i < 3000; i++) begin
+          random_access();
+        end
+        storm_on = 0;
+      end
+      begin
+        for (int r = 0; r < 60 && storm_on; r++) begin
+          int choice;
+          int length;
+          #($urandom_range(50000, 600000));
+          choice = $urandom_range(0, 2);
+          length = ($urandom_range(0, 3) == 0) ? $urandom_range(0, 20000) : 0;
+          apply_reset(choice != 1, choice != 0, (choice != 1 ? CORE_RESET_MIN : LITE_RESET_MIN) + length);
+        end
+      end
+      begin
+        while (storm_on) begin
+          @(posedge core_clk);
+          event_drive     <= ($urandom_range(0, 7) == 0) ? 8'($urandom) : 8'd0;
+          frame_end_drive <= ($urandom_range(0, 15) == 0);
+        end
+      end
+    join
+    event_drive     = '0;
+    frame_end_drive = 1'b0;
+    settle();
+
+    // resets may drop commands but never add one, which the pulse monitor
+    // has checked, so the counts start level again
+    for (int b = 0; b < 16; b++) begin
+      issued[b] = pulses[b];
+    end
+
+    // the register file is known again after a lite reset
+    apply_reset(0, 1, LITE_RESET_MIN);
+    settle();
+    reset_shadow();
+    check_configuration();
+    check_all_words();
+  endtask
+
+  // watchdog
+  initial begin
+    #2_000_000_000;
+    fail("watchdog");
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  initial begin
+    int seed;
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    void'($urandom(seed));
+    build_map();
+    for (int e = 0; e < 16; e++) begin
+      phase_table[e] = '0;
+    end
+    result             = '0;
+    event_drive        = '0;
+    event_with_clear   = '0;
+    event_before_clear = '0;
+    event_after_clear  = '0;
+    frame_end_drive    = 1'b0;
+    fit_done_drive     = 1'b0;
+    fit_status_next    = '0;
+    awaddr  = '0;
+    awvalid = 1'b0;
+    wdata   = '0;
+    wstrb   = '0;
+    wvalid  = 1'b0;
+    bready  = 1'b0;
+    araddr  = '0;
+    arvalid = 1'b0;
+    rready  = 1'b0;
+    for (int b = 0; b < 16; b++) begin
+      issued[b] = 0;
+      pulses[b] = 0;
+    end
+
+    // both resets from a random start
+    core_rst_n = 1'b0;
+    lite_rst_n = 1'b0;
+    #(CORE_RESET_MIN + $urandom_range(0, LITE_PERIOD));
+    core_rst_n = 1'b1;
+    lite_rst_n = 1'b1;
+    repeat (4) tick();
+    checking = 1;
+
+    test_reset_values();
+    test_read_write();
+    test_ignored_writes();
+    test_phase_and_results();
+    test_status_and_counters();
+    test_clear_collisions();
+    test_same_cycle();
+    test_commands();
+    test_reset_alone(0, 1);
+    test_reset_alone(1, 0);
+    test_reset_alone(1, 1);
+    for (int i = 0; i < 4; i++) begin
+      test_first_access(0, 1);
+      test_first_access(1, 0);
+      test_first_access(1, 1);
+    end
+    test_mid_traffic();
+    test_commands();
+
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", errors);
+    end
+    $finish;
+  end
+
+endmodule
