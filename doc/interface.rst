@@ -1,0 +1,902 @@
+=====================
+Atikokan-MCR interface
+=====================
+
+Atikokan-MCR takes live frames on a pixel stream, is configured and read
+through an AXI4-Lite register port, fetches roadmap pixels over an AXI4 read
+port and answers tile requests from the display compositor with an overlay
+stream. This document specifies what is seen at those ports and in the
+registers, including the outcome wherever two requests can meet on one
+address or resource. Functions behind the ports are specified in the unit
+chapters of the specification.
+
+Ports
+=====
+
+Every input is sampled on the rising edge of its clock and every output
+changes after that edge. Widths are in bits.
+
+Clocks, resets and scan
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Meaning
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock, 714 ps
+   * - ``core_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - core reset, active low
+   * - ``pix_clk``
+     - in
+     - 1
+     -
+     - pixel clock, 5.71 ns, asynchronous to ``core_clk``
+   * - ``pix_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - pixel reset, active low
+   * - ``lite_clk``
+     - in
+     - 1
+     -
+     - register clock, 1,428 ps, ``core_clk`` divided by two outside the
+       block, its rising edges on every other ``core_clk`` rising edge
+   * - ``lite_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - register reset, active low
+   * - ``scan_en``
+     - in
+     - 1
+     - all
+     - scan shift enable, 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 16
+     - all
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - all
+     - scan chain outputs, driven low until the chains are stitched
+
+Pixel stream
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Meaning
+   * - ``s_pix_tdata``
+     - in
+     - 64
+     - ``pix_clk``
+     - four 16-bit unsigned pixels, pixel 4b + i of the line in bits
+       16i + 15 to 16i of beat b
+   * - ``s_pix_tuser``
+     - in
+     - 5
+     - ``pix_clk``
+     - bit 0 start of frame (first beat of row 0), bits 4 to 1 ECG phase
+       bin, read on the start-of-frame beat
+   * - ``s_pix_tlast``
+     - in
+     - 1
+     - ``pix_clk``
+     - last beat of a line
+   * - ``s_pix_tvalid``
+     - in
+     - 1
+     - ``pix_clk``
+     - beat valid
+
+The stream has no TREADY. A beat is taken in every ``pix_clk`` cycle in
+which ``s_pix_tvalid`` is high. A frame is W pixels wide and H lines high as
+set by FRAME_SIZE when its start-of-frame beat arrives, so a line is W / 4
+beats with ``s_pix_tlast`` on the last.
+
+Register port
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Meaning
+   * - ``s_axil_awaddr``
+     - in
+     - 12
+     - ``lite_clk``
+     - write byte address, bits 1 and 0 ignored
+   * - ``s_axil_awprot``
+     - in
+     - 3
+     - ``lite_clk``
+     - ignored
+   * - ``s_axil_awvalid``
+     - in
+     - 1
+     - ``lite_clk``
+     - write address valid
+   * - ``s_axil_awready``
+     - out
+     - 1
+     - ``lite_clk``
+     - write address ready
+   * - ``s_axil_wdata``
+     - in
+     - 32
+     - ``lite_clk``
+     - write data
+   * - ``s_axil_wstrb``
+     - in
+     - 4
+     - ``lite_clk``
+     - byte strobes, bit n for bits 8n + 7 to 8n
+   * - ``s_axil_wvalid``
+     - in
+     - 1
+     - ``lite_clk``
+     - write data valid
+   * - ``s_axil_wready``
+     - out
+     - 1
+     - ``lite_clk``
+     - write data ready
+   * - ``s_axil_bresp``
+     - out
+     - 2
+     - ``lite_clk``
+     - write response, always OKAY (0)
+   * - ``s_axil_bvalid``
+     - out
+     - 1
+     - ``lite_clk``
+     - write response valid
+   * - ``s_axil_bready``
+     - in
+     - 1
+     - ``lite_clk``
+     - write response ready
+   * - ``s_axil_araddr``
+     - in
+     - 12
+     - ``lite_clk``
+     - read byte address, bits 1 and 0 ignored
+   * - ``s_axil_arprot``
+     - in
+     - 3
+     - ``lite_clk``
+     - ignored
+   * - ``s_axil_arvalid``
+     - in
+     - 1
+     - ``lite_clk``
+     - read address valid
+   * - ``s_axil_arready``
+     - out
+     - 1
+     - ``lite_clk``
+     - read address ready
+   * - ``s_axil_rdata``
+     - out
+     - 32
+     - ``lite_clk``
+     - read data
+   * - ``s_axil_rresp``
+     - out
+     - 2
+     - ``lite_clk``
+     - read response, always OKAY (0)
+   * - ``s_axil_rvalid``
+     - out
+     - 1
+     - ``lite_clk``
+     - read data valid
+   * - ``s_axil_rready``
+     - in
+     - 1
+     - ``lite_clk``
+     - read data ready
+
+Roadmap read port
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Meaning
+   * - ``m_axi_araddr``
+     - out
+     - 32
+     - ``core_clk``
+     - byte address of the burst
+   * - ``m_axi_arlen``
+     - out
+     - 8
+     - ``core_clk``
+     - beats in the burst minus one
+   * - ``m_axi_arsize``
+     - out
+     - 3
+     - ``core_clk``
+     - bytes a beat, 16 (code 4)
+   * - ``m_axi_arburst``
+     - out
+     - 2
+     - ``core_clk``
+     - INCR (code 1)
+   * - ``m_axi_arvalid``
+     - out
+     - 1
+     - ``core_clk``
+     - read address valid
+   * - ``m_axi_arready``
+     - in
+     - 1
+     - ``core_clk``
+     - read address ready
+   * - ``m_axi_rdata``
+     - in
+     - 128
+     - ``core_clk``
+     - read data, sixteen 8-bit roadmap pixels, the lowest address in
+       bits 7 to 0
+   * - ``m_axi_rresp``
+     - in
+     - 2
+     - ``core_clk``
+     - read response, any value other than OKAY is an error
+   * - ``m_axi_rlast``
+     - in
+     - 1
+     - ``core_clk``
+     - last beat of a burst
+   * - ``m_axi_rvalid``
+     - in
+     - 1
+     - ``core_clk``
+     - read data valid
+   * - ``m_axi_rready``
+     - out
+     - 1
+     - ``core_clk``
+     - read data ready
+
+The port has no ID signals, so every burst uses one ID and data returns in
+request order. Each burst fetches one segment of one roadmap row, is of type
+INCR and never crosses a 4 KB boundary. Up to 32 bursts can be outstanding.
+The loop-time figures assume that the memory system returns the first beat of
+a burst within 140 ``core_clk`` cycles (100 ns) and then one beat a cycle.
+
+Overlay stream and tile requests
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Meaning
+   * - ``s_req_valid``
+     - in
+     - 1
+     - ``core_clk``
+     - tile request valid
+   * - ``s_req_ready``
+     - out
+     - 1
+     - ``core_clk``
+     - tile request ready
+   * - ``s_req_x``
+     - in
+     - 5
+     - ``core_clk``
+     - tile column X, output pixels x = 32X to 32X + 31
+   * - ``s_req_y``
+     - in
+     - 5
+     - ``core_clk``
+     - tile row Y, output lines y = 32Y to 32Y + 31
+   * - ``s_req_first``
+     - in
+     - 1
+     - ``core_clk``
+     - first tile of an overlay frame
+   * - ``m_ovl_tdata``
+     - out
+     - 32
+     - ``core_clk``
+     - four 8-bit overlay pixels, pixel x in bits 8(x mod 4) + 7 to
+       8(x mod 4)
+   * - ``m_ovl_tlast``
+     - out
+     - 1
+     - ``core_clk``
+     - last beat of a tile
+   * - ``m_ovl_tvalid``
+     - out
+     - 1
+     - ``core_clk``
+     - overlay beat valid
+   * - ``m_ovl_tready``
+     - in
+     - 1
+     - ``core_clk``
+     - overlay beat ready
+
+Each accepted request is answered by one tile of 256 beats in raster order,
+eight beats a line, with ``m_ovl_tlast`` on beat 255. Tiles are sent in the
+order of their requests. Output pixel (x, y) is the bilinear sample of the
+roadmap of the latched phase at u = a x + b y + c, v = d x + e y + f, with the
+coefficients of the latched phase-table entry. Roadmap pixel (u, v) of phase p
+is the byte at ROADMAP_BASE + p ROADMAP_PHASE + v ROADMAP_ROW + u. Roadmap
+pixels outside the frame read as zero without a fetch, and an invalid entry
+gives tiles of zeros.
+
+A first-tile request (``s_req_first`` high) is held with ``s_req_ready`` low
+until the frame whose last line arrived most recently has been fitted or
+marked untracked. Its acceptance latches that frame's phase and phase-table
+entry, which hold until the next first-tile request, and empties both tile
+buffers, so the first tile of an overlay frame is always fetched. A request
+for a tile already held in a buffer gives its first beat (``m_ovl_tvalid``
+high) within 10 ``core_clk`` cycles of its acceptance. While one buffer serves
+a tile, the other prefetches the next tile in raster order.
+
+.. note::
+
+   Alignment pending with the warp engine chapter: the exact cycle counts of
+   a missed tile, the order of prefetch against requests and the handling of
+   requests while ``m_ovl_tready`` is low are those that the warp engine
+   chapter gives, and this section must be made to agree with it.
+
+Clocks and resets
+=================
+
+``lite_clk`` is derived from ``core_clk`` outside the block and timed with it,
+so every signal between the register file and the core is an ordinary
+synchronous path. ``pix_clk`` is asynchronous to both. In the ``shift`` mode
+the three clocks run at 200 MHz from the tester, ``scan_en`` is 1 and the
+resets are held inactive.
+
+Each reset port asserts its domain's reset at once and releases it through a
+two-flop synchronizer on that domain's clock, two rising edges after the port
+rises. The pixel and core resets also reach the other side of the pixel FIFO
+through a synchronizer of their own. No port accepts a transfer while the
+logic behind it is in reset.
+
+.. list-table:: Effect of each reset
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Cleared
+     - Kept
+   * - ``lite_rst_n``
+     - one ``lite_clk`` cycle (1.428 ns)
+     - every register of the register file to its default, any register
+       transfer in progress, which gets no response
+     - STATUS, the counters, FIT_STATUS, RESULT_k and the phase table,
+       which live in the core domain
+   * - ``core_rst_n``
+     - two ``pix_clk`` plus three ``core_clk`` cycles (13.56 ns)
+     - STATUS, UNTRACKED_COUNT, FRAME_COUNT, FIT_STATUS, the results, the
+       phase table, every engine state, both pixel FIFO pointers, commands
+       in flight to the core
+     - the register file's read-write registers
+   * - ``pix_rst_n``
+     - two ``pix_clk`` plus three ``core_clk`` cycles (13.56 ns)
+     - both pixel FIFO pointers and the FIFO contents, the frame in
+       progress, which is aborted and not tracked
+     - registers and core state
+
+The exact pixel and core reset lengths and their effect on the frame in
+progress are given in the pixel input chapter, which this table follows.
+
+Since the register file's defaults have CTRL.enable low, a lite reset alone
+disables the engine from the next start of frame. The frame in progress keeps
+the settings latched at its start. A core reset requires the memory system's
+read channel to be reset with it, because bursts outstanding at the reset are
+forgotten by the block and their data must not arrive afterwards.
+
+Reset seen at the ports
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - While the reset is asserted
+     - After the reset ends
+   * - register port, lite or core reset
+     - ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are low.
+       No write or read response starts. In a lite reset ``s_axil_bvalid``
+       and ``s_axil_rvalid`` are low at once. In a core reset alone a
+       response already valid stays valid until it is taken.
+     - see the next section
+   * - pixel stream, pixel or core reset
+     - beats are discarded
+     - beats are dropped until the next start-of-frame beat
+   * - roadmap read port, core reset
+     - ``m_axi_arvalid`` and ``m_axi_rready`` are low
+     - no burst is outstanding
+   * - overlay stream and tile requests, core reset
+     - ``s_req_ready`` and ``m_ovl_tvalid`` are low
+     - the next accepted request must have ``s_req_first`` high to give a
+       tile from a valid entry, because the phase table is empty
+
+Register port after a reset
+---------------------------
+
+After ``lite_rst_n`` rises, the lite reset ends at the second ``lite_clk``
+rising edge and the port is ready from that edge, so a transfer presented in
+the first cycle after the reset is accepted at the third ``lite_clk`` rising
+edge after ``lite_rst_n`` rises.
+
+After ``core_rst_n`` rises, the core reset ends at the second ``core_clk``
+rising edge. The register port stays blocked until the first ``lite_clk``
+rising edge after that and accepts from the next one. The ready outputs
+therefore change only at ``lite_clk`` rising edges, except that a core reset
+assertion drops them at once.
+
+An address or data accepted before a core reset, and not yet carried out, is
+carried out with its response in the first ``lite_clk`` cycle in which the
+port is no longer blocked. A lite reset discards it.
+
+Register port
+=============
+
+Transfers
+---------
+
+The register file is an AXI4-Lite slave on ``lite_clk`` that holds one write
+and one read at a time. Write address and write data are accepted
+independently, each when its ready is high. A write is carried out at the
+first ``lite_clk`` edge at which both are held and no write response is
+waiting, and ``s_axil_bvalid`` rises with it. The ready of each write channel
+is low from its acceptance until the write is carried out.
+
+A read address is accepted when no read is held and no read data is waiting.
+The read data is taken at the next ``lite_clk`` edge and ``s_axil_rvalid``
+rises with it, so ``s_axil_arready`` stays low from the acceptance until the
+read data has been taken.
+
+.. list-table:: Latency in ``lite_clk`` cycles
+   :header-rows: 1
+
+   * - Step
+     - Edge
+   * - write address and data accepted
+     - E
+   * - register written, ``s_axil_bvalid`` high
+     - E + 1
+   * - command or status clear pulse in the core
+     - the ``core_clk`` cycle that ends at E + 2
+   * - read address accepted
+     - E
+   * - read data taken, ``s_axil_rvalid`` high
+     - E + 1
+
+Every response is OKAY. Bits 1 and 0 of both addresses and both PROT inputs
+are ignored. A read of an unmapped address returns 0. A write to an unmapped
+address, to a read-only register or to a phase-table word changes nothing.
+
+Byte strobes
+------------
+
+A write changes exactly the bytes whose ``s_axil_wstrb`` bit is set. The other
+bytes keep their value, and a field that spans two bytes can be half
+written. COMMAND and STATUS act only on bits 7 to 0, so a write to them with
+``s_axil_wstrb[0]`` low captures no template and clears no status bit.
+
+Commands
+--------
+
+A write to COMMAND or STATUS makes a pulse of one ``lite_clk`` cycle for each
+set bit in the register file. The core turns each such pulse into a pulse of
+exactly one ``core_clk`` cycle (``cmd_capture_template``, ``status_clear``).
+A pulse is made only by a completed write, so no reset can create a command.
+A core reset during the pulse loses the command, and a lite reset before the
+write is carried out loses the write.
+
+Register map
+============
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x000
+     - ID
+     - RO
+     - 0x4D435230
+     - block identifier
+   * - 0x004
+     - CTRL
+     - RW
+     - 0x00000000
+     - engine enable, update shift, respiratory shift enable
+   * - 0x008
+     - FRAME_SIZE
+     - RW
+     - 0x04000400
+     - frame width and height
+   * - 0x00C
+     - COMMAND
+     - WO, reads 0
+     - 0x00000000
+     - template capture
+   * - 0x010
+     - STATUS
+     - RW1C
+     - 0x00000000
+     - sticky event bits
+   * - 0x014
+     - UNTRACKED_COUNT
+     - RO
+     - 0x00000000
+     - frames not tracked, saturating
+   * - 0x018
+     - FRAME_COUNT
+     - RO
+     - 0x00000000
+     - frames ended, wrapping
+   * - 0x01C
+     - FIT_STATUS
+     - RO
+     - 0x00000000
+     - outcome of the last fit
+   * - 0x020
+     - RESP_SCALE
+     - RW
+     - 0x00000000
+     - respiratory shift scale
+   * - 0x024
+     - DET_THRESHOLD
+     - RW
+     - 0x00000000
+     - determinant threshold of the fit
+   * - 0x028
+     - ROADMAP_BASE
+     - RW
+     - 0x00000000
+     - roadmap byte address
+   * - 0x02C
+     - ROADMAP_PHASE
+     - RW
+     - 0x00000000
+     - roadmap stride between phases
+   * - 0x030
+     - ROADMAP_ROW
+     - RW
+     - 0x00000400
+     - roadmap stride between rows
+   * - 0x040 + 8k
+     - WINDOW_k_POS
+     - RW
+     - 0x00000000
+     - search window k position, k = 0 to 7
+   * - 0x044 + 8k
+     - WINDOW_k_CFG
+     - RW
+     - 0x00000000
+     - search window k enable, role and weight
+   * - 0x080 + 4k
+     - TEMPLATE_k_POS
+     - RW
+     - 0x00000000
+     - template k position
+   * - 0x0A0 + 4k
+     - RESULT_k
+     - RO
+     - 0x00000000
+     - last correlation result of window k
+   * - 0x100 + 0x20e + 4i
+     - PHASE_e word i
+     - RO
+     - 0x00000000
+     - phase-table entry e = 0 to 15, word i = 0 to 6
+
+Every other address in 0x000 to 0xFFF, including word 7 of each phase-table
+entry, is unmapped.
+
+Fields
+------
+
+Bits not listed read 0 and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Field
+     - Meaning
+   * - CTRL
+     - 0
+     - enable
+     - frames are tracked. Sampled at each start of frame, so a change
+       takes effect with the next frame.
+   * - CTRL
+     - 6:4
+     - update shift k
+     - phase-table update entry + ((fit - entry) >> k), 0 replaces the
+       entry
+   * - CTRL
+     - 8
+     - respiratory enable
+     - the scaled diaphragm shift is added to the translation
+   * - FRAME_SIZE
+     - 10:0
+     - width W
+     - pixels a line, a multiple of 8 from 64 to 1024
+   * - FRAME_SIZE
+     - 26:16
+     - height H
+     - lines a frame, 64 to 1024
+   * - COMMAND
+     - 7:0
+     - capture
+     - a 1 in bit k captures template k from the first frame that starts
+       after the write
+   * - STATUS
+     - 0
+     - untracked
+     - a frame was not tracked
+   * - STATUS
+     - 1
+     - fallback
+     - a fit fell back to a translation
+   * - STATUS
+     - 2
+     - unchanged
+     - a fit left its entry unchanged
+   * - STATUS
+     - 3
+     - warp range
+     - the latched transform is outside the warp's range, tiles are zeros
+   * - STATUS
+     - 4
+     - warp region
+     - a tile region exceeds a tile buffer, the tile is zeros
+   * - STATUS
+     - 5
+     - read error
+     - a roadmap burst returned an error response, the tile is zeros
+   * - STATUS
+     - 6
+     - FIFO overrun
+     - pixel beats were lost because the pixel FIFO was full
+   * - STATUS
+     - 7
+     - peak on edge
+     - a correlation peak lay on the edge of the search range
+   * - UNTRACKED_COUNT
+     - 15:0
+     - count
+     - frames not tracked since the core reset, stops at 65,535
+   * - FRAME_COUNT
+     - 15:0
+     - count
+     - frames ended since the core reset, modulo 65,536
+   * - FIT_STATUS
+     - 1:0
+     - case
+     - 0 affine, 1 translation, 2 unchanged
+   * - FIT_STATUS
+     - 7:4
+     - phase
+     - phase bin of the fitted frame
+   * - FIT_STATUS
+     - 15:8
+     - points
+     - number of cardiac points used
+   * - RESP_SCALE
+     - 15:0
+     - x scale
+     - signed, 8 fraction bits, times the diaphragm window's dy
+   * - RESP_SCALE
+     - 31:16
+     - y scale
+     - signed, 8 fraction bits, times the diaphragm window's dy
+   * - DET_THRESHOLD
+     - 31:0
+     - threshold
+     - unsigned, the fit falls back to a translation below it
+   * - ROADMAP_BASE
+     - 31:4
+     - base
+     - byte address of phase 0, bits 3:0 read 0
+   * - ROADMAP_PHASE
+     - 31:12
+     - phase stride
+     - bytes from one phase's roadmap to the next, bits 11:0 read 0
+   * - ROADMAP_ROW
+     - 15:4
+     - row stride
+     - bytes from one roadmap row to the next, bits 3:0 read 0
+   * - WINDOW_k_POS
+     - 9:0
+     - x
+     - left column of the 80 x 80 window
+   * - WINDOW_k_POS
+     - 25:16
+     - y
+     - top row of the window
+   * - WINDOW_k_CFG
+     - 0
+     - enable
+     - the window is captured and scored
+   * - WINDOW_k_CFG
+     - 1
+     - diaphragm
+     - the window tracks the diaphragm, not a cardiac point
+   * - WINDOW_k_CFG
+     - 15:8
+     - weight
+     - weight of the window's point in the fit
+   * - TEMPLATE_k_POS
+     - 9:0
+     - x
+     - left column of the 32 x 32 template
+   * - TEMPLATE_k_POS
+     - 25:16
+     - y
+     - top row of the template
+   * - RESULT_k
+     - 7:0
+     - dx
+     - signed displacement in quarter pixels
+   * - RESULT_k
+     - 15:8
+     - dy
+     - signed displacement in quarter pixels
+   * - RESULT_k
+     - 16
+     - found
+     - a peak was found
+   * - RESULT_k
+     - 17
+     - edge x
+     - the peak lies on the edge of the range in x
+   * - RESULT_k
+     - 18
+     - edge y
+     - the peak lies on the edge of the range in y
+   * - RESULT_k
+     - 19
+     - valid
+     - the window has a result
+   * - PHASE_e word 0 to 5
+     - 31:0
+     - a, b, c, d, e, f
+     - coefficient sign-extended to 32 bits, 14 fraction bits. a, b, d
+       and e have 18 bits, c and f 26 bits.
+   * - PHASE_e word 6
+     - 0
+     - valid
+     - the entry holds a fit
+
+Windows and templates are clamped inside the frame by the search store
+(x at most W - 80 or W - 32, y at most H - 80 or H - 32). The registers hold
+the value written, not the clamped one. Values of FRAME_SIZE outside the
+ranges above are stored but not supported.
+
+The search store, fit unit and warp engine chapters give where each setting
+is latched. Frame size, window and template settings and CTRL.enable are
+latched at a start of frame and held for that frame until its fit is done.
+
+.. note::
+
+   Alignment pending with the fit unit chapter: whether DET_THRESHOLD,
+   RESP_SCALE, the update shift and the respiratory enable are latched at the
+   start of the frame or read when its fit runs follows that chapter.
+
+Collisions and ordering
+=======================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests that meet
+     - Outcome
+   * - A read and a write of one register accepted at the same ``lite_clk``
+       edge
+     - The read returns the value before the write. This holds for STATUS
+       and a clear too.
+   * - A read accepted one ``lite_clk`` edge after a write
+     - The read returns the written value of a read-write register, but the
+       value of STATUS before the clear, because the clear reaches the core
+       one ``lite_clk`` cycle later.
+   * - A read accepted two or more edges after a write, or after the write's
+       response was taken
+     - The read sees the write, including a STATUS clear.
+   * - A status clear in the ``core_clk`` cycle of an event of that bit
+     - The bit stays set. An event one cycle before the clear is cleared and
+       an event one cycle after it sets the bit.
+   * - Write address and write data in different cycles
+     - Each is held until the other arrives. Their order is free.
+   * - A second write while the first one's response waits
+     - Its address and data are accepted once the first has been carried
+       out, and it is carried out once the first response is taken.
+   * - A counter event during a read of the counter
+     - The read returns the count at the edge at which the data is taken.
+   * - A phase-table update between the reads of one entry's words
+     - Each word is correct for the entry at its own read, so the seven
+       words can belong to two updates. A consistent entry is read while no
+       frame is being fitted, for example with FRAME_COUNT and FIT_STATUS
+       unchanged across the reads.
+   * - A setting written during a frame
+     - Settings latched at a start of frame take effect with the next frame.
+       A frame being scored keeps the settings of its own start, so the next
+       frame may change templates and settings at any time.
+   * - Two capture commands for one template before the next start of frame
+     - One capture.
+   * - A capture command against the start of frame that follows it
+     - A command that reaches the core in the cycle of the start of frame
+       counts for that frame.
+   * - A tile request during a prefetch
+     - A first-tile request cancels any prefetch in flight and empties both
+       buffers. Any other request waits until the buffer that holds or will
+       hold its tile can serve it.
+   * - A first-tile request while the fit of the most recent frame is
+       pending
+     - The request is held with ``s_req_ready`` low until that frame is
+       fitted or marked untracked.
+   * - Capture writes against row fetches in the search store
+     - Each memory macro takes one access a cycle. Capture writes are never
+       delayed, because the pixel stream has no back-pressure, and the
+       correlation array's row fetch waits while ``rd_ready`` is low.
+
+.. note::
+
+   Alignment pending with the search store and warp engine chapters: the
+   last four rows of the table state the plan, and their exact rules (the
+   cycle at which a capture command counts, the arbitration in the store,
+   and the handling of a tile request during a prefetch) are those of the
+   search store and warp engine chapters.
+
+Verification
+============
+
+The register file and the event unit are checked by their own unit testbench
+(tests/unit/regs) from several random start states. It covers the reset
+values of every address, reads and writes with every byte strobe pattern,
+writes to read-only and unmapped words, write-one-to-clear, a clear in the
+cycle before, of and after its event, a read and a write of one word in one
+cycle and one and two cycles apart, commands as single ``core_clk`` pulses,
+each reset alone and together at its minimum length with an odd number of
+commands before it, the first access after each reset, and resets at random
+times in the middle of random traffic. Throughout the run it asserts that no
+handshake completes and no response starts in either reset.
