@@ -1,0 +1,62 @@
+module mcr_warp_output (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         in_valid,
+  input  logic         in_last,
+  input  logic [31:0]  in_data,
+  output logic         pop,
+  output logic [31:0]  m_ovl_tdata,
+  output logic         m_ovl_tlast,
+  output logic         m_ovl_tvalid,
+  input  logic         m_ovl_tready
+);
+
+  // the issue credit keeps the queue from overflowing, so in_valid has no ready
+  logic          tvalid_q;
+  logic [32:0]   queue [8];
+  logic [2:0]    write_pointer;
+  logic [2:0]    read_pointer;
+  logic [3:0]    count;
+  logic          load;
+  logic          from_queue;
+  logic          queue_push;
+  logic          queue_pop;
+
+  assign m_ovl_tvalid = tvalid_q & ~rst;
+  assign pop          = m_ovl_tvalid & m_ovl_tready;
+  assign load         = ~tvalid_q | pop;
+  assign from_queue   = (count != 4'd0);
+  assign queue_pop    = load & from_queue;
+  assign queue_push   = in_valid & ~(load & ~from_queue);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tvalid_q      <= 1'b0;
+      write_pointer <= '0;
+      read_pointer  <= '0;
+      count         <= '0;
+    end else begin
+      if (load) begin
+        tvalid_q <= from_queue | in_valid;
+      end
+      write_pointer <= write_pointer + 3'(queue_push);
+      read_pointer  <= read_pointer + 3'(queue_pop);
+      count         <= count + 4'(queue_push) - 4'(queue_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (queue_push) begin
+      queue[write_pointer] <= {in_last, in_data};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load & from_queue) begin
+      {m_ovl_tlast, m_ovl_tdata} <= queue[read_pointer];
+    end else if (load & in_valid) begin
+      {m_ovl_tlast, m_ovl_tdata} <= {in_last, in_data};
+    end
+  end
+
+endmodule
