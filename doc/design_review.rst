@@ -174,14 +174,14 @@ affected.
      - not run yet
    * - S1
      - The tile read window of four rows by eight pixels starts on a
-       four-pixel boundary, so four output pixels need a span of 3|a| + 2
-       pixels from an offset of up to 3. For |a| > 1 the last neighbour can
+       four-pixel boundary, so four output pixels need a span of 3 abs(a) + 2
+       pixels from an offset of up to 3. For abs(a) > 1 the last neighbour can
        fall outside. At a = 1.25 and u = 3.5 the pixels needed run from 3 to
        8, and the window holds 0 to 7.
      - high
      - Each tile buffer holds the region twice, the second copy shifted by
        two pixels, and the read takes the copy that aligns the window to two
-       pixels. The window then covers |a| < 5/3, and the range check uses
+       pixels. The window then covers abs(a) < 5/3, and the range check uses
        that limit.
      - Warp unit bench and top-level bench at a = +1.25, -1.25 and 1.6 with
        every start fraction, every pixel against the model.
@@ -224,7 +224,7 @@ affected.
      - not run yet
    * - S5
      - On a flat image patch var_w is zero, and at a flat offset cov is zero
-       too, so the score cov |cov| / var_w is 0/0. A divider that returns
+       too, so the score cov abs(cov) / var_w is 0/0. A divider that returns
        its largest value there ranks the flat offset above the true peak.
      - medium
      - An offset with var_w = 0 takes no part in the ranking. A flat
