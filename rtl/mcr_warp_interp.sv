@@ -119,16 +119,12 @@ module mcr_warp_interp (
     last_h       <= last_a;
     fraction_v_h <= fraction_v_a;
     for (int i = 0; i < 4; i++) begin
-      logic signed [8:0]  difference_top;
-      logic signed [8:0]  difference_bottom;
-      logic signed [17:0] sum_top;
-      logic signed [17:0] sum_bottom;
-      difference_top    = $signed({1'b0, neighbours[i][1]}) - $signed({1'b0, neighbours[i][0]});
-      difference_bottom = $signed({1'b0, neighbours[i][3]}) - $signed({1'b0, neighbours[i][2]});
-      sum_top           = $signed({2'b00, neighbours[i][0], 8'd0}) + difference_top * $signed({1'b0, fraction_u_a[i]}) + 18'sd8;
-      sum_bottom        = $signed({2'b00, neighbours[i][2], 8'd0}) + difference_bottom * $signed({1'b0, fraction_u_a[i]}) + 18'sd8;
-      top[i]            <= sum_top[15:4];
-      bottom[i]         <= sum_bottom[15:4];
+      logic [17:0] sum_top;
+      logic [17:0] sum_bottom;
+      sum_top    = {2'b00, neighbours[i][0], 8'd8} + 18'(neighbours[i][1]) * 18'(fraction_u_a[i]) - 18'(neighbours[i][0]) * 18'(fraction_u_a[i]);
+      sum_bottom = {2'b00, neighbours[i][2], 8'd8} + 18'(neighbours[i][3]) * 18'(fraction_u_a[i]) - 18'(neighbours[i][2]) * 18'(fraction_u_a[i]);
+      top[i]     <= sum_top[15:4];
+      bottom[i]  <= sum_bottom[15:4];
     end
   end
 
@@ -144,10 +140,8 @@ module mcr_warp_interp (
   always_ff @(posedge clk) begin
     out_last <= last_h;
     for (int i = 0; i < 4; i++) begin
-      logic signed [12:0] difference;
-      logic signed [21:0] sum;
-      difference = $signed({1'b0, bottom[i]}) - $signed({1'b0, top[i]});
-      sum        = $signed({2'b00, top[i], 8'd0}) + difference * $signed({1'b0, fraction_v_h[i]}) + 22'sd2048;
+      logic [21:0] sum;
+      sum = {2'b00, top[i], 8'd0} + 22'd2048 + 22'(bottom[i]) * 22'(fraction_v_h[i]) - 22'(top[i]) * 22'(fraction_v_h[i]);
       out_data[8 * i +: 8] <= sum[19:12];
     end
   end
