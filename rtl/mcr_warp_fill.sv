@@ -77,6 +77,9 @@ module mcr_warp_fill (
   logic [1:0]    beat;
   logic          second;
   logic          flush;
+  logic          flush_pending;
+  logic          flush_bank_row;
+  logic [7:0]    flush_address;
   logic [127:0]  even_row [4];
   logic [15:0]   tail_even;
   logic [15:0]   tail_odd;
@@ -139,11 +142,34 @@ module mcr_warp_fill (
       end else begin
         second <= 1'b0;
         beat   <= last_beat ? 2'd0 : beat + 2'd1;
-        flush  <= last_beat;
+        flush  <= last_beat & last_row;
+        row    <= (last_beat & ~last_row) ? row + 6'd1 : row;
       end
       if (pop & queue[read_pointer][128]) begin
         error <= 1'b1;
       end
+    end
+  end
+
+  // the closing copy-B word of a pair is written in the next even row, which writes nothing else
+  logic flush_write;
+
+  assign flush_write = flush_pending & active & permit & ~cancel;
+
+  always_ff @(posedge clk) begin
+    if (rst | cancel | start) begin
+      flush_pending <= 1'b0;
+    end else if (advance & ~flush & row[0] & second & last_beat & ~last_row) begin
+      flush_pending <= 1'b1;
+    end else if (flush_write) begin
+      flush_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance & ~flush & row[0] & second & last_beat) begin
+      flush_bank_row <= ~pair_bit;
+      flush_address  <= {1'b1, pair_address, 2'(beats - 3'd1), 1'b1};
     end
   end
 
@@ -174,7 +200,11 @@ module mcr_warp_fill (
     write_enable  = '0;
     write_address = '0;
     write_data    = '0;
-    if (advance & flush) begin
+    if (flush_write) begin
+      write_enable[{flush_bank_row, 1'b1}]  = 1'b1;
+      write_address[{flush_bank_row, 1'b1}] = flush_address;
+      write_data[{flush_bank_row, 1'b1}]    = {16'd0, tail_odd, 16'd0, tail_even};
+    end else if (advance & flush) begin
       write_enable[{~pair_bit, 1'b1}]  = 1'b1;
       write_address[{~pair_bit, 1'b1}] = {1'b1, pair_address, 2'(beats - 3'd1), 1'b1};
       write_data[{~pair_bit, 1'b1}]    = {16'd0, tail_odd, 16'd0, tail_even};

@@ -104,6 +104,23 @@ def main():
         c.tile(6, 3)
     cases.append(c)
 
+    c = Case("scale_wide", "a = 1.25, -1.25, 1.5 and 1.6 at every quarter pixel, tiles beyond a buffer give region events")
+    phase = 0
+    for a in (1.25, -1.25, 1.5, 1.6):
+        for k in range(8):
+            c.new_frame(affine(a, 0, 300 + 0.5 * k + 0.125, 0.01 * k, 1, 40.25), phase=phase % 16)
+            phase += 1
+            c.tile(2, 3)
+            c.tile(3, 3)
+    cases.append(c)
+
+    c = Case("rotate_10", "rotation by 10 degrees, the largest region that keeps the sustained rate")
+    c.new_frame(rotation(10, 150.4, 60.7))
+    for x in range(4, 12):
+        c.tile(x, 6)
+    c.set("rate 1 7")
+    cases.append(c)
+
     c = Case("range", "transforms outside the covered range give zero tiles and range events")
     c.new_frame(affine(1.7, 0, 0, 0, 1, 0))
     c.tile(1, 1)
