@@ -38,7 +38,9 @@ module mcr_prefilter (
   logic [9:0]  in_last_row;
   logic [10:0] in_width;
   logic [10:0] in_height;
+  logic [2:0]  in_base;
   logic [2:0]  row_buffer;
+  logic        start_waiting;
 
   // flush of the previous frame's last four rows
   logic        flush_active;
@@ -88,6 +90,11 @@ module mcr_prefilter (
   assign px_ready = accept || drop;
   assign abort = px_abort || framing_error;
 
+  // an abort ends the input frame only, the flush of the frame before goes on
+  logic kill;
+
+  assign kill = abort && in_active && !start_waiting;
+
   logic start;
   logic row_end;
   logic frame_end;
@@ -100,14 +107,13 @@ module mcr_prefilter (
   logic flush_issue;
   logic flush_row_end;
 
-  assign flush_issue = flush_active && !busy && !abort && !(accept && beat_reads);
+  assign flush_issue = flush_active && !busy && !(accept && beat_reads);
   assign flush_row_end = flush_issue && (flush_col == flush_last_col);
 
   // input frame
   always_ff @(posedge clk) begin
     if (rst) begin
-      in_active  <= 1'b0;
-      row_buffer <= '0;
+      in_active <= 1'b0;
     end else if (abort) begin
       in_active <= 1'b0;
     end else if (start) begin
@@ -115,8 +121,22 @@ module mcr_prefilter (
     end else if (frame_end) begin
       in_active <= 1'b0;
     end
-    if (!rst && row_end) begin
+  end
+
+  // an aborted frame gives its line buffers back, so the next frame meets the flush as it would have
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      row_buffer <= '0;
+    end else if (abort && in_active) begin
+      row_buffer <= in_base;
+    end else if (row_end) begin
       row_buffer <= row_buffer + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      in_base <= row_buffer;
     end
   end
 
@@ -140,7 +160,7 @@ module mcr_prefilter (
 
   // flush
   always_ff @(posedge clk) begin
-    if (rst || abort) begin
+    if (rst) begin
       flush_active <= 1'b0;
     end else if (frame_end) begin
       flush_active <= 1'b1;
@@ -185,13 +205,29 @@ module mcr_prefilter (
     end
   end
 
-  // frame events
+  // frame events; a frame is announced once the frame before has ended at the output
+  logic [1:0] open_frames;
+  logic [1:0] open_after_eof;
+  logic       announce;
+
+  assign announce = start_waiting && !abort && (open_after_eof == 2'd0);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      start_waiting <= 1'b0;
+    end else if (start) begin
+      start_waiting <= 1'b1;
+    end else if (announce || abort) begin
+      start_waiting <= 1'b0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       frame_start     <= 1'b0;
       frame_last_line <= 1'b0;
     end else begin
-      frame_start     <= start;
+      frame_start     <= announce;
       frame_last_line <= frame_end;
     end
   end
@@ -275,7 +311,7 @@ module mcr_prefilter (
   logic [63:0]      current_2;
 
   always_ff @(posedge clk) begin
-    if (rst || abort) begin
+    if (rst || kill) begin
       read_valid <= '0;
     end else begin
       read_valid <= {read_valid[1:0], issue};
@@ -333,7 +369,7 @@ module mcr_prefilter (
   logic [3:0][19:0] vertical_tag;
 
   always_ff @(posedge clk) begin
-    if (rst || abort) begin
+    if (rst || kill) begin
       vertical_valid <= '0;
     end else begin
       vertical_valid <= {vertical_valid[2:0], read_valid[2]};
@@ -356,7 +392,7 @@ module mcr_prefilter (
   mcr_prefilter_horizontal u_horizontal (
     .clk            (clk),
     .rst            (rst),
-    .kill           (abort),
+    .kill           (kill),
     .in_valid       (vertical_valid[3]),
     .in_pixels      (vertical),
     .in_first       (vertical_first[3]),
@@ -397,21 +433,18 @@ module mcr_prefilter (
     end
   end
 
-  // frames started and not yet ended at the output
-  logic [1:0] open_frames;
-  logic [1:0] open_after_eof;
-
+  // frames announced and not yet ended at the output
   assign open_after_eof = open_frames - 2'(flt_eof);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       open_frames <= '0;
       flt_abort   <= 1'b0;
-    end else if (abort) begin
+    end else if (kill) begin
       open_frames <= '0;
-      flt_abort   <= (open_after_eof != 2'd0);
+      flt_abort   <= 1'b1;
     end else begin
-      open_frames <= open_after_eof + 2'(start);
+      open_frames <= open_after_eof + 2'(frame_start);
       flt_abort   <= 1'b0;
     end
   end

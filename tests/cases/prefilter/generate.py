@@ -211,13 +211,25 @@ def resets():
     stream.frame(dropped, 10)
     stream.frame(angiogram(128, 72, 13), 11)
 
+    # pixel reset while the frame before is flushed: that frame completes, the new one is dropped unannounced
+    stream.frame(angiogram(1024, 64, 21), 15)
+    unannounced = angiogram(64, 64, 22)
+
+    def reset_in_flush():
+        for _ in range(RESET_LINES):
+            stream.line(1, 0xAA, 1, 0, pix_reset=1)
+        for _ in range(RELEASE_LINES):
+            stream.line(1, 0xBB, 0, 0)
+
+    stream.frame(unannounced, 0, stop_row=1, after_stop=reset_in_flush)
+    stream.frame(angiogram(128, 72, 23), 1)
+
     # both resets together, during the flush of the frame before
     stream.frame(angiogram(64, 64, 18), 12)
     both = angiogram(64, 64, 19)
 
     def both_resets():
-        stream.frame_starts += 1
-        stream.expect(both)
+        # the frame is not announced yet, so only the flushed frame is cut short
         stream.expected.append(KIND_RESET << 76)
         for _ in range(RESET_LINES):
             stream.line(1, 0x99, 1, 0, pix_reset=1, core_reset=1)
