@@ -71,8 +71,11 @@ module mcr_search_store (
   logic                 head_sof;
   logic                 head_eof;
   logic                 head_abort;
-  logic [10:0]          head_width;
-  logic [10:0]          head_height;
+  logic                 head_fits;
+  logic [9:0]           window_x_limit;
+  logic [9:0]           window_y_limit;
+  logic [9:0]           template_x_limit;
+  logic [9:0]           template_y_limit;
   logic [6:0]           head_tag;
   logic                 geometry_slot;
   logic                 geometry_active;
@@ -105,8 +108,11 @@ module mcr_search_store (
     .head_sof         (head_sof),
     .head_eof         (head_eof),
     .head_abort       (head_abort),
-    .head_width       (head_width),
-    .head_height      (head_height),
+    .head_fits             (head_fits),
+    .head_window_x_limit   (window_x_limit),
+    .head_window_y_limit   (window_y_limit),
+    .head_template_x_limit (template_x_limit),
+    .head_template_y_limit (template_y_limit),
     .head_tag         (head_tag),
     .geometry_slot    (geometry_slot),
     .geometry_active  (geometry_active),
@@ -175,6 +181,10 @@ module mcr_search_store (
   logic [7:0] window_slot;
   logic [7:0] pending;
 
+  logic       start_take;
+  logic       drop_take;
+  logic       drop_fire;
+
   // slot for a new frame
   logic start_has_slot;
   logic start_slot;
@@ -184,14 +194,12 @@ module mcr_search_store (
 
   // tracking decision at the first beat
   logic       sof_take;
-  logic       fits;
   logic [7:0] sof_capture;
   logic       sof_tracked;
   logic [7:0] sof_templates;
 
   assign sof_take      = head_sof & latched_valid;
-  assign fits          = (head_width >= 11'd80) & (head_height >= 11'd80);
-  assign sof_capture   = ctx_window_enable[latched_slot] & {8{fits}};
+  assign sof_capture   = ctx_window_enable[latched_slot] & {8{head_fits}};
   assign sof_tracked   = latched_has_slot & ~|(sof_capture & busy);
   assign sof_templates = latched_request & ~busy;
 
@@ -202,17 +210,6 @@ module mcr_search_store (
       head_tag = {current_open, current_tracked, current_slot, current_phase};
     end
   end
-
-  // clamped positions
-  logic [9:0] window_x_limit;
-  logic [9:0] window_y_limit;
-  logic [9:0] template_x_limit;
-  logic [9:0] template_y_limit;
-
-  assign window_x_limit   = 10'(head_width - 11'd80);
-  assign window_y_limit   = 10'(head_height - 11'd80);
-  assign template_x_limit = 10'(head_width - 11'd32);
-  assign template_y_limit = 10'(head_height - 11'd32);
 
   // settings at start of frame, positions clamped at the first beat
   always_ff @(posedge clk) begin
@@ -284,9 +281,6 @@ module mcr_search_store (
   assign end_template_left = end_templates & ~end_template_done;
 
   // frame records
-  logic       start_take;
-  logic       drop_take;
-  logic       drop_fire;
   logic [7:0] result_clear;
   logic [7:0] end_clear;
   logic [7:0] returned;

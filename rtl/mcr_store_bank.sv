@@ -22,19 +22,25 @@ module mcr_store_bank #(
   logic [7:0]  hold_address;
   logic [63:0] hold_data;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      hold_q <= 1'b0;
-    end else begin
-      hold_q <= SHARED & a_valid & b_valid;
+  if (SHARED) begin : g_hold
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        hold_q <= 1'b0;
+      end else begin
+        hold_q <= a_valid & b_valid;
+      end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    if (SHARED & a_valid & b_valid) begin
-      hold_address <= b_address;
-      hold_data    <= b_data;
+    always_ff @(posedge clk) begin
+      if (a_valid & b_valid) begin
+        hold_address <= b_address;
+        hold_data    <= b_data;
+      end
     end
+  end else begin : g_single
+    assign hold_q       = 1'b0;
+    assign hold_address = '0;
+    assign hold_data    = '0;
   end
 
   assign hold_valid = hold_q;

@@ -17,8 +17,11 @@ module mcr_store_capture (
   output logic                  head_sof,
   output logic                  head_eof,
   output logic                  head_abort,
-  output logic [10:0]           head_width,
-  output logic [10:0]           head_height,
+  output logic                  head_fits,
+  output logic [9:0]            head_window_x_limit,
+  output logic [9:0]            head_window_y_limit,
+  output logic [9:0]            head_template_x_limit,
+  output logic [9:0]            head_template_y_limit,
   input  logic [6:0]            head_tag,
 
   // geometry of the second stage's frame
@@ -49,7 +52,7 @@ module mcr_store_capture (
   // tag: [6] open, [5] tracked, [4] slot, [3:0] phase
   localparam int SOURCES = 16;
 
-  // first stage
+  // first stage, with the clamp limits of a new frame
   logic        valid_0;
   logic [31:0] data_0;
   logic [7:0]  col_0;
@@ -57,8 +60,6 @@ module mcr_store_capture (
   logic        sof_0;
   logic        eof_0;
   logic        abort_0;
-  logic [10:0] width_0;
-  logic [10:0] height_0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -81,16 +82,17 @@ module mcr_store_capture (
       row_0  <= flt_row;
     end
     if (flt_valid & flt_sof) begin
-      width_0  <= flt_width;
-      height_0 <= flt_height;
+      head_fits             <= (flt_width >= 11'd80) & (flt_height >= 11'd80);
+      head_window_x_limit   <= 10'(flt_width - 11'd80);
+      head_window_y_limit   <= 10'(flt_height - 11'd80);
+      head_template_x_limit <= 10'(flt_width - 11'd32);
+      head_template_y_limit <= 10'(flt_height - 11'd32);
     end
   end
 
   assign head_sof    = sof_0;
   assign head_eof    = eof_0;
   assign head_abort  = abort_0;
-  assign head_width  = width_0;
-  assign head_height = height_0;
 
   // squares for the template sums
   logic [3:0][15:0] square_1;
@@ -232,43 +234,19 @@ module mcr_store_capture (
     square_suffix[1] = square_suffix[2] + {2'b0, square_1[1]};
   end
 
-  logic [7:0][9:0]  pixel_part_1;
-  logic [7:0][17:0] square_part_1;
-
-  always_comb begin
-    for (int k = 0; k < 8; k++) begin
-      logic [1:0] s;
-      s = geometry_x[8+k][1:0];
-      unique case (sum_select_1[k])
-        2'd1: begin
-          pixel_part_1[k]  = pixel_total;
-          square_part_1[k] = square_total;
-        end
-        2'd2: begin
-          pixel_part_1[k]  = pixel_suffix[s];
-          square_part_1[k] = square_suffix[s];
-        end
-        2'd3: begin
-          pixel_part_1[k]  = pixel_prefix[s];
-          square_part_1[k] = square_prefix[s];
-        end
-        default: begin
-          pixel_part_1[k]  = '0;
-          square_part_1[k] = '0;
-        end
-      endcase
-    end
-  end
-
   // third stage
   logic                     valid_2;
   logic                     sof_2;
   logic [31:0]              data_2;
   logic [SOURCES-1:0]       complete_2;
   logic [SOURCES-1:0][1:0]  shift_2;
-  logic [7:0][9:0]          pixel_part_2;
-  logic [7:0][17:0]         square_part_2;
-  logic [7:0]               sum_enable_2;
+  logic [7:0][1:0]          sum_select_2;
+  logic [9:0]               pixel_total_2;
+  logic [3:0][9:0]          pixel_suffix_2;
+  logic [3:0][9:0]          pixel_prefix_2;
+  logic [17:0]              square_total_2;
+  logic [3:0][17:0]         square_suffix_2;
+  logic [3:0][17:0]         square_prefix_2;
   logic [SOURCES-1:0]       capture_2;
 
   always_ff @(posedge clk) begin
@@ -280,7 +258,7 @@ module mcr_store_capture (
       tail_tag     <= '0;
       complete_2   <= '0;
       tail_last    <= '0;
-      sum_enable_2 <= '0;
+      sum_select_2 <= '0;
       capture_2    <= '0;
     end else begin
       valid_2      <= valid_1;
@@ -291,9 +269,7 @@ module mcr_store_capture (
       complete_2   <= complete_1;
       tail_last    <= last_1;
       capture_2    <= geometry_enable & {SOURCES{valid_1}};
-      for (int k = 0; k < 8; k++) begin
-        sum_enable_2[k] <= (sum_select_1[k] != 2'd0);
-      end
+      sum_select_2 <= sum_select_1;
     end
   end
 
@@ -301,8 +277,12 @@ module mcr_store_capture (
     if (valid_1) begin
       data_2        <= data_1;
       shift_2       <= shift_1;
-      pixel_part_2  <= pixel_part_1;
-      square_part_2 <= square_part_1;
+      pixel_total_2   <= pixel_total;
+      pixel_suffix_2  <= pixel_suffix;
+      pixel_prefix_2  <= pixel_prefix;
+      square_total_2  <= square_total;
+      square_suffix_2 <= square_suffix;
+      square_prefix_2 <= square_prefix;
     end
   end
 
@@ -337,7 +317,34 @@ module mcr_store_capture (
     end
   end
 
-  // template sums, restarted by the first beat of a capture
+  // template sums: a whole beat, or the part of an edge beat inside the template
+  logic [7:0][9:0]  pixel_part_2;
+  logic [7:0][17:0] square_part_2;
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      unique case (sum_select_2[k])
+        2'd1: begin
+          pixel_part_2[k]  = pixel_total_2;
+          square_part_2[k] = square_total_2;
+        end
+        2'd2: begin
+          pixel_part_2[k]  = pixel_suffix_2[shift_2[8+k]];
+          square_part_2[k] = square_suffix_2[shift_2[8+k]];
+        end
+        2'd3: begin
+          pixel_part_2[k]  = pixel_prefix_2[shift_2[8+k]];
+          square_part_2[k] = square_prefix_2[shift_2[8+k]];
+        end
+        default: begin
+          pixel_part_2[k]  = '0;
+          square_part_2[k] = '0;
+        end
+      endcase
+    end
+  end
+
+  // restarted by the first beat of a capture
   always_ff @(posedge clk) begin
     if (rst) begin
       tpl_sum   <= '0;
@@ -347,7 +354,7 @@ module mcr_store_capture (
         if (sof_2 & capture_2[8+k]) begin
           tpl_sum[k]   <= {8'b0, pixel_part_2[k]};
           tpl_sumsq[k] <= {8'b0, square_part_2[k]};
-        end else if (sum_enable_2[k]) begin
+        end else if (sum_select_2[k] != 2'd0) begin
           tpl_sum[k]   <= tpl_sum[k] + {8'b0, pixel_part_2[k]};
           tpl_sumsq[k] <= tpl_sumsq[k] + {8'b0, square_part_2[k]};
         end
