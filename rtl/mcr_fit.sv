@@ -198,17 +198,14 @@ module mcr_fit
   logic [7:0]  usable;
   logic [7:0]  cardiac;
   logic [7:0]  diaphragm;
-  logic [3:0]  cardiac_count;
   logic [7:0]  first_dy;
 
   always_comb begin
-    cardiac_count = '0;
     first_dy = '0;
     for (int k = 0; k < 8; k++) begin
       usable[k] = complete[head][k] & stored[head][k][16] & ~stored[head][k][17] & ~stored[head][k][18];
       cardiac[k] = usable[k] & ~ctx_diaphragm[head][k] & (ctx_weight[head][k] != 8'd0);
       diaphragm[k] = usable[k] & ctx_diaphragm[head][k];
-      cardiac_count = cardiac_count + 4'(cardiac[k]);
     end
     for (int k = 7; k >= 0; k--) begin
       if (diaphragm[k]) begin
@@ -227,16 +224,44 @@ module mcr_fit
   logic [13:0] point_y;
   logic [13:0] point_u;
   logic [13:0] point_v;
-  logic [7:0]  point_dx;
-  logic [7:0]  point_dy;
 
-  assign point_dx = stored[fit_slot][point_index][7:0];
-  assign point_dy = stored[fit_slot][point_index][15:8];
-  assign point_weight = ctx_weight[fit_slot][point_index];
-  assign point_x = {2'b00, ctx_window_x[fit_slot][point_index], 2'b00} + 14'd160 + {{6{point_dx[7]}}, point_dx};
-  assign point_y = {2'b00, ctx_window_y[fit_slot][point_index], 2'b00} + 14'd160 + {{6{point_dy[7]}}, point_dy};
-  assign point_u = {2'b00, ctx_template_x[fit_slot][point_index], 2'b00} + 14'd64;
-  assign point_v = {2'b00, ctx_template_y[fit_slot][point_index], 2'b00} + 14'd64;
+  always_comb begin
+    point_count = '0;
+    for (int k = 0; k < 8; k++) begin
+      point_count = point_count + 4'(point_mask[k]);
+    end
+  end
+
+  // point fields take two register stages, select then add, and are read three cycles after the index moves
+  logic [9:0]  selected_wx;
+  logic [9:0]  selected_wy;
+  logic [9:0]  selected_tx;
+  logic [9:0]  selected_ty;
+  logic [7:0]  selected_dx;
+  logic [7:0]  selected_dy;
+  logic [7:0]  offset_x;
+  logic [7:0]  offset_y;
+
+  always_ff @(posedge clk) begin
+    selected_wx <= ctx_window_x[fit_slot][point_index];
+    selected_wy <= ctx_window_y[fit_slot][point_index];
+    selected_tx <= ctx_template_x[fit_slot][point_index];
+    selected_ty <= ctx_template_y[fit_slot][point_index];
+    selected_dx <= stored[fit_slot][point_index][7:0];
+    selected_dy <= stored[fit_slot][point_index][15:8];
+    point_weight <= ctx_weight[fit_slot][point_index];
+  end
+
+  // 160 + dx lies in 64 to 255, so it is added in eight bits
+  assign offset_x = selected_dx + 8'd160;
+  assign offset_y = selected_dy + 8'd160;
+
+  always_ff @(posedge clk) begin
+    point_x <= {2'b00, selected_wx, 2'b00} + 14'(offset_x);
+    point_y <= {2'b00, selected_wy, 2'b00} + 14'(offset_y);
+    point_u <= {2'b00, selected_tx, 2'b00} + 14'd64;
+    point_v <= {2'b00, selected_ty, 2'b00} + 14'd64;
+  end
 
   // solver
   logic                   solve_start;
@@ -278,7 +303,6 @@ module mcr_fit
       fit_slot <= 1'b0;
       fit_phase <= '0;
       point_mask <= '0;
-      point_count <= '0;
       resp_dy <= '0;
     end else begin
       case (state)
@@ -288,7 +312,6 @@ module mcr_fit
             fit_slot <= head;
             fit_phase <= phase[head];
             point_mask <= cardiac;
-            point_count <= cardiac_count;
             resp_dy <= cfg_resp_enable ? first_dy : 8'd0;
           end
         end

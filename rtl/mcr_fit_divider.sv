@@ -10,12 +10,13 @@ module mcr_fit_divider (
   output logic        [26:0] remainder
 );
 
-  localparam logic [1:0] IDLE = 2'd0;
-  localparam logic [1:0] SHIFT = 2'd1;
-  localparam logic [1:0] ROUND = 2'd2;
-  localparam logic [1:0] SIGN = 2'd3;
+  localparam logic [2:0] IDLE = 3'd0;
+  localparam logic [2:0] SHIFT = 3'd1;
+  localparam logic [2:0] ROUND = 3'd2;
+  localparam logic [2:0] LOWER = 3'd3;
+  localparam logic [2:0] UPPER = 3'd4;
 
-  logic [1:0]  state;
+  logic [2:0]  state;
   logic [5:0]  count;
   logic [55:0] work;
   logic [26:0] partial;
@@ -32,10 +33,15 @@ module mcr_fit_divider (
   assign trial = {1'b0, shifted} - {2'b00, denominator};
   assign fits = ~trial[28];
 
-  // halves go away from zero
-  logic round_up;
+  // halves go away from zero, and the sign is applied as invert and add one, so a negative
+  // quotient adds 1 - round_up to the inverted magnitude, in two halves
+  logic        round_up;
+  logic        increment;
+  logic        carry;
+  logic [28:0] lower_sum;
 
   assign round_up = rounding & ({partial, 1'b0} >= {1'b0, denominator});
+  assign lower_sum = {1'b0, work[27:0]} + 29'(increment);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -58,7 +64,10 @@ module mcr_fit_divider (
           end
         end
         ROUND: begin
-          state <= SIGN;
+          state <= LOWER;
+        end
+        LOWER: begin
+          state <= UPPER;
         end
         default: begin
           state <= IDLE;
@@ -84,10 +93,15 @@ module mcr_fit_divider (
         partial <= fits ? trial[26:0] : shifted[26:0];
       end
       ROUND: begin
-        work <= work + 56'(round_up);
+        work <= negative ? ~work : work;
+        increment <= negative ^ round_up;
+      end
+      LOWER: begin
+        work[27:0] <= lower_sum[27:0];
+        carry <= lower_sum[28];
       end
       default: begin
-        work <= negative ? 56'(-work) : work;
+        work[55:28] <= work[55:28] + 28'(carry);
       end
     endcase
   end

@@ -128,11 +128,12 @@ module mcr_fit_solver
   endfunction
 
   logic [7:0]   pc;
+  logic [7:0]   rom_pc;
   instruction_t word;
 
   // microcode
   always_comb begin
-    case (pc)
+    case (rom_pc)
       // weighted sums
       8'd0: word = code(OP_MOV, S, ZERO, ZERO, 8'd0);
       8'd1: word = code(OP_MOV, RX, ZERO, ZERO, 8'd0);
@@ -142,13 +143,13 @@ module mcr_fit_solver
       8'd5: word = code(OP_PINIT, ZERO, ZERO, ZERO, 8'd0);
       8'd6: word = code(OP_PNEXT, ZERO, ZERO, ZERO, CENTROID);
       8'd7: word = code(OP_ADD, S, S, W, 8'd0);
-      8'd8: word = code(OP_MUL, T1, W, X, 8'd0);
+      8'd8: word = code(OP_MUL, T1, X, W, 8'd0);
       8'd9: word = code(OP_ADD, RX, RX, T1, 8'd0);
-      8'd10: word = code(OP_MUL, T1, W, Y, 8'd0);
+      8'd10: word = code(OP_MUL, T1, Y, W, 8'd0);
       8'd11: word = code(OP_ADD, RY, RY, T1, 8'd0);
-      8'd12: word = code(OP_MUL, T1, W, U, 8'd0);
+      8'd12: word = code(OP_MUL, T1, U, W, 8'd0);
       8'd13: word = code(OP_ADD, RU, RU, T1, 8'd0);
-      8'd14: word = code(OP_MUL, T1, W, V, 8'd0);
+      8'd14: word = code(OP_MUL, T1, V, W, 8'd0);
       8'd15: word = code(OP_ADD, RV, RV, T1, 8'd0);
       8'd16: word = code(OP_JMP, ZERO, ZERO, ZERO, SUMS);
 
@@ -193,7 +194,7 @@ module mcr_fit_solver
       8'd50: word = code(OP_SUB, YC, Y, RY, 8'd0);
       8'd51: word = code(OP_SUB, UC, U, RU, 8'd0);
       8'd52: word = code(OP_SUB, VC, V, RV, 8'd0);
-      8'd53: word = code(OP_MUL, T2, W, XC, 8'd0);
+      8'd53: word = code(OP_MUL, T2, XC, W, 8'd0);
       8'd54: word = code(OP_MUL, T1, T2, XC, 8'd0);
       8'd55: word = code(OP_ADD, PXX, PXX, T1, 8'd0);
       8'd56: word = code(OP_MUL, T1, T2, YC, 8'd0);
@@ -202,7 +203,7 @@ module mcr_fit_solver
       8'd59: word = code(OP_ADD, PXU, PXU, T1, 8'd0);
       8'd60: word = code(OP_MUL, T1, T2, VC, 8'd0);
       8'd61: word = code(OP_ADD, PXV, PXV, T1, 8'd0);
-      8'd62: word = code(OP_MUL, T2, W, YC, 8'd0);
+      8'd62: word = code(OP_MUL, T2, YC, W, 8'd0);
       8'd63: word = code(OP_MUL, T1, T2, YC, 8'd0);
       8'd64: word = code(OP_ADD, PYY, PYY, T1, 8'd0);
       8'd65: word = code(OP_MUL, T1, T2, UC, 8'd0);
@@ -320,22 +321,22 @@ module mcr_fit_solver
       // update against the old entry
       8'd164: word = code(OP_SUB, T1, PXU, OLDA, 8'd0);
       8'd165: word = code(OP_SHR, T1, T1, KSH, 8'd0);
-      8'd166: word = code(OP_ADD, PXU, OLDA, T1, 8'd0);
+      8'd166: word = code(OP_ADD, PXU, T1, OLDA, 8'd0);
       8'd167: word = code(OP_SUB, T1, PYU, OLDB, 8'd0);
       8'd168: word = code(OP_SHR, T1, T1, KSH, 8'd0);
-      8'd169: word = code(OP_ADD, PYU, OLDB, T1, 8'd0);
+      8'd169: word = code(OP_ADD, PYU, T1, OLDB, 8'd0);
       8'd170: word = code(OP_SUB, T1, PXX, OLDC, 8'd0);
       8'd171: word = code(OP_SHR, T1, T1, KSH, 8'd0);
-      8'd172: word = code(OP_ADD, PXX, OLDC, T1, 8'd0);
+      8'd172: word = code(OP_ADD, PXX, T1, OLDC, 8'd0);
       8'd173: word = code(OP_SUB, T1, PXV, OLDD, 8'd0);
       8'd174: word = code(OP_SHR, T1, T1, KSH, 8'd0);
-      8'd175: word = code(OP_ADD, PXV, OLDD, T1, 8'd0);
+      8'd175: word = code(OP_ADD, PXV, T1, OLDD, 8'd0);
       8'd176: word = code(OP_SUB, T1, PYV, OLDE, 8'd0);
       8'd177: word = code(OP_SHR, T1, T1, KSH, 8'd0);
-      8'd178: word = code(OP_ADD, PYV, OLDE, T1, 8'd0);
+      8'd178: word = code(OP_ADD, PYV, T1, OLDE, 8'd0);
       8'd179: word = code(OP_SUB, T1, PYY, OLDF, 8'd0);
       8'd180: word = code(OP_SHR, T1, T1, KSH, 8'd0);
-      8'd181: word = code(OP_ADD, PYY, OLDF, T1, 8'd0);
+      8'd181: word = code(OP_ADD, PYY, T1, OLDF, 8'd0);
       default: word = code(OP_END, ZERO, ZERO, ZERO, 8'd0);
     endcase
   end
@@ -347,6 +348,7 @@ module mcr_fit_solver
   localparam logic [2:0] EXECUTE = 3'd3;
   localparam logic [2:0] WAIT = 3'd4;
   localparam logic [2:0] WRITE = 3'd5;
+  localparam logic [2:0] DECODE = 3'd6;
 
   logic [2:0]               state;
   instruction_t             current;
@@ -381,45 +383,58 @@ module mcr_fit_solver
   assign old_e = old_entry[43:26];
   assign old_f = old_entry[25:0];
 
-  // operand sources
-  function automatic logic signed [WIDTH-1:0] source(logic [5:0] select);
-    logic signed [WIDTH-1:0] value;
+  // operand sources, registers on both ports and the rest split between them
+  function automatic logic signed [WIDTH-1:0] register_value(logic [5:0] select);
     if (select < 6'(WIDE_COUNT)) begin
-      value = wide[select[3:0]];
+      return wide[select[3:0]];
     end else if (select < 6'(WIDE_COUNT + NARROW_COUNT)) begin
-      value = WIDTH'($signed(narrow[4'(select - 6'(WIDE_COUNT))]));
-    end else begin
-      case (select)
-        W: value = WIDTH'(point_weight);
-        X: value = WIDTH'(point_x);
-        Y: value = WIDTH'(point_y);
-        U: value = WIDTH'(point_u);
-        V: value = WIDTH'(point_v);
-        REM: value = WIDTH'(divide_remainder);
-        THR: value = WIDTH'(det_threshold);
-        KSH: value = WIDTH'(update_shift);
-        DY: value = WIDTH'(resp_dy);
-        SCX: value = WIDTH'(resp_scale_x);
-        SCY: value = WIDTH'(resp_scale_y);
-        OLDA: value = WIDTH'(old_a);
-        OLDB: value = WIDTH'(old_b);
-        OLDC: value = WIDTH'(old_c);
-        OLDD: value = WIDTH'(old_d);
-        OLDE: value = WIDTH'(old_e);
-        OLDF: value = WIDTH'(old_f);
-        C2: value = WIDTH'(2);
-        C4: value = WIDTH'(4);
-        C14: value = WIDTH'(14);
-        C16: value = WIDTH'(16);
-        C18: value = WIDTH'(18);
-        C25: value = WIDTH'(25);
-        C26: value = WIDTH'(26);
-        C42: value = WIDTH'(42);
-        ONE: value = WIDTH'(16384);
-        default: value = '0;
-      endcase
+      return WIDTH'($signed(narrow[narrow_index(select)]));
     end
-    return value;
+    return '0;
+  endfunction
+
+  function automatic logic [3:0] narrow_index(logic [5:0] select);
+    logic [5:0] offset;
+    offset = select - 6'(WIDE_COUNT);
+    return (offset < 6'(NARROW_COUNT)) ? offset[3:0] : 4'd0;
+  endfunction
+
+  function automatic logic signed [WIDTH-1:0] source_a(logic [5:0] select);
+    case (select)
+      X: return WIDTH'(point_x);
+      Y: return WIDTH'(point_y);
+      U: return WIDTH'(point_u);
+      V: return WIDTH'(point_v);
+      REM: return WIDTH'(divide_remainder);
+      THR: return WIDTH'(det_threshold);
+      DY: return WIDTH'(resp_dy);
+      ONE: return WIDTH'(16384);
+      default: return register_value(select);
+    endcase
+  endfunction
+
+  function automatic logic signed [WIDTH-1:0] source_b(logic [5:0] select);
+    case (select)
+      W: return WIDTH'(point_weight);
+      KSH: return WIDTH'(update_shift);
+      SCX: return WIDTH'(resp_scale_x);
+      SCY: return WIDTH'(resp_scale_y);
+      OLDA: return WIDTH'(old_a);
+      OLDB: return WIDTH'(old_b);
+      OLDC: return WIDTH'(old_c);
+      OLDD: return WIDTH'(old_d);
+      OLDE: return WIDTH'(old_e);
+      OLDF: return WIDTH'(old_f);
+      C2: return WIDTH'(2);
+      C4: return WIDTH'(4);
+      C14: return WIDTH'(14);
+      C16: return WIDTH'(16);
+      C18: return WIDTH'(18);
+      C25: return WIDTH'(25);
+      C26: return WIDTH'(26);
+      C42: return WIDTH'(42);
+      default: return register_value(select);
+    endcase
   endfunction
 
   assign multiply_start = (state == EXECUTE) && (current.op == OP_MUL);
@@ -536,6 +551,9 @@ module mcr_fit_solver
           end
         end
         FETCH: begin
+          state <= DECODE;
+        end
+        DECODE: begin
           state <= READ;
         end
         READ: begin
@@ -585,13 +603,15 @@ module mcr_fit_solver
   end
 
   // instruction, operands and flags
+
+  // the decode has its own copy of pc, a cycle late, and the instruction register follows it without
+  // an enable, because pc only moves on the way into FETCH and current is first read in READ
   always_ff @(posedge clk) begin
-    if (state == FETCH) begin
-      current <= word;
-    end
+    rom_pc <= pc;
+    current <= word;
     if (state == READ) begin
-      operand_a <= source(current.a);
-      operand_b <= source(current.b);
+      operand_a <= source_a(current.a);
+      operand_b <= source_b(current.b);
     end
     if (state == EXECUTE) begin
       result <= alu;
@@ -632,7 +652,7 @@ module mcr_fit_solver
       if (current.dst < 6'(WIDE_COUNT)) begin
         wide[current.dst[3:0]] <= result;
       end else begin
-        narrow[4'(current.dst - 6'(WIDE_COUNT))] <= result[NARROW-1:0];
+        narrow[narrow_index(current.dst)] <= result[NARROW-1:0];
       end
     end
   end
