@@ -280,6 +280,8 @@ module mcr_warp
   logic                fetch_busy;
   logic                fetch_start;
   logic                fetch_buffer;
+  logic                fetch_pick;
+  logic                fetch_ready;
   logic                fill_busy;
   logic                fill_start;
   logic                fill_done;
@@ -530,8 +532,6 @@ module mcr_warp
   );
 
   // fetch takes the oldest job whose addresses are not sent
-  logic fetch_pick;
-  logic fetch_ready;
 
   always_comb begin
     fetch_pick  = queue_head;

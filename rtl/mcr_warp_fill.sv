@@ -90,6 +90,11 @@ module mcr_warp_fill (
   logic [127:0]  slot_data;
   logic          last_beat;
   logic          last_row;
+  logic          pair_bit;
+  logic [3:0]    pair_address;
+
+  assign pair_bit     = row[1];
+  assign pair_address = row[5:2];
 
   assign fetched   = rows_any & cols_any & (7'(row) >= row_first) & (7'(row) <= row_last) & (beat >= beat_first) & (beat <= beat_last);
   assign ready     = ~fetched | (count != 2'd0);
@@ -189,12 +194,8 @@ module mcr_warp_fill (
 
   // words of a row pair, copy A at quad alignment and copy B two pixels on
   logic [127:0] even_data;
-  logic         pair_bit;
-  logic [3:0]   pair_address;
 
-  assign even_data    = even_row[beat];
-  assign pair_bit     = row[1];
-  assign pair_address = row[5:2];
+  assign even_data = even_row[beat];
 
   always_comb begin
     write_enable  = '0;

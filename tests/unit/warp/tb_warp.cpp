@@ -176,7 +176,7 @@ int main(int argc, char** argv) {
       output_beat = 0;
       next_request = next_output;
       pending_latency = -1;
-      ready_at = cycle + 20;
+      ready_at = cycle;
       // every later tile starts a frame again
       if (next_request < tiles.size()) tiles[next_request].first = 1;
     }
