@@ -39,7 +39,10 @@ module corr_store (
 
   always_ff @(posedge clk) begin
     rd_data_valid <= 1'b0;
-    if (!rst) begin
+    if (rst) begin
+      pending_data.delete();
+      pending_time.delete();
+    end else begin
       if (rd_valid && rd_ready) begin
         longint latency;
         longint due;

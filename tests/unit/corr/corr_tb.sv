@@ -211,6 +211,31 @@ module corr_tb;
       $fclose(file);
     end
 
+    // a reset in the middle of a job, then a job that must run as from idle
+    file = $fopen({cases_dir, "/expected.txt"}, "r");
+    void'($fscanf(file, "%s %d %d %d %d %d %d %d", name, st, st2, found, dx, dy, edge_x, edge_y));
+    $fclose(file);
+    $readmemh({cases_dir, "/", name, ".hex"}, store.memory);
+    random_timing = 1'b1;
+    job_window = 3'd5;
+    tpl_sum[5] = 18'(st);
+    tpl_sumsq[5] = 26'(st2);
+    job_valid = 1'b1;
+    @(posedge clk);
+    #0.1;
+    job_valid = 1'b0;
+    repeat (expected_cycles / 3) @(posedge clk);
+    #0.1;
+    rst = 1'b1;
+    repeat (4) @(posedge clk);
+    #0.1;
+    rst = 1'b0;
+    if (!job_ready || rd_valid || res_valid) begin
+      $display("BENCH FAIL array not idle after reset");
+      errors++;
+    end
+    run_case(0, 1'b0);
+
     if (job == 0 || expected_cycles < 0) begin
       errors++;
     end
