@@ -1,0 +1,47 @@
+# Atikokan-MCR block build
+BUILD ?= build/mcr
+RTL_DIR ?= rtl
+THREADS ?= 6
+ROOT := $(CURDIR)
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_SOURCE ?= $(FLOW_HOME)/platforms/asap7
+PLATFORM_DIR := $(abspath $(BUILD))/platform/asap7
+STAMPS := $(BUILD)/stamps
+EARLY_OUT ?= build/signoff-early
+
+RTL_FILES := $(RTL_DIR)/mcr_pkg.sv $(filter-out $(RTL_DIR)/mcr_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
+
+.PHONY: all platform synth floorplan place early check-floorplan picture clean FORCE
+all: place
+
+# the seven-metal platform
+platform: $(STAMPS)/platform.done
+
+$(STAMPS)/platform.inputs: FORCE
+	@scripts/stamp.sh $@ $(PLATFORM_SOURCE) -- flow/trim_platform.py $(PLATFORM_SOURCE)/lef/asap7_tech_1x_201209.lef
+
+$(STAMPS)/platform.done: $(STAMPS)/platform.inputs
+	@mkdir -p $(BUILD)
+	python3 flow/trim_platform.py $(PLATFORM_SOURCE) $(PLATFORM_DIR) > $(BUILD)/platform.log
+	touch $@
+
+include tools/flow.mk
+
+synth: $(BUILD)/synth/mcr.v
+floorplan: $(BUILD)/floorplan/mcr.def
+place: $(BUILD)/place/mcr.def
+
+early: $(BUILD)/place/mcr.def
+	signoff run signoff/mcr.toml -j $(THREADS) --early $(BUILD)/place/mcr.def --out $(EARLY_OUT)
+
+check-floorplan: $(BUILD)/place/mcr.def
+	python3 scripts/check_floorplan.py --def $(BUILD)/place/mcr.def --outline $(BUILD)/floorplan/outline.json \
+		--config flow/config.mk --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+		--macro-lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef --reports $(BUILD)/place
+
+picture: $(BUILD)/place/mcr.def
+	QT_QPA_PLATFORM=offscreen MCR_PLATFORM=$(PLATFORM_DIR) MCR_DEF=$(abspath $(BUILD))/place/mcr.def \
+		MCR_IMAGE=$(ROOT)/runs/mcr_placed.png openroad -threads $(THREADS) -exit flow/picture.tcl
+
+clean:
+	rm -rf $(BUILD)
