@@ -184,49 +184,47 @@ module mcr_warp
   logic [20:0]         step_v;
   logic [20:0]         row_step_u;
   logic [20:0]         row_step_v;
-  logic [20:0]         a_28;
-  logic [20:0]         d_28;
-  logic signed [22:0]  a_31;
-  logic signed [22:0]  b_31;
-  logic signed [22:0]  d_31;
-  logic signed [22:0]  e_31;
-  logic signed [31:0]  u_low_offset;
-  logic signed [31:0]  u_high_offset;
-  logic signed [31:0]  v_low_offset;
-  logic signed [31:0]  v_high_offset;
+  logic signed [18:0]  u_low_sum;
+  logic signed [18:0]  u_high_sum;
+  logic signed [18:0]  v_low_sum;
+  logic signed [18:0]  v_high_sum;
+  logic signed [23:0]  u_low_offset;
+  logic signed [23:0]  u_high_offset;
+  logic signed [23:0]  v_low_offset;
+  logic signed [23:0]  v_high_offset;
   logic [31:0]         plane_low;
   logic [31:0]         plane_high;
   logic [31:0]         plane;
 
+  assign offset_u[1] = 21'(coef_a);
+  assign offset_u[2] = 21'(coef_a) <<< 1;
+  assign offset_v[1] = 21'(coef_d);
+  assign offset_v[2] = 21'(coef_d) <<< 1;
+  assign step_u      = 21'(coef_a) <<< 2;
+  assign step_v      = 21'(coef_d) <<< 2;
+
   always_ff @(posedge clk) begin
     if (latch_step == 3'd1) begin
-      offset_u[1] <= 21'(coef_a);
-      offset_u[2] <= 21'(coef_a) <<< 1;
       offset_u[3] <= 21'(coef_a) + (21'(coef_a) <<< 1);
-      offset_v[1] <= 21'(coef_d);
-      offset_v[2] <= 21'(coef_d) <<< 1;
       offset_v[3] <= 21'(coef_d) + (21'(coef_d) <<< 1);
-      step_u      <= 21'(coef_a) <<< 2;
-      step_v      <= 21'(coef_d) <<< 2;
-      a_28        <= (21'(coef_a) <<< 5) - (21'(coef_a) <<< 2);
-      d_28        <= (21'(coef_d) <<< 5) - (21'(coef_d) <<< 2);
-      a_31        <= (23'(coef_a) <<< 5) - 23'(coef_a);
-      b_31        <= (23'(coef_b) <<< 5) - 23'(coef_b);
-      d_31        <= (23'(coef_d) <<< 5) - 23'(coef_d);
-      e_31        <= (23'(coef_e) <<< 5) - 23'(coef_e);
+      row_step_u  <= 21'(coef_b) - (21'(coef_a) <<< 5) + (21'(coef_a) <<< 2);
+      row_step_v  <= 21'(coef_e) - (21'(coef_d) <<< 5) + (21'(coef_d) <<< 2);
+      u_low_sum   <= 19'(coef_a[17] ? coef_a : 18'sd0) + 19'(coef_b[17] ? coef_b : 18'sd0);
+      u_high_sum  <= 19'(coef_a[17] ? 18'sd0 : coef_a) + 19'(coef_b[17] ? 18'sd0 : coef_b);
+      v_low_sum   <= 19'(coef_d[17] ? coef_d : 18'sd0) + 19'(coef_e[17] ? coef_e : 18'sd0);
+      v_high_sum  <= 19'(coef_d[17] ? 18'sd0 : coef_d) + 19'(coef_e[17] ? 18'sd0 : coef_e);
       plane_low   <= (phase_q[0] ? phase_stride : 32'd0) + (phase_q[1] ? phase_stride << 1 : 32'd0);
       plane_high  <= (phase_q[2] ? phase_stride << 2 : 32'd0) + (phase_q[3] ? phase_stride << 3 : 32'd0);
     end
   end
 
+  // bounding box offsets, 31 times the sums
   always_ff @(posedge clk) begin
     if (latch_step == 3'd2) begin
-      row_step_u    <= 21'(coef_b) - a_28;
-      row_step_v    <= 21'(coef_e) - d_28;
-      u_low_offset  <= 32'(a_31[22] ? a_31 : 23'sd0) + 32'(b_31[22] ? b_31 : 23'sd0);
-      u_high_offset <= 32'(a_31[22] ? 23'sd0 : a_31) + 32'(b_31[22] ? 23'sd0 : b_31);
-      v_low_offset  <= 32'(d_31[22] ? d_31 : 23'sd0) + 32'(e_31[22] ? e_31 : 23'sd0);
-      v_high_offset <= 32'(d_31[22] ? 23'sd0 : d_31) + 32'(e_31[22] ? 23'sd0 : e_31);
+      u_low_offset  <= (24'(u_low_sum) <<< 5) - 24'(u_low_sum);
+      u_high_offset <= (24'(u_high_sum) <<< 5) - 24'(u_high_sum);
+      v_low_offset  <= (24'(v_low_sum) <<< 5) - 24'(v_low_sum);
+      v_high_offset <= (24'(v_high_sum) <<< 5) - 24'(v_high_sum);
       plane         <= base + plane_low + plane_high;
     end
   end
@@ -506,10 +504,10 @@ module mcr_warp
     .coef_d        (coef_d),
     .coef_e        (coef_e),
     .coef_f        (coef_f),
-    .u_low_offset  (u_low_offset),
-    .u_high_offset (u_high_offset),
-    .v_low_offset  (v_low_offset),
-    .v_high_offset (v_high_offset),
+    .u_low_offset  (32'(u_low_offset)),
+    .u_high_offset (32'(u_high_offset)),
+    .v_low_offset  (32'(v_low_offset)),
+    .v_high_offset (32'(v_high_offset)),
     .width         (width),
     .height        (height),
     .plane         (plane),

@@ -89,18 +89,27 @@ module mcr_warp_setup (
     end
   end
 
-  // bounding box
-  logic signed [31:0] u_low;
-  logic signed [31:0] u_high;
-  logic signed [31:0] v_low;
-  logic signed [31:0] v_high;
+  // bounding box, whole pixels
+  logic signed [31:0] u_low_sum;
+  logic signed [31:0] u_high_sum;
+  logic signed [31:0] v_low_sum;
+  logic signed [31:0] v_high_sum;
+  logic signed [17:0] u_low;
+  logic signed [17:0] u_high;
+  logic signed [17:0] v_low;
+  logic signed [17:0] v_high;
+
+  assign u_low_sum  = u_origin + u_low_offset;
+  assign u_high_sum = u_origin + u_high_offset;
+  assign v_low_sum  = v_origin + v_low_offset;
+  assign v_high_sum = v_origin + v_high_offset;
 
   always_ff @(posedge clk) begin
     if (step == 5'd3) begin
-      u_low  <= u_origin + u_low_offset;
-      u_high <= u_origin + u_high_offset;
-      v_low  <= v_origin + v_low_offset;
-      v_high <= v_origin + v_high_offset;
+      u_low  <= u_low_sum[31:14];
+      u_high <= u_high_sum[31:14];
+      v_low  <= v_low_sum[31:14];
+      v_high <= v_high_sum[31:14];
     end
   end
 
@@ -112,10 +121,10 @@ module mcr_warp_setup (
 
   always_ff @(posedge clk) begin
     if (step == 5'd4) begin
-      u_base   <= {u_low[31:18], 4'b0000};
-      v_base   <= v_low[31:14];
-      u_extent <= 19'(u_high[31:14]) + 19'sd1 - 19'({u_low[31:18], 4'b0000});
-      v_extent <= 19'(v_high[31:14]) + 19'sd1 - 19'(v_low[31:14]);
+      u_base   <= {u_low[17:4], 4'b0000};
+      v_base   <= v_low;
+      u_extent <= 19'(u_high) + 19'sd1 - 19'({u_low[17:4], 4'b0000});
+      v_extent <= 19'(v_high) + 19'sd1 - 19'(v_low);
     end
   end
 
