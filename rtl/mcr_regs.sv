@@ -69,19 +69,23 @@ module mcr_regs
   localparam int A_LSB     = B_LSB + LINEAR_WIDTH;
   localparam int VALID_BIT = A_LSB + LINEAR_WIDTH;
 
-  // core reset as seen in the lite domain
-  // The raw core_rst blocks the port at once when it asserts. Its release
-  // reaches the port only through core_rst_seen, which changes on a lite
-  // edge, so the ready outputs never change at a core edge between two
-  // lite edges. core_rst_seen follows core_rst every cycle and has no reset.
-  logic core_rst_seen;
+  // core reset in the lite domain
+  // The core reset gets a reset synchronizer of its own on lite_clk. It
+  // blocks the port at once when it asserts and releases it on a lite edge,
+  // and no core_clk path reaches the port outputs.
+  logic core_running;
+  logic core_rst_lite;
   logic port_blocked;
 
-  always_ff @(posedge lite_clk) begin
-    core_rst_seen <= core_rst;
-  end
+  assign core_running = ~core_rst;
 
-  assign port_blocked = lite_rst | core_rst | core_rst_seen;
+  mcr_reset_sync u_core_reset_lite (
+    .clk    (lite_clk),
+    .arst_n (core_running),
+    .rst    (core_rst_lite)
+  );
+
+  assign port_blocked = lite_rst | core_rst_lite;
 
   // write address and data
   logic        aw_held;

@@ -268,6 +268,7 @@ module mcr_regs_tb;
   logic [31:0] seen_rdata;
   logic port_allowed;
   logic core_rst_last;
+  logic core_rst_before_last;
 
   always @(posedge lite_clk) begin
     hs_aw      <= awvalid & awready;
@@ -280,11 +281,12 @@ module mcr_regs_tb;
     seen_rdata <= rdata;
   end
 
-  // The port may accept at an edge when the lite reset is low and the core
-  // reset was low at this edge and at the one before.
+  // The port may accept at a lite edge when the lite reset is low and the
+  // core reset was low at this edge and at the two before.
   always @(posedge lite_clk) begin
-    port_allowed  <= !lite_rst && !core_rst && !core_rst_last;
-    core_rst_last <= core_rst;
+    port_allowed         <= !lite_rst && !core_rst && !core_rst_last && !core_rst_before_last;
+    core_rst_last        <= core_rst;
+    core_rst_before_last <= core_rst_last;
   end
 
   // port rules in reset
@@ -990,7 +992,9 @@ module mcr_regs_tb;
     awvalid = 1'b0;
     wvalid  = 1'b0;
     arvalid = 1'b0;
-    if (taken_edge != expected_edge) begin
+    if (expected_edge < 0) begin
+      fail($sformatf("first access taken at lite edge %0d, before the port was allowed to accept", taken_edge));
+    end else if (taken_edge != expected_edge) begin
       fail($sformatf("first access taken at lite edge %0d, expected %0d", taken_edge, expected_edge));
     end
     while (!hs_b) tick();
