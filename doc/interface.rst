@@ -1,6 +1,6 @@
-=====================
+======================
 Atikokan-MCR interface
-=====================
+======================
 
 Atikokan-MCR takes live frames on a pixel stream, is configured and read
 through an AXI4-Lite register port, fetches roadmap pixels over an AXI4 read
@@ -461,10 +461,12 @@ the first cycle after the reset is accepted at the third ``lite_clk`` rising
 edge after ``lite_rst_n`` rises.
 
 After ``core_rst_n`` rises, the core reset ends at the second ``core_clk``
-rising edge. The register port stays blocked until the first ``lite_clk``
-rising edge after that and accepts from the next one. The ready outputs
-therefore change only at ``lite_clk`` rising edges, except that a core reset
-assertion drops them at once.
+rising edge. The register file holds its own copy of the core reset, which
+asserts with it at once and is released through two flip-flops on
+``lite_clk``. The port is therefore ready from the second ``lite_clk`` rising
+edge after the core reset ends and accepts from the third. The ready outputs
+change only at ``lite_clk`` rising edges, except that the assertion of either
+reset drops them at once.
 
 An address or data accepted before a core reset, and not yet carried out, is
 carried out with its response in the first ``lite_clk`` cycle in which the
