@@ -25,6 +25,8 @@ def window_from_pixels(x, y, u, v, weight=128, diaphragm=0):
     wy = (y - 160) // 4 - 1
     dy = y - 160 - 4 * wy
     assert (u - 64) % 4 == 0 and (v - 64) % 4 == 0
+    assert 0 <= wx <= 1023 and 0 <= wy <= 1023
+    assert 0 <= (u - 64) // 4 <= 1023 and 0 <= (v - 64) // 4 <= 1023
     return fit.Window(complete=1, found=1, dx=dx, dy=dy, wx=wx, wy=wy,
                       tx=(u - 64) // 4, ty=(v - 64) // 4, weight=weight, diaphragm=diaphragm)
 
@@ -204,6 +206,24 @@ def bookkeeping():
     case.write()
 
 
+def saturation():
+    case = Case("saturation")
+    regs = fit.Registers()
+    points = [(400, 400), (420, 400), (400, 420), (424, 424)]
+    windows = pad(affine_points(points, 10.0, 0.0, -3900, 0.0, -10.0, 4300))
+    new, status, solution = case.frame(windows, regs, phase=10)
+    assert status.case == fit.CASE_AFFINE
+    assert new.a == (1 << 17) - 1 and new.e == -(1 << 17), new
+    # offsets beyond 26 bits
+    windows = pad(affine_points([(100, 100), (400, 120), (120, 400)], 1.0, 0.0, 500, 0.0, 1.0, 500))
+    regs = fit.Registers(resp_enable=1, resp_scale_x=32767, resp_scale_y=-32768)
+    windows[3] = window_from_pixels(4 * 500, 4 * 500, 4 * 500, 4 * 500, diaphragm=1)
+    windows[3].dy = 95
+    new, status, _ = case.frame(windows, regs, phase=10)
+    assert new.c == (1 << 25) - 1 and new.f == -(1 << 25), new
+    case.write()
+
+
 def random_frames():
     rng = random.Random(7)
     case = Case("random")
@@ -235,4 +255,5 @@ if __name__ == "__main__":
     repeated_update()
     respiratory()
     bookkeeping()
+    saturation()
     random_frames()
