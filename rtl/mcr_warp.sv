@@ -167,6 +167,12 @@ module mcr_warp
       coef_d       <= pt_entry[61:44];
       coef_e       <= pt_entry[43:26];
       coef_f       <= pt_entry[25:0];
+    end
+  end
+
+  // settings are taken in the cycle of acceptance, the entry one cycle later
+  always_ff @(posedge clk) begin
+    if (request_fire & s_req_first) begin
       width        <= cfg_width;
       height       <= cfg_height;
       base         <= cfg_roadmap_base;
