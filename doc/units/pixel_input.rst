@@ -154,5 +154,5 @@ and the read side its pointer, its synchronizer and its output register.
 
 The minimum low time of ``pix_rst_n`` and of ``core_rst_n`` is therefore two
 ``pix_clk`` plus three ``core_clk`` cycles, 11.42 + 2.14 = 13.56 ns. The
-unit bench applies every reset for three ``pix_clk`` cycles (17.13 ns), which
-is the shortest that its stream of one line a pixel cycle can give.
+pre-filter unit bench applies resets of exactly this length at sixteen phases
+of ``pix_clk``, and resets of three ``pix_clk`` cycles elsewhere.

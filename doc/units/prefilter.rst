@@ -309,12 +309,19 @@ cases are:
   mid-frame with the next start of frame in the first cycle taken, a pixel
   reset followed by a start of frame one cycle too early, a pixel reset during
   the flush of a 1,024-wide frame with the next frame in its first lines, and
-  both resets together during a flush.
+  both resets together during a flush;
+* reset_phases: sixteen resets of exactly 13.56 ns, pixel and core in turn,
+  in mid-frame with the stream going on, each at another phase of
+  ``pix_clk`` (steps of 373 ps), each followed by a frame that must be exact;
+* overrun: a 64 x 64 frame right after a 1,024 x 64 frame, past the narrowing
+  limit, which must give one ``evt_fifo_overrun``, abort the narrow frame and
+  leave the next frame exact.
 
-Each case also checks the counts of ``frame_start`` and ``frame_last_line``,
-that no beat is lost, and that neither unit gives a beat in reset. Three
+Each case also checks the counts of ``frame_start``, ``frame_last_line`` and
+``evt_fifo_overrun``, and that neither unit gives a beat in reset. Three
 changes to the RTL were seen to fail the bench: a wrong CSD digit in c(4),
 the flush gate removed (narrowing fails), and the row pointer not returned
-after an abort (resets fails). Not covered yet: a reset of exactly 13.56 ns,
-resets in each ``pix_clk`` cycle of a FIFO transfer, an overrun, and the
-narrowing limit itself.
+after an abort (resets fails). The bench does not show the hazard that sets
+the minimum reset length: reset_phases also passed with pulses of 1.5 ns,
+because the stale words that a too-short reset lets through held no start of
+frame. The narrowing limit is derived, not measured at its boundary.

@@ -40,7 +40,7 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --x-assign uniq
 status=0
 cd "$root/tests/cases/prefilter"
 # every case from a random start state, three seeds each
-for name in back_to_back narrowing resets; do
+for name in back_to_back narrowing resets reset_phases overrun; do
   for seed in 1 2 3; do
     "$build/obj/tb_prefilter" +case="$name" +verilator+rand+reset+2 +verilator+seed+$seed > "$build/$name.$seed.log" 2>&1 || true
     grep -E "^(ERROR|PASS|FAIL|$name:)" "$build/$name.$seed.log" | head -12

@@ -14,8 +14,15 @@ module tb_prefilter;
   end
 
   // stream and config, driven a pixel cycle a line
-  logic        pix_rst_n = 1'b1;
-  logic        core_rst_n = 1'b1;
+  logic        pix_rst_n;
+  logic        core_rst_n;
+  logic        line_pix_rst = 1'b0;
+  logic        line_core_rst = 1'b0;
+  logic        timed_pix_rst = 1'b0;
+  logic        timed_core_rst = 1'b0;
+
+  assign pix_rst_n = !(line_pix_rst || timed_pix_rst);
+  assign core_rst_n = !(line_core_rst || timed_core_rst);
   logic [63:0] s_pix_tdata = '0;
   logic [4:0]  s_pix_tuser = '0;
   logic        s_pix_tlast = 1'b0;
@@ -107,9 +114,9 @@ module tb_prefilter;
 
   // case files
   string case_name;
-  logic [95:0] stream [200000];
+  logic [99:0] stream [200000];
   logic [79:0] expected [200000];
-  logic [31:0] counts [4];
+  logic [31:0] counts [5];
   int errors = 0;
   int next = 0;
   int starts = 0;
@@ -128,11 +135,11 @@ module tb_prefilter;
 
     // a falling edge, so that the reset flops clear from any start state
     #10;
-    pix_rst_n = 1'b0;
-    core_rst_n = 1'b0;
+    line_pix_rst = 1'b1;
+    line_core_rst = 1'b1;
     repeat (6) @(posedge pix_clk);
-    pix_rst_n = 1'b1;
-    core_rst_n = 1'b1;
+    line_pix_rst = 1'b0;
+    line_core_rst = 1'b0;
     repeat (4) @(posedge pix_clk);
 
     for (int n = 0; n < int'(counts[0]); n++) begin
@@ -142,8 +149,10 @@ module tb_prefilter;
       s_pix_tuser  = stream[n][68:64];
       s_pix_tlast  = stream[n][69];
       s_pix_tvalid = stream[n][70];
-      pix_rst_n    = !stream[n][71];
-      core_rst_n   = !stream[n][72];
+      line_pix_rst  = stream[n][71];
+      line_core_rst = stream[n][72];
+      if (stream[n][96]) fork timed_reset(1'b1); join_none
+      if (stream[n][97]) fork timed_reset(1'b0); join_none
       cfg_enable   = stream[n][73];
       cfg_width    = stream[n][84:74];
       cfg_height   = stream[n][95:85];
@@ -159,8 +168,8 @@ module tb_prefilter;
                case_name, starts, counts[2], last_lines, counts[3]);
       errors++;
     end
-    if (overruns != 0) begin
-      $display("ERROR %s: %0d fifo overruns", case_name, overruns);
+    if (overruns != int'(counts[4])) begin
+      $display("ERROR %s: %0d fifo overruns (expected %0d)", case_name, overruns, counts[4]);
       errors++;
     end
     $display("%s: %0d beats, %0d frames, %0d errors", case_name, beats, starts, errors);
@@ -172,6 +181,23 @@ module tb_prefilter;
     end
     $finish;
   end
+
+  // a reset of the specification's minimum length, 13.56 ns, at a new phase of pix_clk each time
+  localparam int RESET_MIN_PS = 2 * 5710 + 3 * 714;
+  int timed_count = 0;
+
+  task automatic timed_reset(input logic pixel);
+    int offset;
+
+    offset = (timed_count * 373) % 5710;
+    timed_count++;
+    #(offset);
+    if (pixel) timed_pix_rst = 1'b1;
+    else timed_core_rst = 1'b1;
+    #(RESET_MIN_PS);
+    timed_pix_rst = 1'b0;
+    timed_core_rst = 1'b0;
+  endtask
 
   // skip the rest of an aborted frame up to its marker
   task automatic skip_to(input logic [3:0] kind);
