@@ -899,6 +899,7 @@ writes to read-only and unmapped words, write-one-to-clear, a clear in the
 cycle before, of and after its event, a read and a write of one word in one
 cycle and one and two cycles apart, commands as single ``core_clk`` pulses,
 each reset alone and together at its minimum length with an odd number of
-commands before it, the first access after each reset, and resets at random
-times in the middle of random traffic. Throughout the run it asserts that no
+commands before it, each reset in each of the eight ``core_clk`` cycles that
+follow a command's acceptance, the first access after each reset, and resets
+at random times in the middle of random traffic. Throughout the run it asserts that no
 handshake completes and no response starts in either reset.

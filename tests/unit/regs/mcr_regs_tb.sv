@@ -1007,6 +1007,67 @@ module mcr_regs_tb;
     expect_word(REG_RESP_SCALE, 32'h1357_9BDF);
   endtask
 
+  // A reset in each core cycle of a command's way from the port to the core
+  // either delivers the whole command once or drops it.
+  task automatic test_reset_in_transfer(input bit core, input bit lite);
+    $display("test reset in each cycle of a command transfer: core %0d lite %0d", core, lite);
+    for (int offset = 0; offset < 8; offset++) begin
+      int pulses_before [16];
+      int delivered;
+      logic [11:0] address;
+      logic [7:0]  pattern;
+      address = offset[0] ? REG_STATUS : REG_COMMAND;
+      pattern = offset[0] ? 8'h5A : 8'hA5;
+      for (int b = 0; b < 16; b++) begin
+        pulses_before[b] = pulses[b];
+      end
+      fork
+        begin
+          bit done;
+          axi_write(address, 32'(pattern), 4'hF, done);
+        end
+        begin
+          do begin
+            core_tick();
+          end while (!hs_aw);
+          repeat (offset) begin
+            core_tick();
+          end
+          apply_reset(core, lite, core ? CORE_RESET_MIN : LITE_RESET_MIN);
+        end
+      join
+      while (master_in_reset()) begin
+        tick();
+      end
+      settle();
+      settle();
+      delivered = -1;
+      for (int b = 0; b < 8; b++) begin
+        int index;
+        int count;
+        index = offset[0] ? 8 + b : b;
+        count = pulses[index] - pulses_before[index];
+        if (!pattern[b] && count != 0) begin
+          fail("a reset created a command");
+        end
+        if (pattern[b] && delivered < 0) begin
+          delivered = count;
+        end
+        if (pattern[b] && (count != delivered || count > 1)) begin
+          fail($sformatf("command delivered in part after a reset at offset %0d", offset));
+        end
+      end
+      $display("  reset %0d core cycles after the handshake: %0d delivered", offset, delivered);
+      for (int b = 0; b < 16; b++) begin
+        issued[b] = pulses[b];
+      end
+      if (lite) begin
+        reset_shadow();
+      end
+    end
+    check_configuration();
+  endtask
+
   // traffic with resets at random times
   bit traffic_on;
   bit storm_on;
@@ -1146,6 +1207,9 @@ module mcr_regs_tb;
       test_first_access(1, 0);
       test_first_access(1, 1);
     end
+    test_reset_in_transfer(1, 0);
+    test_reset_in_transfer(0, 1);
+    test_reset_in_transfer(1, 1);
     test_mid_traffic();
     test_commands();
 
