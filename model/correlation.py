@@ -14,7 +14,7 @@ PASS_PERIOD = PASS_GAP + PASS_RUN
 
 # fixed latencies of the pipeline, in cycles
 PEAK_DELAY = 25
-RESULT_DELAY = 7
+RESULT_DELAY = 8
 
 SHAPES = {16: (16, 1), 24: (24, 1), 32: (16, 2), 48: (48, 1), 64: (16, 4)}
 REFINE_PASSES = {1: 3, 2: 2, 4: 1}

@@ -228,19 +228,18 @@ module mcr_corr_normalizer (
   end
 
   // stages 11 to 19: restoring division of the square by the var mantissa,
-  // two quotient bits a stage and one in the last
-  logic [DIVIDE_STAGES:0][15:0]       remainder;
-  logic [DIVIDE_STAGES:0][16:0]       numerator;
-  logic [DIVIDE_STAGES:0][16:0]       quotient;
-  logic [DIVIDE_STAGES:0][15:0]       divisor;
-  logic [DIVIDE_STAGES:0][7:0]        exponent;
-  logic [DIVIDE_STAGES:0]             negative;
-  logic [DIVIDE_STAGES:0]             zero;
-  logic [DIVIDE_STAGES:0]             eligible;
+  // two quotient bits a stage and one in the last; the quotient bits enter
+  // the low end of the register from which the numerator bits leave
+  logic [DIVIDE_STAGES:0][15:0] remainder;
+  logic [DIVIDE_STAGES:0][16:0] bits;
+  logic [DIVIDE_STAGES:0][15:0] divisor;
+  logic [DIVIDE_STAGES:0][7:0]  exponent;
+  logic [DIVIDE_STAGES:0]       negative;
+  logic [DIVIDE_STAGES:0]       zero;
+  logic [DIVIDE_STAGES:0]       eligible;
 
   assign remainder[0] = {1'b0, s10_square[31:17]};
-  assign numerator[0] = s10_square[16:0];
-  assign quotient[0]  = '0;
+  assign bits[0]      = s10_square[16:0];
   assign divisor[0]   = s10_var_mantissa;
   assign exponent[0]  = s10_exponent;
   assign negative[0]  = s10_negative;
@@ -251,31 +250,27 @@ module mcr_corr_normalizer (
     localparam int STEPS = (d == DIVIDE_STAGES - 1) ? 1 : 2;
 
     logic [15:0] step_remainder;
-    logic [16:0] step_numerator;
-    logic [16:0] step_quotient;
+    logic [16:0] step_bits;
     logic [16:0] trial;
 
     always_comb begin
       step_remainder = remainder[d];
-      step_numerator = numerator[d];
-      step_quotient  = quotient[d];
+      step_bits      = bits[d];
       for (int s = 0; s < STEPS; s++) begin
-        trial          = {step_remainder, step_numerator[16]};
-        step_numerator = {step_numerator[15:0], 1'b0};
+        trial = {step_remainder, step_bits[16]};
         if (trial >= {1'b0, divisor[d]}) begin
           step_remainder = 16'(trial - {1'b0, divisor[d]});
-          step_quotient  = {step_quotient[15:0], 1'b1};
+          step_bits      = {step_bits[15:0], 1'b1};
         end else begin
           step_remainder = trial[15:0];
-          step_quotient  = {step_quotient[15:0], 1'b0};
+          step_bits      = {step_bits[15:0], 1'b0};
         end
       end
     end
 
     always_ff @(posedge clk) begin
       remainder[d+1] <= step_remainder;
-      numerator[d+1] <= step_numerator;
-      quotient[d+1]  <= step_quotient;
+      bits[d+1]      <= step_bits;
       divisor[d+1]   <= divisor[d];
       exponent[d+1]  <= exponent[d];
       negative[d+1]  <= negative[d];
@@ -290,7 +285,7 @@ module mcr_corr_normalizer (
   logic [7:0]  key_exponent;
   logic [21:0] key_magnitude;
 
-  assign final_quotient = quotient[DIVIDE_STAGES];
+  assign final_quotient = bits[DIVIDE_STAGES];
 
   always_comb begin
     if (final_quotient[16]) begin

@@ -57,18 +57,29 @@ module mcr_corr_refinement #(
     end
   end
 
-  // keys in order left, centre, right, up, down
-  logic [4:0][22:0] keys;
+  // one axis at a time through the same stages, x in the cycle of
+  // result_start and y in the next
+  logic [5:0]       step;
+  logic [2:0][22:0] keys;
 
-  assign keys = {neighbour_key[3], neighbour_key[2], neighbour_key[1], best_key, neighbour_key[0]};
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      step <= '0;
+    end else begin
+      step <= {step[4:0], result_start};
+    end
+  end
 
-  // stage 1: sign and magnitude
-  logic [4:0][21:0] magnitude;
-  logic [4:0]       sign;
-  logic [4:0][6:0]  exponent;
-  logic [4:0][14:0] mantissa;
+  assign keys = step[0] ? {neighbour_key[3], best_key, neighbour_key[2]}
+                        : {neighbour_key[1], best_key, neighbour_key[0]};
 
-  for (genvar i = 0; i < 5; i++) begin : key_split
+  // stage 1: sign and magnitude of the keys below, at and above the peak
+  logic [2:0][21:0] magnitude;
+  logic [2:0]       sign;
+  logic [2:0][6:0]  exponent;
+  logic [2:0][14:0] mantissa;
+
+  for (genvar i = 0; i < 3; i++) begin : key_split
     assign magnitude[i] = keys[i][22] ? 22'(-keys[i]) : keys[i][21:0];
 
     always_ff @(posedge clk) begin
@@ -78,89 +89,80 @@ module mcr_corr_refinement #(
     end
   end
 
-  // stage 2: largest exponent on each axis
-  logic [6:0] top_x;
-  logic [6:0] top_y;
+  // stage 2: largest exponent
+  logic [6:0]       top;
+  logic [2:0]       sign_2;
+  logic [2:0][6:0]  exponent_2;
+  logic [2:0][14:0] mantissa_2;
+  logic [6:0]       top_low;
 
-  function automatic logic [6:0] largest(input logic [6:0] a, input logic [6:0] b, input logic [6:0] c);
-    logic [6:0] ab;
-    ab = (a > b) ? a : b;
-    return (ab > c) ? ab : c;
-  endfunction
+  assign top_low = (exponent[0] > exponent[1]) ? exponent[0] : exponent[1];
 
   always_ff @(posedge clk) begin
-    top_x <= largest(exponent[0], exponent[1], exponent[2]);
-    top_y <= largest(exponent[3], exponent[1], exponent[4]);
+    top        <= (top_low > exponent[2]) ? top_low : exponent[2];
+    sign_2     <= sign;
+    exponent_2 <= exponent;
+    mantissa_2 <= mantissa;
   end
 
-  // stage 3: mantissas aligned to the largest exponent, truncated towards zero,
-  // in order left, centre, right on x and up, centre, down on y
-  logic [5:0][15:0] linear;
+  // stage 3: mantissas aligned to the largest exponent, truncated towards zero
+  logic [2:0][15:0] linear;
 
-  function automatic logic [15:0] align(input logic [6:0] top, input logic [6:0] own,
-                                        input logic [14:0] value, input logic negative);
+  for (genvar i = 0; i < 3; i++) begin : key_align
     logic [6:0]  distance;
     logic [14:0] shifted;
-    distance = top - own;
-    shifted  = (distance > 7'd15) ? '0 : value >> distance;
-    return negative ? -{1'b0, shifted} : {1'b0, shifted};
-  endfunction
 
-  always_ff @(posedge clk) begin
-    linear[0] <= align(top_x, exponent[0], mantissa[0], sign[0]);
-    linear[1] <= align(top_x, exponent[1], mantissa[1], sign[1]);
-    linear[2] <= align(top_x, exponent[2], mantissa[2], sign[2]);
-    linear[3] <= align(top_y, exponent[3], mantissa[3], sign[3]);
-    linear[4] <= align(top_y, exponent[1], mantissa[1], sign[1]);
-    linear[5] <= align(top_y, exponent[4], mantissa[4], sign[4]);
+    assign distance = top - exponent_2[i];
+    assign shifted  = (distance > 7'd15) ? '0 : mantissa_2[i] >> distance;
+
+    always_ff @(posedge clk) begin
+      linear[i] <= sign_2[i] ? -{1'b0, shifted} : {1'b0, shifted};
+    end
   end
 
-  // stage 4: drops from the centre to each neighbour
-  logic signed [17:0] drop_left;
-  logic signed [17:0] drop_right;
-  logic signed [17:0] drop_up;
-  logic signed [17:0] drop_down;
+  // stage 4: drops from the peak to each neighbour
+  logic signed [21:0] drop_low;
+  logic signed [21:0] drop_high;
 
   always_ff @(posedge clk) begin
-    drop_left  <= 18'(signed'(linear[1])) - 18'(signed'(linear[0]));
-    drop_right <= 18'(signed'(linear[1])) - 18'(signed'(linear[2]));
-    drop_up    <= 18'(signed'(linear[4])) - 18'(signed'(linear[3]));
-    drop_down  <= 18'(signed'(linear[4])) - 18'(signed'(linear[5]));
+    drop_low  <= 22'(signed'(linear[1])) - 22'(signed'(linear[0]));
+    drop_high <= 22'(signed'(linear[1])) - 22'(signed'(linear[2]));
   end
 
   // stage 5: parabola vertex to the nearest quarter, ties towards the peak
-  function automatic logic signed [2:0] quarter(input logic signed [17:0] drop_low, input logic signed [17:0] drop_high);
-    logic signed [21:0] a;
-    logic signed [21:0] b;
-    a = 22'(drop_low);
-    b = 22'(drop_high);
-    if (a > (b <<< 3) - b) begin
-      return 3'sd2;
-    end else if (a + (a <<< 1) > b + (b <<< 2)) begin
-      return 3'sd1;
-    end else if (b > (a <<< 3) - a) begin
-      return -3'sd2;
-    end else if (b + (b <<< 1) > a + (a <<< 2)) begin
-      return -3'sd1;
-    end
-    return 3'sd0;
-  endfunction
-
+  logic signed [2:0] quarter;
   logic signed [2:0] fraction_x;
   logic signed [2:0] fraction_y;
 
+  always_comb begin
+    if (drop_low > (drop_high <<< 3) - drop_high) begin
+      quarter = 3'sd2;
+    end else if (drop_low + (drop_low <<< 1) > drop_high + (drop_high <<< 2)) begin
+      quarter = 3'sd1;
+    end else if (drop_high > (drop_low <<< 3) - drop_low) begin
+      quarter = -3'sd2;
+    end else if (drop_high + (drop_high <<< 1) > drop_low + (drop_low <<< 2)) begin
+      quarter = -3'sd1;
+    end else begin
+      quarter = 3'sd0;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    fraction_x <= quarter(drop_left, drop_right);
-    fraction_y <= quarter(drop_up, drop_down);
+    if (step[3]) begin
+      fraction_x <= quarter;
+    end
+    if (step[4]) begin
+      fraction_y <= quarter;
+    end
   end
 
   // stage 6: result
-  logic [4:0] step;
-  logic       found;
-  logic       edge_x;
-  logic       edge_y;
-  logic       use_x;
-  logic       use_y;
+  logic found;
+  logic edge_x;
+  logic edge_y;
+  logic use_x;
+  logic use_y;
 
   assign found  = best_valid && !template_flat;
   assign edge_x = (best_x == 6'd0) || (best_x == 6'd47);
@@ -170,22 +172,14 @@ module mcr_corr_refinement #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      step <= '0;
-    end else begin
-      step <= {step[3:0], result_start};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
       result_valid <= 1'b0;
     end else begin
-      result_valid <= step[4];
+      result_valid <= step[5];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (step[4]) begin
+    if (step[5]) begin
       result_found  <= found;
       result_edge_x <= found && edge_x;
       result_edge_y <= found && edge_y;

@@ -61,27 +61,27 @@ pixel a cycle. LANES is a parameter, and any other value stops elaboration.
      - 16 x 1
      - 144
      - 3
-     - 160,025
+     - 160,026
    * - 24
      - 24 x 1
      - 96
      - 3
-     - 107,817
+     - 107,818
    * - 32
      - 16 x 2
      - 72
      - 2
-     - 80,633
+     - 80,634
    * - 48
      - 48 x 1
      - 48
      - 3
-     - 55,641
+     - 55,642
    * - 64
      - 16 x 4
      - 36
      - 1
-     - 40,441
+     - 40,442
 
 Search pass (px, py) covers dx from -24 + px·Lx and dy from -24 + py·Ly, with
 py the outer loop. The block's first window column c0 = px·Lx is a multiple of
@@ -154,11 +154,11 @@ Taking cycle 0 as the cycle in which the job is accepted:
 3. Refinement pass k feeds in cycles T1 + 65 + 1,088k to T1 + 1,088(k + 1).
 4. The neighbour scores are final in cycle T2 = T1 + 1,088R + L + 25, where R
    is the number of refinement passes.
-5. ``res_valid`` is high in cycle T2 + 7.
+5. ``res_valid`` is high in cycle T2 + 8.
 
-A job therefore takes 1,088(P + R) + 2L + 57 cycles when the store keeps up,
+A job therefore takes 1,088(P + R) + 2L + 58 cycles when the store keeps up,
 that is 2,304 x 1,024 / L cycles of feed plus 64 cycles a pass, the refinement,
-and 2L + 57 cycles of drain and arithmetic. The lanes, the broadcast and the
+and 2L + 58 cycles of drain and arithmetic. The lanes, the broadcast and the
 window registers are clocked through a clock gate that is enabled only while a
 job runs.
 
@@ -245,7 +245,8 @@ pixels is the first of these that holds:
 
 These are the parabola vertex (a - b) / (2(a + b)) rounded to the nearest
 quarter, with a vertex exactly halfway between two quarters taken towards the
-peak.
+peak. The two axes pass one after the other through the same five-stage
+pipeline.
 
 A peak on the edge of the range (x or y equal to 0 or 47) takes no fraction on
 that axis and sets that axis' edge flag. A neighbour that is not eligible also
