@@ -344,19 +344,44 @@ module mcr_store_capture (
     end
   end
 
-  // restarted by the first beat of a capture
+  // fourth stage: the sums, restarted by the first beat of a capture
+  logic             restart_3;
+  logic [7:0]       capture_3;
+  logic [7:0]       add_3;
+  logic [7:0][9:0]  pixel_part_3;
+  logic [7:0][17:0] square_part_3;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      restart_3 <= 1'b0;
+      capture_3 <= '0;
+      add_3     <= '0;
+    end else begin
+      restart_3 <= sof_2;
+      capture_3 <= capture_2[15:8];
+      for (int k = 0; k < 8; k++) begin
+        add_3[k] <= (sum_select_2[k] != 2'd0);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pixel_part_3  <= pixel_part_2;
+    square_part_3 <= square_part_2;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       tpl_sum   <= '0;
       tpl_sumsq <= '0;
     end else begin
       for (int k = 0; k < 8; k++) begin
-        if (sof_2 & capture_2[8+k]) begin
-          tpl_sum[k]   <= {8'b0, pixel_part_2[k]};
-          tpl_sumsq[k] <= {8'b0, square_part_2[k]};
-        end else if (sum_select_2[k] != 2'd0) begin
-          tpl_sum[k]   <= tpl_sum[k] + {8'b0, pixel_part_2[k]};
-          tpl_sumsq[k] <= tpl_sumsq[k] + {8'b0, square_part_2[k]};
+        if (restart_3 & capture_3[k]) begin
+          tpl_sum[k]   <= {8'b0, pixel_part_3[k]};
+          tpl_sumsq[k] <= {8'b0, square_part_3[k]};
+        end else if (add_3[k]) begin
+          tpl_sum[k]   <= tpl_sum[k] + {8'b0, pixel_part_3[k]};
+          tpl_sumsq[k] <= tpl_sumsq[k] + {8'b0, square_part_3[k]};
         end
       end
     end
