@@ -359,10 +359,16 @@ reset that every entry reads zero. The cases are:
    * - saturation
      - linear coefficients of +10 and -10, and offsets driven past 26 bits
        by the respiratory shift
+   * - overlap
+     - two frames waiting at once in either slot order, the first short of
+       one result until the second has ended, and the second's last result
+       in the cycle of its frame end. Then a one-cycle core reset 60 and
+       2,000 cycles into a fit, each followed by a cleared table and a normal
+       frame.
    * - random
      - 60 frames of random points, weights, registers and flags
 
-All 85 frames pass. A case file with one entry bit changed makes the bench
-fail. Not yet covered: two frames waiting in the queue at once, a core reset
-in the middle of a fit, and a result that arrives in the same cycle as a
-frame end.
+All 87 frames and the two resets pass. The bench was seen to fail on a case
+file with one entry bit changed and on RTL that served the second slot of the
+queue first. Not yet covered: a core reset while results are still arriving,
+and the unit inside the top-level testbench.
