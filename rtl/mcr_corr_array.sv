@@ -216,7 +216,18 @@ module mcr_corr_array #(
   assign capture       = drain_delay[2];
   assign capture_first = drain_delay[2] & ~drain_delay[3];
 
-  // template sums enter once a job, so that a flat template is found by the same arithmetic
+  // template sums enter once a job, the cycle after they are taken, so that a
+  // flat template is found by the same arithmetic
+  logic template_item;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      template_item <= 1'b0;
+    end else begin
+      template_item <= job_start;
+    end
+  end
+
   logic        score_valid;
   logic        score_first;
   logic [1:0]  score_kind;
@@ -227,12 +238,12 @@ module mcr_corr_array #(
     .clk          (clk),
     .rst          (rst),
     .template_sum (template_sum),
-    .in_valid     (capture | job_start),
+    .in_valid     (capture | template_item),
     .in_first     (capture_first),
-    .in_kind      (job_start ? 2'd0 : drain_refine ? 2'd2 : 2'd1),
-    .in_sum_tw    (job_start ? 26'd0 : sum_tw[0]),
-    .in_sum_w     (job_start ? template_sum : sum_w[0]),
-    .in_sum_ww    (job_start ? template_sumsq : sum_ww[0]),
+    .in_kind      (template_item ? 2'd0 : drain_refine ? 2'd2 : 2'd1),
+    .in_sum_tw    (template_item ? 26'd0 : sum_tw[0]),
+    .in_sum_w     (template_item ? template_sum : sum_w[0]),
+    .in_sum_ww    (template_item ? template_sumsq : sum_ww[0]),
     .out_valid    (score_valid),
     .out_first    (score_first),
     .out_kind     (score_kind),

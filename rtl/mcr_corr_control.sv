@@ -143,6 +143,13 @@ module mcr_corr_control #(
       feed_drain   <= 1'b0;
       result_start <= 1'b0;
 
+      // template sums of the accepted job, taken a cycle late so that the
+      // store's job_window does not select them in the acceptance cycle
+      if (job_start) begin
+        template_sum   <= tpl_sum[window];
+        template_sumsq <= tpl_sumsq[window];
+      end
+
       // next template row, or the next pass at the end of row 31
       if (load_delayed) begin
         if (row != 5'd31) begin
@@ -168,8 +175,6 @@ module mcr_corr_control #(
             job_start         <= 1'b1;
             window            <= job_window;
             slot              <= job_slot;
-            template_sum      <= tpl_sum[job_window];
-            template_sumsq    <= tpl_sumsq[job_window];
             gap               <= 7'd1;
             drain_pending     <= 1'b0;
             refine            <= 1'b0;

@@ -33,7 +33,8 @@ Ports
        Every response is taken.
    * - ``tpl_sum``, ``tpl_sumsq``
      - in
-     - Template sums, read once when the job is accepted.
+     - Template sums of the job's window, read once, in the cycle after the job
+       is accepted.
    * - ``res_valid`` and ``res_*``
      - out
      - One-cycle result of the job (see Results).
