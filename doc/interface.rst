@@ -110,8 +110,18 @@ Pixel stream
 
 The stream has no TREADY. A beat is taken in every ``pix_clk`` cycle in
 which ``s_pix_tvalid`` is high. A frame is W pixels wide and H lines high as
-set by FRAME_SIZE when its start-of-frame beat arrives, so a line is W / 4
-beats with ``s_pix_tlast`` on the last.
+set by FRAME_SIZE when its start-of-frame beat is taken, so a line is W / 4
+beats with ``s_pix_tlast`` on the last. A start of frame taken while
+CTRL.enable is 0 starts no frame, and its beats are discarded.
+
+Beats arrive through a 16-word FIFO into the core. When it is full, beats
+are lost, STATUS bit 6 is set and the frame ends. The four last lines of a
+frame are filtered after its last beat, in the cycles that the next frame's
+input leaves free, so a frame may follow the last line of the one before by
+one ``pix_clk`` cycle. The next frame must then be at least (W + 4) / 7 - 16
+pixels wide, where W is the width of the frame before (136 after a frame
+1,024 wide), or its beats overrun the FIFO. The pre-filter chapter gives the
+exact rule.
 
 Register port
 -------------
@@ -361,21 +371,27 @@ is the byte at ROADMAP_BASE + p ROADMAP_PHASE + v ROADMAP_ROW + u. Roadmap
 pixels outside the frame read as zero without a fetch, and an invalid entry
 gives tiles of zeros.
 
-A first-tile request (``s_req_first`` high) is held with ``s_req_ready`` low
-until the frame whose last line arrived most recently has been fitted or
-marked untracked. Its acceptance latches that frame's phase and phase-table
-entry, which hold until the next first-tile request, and empties both tile
-buffers, so the first tile of an overlay frame is always fetched. A request
-for a tile already held in a buffer gives its first beat (``m_ovl_tvalid``
-high) within 10 ``core_clk`` cycles of its acceptance. While one buffer serves
-a tile, the other prefetches the next tile in raster order.
+``s_req_ready`` is a register. It rises only in the cycle after
+``s_req_valid`` has been seen high and stays high for at most one cycle of
+each request. An ordinary request is accepted when the tile being sent has at
+most two beats left to read from its buffer, or no tile is being sent, and
+no earlier request waits. A first-tile request (``s_req_first`` high) is
+accepted only when no tile is being sent, no request waits and the frame
+whose last line arrived most recently has been fitted or marked untracked.
+Its acceptance latches that frame's phase, its phase-table entry, FRAME_SIZE
+and the three roadmap registers, which hold until the next first-tile
+request. It also empties both tile buffers and cancels every fetch in
+flight, so the first tile of an overlay frame is always fetched.
 
-.. note::
-
-   Alignment pending with the warp engine chapter: the exact cycle counts of
-   a missed tile, the order of prefetch against requests and the handling of
-   requests while ``m_ovl_tready`` is low are those that the warp engine
-   chapter gives, and this section must be made to agree with it.
+While one buffer serves a tile, the other is filled with a tile that follows
+in raster order. A request for a tile held in a buffer gives its first beat
+(``m_ovl_tvalid`` high) 9 ``core_clk`` cycles after its acceptance when the
+display has taken every earlier beat, within the limit of 10. Requested in
+raster order with the display never stalling, tiles follow one every 256
+cycles. A tile that is not held or being filled (a miss) cancels every fetch
+and is fetched on its own, about 350 cycles for a region of 34 rows of three
+beats at 140 cycles of memory latency. The warp engine chapter gives the
+transform range, the tile regions and the zero tiles.
 
 Clocks and resets
 =================
@@ -443,7 +459,9 @@ Reset seen at the ports
      - see the next section
    * - pixel stream, pixel or core reset
      - beats are discarded
-     - beats are dropped until the next start-of-frame beat
+     - beats are taken again from the third ``pix_clk`` rising edge after the
+       later of ``pix_rst_n`` and ``core_rst_n`` rises, and dropped until a
+       start-of-frame beat
    * - roadmap read port, core reset
      - ``m_axi_arvalid`` and ``m_axi_rready`` are low
      - no burst is outstanding
@@ -815,15 +833,27 @@ Windows and templates are clamped inside the frame by the search store
 the value written, not the clamped one. Values of FRAME_SIZE outside the
 ranges above are stored but not supported.
 
-The search store, fit unit and warp engine chapters give where each setting
-is latched. Frame size, window and template settings and CTRL.enable are
-latched at a start of frame and held for that frame until its fit is done.
+Each setting is taken by the unit that uses it at a fixed point:
 
-.. note::
+.. list-table::
+   :header-rows: 1
 
-   Alignment pending with the fit unit chapter: whether DET_THRESHOLD,
-   RESP_SCALE, the update shift and the respiratory enable are latched at the
-   start of the frame or read when its fit runs follows that chapter.
+   * - Setting
+     - Taken
+   * - CTRL.enable, FRAME_SIZE for the search
+     - at each start of frame taken by the pre-filter, for that frame
+   * - WINDOW_k_POS, WINDOW_k_CFG, TEMPLATE_k_POS
+     - at each start of frame, held for that frame until its fit is done
+   * - CTRL update shift
+     - during the phase-table update, a few cycles before a fit ends
+   * - CTRL respiratory enable, RESP_SCALE, DET_THRESHOLD
+     - while a fit runs
+   * - FRAME_SIZE for the overlay, ROADMAP_BASE, ROADMAP_PHASE, ROADMAP_ROW
+     - at each accepted first-tile request, for that overlay frame
+
+The settings that a fit reads are best changed between fits, for example
+after FIT_STATUS or FRAME_COUNT has changed, because a write during a fit can
+apply to part of it.
 
 Collisions and ordering
 =======================
@@ -860,22 +890,25 @@ Collisions and ordering
        frame is being fitted, for example with FRAME_COUNT and FIT_STATUS
        unchanged across the reads.
    * - A setting written during a frame
-     - Settings latched at a start of frame take effect with the next frame.
-       A frame being scored keeps the settings of its own start, so the next
-       frame may change templates and settings at any time.
+     - It takes effect at the point given in the table of settings above. A
+       frame being scored keeps the window and template settings of its own
+       start, so they may be changed for the next frame at any time.
    * - Two capture commands for one template before the next start of frame
      - One capture.
    * - A capture command against the start of frame that follows it
      - A command that reaches the core in the cycle of the start of frame
        counts for that frame.
    * - A tile request during a prefetch
-     - A first-tile request cancels any prefetch in flight and empties both
-       buffers. Any other request waits until the buffer that holds or will
-       hold its tile can serve it.
+     - A request for a tile held in a buffer is served at once, and one for
+       the tile being filled waits for that fill. Any other request is a
+       miss, which cancels every fetch in flight. The beats of bursts already
+       sent are taken and discarded before the missed tile's data. A
+       first-tile request also empties both buffers.
    * - A first-tile request while the fit of the most recent frame is
        pending
      - The request is held with ``s_req_ready`` low until that frame is
-       fitted or marked untracked.
+       fitted or marked untracked. It is accepted no earlier than the cycle
+       after the hold ends.
    * - Capture writes against row fetches in the search store
      - Each memory macro takes one access a cycle. Capture writes are never
        delayed, because the pixel stream has no back-pressure, and the
@@ -883,11 +916,9 @@ Collisions and ordering
 
 .. note::
 
-   Alignment pending with the search store and warp engine chapters: the
-   last four rows of the table state the plan, and their exact rules (the
-   cycle at which a capture command counts, the arbitration in the store,
-   and the handling of a tile request during a prefetch) are those of the
-   search store and warp engine chapters.
+   Alignment pending with the search store chapter: the rows on capture
+   commands and on capture writes against row fetches state the plan, and
+   their exact rules are those of the search store chapter.
 
 Verification
 ============
