@@ -277,6 +277,7 @@ module mcr_fit
   mcr_fit_solver u_solver (
     .clk           (clk),
     .rst           (rst),
+    .scan_en       (scan_en),
     .start         (solve_start),
     .few_points    (point_count < 4'd3),
     .done          (solve_done),

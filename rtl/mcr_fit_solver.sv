@@ -3,6 +3,7 @@ module mcr_fit_solver
 (
   input  logic                     clk,
   input  logic                     rst,
+  input  logic                     scan_en,
   input  logic                     start,
   input  logic                     few_points,
   output logic                     done,
@@ -128,12 +129,16 @@ module mcr_fit_solver
   endfunction
 
   logic [7:0]   pc;
-  logic [7:0]   rom_pc;
-  instruction_t word;
+  instruction_t lower_word;
+  instruction_t upper_word;
+  instruction_t lower_half;
+  instruction_t upper_half;
+  logic         upper_selected;
 
   // microcode
-  always_comb begin
-    case (rom_pc)
+  function automatic instruction_t microcode(logic [7:0] address);
+    instruction_t word;
+    case (address)
       // weighted sums
       8'd0: word = code(OP_MOV, S, ZERO, ZERO, 8'd0);
       8'd1: word = code(OP_MOV, RX, ZERO, ZERO, 8'd0);
@@ -339,7 +344,11 @@ module mcr_fit_solver
       8'd181: word = code(OP_ADD, PYY, T1, OLDF, 8'd0);
       default: word = code(OP_END, ZERO, ZERO, ZERO, 8'd0);
     endcase
-  end
+    return word;
+  endfunction
+
+  assign lower_word = microcode({1'b0, pc[6:0]});
+  assign upper_word = microcode({1'b1, pc[6:0]});
 
   // sequencer states
   localparam logic [2:0] IDLE = 3'd0;
@@ -604,22 +613,47 @@ module mcr_fit_solver
 
   // instruction, operands and flags
 
-  // the decode has its own copy of pc, a cycle late, and the instruction register follows it without
-  // an enable, because pc only moves on the way into FETCH and current is first read in READ
+  // the microcode is read in two steps, both halves then the choice, and its registers follow pc
+  // without an enable, because pc only moves on the way into FETCH and current is first read in READ
   always_ff @(posedge clk) begin
-    rom_pc <= pc;
-    current <= word;
-    if (state == READ) begin
-      operand_a <= source_a(current.a);
-      operand_b <= source_b(current.b);
-    end
+    lower_half <= lower_word;
+    upper_half <= upper_word;
+    upper_selected <= pc[7];
+    current <= upper_selected ? upper_half : lower_half;
+  end
+
+  // operand and result registers behind clock gates
+  logic operand_clk;
+  logic result_clk;
+  logic result_enable;
+
+  assign result_enable = (state == EXECUTE) || ((state == WAIT) && (multiply_done || divide_done));
+
+  mcr_clock_gate u_operand_gate (
+    .clk     (clk),
+    .enable  (state == READ),
+    .scan_en (scan_en),
+    .gclk    (operand_clk)
+  );
+
+  mcr_clock_gate u_result_gate (
+    .clk     (clk),
+    .enable  (result_enable),
+    .scan_en (scan_en),
+    .gclk    (result_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
+    operand_a <= source_a(current.a);
+    operand_b <= source_b(current.b);
+  end
+
+  always_ff @(posedge result_clk) begin
     if (state == EXECUTE) begin
       result <= alu;
-    end
-    if ((state == WAIT) && multiply_done) begin
+    end else if (multiply_done) begin
       result <= WIDTH'(product);
-    end
-    if ((state == WAIT) && divide_done) begin
+    end else begin
       result <= divide_quotient;
     end
   end
@@ -646,14 +680,34 @@ module mcr_fit_solver
     end
   end
 
-  // register file
-  always_ff @(posedge clk) begin
-    if (state == WRITE) begin
-      if (current.dst < 6'(WIDE_COUNT)) begin
-        wide[current.dst[3:0]] <= result;
-      end else begin
-        narrow[narrow_index(current.dst)] <= result[NARROW-1:0];
-      end
+  // register file, a clock gate for each register
+  for (genvar i = 0; i < WIDE_COUNT; i++) begin : g_wide
+    logic gated_clk;
+
+    mcr_clock_gate u_gate (
+      .clk     (clk),
+      .enable  ((state == WRITE) && (current.dst == 6'(i))),
+      .scan_en (scan_en),
+      .gclk    (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      wide[i] <= result;
+    end
+  end
+
+  for (genvar i = 0; i < NARROW_COUNT; i++) begin : g_narrow
+    logic gated_clk;
+
+    mcr_clock_gate u_gate (
+      .clk     (clk),
+      .enable  ((state == WRITE) && (current.dst == 6'(WIDE_COUNT + i))),
+      .scan_en (scan_en),
+      .gclk    (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      narrow[i] <= result[NARROW-1:0];
     end
   end
 
