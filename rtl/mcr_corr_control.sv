@@ -130,6 +130,8 @@ module mcr_corr_control #(
       feed_capture  <= 1'b0;
       feed_drain    <= 1'b0;
       result_start  <= 1'b0;
+      window        <= '0;
+      slot          <= 1'b0;
       gap           <= '0;
       drain_pending <= 1'b0;
       refine        <= 1'b0;

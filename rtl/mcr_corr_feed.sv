@@ -66,7 +66,15 @@ module mcr_corr_feed #(
   end
 
   always_ff @(posedge clk) begin
-    if (fill_start) begin
+    if (rst) begin
+      request_template      <= 1'b0;
+      request_row           <= '0;
+      request_word          <= '0;
+      request_row_addr      <= '0;
+      request_template_addr <= '0;
+      rd_template           <= 1'b0;
+      rd_addr               <= '0;
+    end else if (fill_start) begin
       request_template      <= 1'b0;
       request_row           <= fill_full ? '0 : ROW_BITS'(LANES_Y - 1);
       request_word          <= '0;

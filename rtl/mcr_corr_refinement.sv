@@ -179,7 +179,13 @@ module mcr_corr_refinement #(
   end
 
   always_ff @(posedge clk) begin
-    if (step[5]) begin
+    if (rst) begin
+      result_found  <= 1'b0;
+      result_edge_x <= 1'b0;
+      result_edge_y <= 1'b0;
+      result_dx     <= '0;
+      result_dy     <= '0;
+    end else if (step[5]) begin
       result_found  <= found;
       result_edge_x <= found && edge_x;
       result_edge_y <= found && edge_y;
