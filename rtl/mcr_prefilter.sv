@@ -48,7 +48,6 @@ module mcr_prefilter (
   logic [7:0]  flush_col;
   logic [7:0]  flush_last_col;
   logic [2:0]  flush_rotate;
-  logic [9:0]  flush_out_row;
 
   // line buffer write one cycle after the read, and the bubble after a flushed row
   logic        write_pending;
@@ -175,13 +174,11 @@ module mcr_prefilter (
       flush_col      <= '0;
       flush_last_col <= in_last_col;
       flush_rotate   <= row_buffer + 3'd5;
-      flush_out_row  <= in_last_row - 10'd3;
     end else if (flush_issue) begin
       if (flush_row_end) begin
         flush_row     <= flush_row + 2'd1;
         flush_col     <= '0;
         flush_rotate  <= flush_rotate + 3'd1;
-        flush_out_row <= flush_out_row + 10'd1;
       end else begin
         flush_col <= flush_col + 8'd1;
       end
@@ -246,7 +243,7 @@ module mcr_prefilter (
   logic [7:0]  issue_col;
   logic        issue_first;
   logic        issue_last;
-  logic [19:0] issue_tag;
+  logic        issue_sof;
   logic [9:0]  input_out_row;
 
   assign issue = (accept && beat_reads) || flush_issue;
@@ -259,14 +256,14 @@ module mcr_prefilter (
       issue_bottom = 3'(3 - flush_row);
       issue_col    = flush_col;
       issue_last   = (flush_col == flush_last_col);
-      issue_tag    = {flush_out_row, flush_col, 1'b0, (flush_row == 2'd3) && issue_last};
+      issue_sof    = 1'b0;
     end else begin
       issue_rotate = row_buffer + 3'd4;
       issue_top    = (input_out_row >= 10'd4) ? 3'd4 : input_out_row[2:0];
       issue_bottom = 3'd4;
       issue_col    = beat_col;
       issue_last   = beat_last_col;
-      issue_tag    = {input_out_row, beat_col, (input_out_row == 10'd0) && (beat_col == 8'd0), 1'b0};
+      issue_sof    = (input_out_row == 10'd0) && (beat_col == 8'd0);
     end
     issue_first = (issue_col == 8'd0);
   end
@@ -306,7 +303,7 @@ module mcr_prefilter (
   logic [2:0][2:0]  read_bottom;
   logic [2:0]       read_first;
   logic [2:0]       read_last;
-  logic [2:0][19:0] read_tag;
+  logic [2:0]       read_sof;
   logic [63:0]      current_1;
   logic [63:0]      current_2;
 
@@ -324,7 +321,7 @@ module mcr_prefilter (
     read_bottom <= {read_bottom[1:0], issue_bottom};
     read_first  <= {read_first[1:0], issue_first};
     read_last   <= {read_last[1:0], issue_last};
-    read_tag    <= {read_tag[1:0], issue_tag};
+    read_sof    <= {read_sof[1:0], issue_sof};
     current_1   <= beat_data;
     current_2   <= current_1;
   end
@@ -366,7 +363,7 @@ module mcr_prefilter (
   logic [3:0]       vertical_valid;
   logic [3:0]       vertical_first;
   logic [3:0]       vertical_last;
-  logic [3:0][19:0] vertical_tag;
+  logic [3:0]       vertical_sof;
 
   always_ff @(posedge clk) begin
     if (rst || kill) begin
@@ -379,15 +376,15 @@ module mcr_prefilter (
   always_ff @(posedge clk) begin
     vertical_first <= {vertical_first[2:0], read_first[2]};
     vertical_last  <= {vertical_last[2:0], read_last[2]};
-    vertical_tag   <= {vertical_tag[2:0], read_tag[2]};
+    vertical_sof   <= {vertical_sof[2:0], read_sof[2]};
   end
 
   // horizontal filters and output
   logic        out_valid;
   logic [31:0] out_data;
-  logic [19:0] out_tag;
+  logic [2:0]  out_flags;
   logic        out_next_valid;
-  logic [19:0] out_next_tag;
+  logic [2:0]  out_next_flags;
 
   mcr_prefilter_horizontal u_horizontal (
     .clk            (clk),
@@ -397,20 +394,37 @@ module mcr_prefilter (
     .in_pixels      (vertical),
     .in_first       (vertical_first[3]),
     .in_last        (vertical_last[3]),
-    .in_tag         (vertical_tag[3]),
+    .in_sof         (vertical_sof[3]),
     .out_valid      (out_valid),
     .out_data       (out_data),
-    .out_tag        (out_tag),
+    .out_flags      (out_flags),
     .out_next_valid (out_next_valid),
-    .out_next_tag   (out_next_tag)
+    .out_next_flags (out_next_flags)
   );
+
+  // output position, counted from the row and frame flags
+  logic [9:0] size_last_row;
+  logic [9:0] out_last_row;
 
   assign flt_valid = out_valid;
   assign flt_data = out_data;
-  assign flt_row = out_tag[19:10];
-  assign flt_col = out_tag[9:2];
-  assign flt_sof = out_valid && out_tag[1];
-  assign flt_eof = out_valid && out_tag[0];
+  assign flt_sof = out_valid && out_flags[2];
+  assign flt_eof = out_valid && out_flags[0] && (flt_row == out_last_row);
+
+  always_ff @(posedge clk) begin
+    if (out_next_valid) begin
+      if (out_next_flags[2]) begin
+        flt_row <= '0;
+      end else if (out_next_flags[1]) begin
+        flt_row <= flt_row + 10'd1;
+      end
+      if (out_next_flags[1]) begin
+        flt_col <= '0;
+      end else begin
+        flt_col <= flt_col + 8'd1;
+      end
+    end
+  end
 
   // frame size, taken over with the first row of the frame
   logic [10:0] size_width;
@@ -418,8 +432,9 @@ module mcr_prefilter (
 
   always_ff @(posedge clk) begin
     if (issue && !flush_issue && (input_out_row == 10'd0) && (beat_col == 8'd0)) begin
-      size_width  <= in_width;
-      size_height <= in_height;
+      size_width    <= in_width;
+      size_height   <= in_height;
+      size_last_row <= in_last_row;
     end
   end
 
@@ -427,9 +442,15 @@ module mcr_prefilter (
     if (rst) begin
       flt_width  <= '0;
       flt_height <= '0;
-    end else if (out_next_valid && out_next_tag[1]) begin
+    end else if (out_next_valid && out_next_flags[2]) begin
       flt_width  <= size_width;
       flt_height <= size_height;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (out_next_valid && out_next_flags[2]) begin
+      out_last_row <= size_last_row;
     end
   end
 

@@ -7,20 +7,20 @@ module mcr_prefilter_horizontal (
   input  logic [3:0][16:0]        in_pixels,
   input  logic                    in_first,
   input  logic                    in_last,
-  input  logic [19:0]             in_tag,
+  input  logic                    in_sof,
 
   output logic                    out_valid,
   output logic [31:0]             out_data,
-  output logic [19:0]             out_tag,
+  output logic [2:0]              out_flags,
   output logic                    out_next_valid,
-  output logic [19:0]             out_next_tag
+  output logic [2:0]              out_next_flags
 );
 
   // beat before and beat under the window centre
   logic [3:0][16:0] prev;
   logic [3:0][16:0] cur;
   logic             cur_first;
-  logic [19:0]      cur_tag;
+  logic             cur_sof;
   logic             pad;
   logic             emit;
 
@@ -39,7 +39,7 @@ module mcr_prefilter_horizontal (
       prev      <= cur;
       cur       <= in_pixels;
       cur_first <= in_first;
-      cur_tag   <= in_tag;
+      cur_sof   <= in_sof;
     end
   end
 
@@ -74,9 +74,9 @@ module mcr_prefilter_horizontal (
     );
   end
 
-  // control alongside the four filter stages
-  logic [3:0]       stage_valid;
-  logic [3:0][19:0] stage_tag;
+  // start of frame, first and last beat of a row, alongside the four filter stages
+  logic [3:0]      stage_valid;
+  logic [3:0][2:0] stage_flags;
 
   always_ff @(posedge clk) begin
     if (rst || kill) begin
@@ -87,11 +87,11 @@ module mcr_prefilter_horizontal (
   end
 
   always_ff @(posedge clk) begin
-    stage_tag <= {stage_tag[2:0], cur_tag};
+    stage_flags <= {stage_flags[2:0], {cur_sof, cur_first, pad}};
   end
 
   assign out_next_valid = stage_valid[3];
-  assign out_next_tag = stage_tag[3];
+  assign out_next_flags = stage_flags[3];
 
   // offset binary with saturation
   always_ff @(posedge clk) begin
@@ -119,7 +119,7 @@ module mcr_prefilter_horizontal (
   end
 
   always_ff @(posedge clk) begin
-    out_tag <= stage_tag[3];
+    out_flags <= stage_flags[3];
   end
 
 endmodule
