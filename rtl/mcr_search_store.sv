@@ -224,10 +224,10 @@ module mcr_search_store (
         ctx_window_enable[s] <= cfg_window_enable;
       end else if (sof_take & latched_has_slot & (latched_slot == 1'(s))) begin
         for (int k = 0; k < 8; k++) begin
-          if (ctx_window_x[s][k] > window_x_limit) begin
+          if (head_fits & (ctx_window_x[s][k] > window_x_limit)) begin
             ctx_window_x[s][k] <= window_x_limit;
           end
-          if (ctx_window_y[s][k] > window_y_limit) begin
+          if (head_fits & (ctx_window_y[s][k] > window_y_limit)) begin
             ctx_window_y[s][k] <= window_y_limit;
           end
           if (ctx_template_x[s][k] > template_x_limit) begin

@@ -161,7 +161,8 @@ class Case:
             if self.model.tpl_sum[k] is not None:
                 self.op(OP_SUMS, k, self.model.tpl_sum[k], self.model.tpl_sumsq[k])
 
-    def context(self, slot):
+    def context(self):
+        slot = self.model.frame_ends[-1]["slot"]
         ctx = self.model.context[slot]
         for k in range(WINDOWS):
             self.op(OP_CONTEXT, slot, k, ctx.window_x[k], ctx.window_y[k],
@@ -210,7 +211,7 @@ def case_capture():
     case.stream(160, 120, gap=1)
     case.frame_ends()
     case.check()
-    case.context(0)
+    case.context()
     case.jobs()
     case.fit(0)
     case.no_job()
@@ -220,7 +221,7 @@ def case_capture():
     case.start(phase=6)
     case.stream(120, 96, gap=2)
     case.frame_ends()
-    case.context(1)
+    case.context()
     case.check()
     case.jobs()
     case.fit(1)
@@ -386,10 +387,12 @@ def case_edges():
     for k in range(WINDOWS):
         case.window(k, k, 3 * k, enable=1)
         case.template(k, 30 + k, 3 + k)
+    case.window(7, 1015, 1020, enable=1)
     case.command(0xAA)
     case.start(phase=4)
     case.stream(64, 72, gap=1)
     case.frame_ends()
+    case.context()
     case.no_job()
     case.fit(1)
     case.check()
