@@ -272,6 +272,15 @@ class SearchStore:
         if not tracked:
             self.untracked += 1
 
+    def reset(self):
+        """Core reset: every record, slot, held window, pending command and sum is cleared.
+        The macros keep their words, which are taken as unknown here."""
+        memory = (self.window_memory, self.template_memory)
+        self.__init__()
+        self.window_memory, self.template_memory = memory
+        for macro in self.window_memory + self.template_memory:
+            macro[:] = [None] * MACRO_WORDS
+
     # scoring and fit
 
     def result(self, window):

@@ -364,9 +364,12 @@ job order and slots, the end reports and the untracked count. Its cases are:
   reads of four windows while the other four are written into shared
   macros, and a frame without ``frame_start``;
 * edges: windows ending on the last row and column at every shift, and a
-  frame of 64 x 72 that captures templates only.
+  frame of 64 x 72 that captures templates only;
+* reset: a core reset in mid-frame with every window held and both slots
+  taken, then a frame that is tracked in slot 0 and captures everything.
 
-All five pass. The first run showed a fault, fixed since, in which an
+All six pass. The first run showed a fault, fixed since, in which an
 untracked frame wrote the templates of the slot's previous frame.
-Not covered by a test: a reset in mid-frame, two frames whose ends reach the
-store within two cycles, and a ``frame_start`` in the cycle of an abort.
+Not covered by a test: two frames whose ends reach the store within two
+cycles, a ``frame_start`` in the cycle of an abort, and a reset at its minimum
+length in every cycle of a frame.

@@ -34,6 +34,7 @@ OP_NOJOB = 13
 OP_CHECK_BACKGROUND = 14
 OP_JOIN = 15
 OP_CONTEXT = 16
+OP_STREAM_RESET = 17
 
 
 class Case:
@@ -46,7 +47,6 @@ class Case:
         self.expect_addr = []
         self.expect_data = []
         self.fe_seen = 0
-        self.untracked = 0
 
     def op(self, *fields):
         fields = list(fields) + [0] * (8 - len(fields))
@@ -98,6 +98,13 @@ class Case:
                 NONE if stop is None else stop,
                 NONE if start_beat is None else start_beat, start_phase)
         return frame
+
+    def reset_during(self, width, height, stop, gap=1):
+        """A frame cut by a core reset after stop beats."""
+        _, offset = self.new_frame(width, height)
+        self.model.reset()
+        self.fe_seen = len(self.model.frame_ends)
+        self.op(OP_STREAM_RESET, width, height, offset, gap, stop)
 
     def abort(self):
         self.model.abort()
@@ -399,12 +406,39 @@ def case_edges():
     return case
 
 
+def case_reset():
+    """A core reset in mid-frame with windows held and both slots taken; the next frame
+    is tracked and captures everything again."""
+    case = Case(6)
+    width, height = 104, 96
+    for k in range(WINDOWS):
+        case.window(k, 3 * k + 1, 2 * k, enable=1)
+        case.template(k, 9 * k, 7 * k)
+    case.command(0xFF)
+    case.start(phase=1)
+    case.stream(width, height, gap=1)
+    case.frame_ends()
+    case.start(phase=2)
+    case.reset_during(width, height, stop=40 * (width // 4) + 5)
+    case.no_job()
+    case.command(0xFF)
+    case.start(phase=3)
+    case.stream(width, height, gap=1)
+    case.frame_ends()
+    case.context()
+    case.jobs()
+    case.fit(0)
+    case.check()
+    return case
+
+
 CASES = {
     "capture": case_capture,
     "abort": case_abort,
     "untracked": case_untracked,
     "overlap": case_overlap,
     "edges": case_edges,
+    "reset": case_reset,
 }
 
 

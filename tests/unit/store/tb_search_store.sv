@@ -216,7 +216,8 @@ module tb_search_store;
 
   // filtered frame, gap idle cycles between beats
   task automatic stream(input int width, input int height, input int offset, input int gap,
-                        input int stop, input int start_beat, input int start_phase);
+                        input int stop, input int start_beat, input int start_phase,
+                        input bit reset_at_stop);
     int beats;
     int n;
     beats = width / 4 * height;
@@ -244,7 +245,11 @@ module tb_search_store;
       flt_eof   = 1'b0;
       repeat (gap) @(negedge clk);
     end
-    if (stop < beats) begin
+    if (stop < beats && reset_at_stop) begin
+      rst = 1'b1;
+      repeat (4) @(negedge clk);
+      rst = 1'b0;
+    end else if (stop < beats) begin
       flt_abort = 1'b1;
       @(negedge clk);
       flt_abort = 1'b0;
@@ -371,7 +376,8 @@ module tb_search_store;
           frame_start = 1'b0;
           repeat (20) @(negedge clk);
         end
-        6: stream(f[1], f[2], f[3], f[4], f[5], f[6], f[7]);
+        6: stream(f[1], f[2], f[3], f[4], f[5], f[6], f[7], 1'b0);
+        17: stream(f[1], f[2], f[3], f[4], f[5], 32'hFFFFFFFF, 0, 1'b1);
         7: answer_job(f[1], f[2], f[3], f[4], f[5], f[6]);
         8: check_frame_end(f[1], f[2], f[3], f[4]);
         9: begin
