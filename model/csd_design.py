@@ -105,6 +105,11 @@ def response(taps, frequency):
     return sum(t * math.cos(2 * math.pi * frequency * (i - HALF)) for i, t in enumerate(taps))
 
 
+def design():
+    best, _ = search(prototype())
+    return tuple(best[2][HALF:])
+
+
 def main():
     normalized = prototype()
     print("prototype, pass band %.2f to %.2f cycles a pixel, normalized to the centre tap" % (PASS_LOW, PASS_HIGH))

@@ -21,20 +21,9 @@ def round_shift(value, shift):
 
 def vertical(frame):
     height = len(frame)
-    width = len(frame[0])
-    result = []
-    for row in range(height):
-        line = []
-        for col in range(width):
-            column = [frame[r][col] for r in range(max(row - 4, 0), min(row + 5, height))]
-            start = max(row - 4, 0)
-            total = 0
-            for k in range(-4, 5):
-                index = min(max(row + k, 0), height - 1)
-                total += TAPS[abs(k)] * column[index - start]
-            line.append(round_shift(total, VERTICAL_SHIFT))
-        result.append(line)
-    return result
+    columns = [list(column) for column in zip(*frame)]
+    filtered = [[round_shift(tap_sum(column, row, height - 1), VERTICAL_SHIFT) for column in columns] for row in range(height)]
+    return filtered
 
 
 def horizontal(line):

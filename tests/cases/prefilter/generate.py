@@ -12,7 +12,11 @@ import sys
 HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, os.path.join(HERE, "..", "..", "..", "model"))
 
-from prefilter import prefilter_frame  # noqa: E402
+from csd_design import design  # noqa: E402
+from prefilter import TAPS, prefilter_frame  # noqa: E402
+
+# the model's taps must be the ones the coefficient design gives
+assert design() == TAPS, (design(), TAPS)
 
 # cycles after pix_rst_n or core_rst_n rises before the pixel port takes a beat
 RELEASE_LINES = 2
