@@ -180,11 +180,12 @@ affected.
        8, and the window holds 0 to 7.
      - high
      - Each tile buffer holds the region twice, the second copy shifted by
-       two pixels, and the read takes the copy that aligns the window to two
-       pixels. The window then covers abs(a) < 5/3, and the range check uses
-       that limit.
-     - Warp unit bench and top-level bench at a = +1.25, -1.25 and 1.6 with
-       every start fraction, every pixel against the model.
+       two pixels, and the read takes the copy that aligns the window to an
+       even column. The window then covers abs(a) <= 27306 / 16384 (just
+       under 5/3), and the range check uses that limit.
+     - Warp unit bench case scale_wide (a = 1.25, -1.25, 1.5 and 1.6 at
+       eight start fractions) and top-level bench, every pixel against the
+       model.
      - not run yet
    * - S2
      - The first update of an empty phase-table entry computes
@@ -201,9 +202,11 @@ affected.
        template, when the next frame starts, the earlier frame is scored or
        fitted with the new settings.
      - medium
-     - Settings are latched at each start of frame into one of two context
-       slots and held until that frame's fit is done. A capture command for
-       a template that a job still uses waits for a later frame.
+     - Window and template settings are latched at each start of frame into
+       one of two context slots, held until that frame's fit is done. A
+       frame that finds no free slot is untracked. A capture command for a
+       template whose window an earlier frame still holds stays pending for
+       a later frame.
      - Top-level bench that changes every window, template and setting at
        the start of the next frame while the earlier one is being scored,
        both frames against the model.
@@ -215,9 +218,12 @@ affected.
        pixel FIFO overruns and beats of the new frame are lost.
      - high
      - Flushed beats are issued in the core cycles that the input leaves
-       free (seven of every eight at full pixel rate), interleaved with the
-       next frame's first lines. A new beat waits only while it would
-       overwrite a line-buffer column that a flushed line still reads.
+       free (seven of every eight at full pixel rate), beside the next
+       frame's first lines. A new beat waits only while it would overwrite a
+       line-buffer column that a flushed line still reads. This holds while
+       the next frame is at least (W + 4) / 7 - 16 pixels wide (136 after a
+       frame 1,024 wide). A narrower frame loses beats, which sets the FIFO
+       overrun bit and ends that frame.
      - Pre-filter unit bench and top-level bench with the next start of
        frame one ``pix_clk`` cycle after the last line, at full width. No
        FIFO overrun, and both frames filtered bit-exactly.
@@ -239,15 +245,12 @@ affected.
        the other buffer serves the next tile. The display waits about 33
        cycles at each missed tile.
      - low
-     - The wait is taken into the loop budget. A full overlay of 1,024 tiles
-       takes at most 1,024 x 289 cycles (0.21 ms), which stays within 2 ms
-       at every L together with the search and the fit.
-     - Workload at 140 cycles of memory latency, printing fetch cycles per
-       tile and ``loop_ns`` at the chosen L and at L = 16.
+     - The addresses of the tile after next are sent about 130 cycles before
+       its buffer becomes free, so the latency is spent while the buffer is
+       still in use and the fill starts on waiting data. The fill of 34 rows
+       of three beats then takes 154 cycles of the 256, and the rate holds up
+       to 54 rows of three beats or 40 of four.
+     - Warp unit bench rate cases (identity_row, rotations to 10 degrees)
+       with no idle display cycle, and the workload at 140 cycles of memory
+       latency printing ``loop_ns`` at the chosen L and at L = 16.
      - not run yet
-
-.. note::
-
-   Alignment pending with the warp engine and pre-filter chapters: the fixes
-   of S1, S4 and S6 are stated here as the RTL of those units implements
-   them, and their wording must follow the chapters once written.

@@ -896,8 +896,10 @@ Collisions and ordering
    * - Two capture commands for one template before the next start of frame
      - One capture.
    * - A capture command against the start of frame that follows it
-     - A command that reaches the core in the cycle of the start of frame
-       counts for that frame.
+     - A command that reaches the core in the cycle of ``frame_start`` or
+       earlier counts for that frame. It stays pending for a later tracked
+       frame when the frame is untracked, when window k is still held by an
+       earlier frame, or when an abort cuts the capture short.
    * - A tile request during a prefetch
      - A request for a tile held in a buffer is served at once, and one for
        the tile being filled waits for that fill. Any other request is a
@@ -910,15 +912,15 @@ Collisions and ordering
        fitted or marked untracked. It is accepted no earlier than the cycle
        after the hold ends.
    * - Capture writes against row fetches in the search store
-     - Each memory macro takes one access a cycle. Capture writes are never
-       delayed, because the pixel stream has no back-pressure, and the
-       correlation array's row fetch waits while ``rd_ready`` is low.
+     - Each memory macro takes one access a cycle. Capture writes come first,
+       because the pixel stream has no back-pressure, and a row fetch waits
+       for a cycle in which its macro has no write, so responses stay in
+       request order. Of two capture writes to one macro in one cycle, the
+       lower-numbered writer goes first and the other follows in the next
+       cycle. A read of a word issued before its capture write returns the
+       old word, which does not arise in operation because no window is read
+       before its job.
 
-.. note::
-
-   Alignment pending with the search store chapter: the rows on capture
-   commands and on capture writes against row fetches state the plan, and
-   their exact rules are those of the search store chapter.
 
 Verification
 ============
