@@ -281,7 +281,7 @@ Roadmap read port
      - in
      - 2
      - ``core_clk``
-     - read response, any value other than OKAY is an error
+     - read response, SLVERR or DECERR (bit 1 set) is an error
    * - ``m_axi_rlast``
      - in
      - 1
@@ -741,7 +741,7 @@ Bits not listed read 0 and ignore writes.
    * - FIT_STATUS
      - 15:8
      - points
-     - number of cardiac points used
+     - number of cardiac points used, 0 to 8
    * - RESP_SCALE
      - 15:0
      - x scale
@@ -753,7 +753,9 @@ Bits not listed read 0 and ignore writes.
    * - DET_THRESHOLD
      - 31:0
      - threshold
-     - unsigned, the fit falls back to a translation below it
+     - unsigned, in units of 256 px^4 with the weights as integers. The fit
+       falls back to a translation when the determinant is below it, scaled
+       as the fit unit chapter gives.
    * - ROADMAP_BASE
      - 31:4
      - base
@@ -817,7 +819,7 @@ Bits not listed read 0 and ignore writes.
    * - RESULT_k
      - 19
      - valid
-     - the window has a result
+     - a result for window k has arrived since the core reset
    * - PHASE_e word 0 to 5
      - 31:0
      - a, b, c, d, e, f
