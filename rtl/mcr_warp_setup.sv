@@ -123,7 +123,7 @@ module mcr_warp_setup (
     if (step == 5'd4) begin
       u_base   <= {u_low[17:4], 4'b0000};
       v_base   <= v_low;
-      u_extent <= 19'(u_high) + 19'sd1 - 19'({u_low[17:4], 4'b0000});
+      u_extent <= 19'(u_high) + 19'sd1 - 19'($signed({u_low[17:4], 4'b0000}));
       v_extent <= 19'(v_high) + 19'sd1 - 19'(v_low);
     end
   end

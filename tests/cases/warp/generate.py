@@ -6,6 +6,7 @@ Run from the repository root: python3 tests/cases/warp/generate.py
 
 import math
 import os
+import random
 import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "..", ".."))
@@ -67,6 +68,36 @@ class Case:
                                                self.events["read_error"]))
         with open(os.path.join(HERE, self.name + ".case"), "w") as out:
             out.write("\n".join(self.lines) + "\n")
+
+
+def stress(seed):
+    rng = random.Random(seed)
+    c = Case("stress_%d" % seed, "random frames, strides, errors, tile orders and stalls")
+    c.set("tready %d" % rng.choice((100, 90, 60, 30)))
+    c.set("seed %d" % seed)
+    for _ in range(rng.randrange(1, 6)):
+        a = rng.choice((1.0, 1.1, 1.3, 1.5, -1.2, 0.7))
+        c.new_frame(affine(a * rng.uniform(0.9, 1.05), rng.uniform(-0.3, 0.3), rng.uniform(-60, 900),
+                           rng.uniform(-0.3, 0.3), rng.uniform(0.7, 1.3), rng.uniform(-60, 900)),
+                    width=rng.choice((1024, 512, 1000, 256, 64)), height=rng.choice((1024, 480, 256, 64)),
+                    base=rng.randrange(0, 1 << 20) * 16, row_stride=rng.choice((1024, 1040, 2048, 1008)),
+                    phase=rng.randrange(16), hold=rng.choice((0, 0, 50)))
+        if rng.random() < 0.2:
+            c.error(0x100000 + rng.randrange(0, 1 << 20), 0x100000 + rng.randrange(1 << 20, 1 << 21))
+            c.frame.error_ranges = tuple(c.errors)
+        x, y = rng.randrange(8), rng.randrange(8)
+        for _ in range(rng.randrange(1, 8)):
+            if rng.random() < 0.6:
+                x += 1
+                if x >= 8:
+                    x, y = 0, (y + 1) % 32
+            else:
+                x, y = rng.randrange(32), rng.randrange(32)
+            if rng.random() < 0.2:
+                c.tile(x, y, "w", rng.randrange(400))
+            else:
+                c.tile(x, y)
+    return c
 
 
 def main():
@@ -221,6 +252,34 @@ def main():
     c.tile(7, 6)
     c.set("reset 1 100 6")
     cases.append(c)
+
+    c = Case("random", "random transforms, tile orders, waits and display stalls over several frames")
+    rng = random.Random(5)
+    c.set("tready 80")
+    c.set("seed 11")
+    for frame in range(8):
+        degrees = rng.uniform(-15, 15)
+        scale = rng.uniform(0.8, 1.3)
+        c.new_frame(rotation(degrees, rng.uniform(-40, 300), rng.uniform(-40, 300), scale),
+                    width=rng.choice((1024, 512, 1000, 256)), height=rng.choice((1024, 480, 256)),
+                    phase=rng.randrange(16), hold=rng.choice((0, 0, 50)))
+        x, y = rng.randrange(8), rng.randrange(8)
+        for _ in range(6):
+            if rng.random() < 0.7:
+                x += 1
+                if x == 8:
+                    x, y = 0, y + 1
+            else:
+                x, y = rng.randrange(10), rng.randrange(10)
+            if rng.random() < 0.2:
+                c.tile(x, y, "w", rng.randrange(400))
+            else:
+                c.tile(x, y)
+    cases.append(c)
+
+    # seeds 9 and 122 found the settings latch and a negative buffer origin
+    for seed in (9, 122, 131, 140):
+        cases.append(stress(seed))
 
     for case in cases:
         case.write()
