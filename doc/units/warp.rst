@@ -385,18 +385,28 @@ display cycle over the measured tiles of the rate cases.
      - roadmap borders, W = 1000, 4 KB crossings, phase stride, a 72 x 64
        frame that wraps the raster order
    * - reset
-     - a core reset in the middle of a tile, then new first tiles
+     - a core reset in the middle of a tile, then a first tile requested in
+       the first cycle after the reset
+   * - random, stress_9, stress_122, stress_131, stress_140
+     - random transforms, frame sizes, strides, bases, error ranges, holds,
+       tile orders, waits and display stalls over several frames
 
 Every case passes on the RTL. The rate cases measure 256.0 cycles a tile
 with no idle display cycle, and the buffered tiles reach the port in 9
-cycles.
+cycles. The stress generator was also run over 400 further seeds outside the
+repository, all passing after the two faults it found (a settings latch one
+cycle late and a negative buffer origin taken as positive) were fixed; the
+seeds that found them are kept as cases.
 
 Implementation figures
 ----------------------
 
 Synthesis of ``mcr_warp`` alone at SS with LVT cells and the project's
-register settings gives 25,428 cells, 4,696 of them registers, and meets
-714 ps in the synthesis estimate with 6 ps to spare. Of the registers,
-1,120 are in the eight macro wrappers, about 780 in the fill's staging and
-queue, and about 900 hold the latched frame and its derived multiples. The
-figure exceeds the plan's estimate of 14,000 cells.
+register settings gives 24,791 cells, 4,512 of them registers, and meets
+714 ps in the synthesis estimate with 1 ps to spare. The latest path is the
+horizontal interpolation, from the neighbourhood registers through the two
+8 x 8 products. Of the registers, 1,120 are in the eight macro wrappers,
+about 800 in the fill's staging and read queue, about 700 hold the latched
+frame and its derived values, and about 300 the output queue. Each register
+also takes an inverter and usually an enable multiplexer, so the figure
+exceeds the plan's estimate of 14,000 cells.
