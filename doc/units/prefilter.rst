@@ -311,8 +311,9 @@ cases are:
   the flush of a 1,024-wide frame with the next frame in its first lines, and
   both resets together during a flush;
 * reset_phases: sixteen resets of exactly 13.56 ns, pixel and core in turn,
-  in mid-frame with the stream going on, each at another phase of
-  ``pix_clk`` (steps of 373 ps), each followed by a frame that must be exact;
+  eight beats after a start of frame with the stream going on, each at
+  another phase of ``pix_clk`` (steps of 373 ps), each followed by a frame
+  that must be exact;
 * overrun: a 64 x 64 frame right after a 1,024 x 64 frame, past the narrowing
   limit, which must give one ``evt_fifo_overrun``, abort the narrow frame and
   leave the next frame exact.
@@ -321,7 +322,8 @@ Each case also checks the counts of ``frame_start``, ``frame_last_line`` and
 ``evt_fifo_overrun``, and that neither unit gives a beat in reset. Three
 changes to the RTL were seen to fail the bench: a wrong CSD digit in c(4),
 the flush gate removed (narrowing fails), and the row pointer not returned
-after an abort (resets fails). The bench does not show the hazard that sets
-the minimum reset length: reset_phases also passed with pulses of 1.5 ns,
-because the stale words that a too-short reset lets through held no start of
-frame. The narrowing limit is derived, not measured at its boundary.
+after an abort (resets fails). With resets of 1.5 ns reset_phases fails,
+because the read side leaves reset before the write side has cleared and
+reads the old start of frame again. Pulses of 4, 6.5, 9 and 12 ns passed at
+the same sixteen phases, so the stated minimum has margin. The narrowing
+limit is derived, not measured at its boundary.

@@ -266,7 +266,9 @@ def reset_phases():
                 stream.line(1, 0x2222, 0, 0)
             stream.idle(8)
 
-        stream.frame(cut, index, stop_row=10, after_stop=timed_reset)
+        # the reset comes eight beats after a start of frame, which a reset too short would let through again
+        stream.idle(150)
+        stream.frame(cut, index, stop_row=0, after_stop=timed_reset)
         stream.frame(angiogram(64, 64, 200 + index), index)
     stream.idle(300)
     stream.write("reset_phases")
