@@ -47,6 +47,7 @@ class Case:
         self.expect_addr = []
         self.expect_data = []
         self.fe_seen = 0
+        self.untracked = 0
 
     def op(self, *fields):
         fields = list(fields) + [0] * (8 - len(fields))
