@@ -382,9 +382,11 @@ module mcr_prefilter (
   // horizontal filters and output
   logic        out_valid;
   logic [31:0] out_data;
-  logic [2:0]  out_flags;
+  logic        out_sof;
+  logic        out_last;
   logic        out_next_valid;
-  logic [2:0]  out_next_flags;
+  logic        out_next_sof;
+  logic        out_next_first;
 
   mcr_prefilter_horizontal u_horizontal (
     .clk            (clk),
@@ -397,9 +399,11 @@ module mcr_prefilter (
     .in_sof         (vertical_sof[3]),
     .out_valid      (out_valid),
     .out_data       (out_data),
-    .out_flags      (out_flags),
+    .out_sof        (out_sof),
+    .out_last       (out_last),
     .out_next_valid (out_next_valid),
-    .out_next_flags (out_next_flags)
+    .out_next_sof   (out_next_sof),
+    .out_next_first (out_next_first)
   );
 
   // output position, counted from the row and frame flags
@@ -408,17 +412,17 @@ module mcr_prefilter (
 
   assign flt_valid = out_valid;
   assign flt_data = out_data;
-  assign flt_sof = out_valid && out_flags[2];
-  assign flt_eof = out_valid && out_flags[0] && (flt_row == out_last_row);
+  assign flt_sof = out_valid && out_sof;
+  assign flt_eof = out_valid && out_last && (flt_row == out_last_row);
 
   always_ff @(posedge clk) begin
     if (out_next_valid) begin
-      if (out_next_flags[2]) begin
+      if (out_next_sof) begin
         flt_row <= '0;
-      end else if (out_next_flags[1]) begin
+      end else if (out_next_first) begin
         flt_row <= flt_row + 10'd1;
       end
-      if (out_next_flags[1]) begin
+      if (out_next_first) begin
         flt_col <= '0;
       end else begin
         flt_col <= flt_col + 8'd1;
@@ -442,14 +446,14 @@ module mcr_prefilter (
     if (rst) begin
       flt_width  <= '0;
       flt_height <= '0;
-    end else if (out_next_valid && out_next_flags[2]) begin
+    end else if (out_next_valid && out_next_sof) begin
       flt_width  <= size_width;
       flt_height <= size_height;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (out_next_valid && out_next_flags[2]) begin
+    if (out_next_valid && out_next_sof) begin
       out_last_row <= size_last_row;
     end
   end

@@ -11,9 +11,11 @@ module mcr_prefilter_horizontal (
 
   output logic                    out_valid,
   output logic [31:0]             out_data,
-  output logic [2:0]              out_flags,
+  output logic                    out_sof,
+  output logic                    out_last,
   output logic                    out_next_valid,
-  output logic [2:0]              out_next_flags
+  output logic                    out_next_sof,
+  output logic                    out_next_first
 );
 
   // beat before and beat under the window centre
@@ -91,7 +93,8 @@ module mcr_prefilter_horizontal (
   end
 
   assign out_next_valid = stage_valid[3];
-  assign out_next_flags = stage_flags[3];
+  assign out_next_sof = stage_flags[3][2];
+  assign out_next_first = stage_flags[3][1];
 
   // offset binary with saturation
   always_ff @(posedge clk) begin
@@ -119,7 +122,8 @@ module mcr_prefilter_horizontal (
   end
 
   always_ff @(posedge clk) begin
-    out_flags <= stage_flags[3];
+    out_sof  <= stage_flags[3][2];
+    out_last <= stage_flags[3][0];
   end
 
 endmodule
