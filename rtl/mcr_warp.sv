@@ -170,9 +170,21 @@ module mcr_warp
     end
   end
 
-  // settings are taken in the cycle of acceptance, the entry one cycle later
+  // settings are taken in the cycle of acceptance, the entry one cycle later.
+  // ready_q is high only after the request was seen, and a request holds until it is
+  // accepted, so the registered flag stands in for the port on this wide enable.
+  logic first_seen;
+
   always_ff @(posedge clk) begin
-    if (request_fire & s_req_first) begin
+    if (rst) begin
+      first_seen <= 1'b0;
+    end else begin
+      first_seen <= s_req_valid & s_req_first;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ready_q & first_seen) begin
       width        <= cfg_width;
       height       <= cfg_height;
       base         <= cfg_roadmap_base;

@@ -393,7 +393,7 @@ display cycle over the measured tiles of the rate cases.
 
 Every case passes on the RTL. The rate cases measure 256.0 cycles a tile
 with no idle display cycle, and the buffered tiles reach the port in 9
-cycles. The stress generator was also run over 400 further seeds outside the
+cycles. The stress generator was also run over 520 seeds outside the
 repository, all passing after the two faults it found (a settings latch one
 cycle late and a negative buffer origin taken as positive) were fixed; the
 seeds that found them are kept as cases.
@@ -402,10 +402,13 @@ Implementation figures
 ----------------------
 
 Synthesis of ``mcr_warp`` alone at SS with LVT cells and the project's
-register settings gives 24,791 cells, 4,512 of them registers, and meets
-714 ps in the synthesis estimate with 1 ps to spare. The latest path is the
-horizontal interpolation, from the neighbourhood registers through the two
-8 x 8 products. Of the registers, 1,120 are in the eight macro wrappers,
+register settings gives 24,828 cells, 4,513 of them registers, and meets
+714 ps in the synthesis estimate with 4 ps to spare. The horizontal
+interpolation, from the neighbourhood registers through the two 8 x 8
+products, is within a few picoseconds of the period. The enable of the
+settings latched by a first tile is taken from registers (``s_req_ready``
+and the first flag seen in the cycle before), not from the port, because it
+fans out to 91 registers. Of the registers, 1,120 are in the eight macro wrappers,
 about 800 in the fill's staging and read queue, about 700 hold the latched
 frame and its derived values, and about 300 the output queue. Each register
 also takes an inverter and usually an enable multiplexer, so the figure
