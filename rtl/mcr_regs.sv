@@ -351,7 +351,14 @@ module mcr_regs
   // registered entry is ready one core cycle before the read data is taken.
   always_ff @(posedge lite_clk) begin
     if (s_axil_arvalid && s_axil_arready) begin
-      read_address    <= s_axil_araddr[11:2];
+      read_address <= s_axil_araddr[11:2];
+    end
+  end
+
+  always_ff @(posedge lite_clk) begin
+    if (lite_rst) begin
+      reg_phase_index <= 4'd0;
+    end else if (s_axil_arvalid && s_axil_arready) begin
       reg_phase_index <= {s_axil_araddr[9], s_axil_araddr[7:5]};
     end
   end
@@ -416,10 +423,14 @@ module mcr_regs
   end
 
   // read data and response
+  // The data register is reset so that the port shows no unknown value
+  // before the first read.
   logic [31:0] read_data;
 
   always_ff @(posedge lite_clk) begin
-    if (read_go) begin
+    if (lite_rst) begin
+      read_data <= 32'd0;
+    end else if (read_go) begin
       read_data <= read_word;
     end
   end
