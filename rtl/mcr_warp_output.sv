@@ -52,10 +52,20 @@ module mcr_warp_output (
   end
 
   always_ff @(posedge clk) begin
-    if (load & from_queue) begin
-      {m_ovl_tlast, m_ovl_tdata} <= queue[read_pointer];
+    if (rst) begin
+      m_ovl_tlast <= 1'b0;
+    end else if (load & from_queue) begin
+      m_ovl_tlast <= queue[read_pointer][32];
     end else if (load & in_valid) begin
-      {m_ovl_tlast, m_ovl_tdata} <= {in_last, in_data};
+      m_ovl_tlast <= in_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load & from_queue) begin
+      m_ovl_tdata <= queue[read_pointer][31:0];
+    end else if (load & in_valid) begin
+      m_ovl_tdata <= in_data;
     end
   end
 
