@@ -87,8 +87,9 @@ module mcr_fit
     end
   end
 
+  // the stores have no reset, so RESULT_k reads zero until its first result
   for (genvar k = 0; k < 8; k++) begin : g_result
-    assign result[k] = {seen[k], stored[last_slot[k]][k]};
+    assign result[k] = seen[k] ? {1'b1, stored[last_slot[k]][k]} : 20'd0;
   end
 
   // frame bookkeeping

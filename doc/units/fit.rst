@@ -254,8 +254,8 @@ its ``fe_slot`` and ``fe_complete`` are ignored. It gives no fit, no
 
 RESULT_k holds window k's last result, whichever slot it came from, from the
 cycle after its ``res_valid``: dx in bits 7:0, dy in 15:8, found in 16, the
-edge flags in 17 and 18, and bit 19 set once any result for window k has
-arrived since the core reset.
+edge flags in 17 and 18, and bit 19 set. Until the first result for window k
+after a core reset, RESULT_k reads zero.
 
 Overlay hold
 ------------
@@ -295,9 +295,11 @@ Implementation
 ``mcr_fit_solver`` is a small sequencer with a register file of eleven 56-bit
 and fourteen 26-bit registers. Its microcode of 182 instructions holds the
 steps above. Each instruction takes five cycles (fetch, decode, read,
-execute, write) plus the wait for the multiplier or divider. The single-cycle
-operations are add, subtract, shift by a register, saturate, the OR of
-magnitudes, the bit length less a constant, and the degenerate test. A
+execute, write) plus the wait for the multiplier or divider. The microcode is
+read in two register stages, both halves of the program at the low seven
+bits of the program counter and then the choice between them. The
+single-cycle operations are add, subtract, shift by a register, saturate, the
+OR of magnitudes, the bit length less a constant, and the degenerate test. A
 point-loop instruction steps through the cardiac points in window order.
 
 The multiplier is a radix-4 Booth multiplier of two 26-bit signed operands. It
@@ -310,15 +312,37 @@ add of registered operands. The point fields (X, Y, U, V and the weight) are
 selected from the slot's context in one register stage and added in a second,
 and are read three cycles after the loop instruction moves to a new point.
 
+Every register of the solver's register file, the operand and result
+registers, each phase-table entry and each slot's result store for a window
+sits behind its own clock gate, which opens only for a write. That replaces a
+hold multiplexer on each of about 3,500 flip-flops. The table's gates also
+open during reset, when zeros are written.
+
 A fit takes about 1,050 cycles after its last input for a translation and at
 most about 4,200 cycles for eight points, measured in the unit testbench. That
 is 3 µs, against more than 36,000 cycles for one correlation job at any L.
 
 Synthesis of the unit alone at SS (0.63 V, 100 °C) with LVT cells and a
-714 ps clock gives 16,498 cells and no negative slack (worst slack +6.9 ps).
-About 4,070 of the cells are flip-flops, of which 2,000 are the phase table,
-and the table's three 16-way read multiplexers of 125 bits are the largest
-block of logic.
+714 ps clock, 20 ps of uncertainty and 100 ps of input and output delay,
+gives 14,485 cells, of which 4,259 are flip-flops and 59 clock gates, with no
+negative slack (worst slack +10 ps). With the submodule boundaries kept the
+cells divide as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Cells
+   * - ``mcr_fit_phase_table`` (2,000 flip-flops and three 125-bit read ports)
+     - 5,895
+   * - ``mcr_fit_solver`` without the multiplier and divider
+     - 5,342
+   * - ``mcr_fit_divider``
+     - 932
+   * - ``mcr_fit_multiplier``
+     - 461
+   * - ``mcr_fit`` (result stores, bookkeeping, point selection)
+     - 1,896
 
 Verification
 ------------

@@ -363,6 +363,7 @@ module mcr_fit_tb;
     end
     check(!ovl_hold, "hold after reset");
     check(ovl_phase == '0, "overlay phase after reset");
+    check(result == '0, "RESULT_k after reset");
   endtask
 
   // a core reset of one cycle while a fit runs
