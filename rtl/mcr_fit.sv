@@ -71,9 +71,13 @@ module mcr_fit
         .gclk    (gated_clk)
       );
 
+      logic [18:0] value;
+
       always_ff @(posedge gated_clk) begin
-        stored[s][k] <= {res_edge_y, res_edge_x, res_found, res_dy, res_dx};
+        value <= {res_edge_y, res_edge_x, res_found, res_dy, res_dx};
       end
+
+      assign stored[s][k] = value;
     end
   end
 

@@ -36,9 +36,13 @@ module mcr_fit_phase_table
       .gclk    (gated_clk)
     );
 
+    logic [ENTRY_WIDTH-1:0] value;
+
     always_ff @(posedge gated_clk) begin
-      entries[e] <= next_entry;
+      value <= next_entry;
     end
+
+    assign entries[e] = value;
   end
 
   // read ports

@@ -691,9 +691,13 @@ module mcr_fit_solver
       .gclk    (gated_clk)
     );
 
+    logic [WIDTH-1:0] value;
+
     always_ff @(posedge gated_clk) begin
-      wide[i] <= result;
+      value <= result;
     end
+
+    assign wide[i] = value;
   end
 
   for (genvar i = 0; i < NARROW_COUNT; i++) begin : g_narrow
@@ -706,9 +710,13 @@ module mcr_fit_solver
       .gclk    (gated_clk)
     );
 
+    logic [NARROW-1:0] value;
+
     always_ff @(posedge gated_clk) begin
-      narrow[i] <= result[NARROW-1:0];
+      value <= result[NARROW-1:0];
     end
+
+    assign narrow[i] = value;
   end
 
   assign coefficients = {wide[PXU[3:0]][17:0], wide[PYU[3:0]][17:0], wide[PXX[3:0]][25:0], wide[PXV[3:0]][17:0], wide[PYV[3:0]][17:0], wide[PYY[3:0]][25:0]};

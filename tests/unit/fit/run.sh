@@ -1,5 +1,4 @@
 #!/bin/bash
-# builds the fit unit's testbench with Verilator and runs every case file
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
