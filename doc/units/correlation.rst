@@ -294,4 +294,8 @@ four, where only the results are compared. The windows are a displacement of
 (+3.25, -5.75) pixels, a flat 32 x 32 patch at the top-left of the window,
 peaks on the left edge and on the bottom-right corner, a flat template, a flat
 window, noise, a window whose columns repeat every 16 pixels (equal keys), and
-an unrelated window.
+an unrelated window. A core reset is applied in the middle of a job, after
+which the array must be idle and the next job must run in the cycles of the
+table. Run in a four-state simulator, the bench also checks that no output of
+the array is unknown once reset has ended. It was seen to fail on a version
+whose result registers had no reset.

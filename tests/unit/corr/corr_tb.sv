@@ -194,6 +194,13 @@ module corr_tb;
     rst = 1'b0;
     repeat (3) @(posedge clk);
 
+    // no output is unknown once reset has ended (seen only by a four-state simulator)
+    if ($isunknown({job_ready, rd_valid, rd_template, rd_index, rd_addr, res_valid, res_window,
+                    res_slot, res_found, res_dx, res_dy, res_edge_x, res_edge_y, evt_peak_edge})) begin
+      $display("BENCH FAIL unknown output after reset");
+      errors++;
+    end
+
     // every case with a store that keeps up, then some with stalls and random latency
     for (int pass = 0; pass < 2; pass++) begin
       file = $fopen({cases_dir, "/expected.txt"}, "r");
