@@ -1,0 +1,572 @@
+"""Writes the scripts of the top-level testbench, with the model's expected results.
+
+Each run of the bench reads tests/cases/bench/NAME.hex: register writes and
+reads, frames of the procedural scene, tile requests with the CRC-32 of each
+expected tile, and hooks for the reset sequences that the bench itself
+carries out. Run from the repository root: python3 model/make_cases.py [NAME...]
+"""
+
+import math
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import mcr_model as m  # noqa: E402
+
+OP_END = 0x00
+OP_WRITE = 0x01
+OP_READ = 0x02
+OP_POLL = 0x03
+OP_FRAME = 0x04
+OP_MARKERS = 0x05
+OP_OVERLAY = 0x06
+OP_WAIT_PIX = 0x07
+OP_DELAY = 0x08
+OP_MEMORY = 0x09
+OP_DISPLAY = 0x0A
+OP_HOOK = 0x0B
+OP_NOTE = 0x0C
+
+MAGIC = 0x4D435242
+
+FRAME_BACKGROUND = 1
+FRAME_LOOP_START = 2
+
+OVERLAY_LOOP_END = 1
+OVERLAY_LATENCY = 2
+OVERLAY_DURING_FETCH = 4
+OVERLAY_PIPELINED = 8
+
+HOOK_PIX_RESET_AT_BEAT = 1
+HOOK_PIX_RESET_IN_TRANSFER = 2
+HOOK_CORE_RESET_IN_TILE = 3
+HOOK_CORE_RESET_AFTER = 4
+HOOK_LITE_RESET_IN_TRAFFIC = 5
+HOOK_ALL_RESETS = 6
+
+ALL = 0xFFFFFFFF
+IDENTITY = (4096, 0, 0, 4096, 0, 0)
+
+# status bits whose setting the model predicts in every case
+STATUS_MASK = 0x27
+
+OUT = os.path.join("tests", "cases", "bench")
+
+
+def rotation(degrees, centre_x, centre_y, shift_x=0.0, shift_y=0.0, shear=0.0):
+    """Frame-to-scene transform: rotate about the centre, shear along x, then shift."""
+    angle = math.radians(degrees)
+    a = math.cos(angle)
+    b = -math.sin(angle) + shear
+    c = math.sin(angle)
+    d = math.cos(angle)
+    m00, m01, m10, m11 = (round(4096 * v) for v in (a, b, c, d))
+    t0 = round(4096 * (centre_x - a * centre_x - b * centre_y + shift_x))
+    t1 = round(4096 * (centre_y - c * centre_x - d * centre_y + shift_y))
+    return (m00, m01, m10, m11, t0, t1)
+
+
+def translation(dx, dy):
+    """Transform that moves the scene content by (dx, dy) pixels in the frame."""
+    return (4096, 0, 0, 4096, round(-4096 * dx), round(-4096 * dy))
+
+
+class Script:
+    def __init__(self, name, watchdog_us):
+        self.name = name
+        self.words = [MAGIC, watchdog_us]
+        self.engine = m.Engine()
+        self.clock_ns = 0.0
+        self.frame_phase = 0
+        self.frames = 0
+
+    def op(self, code, count, *args):
+        self.words.append((code << 24) | (count & 0xFFFFFF))
+        self.words.extend(a & 0xFFFFFFFF for a in args)
+
+    # registers
+
+    def write(self, address, data):
+        self.op(OP_WRITE, 2, address, data)
+        self.engine.write(address, data)
+        self.clock_ns += 15
+
+    def read(self, address, mask=ALL):
+        self.engine.settle(self.clock_ns)
+        self.op(OP_READ, 3, address, mask, self.engine.read(address) & mask)
+        self.clock_ns += 15
+
+    def poll(self, address, mask, value, timeout_cycles):
+        self.op(OP_POLL, 4, address, mask, value, timeout_cycles)
+        self.engine.settle()
+        self.clock_ns = max(self.clock_ns, self.engine.busy_until_ns) + 1000
+
+    def note(self, number):
+        self.op(OP_NOTE, number)
+
+    def delay(self, cycles):
+        self.op(OP_DELAY, cycles)
+        self.clock_ns += cycles * m.CORE_NS
+
+    def memory(self, latency=140, error_low=0, error_high=0):
+        self.op(OP_MEMORY, 3, latency, error_low, error_high)
+        self.engine.error_ranges.clear()
+        if error_high > error_low:
+            self.engine.error_ranges.append((error_low, error_high))
+
+    def display(self, stall_percent):
+        self.op(OP_DISPLAY, stall_percent)
+
+    def hook(self, kind, argument=0):
+        self.op(OP_HOOK, kind, argument)
+
+    def end(self):
+        self.op(OP_END, 0)
+
+    # scene and frames
+
+    def markers(self, markers):
+        self.op(OP_MARKERS, len(markers), *[v for marker in markers for v in marker])
+        self.engine.markers = list(markers)
+
+    def frame(self, phase, transform=IDENTITY, background=False, loop_start=False, line_gap=0, gap_before=0,
+              model=True):
+        size = self.engine.registers[m.FRAME_SIZE]
+        width = size & 0x7FF
+        height = (size >> 16) & 0x7FF
+        flags = (FRAME_BACKGROUND if background else 0) | (FRAME_LOOP_START if loop_start else 0)
+        self.op(OP_FRAME, 12, width, height, phase, flags, *transform, line_gap, gap_before)
+        start = self.clock_ns + gap_before * m.PIX_NS
+        if model:
+            self.engine.frame(width, height, phase, transform, start_ns=start, line_gap=line_gap)
+        beats = height * (width // 4) + (height - 1) * line_gap
+        self.clock_ns = start + beats * m.PIX_NS + m.PIX_NS
+        self.frames += 1
+        return width, height
+
+    def wait_pixels(self):
+        self.op(OP_WAIT_PIX, 0)
+
+    # overlay
+
+    def overlay(self, tiles, flags=0):
+        """tiles: list of (x, y, first)."""
+        words = []
+        for x, y, first in tiles:
+            beats, crc = self.engine.tile(x, y, first)
+            words += [x | (y << 8) | (int(first) << 16), crc]
+        self.op(OP_OVERLAY, len(tiles), flags, *words)
+        self.clock_ns = max(self.clock_ns, self.engine.busy_until_ns) + len(tiles) * 256 * m.CORE_NS + 500
+
+    def raster(self, start=(0, 0), count=None):
+        size = self.engine.registers[m.FRAME_SIZE]
+        columns = ((size & 0x7FF) + 31) // 32
+        rows = (((size >> 16) & 0x7FF) + 31) // 32
+        x, y = start
+        count = columns * rows if count is None else count
+        tiles = []
+        for n in range(count):
+            tiles.append((x, y, n == 0))
+            x, y = m.warp.next_tile(x, y, columns * 32, rows * 32)
+        return tiles
+
+    # checks
+
+    def check_frame(self, phase, windows, tiles=1, settle=300):
+        """After a tracked frame: the first tile, the phase entry, results and counters.
+
+        settle: core cycles between the last beat and the first-tile request.
+        """
+        if settle:
+            self.delay(settle)
+        self.overlay(self.raster(count=tiles), OVERLAY_LATENCY)
+        for i, word in enumerate(self.engine.entry_words(phase)):
+            self.read(m.PHASE_BASE + 32 * phase + 4 * i)
+        for k in windows:
+            self.read(m.RESULT_BASE + 4 * k)
+        self.check_counters()
+
+    def check_counters(self):
+        self.read(m.FIT_STATUS)
+        self.read(m.FRAME_COUNT)
+        self.read(m.UNTRACKED_COUNT)
+        self.read(m.STATUS, STATUS_MASK)
+
+    def save(self):
+        self.end()
+        os.makedirs(OUT, exist_ok=True)
+        path = os.path.join(OUT, self.name + ".hex")
+        with open(path, "w") as f:
+            f.write(f"// generated by model/make_cases.py, {len(self.words)} words\n")
+            for word in self.words:
+                f.write(f"{word & 0xFFFFFFFF:08x}\n")
+        print(f"{path}: {len(self.words)} words, {self.frames} frames")
+
+
+# geometry of the small cases: 128 x 128 frames, templates around four markers
+
+SMALL = 128
+TEMPLATES = [(24, 24), (72, 24), (24, 72), (72, 72)]
+MARKER_RADIUS = 24
+MARKER_GAIN = 110
+
+
+def small_markers(templates=TEMPLATES):
+    return [(4 * (x + 16), 4 * (y + 16), MARKER_RADIUS, MARKER_GAIN) for x, y in templates]
+
+
+def setup(s, width=SMALL, height=SMALL, update_shift=0, base=0x0010_0000):
+    s.write(m.FRAME_SIZE, (height << 16) | width)
+    s.write(m.ROADMAP_BASE, base)
+    s.write(m.ROADMAP_PHASE, 0x0001_0000)
+    s.write(m.ROADMAP_ROW, 0x400 if width > 256 else 0x100)
+    s.write(m.CTRL, 1 | (update_shift << 4))
+
+
+def place(s, templates, windows=None, weights=None, diaphragm=()):
+    """Template positions and windows centred on them (window = template - 24)."""
+    for k, (x, y) in enumerate(templates):
+        s.write(m.TEMPLATE_BASE + 4 * k, (y << 16) | x)
+        if windows is None:
+            wx, wy = max(x - 24, 0), max(y - 24, 0)
+        else:
+            wx, wy = windows[k]
+        s.write(m.WINDOW_BASE + 8 * k, (wy << 16) | wx)
+
+
+def enable_windows(s, count, weights=None, diaphragm=(), enable=True):
+    for k in range(8):
+        weight = 16 if weights is None else weights[k]
+        config = (int(enable and k < count)) | (int(k in diaphragm) << 1) | (weight << 8)
+        s.write(m.WINDOW_BASE + 8 * k + 4, config if k < count else 0)
+
+
+def reference(s, count, phase=0):
+    """Capture templates 0..count-1 from an identity frame, with every window off."""
+    enable_windows(s, count, enable=False)
+    s.write(m.COMMAND, (1 << count) - 1)
+    s.frame(phase, IDENTITY)
+    s.poll(m.FRAME_COUNT, 0xFFFF, s.engine.frames & 0xFFFF, 200000)
+
+
+def live(s, count, phase, transform, tiles=1, **frame_options):
+    enable_windows(s, count)
+    s.frame(phase, transform, **frame_options)
+    s.check_frame(phase, range(count), tiles)
+
+
+def expect_displacement(s, k, dx, dy):
+    word = s.engine.results[k]
+    got = (m.fit.signed(word, 8), m.fit.signed(word >> 8, 8))
+    if got != (dx, dy) or not (word >> 16) & 1:
+        raise SystemExit(f"{s.name}: model found {got} for window {k}, expected ({dx}, {dy})")
+
+
+def case_track():
+    s = Script("track", 4000)
+    setup(s, update_shift=2)
+    s.markers(small_markers())
+    place(s, TEMPLATES[:3])
+    reference(s, 3)
+    s.note(1)
+
+    # known displacement, checked to the quarter pixel; the entry of phase 5 is empty
+    live(s, 3, 5, translation(3.25, -5.75))
+    for k in range(3):
+        expect_displacement(s, k, 13, -23)
+
+    # a second update of the same entry with shift 2
+    s.note(2)
+    live(s, 3, 5, translation(1.5, 2.0))
+
+    # degenerate fits: two points fall back to a translation, none leaves the entry unchanged
+    s.note(3)
+    live(s, 2, 6, translation(-2.0, 1.25))
+    s.note(4)
+    enable_windows(s, 3, weights=[0, 0, 0, 0, 0, 0, 0, 0])
+    s.frame(6, translation(0.5, 0.5))
+    s.check_frame(6, range(3))
+
+    # determinant below the threshold
+    s.note(5)
+    s.write(m.DET_THRESHOLD, 0xFFFFFFFF)
+    live(s, 3, 7, translation(1.0, -1.0))
+    s.write(m.DET_THRESHOLD, 0)
+
+    # a first-tile request one cycle after the last beat waits for this frame's fit
+    s.note(6)
+    enable_windows(s, 3)
+    s.frame(8, translation(-2.5, 3.75))
+    s.check_frame(8, range(3), settle=0)
+    s.save()
+
+
+def case_warp():
+    s = Script("warp", 6000)
+    setup(s)
+    s.markers(small_markers())
+    place(s, TEMPLATES[:3])
+    reference(s, 3)
+    centre = SMALL / 2
+
+    # +2 and -2 degrees, each in its own phase, whole overlays
+    s.note(1)
+    live(s, 3, 1, rotation(2.0, centre, centre))
+    s.overlay(s.raster(), OVERLAY_LATENCY)
+    # the second overlay frame starts on tile (0, 0), held from the wrapped prefetch of the first
+    s.note(2)
+    enable_windows(s, 3)
+    s.frame(2, rotation(-2.0, centre, centre))
+    s.delay(300)
+    s.overlay(s.raster(), OVERLAY_LATENCY)
+    for i in range(7):
+        s.read(m.PHASE_BASE + 32 * 2 + 4 * i)
+    s.check_counters()
+
+    # a first tile while a prefetch is in flight, with a slow memory
+    s.note(3)
+    s.memory(latency=600)
+    s.overlay(s.raster(count=2))
+    s.overlay(s.raster(start=(1, 2), count=3), OVERLAY_DURING_FETCH)
+    s.memory()
+    s.save()
+
+
+def case_warp_steep():
+    s = Script("warp_steep", 6000)
+    setup(s)
+    s.markers(small_markers())
+    place(s, TEMPLATES[:3])
+    reference(s, 3)
+    centre = SMALL / 2
+
+    # 5 degrees and a shear, whole overlays with display stalls
+    s.note(1)
+    live(s, 3, 3, rotation(5.0, centre, centre))
+    s.display(40)
+    s.overlay(s.raster(), OVERLAY_LATENCY)
+    s.display(0)
+    s.note(2)
+    live(s, 3, 4, rotation(0.0, centre, centre, shear=0.08))
+    s.overlay(s.raster(), OVERLAY_LATENCY)
+
+    # read errors on a band of roadmap rows, then a clear of the sticky bit
+    s.note(3)
+    base = 0x0010_0000 + 4 * 0x0001_0000
+    s.memory(error_low=base + 40 * 0x100, error_high=base + 48 * 0x100)
+    s.overlay(s.raster())
+    s.read(m.STATUS, STATUS_MASK)
+    s.write(m.STATUS, 1 << m.STATUS_READ_ERROR)
+    s.read(m.STATUS, STATUS_MASK)
+    s.memory()
+    s.overlay(s.raster(count=4))
+    s.read(m.STATUS, STATUS_MASK)
+    s.save()
+
+
+def case_size():
+    s = Script("size", 6000)
+    setup(s)
+    s.markers(small_markers())
+    place(s, TEMPLATES[:3])
+    reference(s, 3)
+
+    # windows ending on the last row of a 128 x 160 frame, and one clamped at the bottom edge
+    s.note(1)
+    s.write(m.FRAME_SIZE, (160 << 16) | SMALL)
+    bottom = [(24, 104), (72, 104), (48, 128)]
+    s.markers(small_markers(TEMPLATES[:2]) + small_markers(bottom))
+    place(s, TEMPLATES[:3] + bottom, windows=[(0, 0), (48, 0), (24, 24), (0, 80), (48, 80), (24, 100)])
+    enable_windows(s, 6, enable=False)
+    s.write(m.COMMAND, 0x38)
+    s.frame(0, IDENTITY)
+    s.poll(m.FRAME_COUNT, 0xFFFF, s.engine.frames & 0xFFFF, 200000)
+    for k in range(3):
+        s.write(m.WINDOW_BASE + 8 * k + 4, 0)
+    for k in range(3, 6):
+        s.write(m.WINDOW_BASE + 8 * k + 4, 1 | (16 << 8))
+    s.frame(8, translation(-1.5, -2.25))
+    s.check_frame(8, range(3, 6), tiles=4)
+
+    # back to 128 x 128: the clamped windows move up, the next frame tracks
+    s.note(2)
+    s.write(m.FRAME_SIZE, (SMALL << 16) | SMALL)
+    s.frame(9, translation(0.75, -1.0))
+    s.check_frame(9, range(3, 6), tiles=4)
+    s.save()
+
+
+def case_untracked():
+    s = Script("untracked", 8000)
+    setup(s)
+    s.markers(small_markers())
+    place(s, TEMPLATES[2:3])
+    reference(s, 1)
+    enable_windows(s, 1)
+
+    # the window ends on the last row, so the stated interval runs from the end of a frame
+    interval_ns = m.search_store.tracking_gap(m.LANES, 1) * m.CORE_NS
+
+    # frames back to back, each start one pixel cycle after the last line: while the
+    # first is scored the next ones are not tracked
+    s.note(1)
+    for n in range(4):
+        s.frame(10, translation(0.25 * n, 0.0), background=True)
+    s.wait_pixels()
+    s.check_frame(10, [0])
+
+    # frames at 1.25 times the stated interval are all tracked
+    s.note(2)
+    slow = int(math.ceil(1.25 * interval_ns / m.PIX_NS))
+    for n in range(3):
+        s.frame(11, translation(-0.5 * n, 0.25), background=True, gap_before=slow)
+    s.wait_pixels()
+    s.check_frame(11, [0])
+
+    # at half the stated interval every other frame is lost
+    s.note(3)
+    fast = int(math.ceil(0.5 * interval_ns / m.PIX_NS))
+    for n in range(4):
+        s.frame(12, translation(0.25, -0.5 * n), background=True, gap_before=fast)
+    s.wait_pixels()
+    s.check_frame(12, [0])
+    s.save()
+
+
+def case_resets():
+    s = Script("resets", 8000)
+    setup(s)
+    s.markers(small_markers())
+    place(s, TEMPLATES[:3])
+    reference(s, 3)
+    live(s, 3, 1, translation(2.0, 1.0))
+
+    # pixel reset alone in the middle of a frame: aborted and untracked
+    s.note(1)
+    s.frame(2, translation(1.0, 1.0), background=True, model=False)
+    s.hook(HOOK_PIX_RESET_AT_BEAT, 20 * 32)
+    s.wait_pixels()
+    s.engine.abort_frame()
+    s.check_counters()
+    live(s, 3, 2, translation(-1.0, 2.5))
+
+    # lite reset alone during register traffic: the registers return to their defaults
+    s.note(2)
+    s.hook(HOOK_LITE_RESET_IN_TRAFFIC, 7)
+    s.engine.reset_lite()
+    s.engine.write(m.DET_THRESHOLD, 0x13579BDF)
+    for address in (m.CTRL, m.FRAME_SIZE, m.RESP_SCALE, m.ROADMAP_ROW, m.WINDOW_BASE, m.TEMPLATE_BASE):
+        s.read(address)
+    s.check_counters()
+    s.read(m.PHASE_BASE + 32 * 2 + 24)
+    setup(s)
+    place(s, TEMPLATES[:3])
+    live(s, 3, 3, translation(0.5, -0.75))
+
+    # core reset alone in the middle of a tile: the phase table and counters are cleared
+    s.note(3)
+    s.hook(HOOK_CORE_RESET_IN_TILE, 40)
+    s.engine.reset_core()
+    s.engine.write(m.DET_THRESHOLD, 0x13579BDF)
+    s.check_counters()
+    for phase in (1, 2, 3):
+        s.read(m.PHASE_BASE + 32 * phase + 24)
+    s.read(m.RESULT_BASE)
+    reference(s, 3)
+    live(s, 3, 1, translation(2.0, 1.0))
+
+    # core reset alone while a window is scored
+    s.note(4)
+    enable_windows(s, 3)
+    s.frame(4, translation(1.0, 0.0), model=False)
+    s.hook(HOOK_CORE_RESET_AFTER, 20000)
+    s.engine.reset_core()
+    s.engine.write(m.DET_THRESHOLD, 0x13579BDF)
+    s.check_counters()
+    reference(s, 3)
+    live(s, 3, 4, translation(-3.0, 0.5))
+    s.save()
+
+
+def case_reset_min():
+    s = Script("reset_min", 10000)
+    setup(s)
+    s.markers(small_markers())
+    place(s, TEMPLATES[:1])
+    reference(s, 1)
+
+    # every reset together at its minimum length
+    s.note(1)
+    s.hook(HOOK_ALL_RESETS, 3)
+    s.engine.reset_core()
+    s.engine.reset_lite()
+    s.engine.write(m.DET_THRESHOLD, 0x13579BDF)
+    for address in (m.CTRL, m.FRAME_SIZE, m.STATUS, m.FRAME_COUNT):
+        s.read(address)
+    setup(s)
+    place(s, TEMPLATES[:1])
+    reference(s, 1)
+
+    # a pixel reset at its minimum length in each core cycle of a beat's crossing
+    s.note(2)
+    for offset in range(12):
+        enable_windows(s, 1)
+        s.frame(1, translation(0.5, 0.5), background=True, model=False)
+        s.hook(HOOK_PIX_RESET_IN_TRANSFER, offset)
+        s.wait_pixels()
+        s.engine.abort_frame()
+    s.check_counters()
+
+    # each reset alone at its minimum length, then a tracked frame
+    s.note(3)
+    s.hook(HOOK_CORE_RESET_AFTER, 5)
+    s.engine.reset_core()
+    s.engine.write(m.DET_THRESHOLD, 0x13579BDF)
+    reference(s, 1)
+    live(s, 1, 1, translation(1.25, -0.5))
+    s.save()
+
+
+def case_workload():
+    s = Script("workload", 12000)
+    full = 1024
+    setup(s, width=full, height=full)
+
+    # eight templates in the bottom rows; the reference frame is only as wide as they need
+    templates = [(24 + 24 * (k % 4), 912 + 48 * (k // 4)) for k in range(8)]
+    templates = [(x, min(y, full - 56)) for x, y in templates]
+    s.markers(small_markers(templates))
+    place(s, templates)
+    s.write(m.FRAME_SIZE, (full << 16) | 128)
+    reference(s, 8)
+    s.write(m.FRAME_SIZE, (full << 16) | full)
+    enable_windows(s, 8)
+
+    # the live frame, its first tile requested one cycle after its last beat
+    s.note(1)
+    s.frame(3, rotation(1.0, 512, 960, shift_x=1.25, shift_y=-0.5), loop_start=True)
+    s.overlay(s.raster(), OVERLAY_LOOP_END | OVERLAY_PIPELINED)
+    for i in range(7):
+        s.read(m.PHASE_BASE + 32 * 3 + 4 * i)
+    for k in range(8):
+        s.read(m.RESULT_BASE + 4 * k)
+    s.check_counters()
+    s.save()
+
+
+CASES = {
+    "track": case_track,
+    "warp": case_warp,
+    "warp_steep": case_warp_steep,
+    "size": case_size,
+    "untracked": case_untracked,
+    "resets": case_resets,
+    "reset_min": case_reset_min,
+    "workload": case_workload,
+}
+
+
+if __name__ == "__main__":
+    for name in sys.argv[1:] or CASES:
+        CASES[name]()
