@@ -303,7 +303,8 @@ cases are:
 * back_to_back: four frames of 64 x 64 and 128 x 72 with no gap, each start
   of frame one ``pix_clk`` cycle after the last beat of the frame before;
 * narrowing: 512 x 64 frames each followed at once by a 64 x 64 frame, whose
-  rows wait for the flush (290 cycles held);
+  rows wait for the flush, and a 1,024 x 64 frame followed at once by one
+  136 wide, the narrowing limit;
 * resets: a pixel reset in mid-frame with the stream going on, the next frame
   at once, a disabled frame between two enabled ones, a core reset in
   mid-frame with the next start of frame in the first cycle taken, a pixel
@@ -314,9 +315,9 @@ cases are:
   eight beats after a start of frame with the stream going on, each at
   another phase of ``pix_clk`` (steps of 373 ps), each followed by a frame
   that must be exact;
-* overrun: a 64 x 64 frame right after a 1,024 x 64 frame, past the narrowing
-  limit, which must give one ``evt_fifo_overrun``, abort the narrow frame and
-  leave the next frame exact.
+* overrun: a 128 x 64 frame right after a 1,024 x 64 frame, just past the
+  narrowing limit, which must give one ``evt_fifo_overrun``, abort the narrow
+  frame and leave the next frame exact.
 
 Each case also checks the counts of ``frame_start``, ``frame_last_line`` and
 ``evt_fifo_overrun``, and that neither unit gives a beat in reset. Three
@@ -325,5 +326,4 @@ the flush gate removed (narrowing fails), and the row pointer not returned
 after an abort (resets fails). With resets of 1.5 ns reset_phases fails,
 because the read side leaves reset before the write side has cleared and
 reads the old start of frame again. Pulses of 4, 6.5, 9 and 12 ns passed at
-the same sixteen phases, so the stated minimum has margin. The narrowing
-limit is derived, not measured at its boundary.
+the same sixteen phases, so the stated minimum has margin.

@@ -159,6 +159,10 @@ def narrowing():
     stream.frame(angiogram(64, 64, 15), 2)
     stream.frame(angiogram(512, 64, 16), 3)
     stream.frame(angiogram(64, 64, 17), 4)
+
+    # at the limit: 136 is the narrowest width that may follow 1,024 at once
+    stream.frame(angiogram(1024, 64, 18), 5)
+    stream.frame(angiogram(136, 64, 19), 6)
     stream.idle(300)
     stream.write("narrowing")
 
@@ -275,11 +279,11 @@ def reset_phases():
 
 
 def overrun():
-    # a 64-wide frame right after a 1024-wide one is past the narrowing limit and loses a beat
+    # a 128-wide frame right after a 1024-wide one is just past the narrowing limit and loses a beat
     stream = Stream()
     stream.idle(4)
     stream.frame(angiogram(1024, 64, 30), 1)
-    broken = angiogram(64, 64, 31)
+    broken = angiogram(128, 64, 31)
     stream.frame(broken, 2)
     stream.last_lines -= 1
     stream.expected.append(KIND_ABORT << 76)
