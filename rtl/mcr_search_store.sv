@@ -211,10 +211,27 @@ module mcr_search_store (
     end
   end
 
+  // Settings are sampled one cycle after frame_start to keep the start pulse off the
+  // 800 enables of the slot registers. The first beat of that frame is rows later.
+  logic settings_write;
+  logic settings_slot;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      settings_write <= 1'b0;
+    end else begin
+      settings_write <= start_take & start_has_slot;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    settings_slot <= start_slot;
+  end
+
   // settings at start of frame, positions clamped at the first beat
   always_ff @(posedge clk) begin
     for (int s = 0; s < 2; s++) begin
-      if (start_take & start_has_slot & (start_slot == 1'(s))) begin
+      if (settings_write & (settings_slot == 1'(s))) begin
         ctx_window_x[s]      <= cfg_window_x;
         ctx_window_y[s]      <= cfg_window_y;
         ctx_template_x[s]    <= cfg_template_x;

@@ -66,11 +66,10 @@ module mcr_store_bank #(
 
   assign write_busy = write;
 
-  // a held write never meets a new one, and reads wait for writes
+  // a held write never meets a new one
   always_ff @(posedge clk) begin
     if (!rst) begin
       assert (!(hold_q & (a_valid | b_valid)));
-      assert (!(write & read_valid));
     end
   end
 

@@ -89,7 +89,7 @@ module mcr_store_memory (
     end
   end
 
-  // issue stage
+  // issue stage; a bank with a write takes the write and the read stays in this stage
   logic              issue_pending;
   logic [MACROS-1:0] issue_select;
   logic [7:0]        issue_word;
@@ -137,7 +137,7 @@ module mcr_store_memory (
       .b_valid      (word_valid[UPPER] & (window_address[UPPER][12:8] == 5'(m))),
       .b_address    (window_address[UPPER][7:0]),
       .b_data       (word_data[UPPER]),
-      .read_valid   (issue & issue_select[m]),
+      .read_valid   (issue_pending & issue_select[m]),
       .read_address (issue_word),
       .write_busy   (write_busy[m]),
       .hold_valid   (hold_valid[m]),
@@ -158,7 +158,7 @@ module mcr_store_memory (
       .b_valid      (word_valid[9 + 2*m]),
       .b_address    ({1'b1, template_address[2*m + 1]}),
       .b_data       (word_data[9 + 2*m]),
-      .read_valid   (issue & issue_select[WINDOW_MACROS + m]),
+      .read_valid   (issue_pending & issue_select[WINDOW_MACROS + m]),
       .read_address (issue_word),
       .write_busy   (write_busy[WINDOW_MACROS + m]),
       .hold_valid   (hold_valid[WINDOW_MACROS + m]),

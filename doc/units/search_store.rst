@@ -216,8 +216,9 @@ Frames and context slots
 A frame has a record from ``frame_start`` until its ``fe_valid``. At
 ``frame_start`` the store takes a free context slot, the lower-numbered first,
 and latches into it every window's position, enable, diaphragm flag and
-weight and every template's position. The frame's phase and the set of
-pending template commands are latched with it. A slot stays taken until the
+weight and every template's position, sampling the settings in the cycle
+after ``frame_start``. The frame's phase and the set of pending template
+commands are latched with ``frame_start`` itself. A slot stays taken until the
 fit unit gives ``fit_done_valid`` for it after its frame's ``fe_valid``, so a
 later frame's settings never reach an earlier frame's scoring or fit. A
 frame that finds no free slot is untracked.
