@@ -344,6 +344,19 @@ read is issued with a write, that ``frame_start`` does not come while a frame
 waits for its first row, that a result names a held window of its slot, and
 that a frame's first beat does not arrive while the previous one is open.
 
+Size
+----
+
+Synthesis of the unit alone at the SS corner with LVT cells and a 714 ps
+clock gives 32,126 cells including the 29 macros, 7,410 of them registers.
+The macro banks take 15,657 of them (428 cells for a bank with one writer and
+723 for one with two), because each memory wrapper holds 140 registers with
+load enables. The rest is the capture pipeline, the per-writer byte
+selection, the template sums, the context slots and the read path. The
+synthesis estimate of the layout meets the clock with no margin. Its longest
+paths are the row compare into the last-word flags and the high fan-out of
+the hold select in a shared bank, whose buffers are left to placement.
+
 Model and verification
 ----------------------
 

@@ -1,5 +1,4 @@
 #!/bin/sh
-# Builds the search store bench with Verilator and runs every case.
 # usage: tests/unit/store/run.sh [CASE ...]
 set -eu
 
@@ -27,6 +26,8 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
   tail -30 "$build/build.log"
   exit 1
 }
+
+test -s "$build/cases.txt"
 
 failed=0
 for name in $(cat "$build/cases.txt"); do
