@@ -44,7 +44,8 @@ module mcr_warp_fetch (
   assign beats_to_boundary = 9'd256 - 9'(address[11:4]);
   assign burst_beats = (9'(beats_left) > beats_to_boundary) ? 3'(beats_to_boundary) : beats_left;
 
-  assign ar_free = ~ar_pending | m_axi_arready;
+  // a burst is loaded only into an empty address register, to keep ARREADY off the walk
+  assign ar_free = ~ar_pending;
   assign issue   = active & ar_free & (bursts < 7'(MAX_BURSTS)) & ~cancel;
   assign row_end = (burst_beats == beats_left);
 

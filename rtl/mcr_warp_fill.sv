@@ -65,8 +65,10 @@ module mcr_warp_fill (
     end
   end
 
+  // the free slot takes the read data in every cycle, so the wide enable does not
+  // depend on RVALID; RREADY is only high when at most one slot is full
   always_ff @(posedge clk) begin
-    if (push) begin
+    if (count != 2'd2) begin
       queue[write_pointer] <= {m_axi_rresp[1], m_axi_rdata};
     end
   end

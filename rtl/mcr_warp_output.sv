@@ -45,8 +45,9 @@ module mcr_warp_output (
     end
   end
 
+  // every beat is written to the free slot, and only the pointer depends on TREADY
   always_ff @(posedge clk) begin
-    if (queue_push) begin
+    if (in_valid) begin
       queue[write_pointer] <= {in_last, in_data};
     end
   end

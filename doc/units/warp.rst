@@ -204,7 +204,9 @@ bit a cycle.
 ``mcr_warp_fetch`` sends one INCR burst of 16-byte beats (ARSIZE 4,
 ARBURST 01, ARLEN = beats - 1) for the fetched beats of each row, in row
 order, split in two where the segment crosses a 4 KB boundary. ARADDR,
-ARLEN and ARVALID are registers. At most 32 bursts are outstanding, counted
+ARLEN and ARVALID are registers, and a burst is loaded only into an empty
+address register, so a burst leaves at most every other cycle and ARREADY
+drives a single register. At most 32 bursts are outstanding, counted
 from the cycle a burst is loaded into the address register to the beat with
 RLAST. Rows outside 0 to H - 1 and beats wholly outside 0 to W - 1 are not
 fetched. When W ends in the middle of a beat (W = 8 mod 16), the upper eight
@@ -215,6 +217,8 @@ Fill
 
 ``mcr_warp_fill`` takes read data through a two-entry queue behind the
 RREADY register, which is high when the queue will hold at most one beat.
+The free slot of the queue takes RDATA in every cycle, and RVALID only moves
+the write pointer.
 It walks the region's slots (row, beat) in order. A slot that is not fetched
 is filled with zeros without waiting for data. A beat of an even row is staged
 in a 512-bit register in one cycle. A beat of an odd row is written as eight
@@ -402,13 +406,15 @@ Implementation figures
 ----------------------
 
 Synthesis of ``mcr_warp`` alone at SS with LVT cells and the project's
-register settings gives 24,828 cells, 4,513 of them registers, and meets
-714 ps in the synthesis estimate with 4 ps to spare. The horizontal
+register settings gives 24,702 cells, 4,513 of them registers, and meets
+714 ps in the synthesis estimate with 2 ps to spare. The horizontal
 interpolation, from the neighbourhood registers through the two 8 x 8
 products, is within a few picoseconds of the period. The enable of the
 settings latched by a first tile is taken from registers (``s_req_ready``
 and the first flag seen in the cycle before), not from the port, because it
-fans out to 91 registers. Of the registers, 1,120 are in the eight macro wrappers,
+fans out to 91 registers. The output register's load from ``m_ovl_tready``
+(34 registers) and the outstanding-beat count from the R handshake are the
+port paths left with the least margin in the synthesis timing report. Of the registers, 1,120 are in the eight macro wrappers,
 about 800 in the fill's staging and read queue, about 700 hold the latched
 frame and its derived values, and about 300 the output queue. Each register
 also takes an inverter and usually an enable multiplexer, so the figure
