@@ -375,8 +375,9 @@ job order and slots, the end reports and the untracked count. Its cases are:
 * untracked: unscored windows, both slots taken, a deferred template and a
   window whose job waits for a template below it;
 * overlap: one beat a cycle, a start of frame inside the previous frame,
-  reads of four windows while the other four are written into shared
-  macros, and a frame without ``frame_start``;
+  reads of window 4 timed to meet the writes of window 3's last rows in
+  macro 12 (the bench checks that reads waited), and a frame without
+  ``frame_start``;
 * edges: windows ending on the last row and column at every shift, and a
   frame of 64 x 72 that captures templates only;
 * reset: a core reset in mid-frame with every window held and both slots

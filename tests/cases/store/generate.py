@@ -35,6 +35,7 @@ OP_CHECK_BACKGROUND = 14
 OP_JOIN = 15
 OP_CONTEXT = 16
 OP_STREAM_RESET = 17
+OP_READ_STALLED = 18
 
 
 class Case:
@@ -157,9 +158,9 @@ class Case:
         self.op(OP_CHECK, start, count)
         self.sums(templates)
 
-    def check_background(self, windows, templates=()):
+    def check_background(self, windows, templates=(), delay=0):
         start, count = self.contents(windows, templates)
-        self.op(OP_CHECK_BACKGROUND, start, count)
+        self.op(OP_CHECK_BACKGROUND, start, count, delay)
 
     def join(self):
         self.op(OP_JOIN)
@@ -343,7 +344,7 @@ def case_overlap():
     case = Case(4)
     width, height = 160, 100
     for k in range(WINDOWS):
-        case.window(k, 9 * k + 1, 2 * k + 1, enable=int(k < 4))
+        case.window(k, 9 * k + 1, 2 * k + 1, enable=1)
         case.template(k, 10 * k + 3, 8 * k)
     case.command(0xFF)
     case.start(phase=0)
@@ -353,13 +354,15 @@ def case_overlap():
     case.fit(0)
     case.check()
 
-    # windows 4..7 are read while windows 0..3 are captured
-    case.check_background(windows=range(4, WINDOWS), templates=())
+    # windows 4..7 are read while windows 0..3 are captured; window 4's first words share
+    # macro 12 with the last rows of window 3, which are written from frame row 83 on
+    case.check_background(windows=range(4, WINDOWS), templates=(), delay=83 * (width // 4) + 30)
     for k in range(WINDOWS):
         case.window(k, 9 * k + 2, 2 * k + 10, enable=int(k < 4))
     case.start(phase=4)
     case.stream(width, height, gap=0, start_beat=(height - 3) * (width // 4), start_phase=14)
     case.join()
+    case.op(OP_READ_STALLED)
     # the next frame was started during this one: its rows follow at once
     case.stream(width, height, gap=0)
     case.frame_ends()

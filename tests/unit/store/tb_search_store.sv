@@ -178,6 +178,15 @@ module tb_search_store;
     end
   end
 
+  // reads held back by a capture write on their macro
+  int read_stalls = 0;
+
+  always @(posedge clk) begin
+    if (!rst && dut.u_memory.issue_pending && !dut.u_memory.issue) begin
+      read_stalls <= read_stalls + 1;
+    end
+  end
+
   always @(posedge clk) begin
     if (rd_valid && rd_ready) begin
       reads_sent <= reads_sent + 1;
@@ -326,6 +335,9 @@ module tb_search_store;
   // operation list
   string case_dir;
   int pc;
+  int background_start;
+  int background_count;
+  int background_delay;
   logic [31:0] f [8];
 
   initial begin
@@ -408,11 +420,22 @@ module tb_search_store;
           end
         end
         14: begin
+          background_start = f[1];
+          background_count = f[2];
+          background_delay = f[3];
           fork
-            read_check(f[1], f[2]);
+            begin
+              repeat (background_delay) @(negedge clk);
+              read_check(background_start, background_count);
+            end
           join_none
         end
         15: wait fork;
+        18: begin
+          if (read_stalls == 0) begin
+            fail("no read met a capture write");
+          end
+        end
         16: check_context(f[1], f[2], f[3], f[4], f[5], f[6], f[7]);
         default: begin
           fail($sformatf("bad operation %0d", f[0]));
