@@ -84,7 +84,9 @@ module mcr_prefilter (
 
   assign offer = px_valid && !busy && !px_abort;
   assign framing_error = offer && in_active && (px_sof || !eol_ok);
-  assign accept = offer && flush_ahead && (in_active ? (!px_sof && eol_ok) : (px_sof && cfg_enable));
+  // rows that give output wait for the frame's announcement, so frame_start leads flt_sof by twelve cycles or more
+  assign accept = offer && flush_ahead && !(beat_reads && start_waiting)
+               && (in_active ? (!px_sof && eol_ok) : (px_sof && cfg_enable));
   assign drop = offer && !in_active && (!px_sof || !cfg_enable);
   assign px_ready = accept || drop;
   assign abort = px_abort || framing_error;

@@ -201,9 +201,10 @@ each other.
 A frame is announced with ``frame_start`` once its start of frame has been
 taken and the frame before has given its ``flt_eof``. Without a flush this is
 two cycles after the start of frame is taken. During a flush it is the cycle
-after the flushed frame's ``flt_eof``, and always before the new frame's
-``flt_sof``. So at most one announced frame is open at the output, and
-``flt_abort`` always refers to it. Per-frame settings (``cfg_width``,
+after the flushed frame's ``flt_eof``. Beats of row 4 and later, which give
+output, are not taken before the announcement, so ``frame_start`` leads the
+frame's ``flt_sof`` by at least twelve cycles. At most one announced frame is
+open at the output, and ``flt_abort`` always refers to it. Per-frame settings (``cfg_width``,
 ``cfg_height``, ``cfg_enable`` and the phase bin) are latched when the start
 of frame is taken, and ``frame_phase`` is valid with ``frame_start``.
 
@@ -320,7 +321,9 @@ cases are:
   frame and leave the next frame exact.
 
 Each case also checks the counts of ``frame_start``, ``frame_last_line`` and
-``evt_fifo_overrun``, and that neither unit gives a beat in reset. Three
+``evt_fifo_overrun``, that ``frame_start`` never comes while a frame is open
+and leads ``flt_sof`` by twelve cycles, and that neither unit gives a beat in
+reset. Three
 changes to the RTL were seen to fail the bench: a wrong CSD digit in c(4),
 the flush gate removed (narrowing fails), and the row pointer not returned
 after an abort (resets fails). With resets of 1.5 ns reset_phases fails,

@@ -263,6 +263,34 @@ module tb_prefilter;
     if (u_prefilter.offer && !u_prefilter.flush_ahead) gated++;
   end
 
+  // announcement order: one open frame at a time, frame_start at least twelve cycles before its flt_sof
+  int since_start = 0;
+  logic announced = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (core_rst) begin
+      announced <= 1'b0;
+      since_start <= 0;
+    end else begin
+      since_start <= since_start + 1;
+      if (frame_start) begin
+        if (announced) begin
+          $display("ERROR %s: frame_start while a frame is open", case_name);
+          errors++;
+        end
+        announced <= 1'b1;
+        since_start <= 0;
+      end
+      if (flt_sof && (!announced || since_start < 11)) begin
+        $display("ERROR %s: flt_sof %0d cycles after frame_start", case_name, since_start + 1);
+        errors++;
+      end
+      if (flt_eof || flt_abort) begin
+        announced <= 1'b0;
+      end
+    end
+  end
+
   // port rules, from the first clock edge in reset on
   logic core_rst_held = 1'b0;
   logic fifo_rst_held = 1'b0;
