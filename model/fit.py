@@ -147,6 +147,7 @@ class Solution:
     moment_shift: int = 0
     determinant: int = 0
     threshold: int = 0
+    guard: int = 0
     divisor_shift: int = 0
     fit: Entry = field(default_factory=Entry)
 
@@ -206,7 +207,11 @@ def solve(windows, regs):
         threshold = (regs.det_threshold << THRESHOLD_SHIFT) >> (2 * shift)
         result.determinant = det
         result.threshold = threshold
-        if det <= 0 or det < threshold:
+        # rounding noise of the moments can leave a collinear set a determinant
+        # of up to about mxx + myy, so four times that is taken as zero
+        guard = 4 * (mxx + myy) + 8
+        result.guard = guard
+        if det <= 0 or det < threshold or det < guard:
             affine = False
 
     if affine:

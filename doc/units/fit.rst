@@ -162,16 +162,24 @@ The fit falls back to a translation when fewer than three cardiac points are
 valid, or when the shifted determinant D of step 5 is zero or negative, or
 when
 
+   D < 4·(Mxx + Myy) + 8   (shifted moments), or
+
    D < (DET_THRESHOLD · 2^16) >> (2·s).
+
+The first bound removes the rounding noise of the moments. The corrections
+of step 3 and the shift of step 4 leave each shifted moment within about 1.5
+of its exact value, so points that lie exactly on a line can still give a
+small positive D. Over 17,000 random collinear sets of three to eight points
+the largest such D was 0.89·(Mxx + Myy + 2). The bound only rejects sets
+whose smaller spread is below about 2^-23 of the larger one.
 
 Before the shift of step 4 the determinant is in units of quarter pixels to
 the fourth power times weight squared, and 2^16 of these units are 256 px⁴.
 DET_THRESHOLD is therefore in units of 256 px⁴ with the weights as integers,
 and the comparison is made at the scale of the shifted moments. A threshold
-of 0 leaves only zero and negative determinants to fall back. Three equal
-points of weight w at the corners of a right triangle with legs of h pixels
-have a determinant of about w²·h⁴/3 px⁴, which is a guide for setting the
-threshold. Collinear points give a determinant of exactly zero.
+of 0 leaves only the first bound. Three equal points of weight w at the
+corners of a right triangle with legs of h pixels have a determinant of
+w²·h⁴/3 px⁴, which is a guide for setting the threshold.
 
 With no cardiac point the entry is left unchanged. No shift is applied and
 nothing is written to the table.
@@ -293,7 +301,7 @@ Implementation
 --------------
 
 ``mcr_fit_solver`` is a small sequencer with a register file of eleven 56-bit
-and fourteen 26-bit registers. Its microcode of 182 instructions holds the
+and fourteen 26-bit registers. Its microcode of 186 instructions holds the
 steps above. Each instruction takes five cycles (fetch, decode, read,
 execute, write) plus the wait for the multiplier or divider. The microcode is
 read in two register stages, both halves of the program at the low seven
@@ -319,14 +327,19 @@ hold multiplexer on each of about 3,500 flip-flops. The table's gates also
 open during reset, when zeros are written.
 
 A fit takes about 1,050 cycles after its last input for a translation and at
-most about 4,200 cycles for eight points, measured in the unit testbench. That
+most about 4,400 cycles for eight points, measured in the unit testbench. That
 is 3 µs, against more than 36,000 cycles for one correlation job at any L.
 
 Synthesis of the unit alone at SS (0.63 V, 100 °C) with LVT cells and a
-714 ps clock, 20 ps of uncertainty and 100 ps of input and output delay,
-gives 14,485 cells, of which 4,259 are flip-flops and 59 clock gates, with no
-negative slack (worst slack +10 ps). With the submodule boundaries kept the
-cells divide as follows.
+714 ps clock, 20 ps of uncertainty and 100 ps of output delay gives 14,463
+cells, of which 4,259 are flip-flops and 59 clock gates. With the inputs at
+100 ps and ``rst`` at 60 ps, as from the reset synchronizer's flip-flop, no
+path has negative slack (worst slack +11 ps). With ``rst`` also at 100 ps,
+the paths from ``rst`` into the sequencer's program counter miss by up to
+42 ps, because synthesis leaves the reset's fan-out of about 130 loads
+unbuffered, and every other path has positive slack. The reset net is
+buffered in placement. With the submodule boundaries kept the cells divide as
+follows.
 
 .. list-table::
    :header-rows: 1
@@ -334,15 +347,15 @@ cells divide as follows.
    * - Module
      - Cells
    * - ``mcr_fit_phase_table`` (2,000 flip-flops and three 125-bit read ports)
-     - 5,895
+     - 5,824
    * - ``mcr_fit_solver`` without the multiplier and divider
-     - 5,342
+     - 5,303
    * - ``mcr_fit_divider``
-     - 932
+     - 927
    * - ``mcr_fit_multiplier``
-     - 461
+     - 458
    * - ``mcr_fit`` (result stores, bookkeeping, point selection)
-     - 1,896
+     - 1,903
 
 Verification
 ------------
@@ -368,8 +381,9 @@ reset that every entry reads zero. The cases are:
    * - few_points
      - two points and one point, translation
    * - collinear
-     - four collinear points, then a small triangle under and over the
-       threshold
+     - four collinear points, a small triangle under and over the threshold,
+       and four collinear sets whose rounded moments give a small positive
+       determinant
    * - no_point
      - results not found, on an edge or of weight zero, entry unchanged
    * - first_update
@@ -392,7 +406,7 @@ reset that every entry reads zero. The cases are:
    * - random
      - 60 frames of random points, weights, registers and flags
 
-All 87 frames and the two resets pass. The bench was seen to fail on a case
+All 91 frames and the two resets pass. The bench was seen to fail on a case
 file with one entry bit changed and on RTL that served the second slot of the
 queue first. Not yet covered: a core reset while results are still arriving,
 and the unit inside the top-level testbench.

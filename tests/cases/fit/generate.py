@@ -153,6 +153,27 @@ def collinear():
     regs = fit.Registers(det_threshold=0)
     _, status, _ = case.frame(windows, regs, phase=4)
     assert status.case == fit.CASE_AFFINE
+    # collinear sets whose rounded moments leave a small positive determinant
+    rng = random.Random(3)
+    noisy = 0
+    while noisy < 4:
+        x0, y0 = rng.randint(100, 800), rng.randint(100, 800)
+        step_x, step_y = rng.randint(-40, 40), rng.randint(-40, 40)
+        windows = []
+        for _ in range(rng.randint(3, 8)):
+            t = rng.randint(0, 40)
+            x, y = 4 * x0 + t * step_x, 4 * y0 + t * step_y
+            if 200 < x < 3900 and 200 < y < 3900:
+                windows.append(window_from_pixels(x, y, 4 * rng.randint(0, 900) + 64, 4 * rng.randint(0, 900) + 64,
+                                                  weight=rng.randint(1, 255)))
+        if len(windows) < 3:
+            continue
+        solution = fit.solve(pad(windows), regs)
+        if not solution.moments or solution.determinant <= 0:
+            continue
+        _, status, solution = case.frame(pad(windows), regs, phase=noisy)
+        assert status.case == fit.CASE_TRANSLATION and solution.determinant < solution.guard
+        noisy += 1
     case.write()
 
 
