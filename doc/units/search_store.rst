@@ -221,6 +221,7 @@ after ``frame_start``. The frame's phase and the set of pending template
 commands are latched with ``frame_start`` itself. A slot stays taken until the
 fit unit gives ``fit_done_valid`` for it after its frame's ``fe_valid``, so a
 later frame's settings never reach an earlier frame's scoring or fit. A
+``fit_done_valid`` for a slot whose frame has not ended is ignored. A
 frame that finds no free slot is untracked.
 
 At the frame's first filtered beat the store decides whether it is tracked.
@@ -253,7 +254,7 @@ captures template k, the template has been captured too. Ready windows are
 offered on ``job_*`` oldest first, and windows that become ready with the
 same beat in window order. A job is offered only while no held write is
 pending, so its data is in the macros. The window stays held until a
-``res_valid`` for it.
+``res_valid`` for it, which must name a held window and its slot.
 
 End of frame
 ------------
