@@ -38,16 +38,19 @@ module mcr_corr_normalizer (
     kind  <= {kind[STAGES-2:0], in_kind};
   end
 
-  // stage 1: input register
+  // stage 1: input register, with Sw held twice to halve the fan-out into
+  // the two sets of partial products
   logic [25:0] s1_tw;
   logic [17:0] s1_w;
+  logic [17:0] s1_w_square;
   logic [25:0] s1_ww;
 
   always_ff @(posedge clk) begin
     if (in_valid) begin
-      s1_tw <= in_sum_tw;
-      s1_w  <= in_sum_w;
-      s1_ww <= in_sum_ww;
+      s1_tw       <= in_sum_tw;
+      s1_w        <= in_sum_w;
+      s1_w_square <= in_sum_w;
+      s1_ww       <= in_sum_ww;
     end
   end
 
@@ -76,9 +79,9 @@ module mcr_corr_normalizer (
     s2_tw_hl <= t_high * w_low;
     s2_tw_lh <= t_low * w_high;
     s2_tw_ll <= t_low * w_low;
-    s2_ww_hh <= w_high * w_high;
-    s2_ww_hl <= w_high * w_low;
-    s2_ww_ll <= w_low * w_low;
+    s2_ww_hh <= s1_w_square[17:9] * s1_w_square[17:9];
+    s2_ww_hl <= s1_w_square[17:9] * s1_w_square[8:0];
+    s2_ww_ll <= s1_w_square[8:0] * s1_w_square[8:0];
     s2_tw    <= s1_tw;
     s2_ww    <= s1_ww;
   end
