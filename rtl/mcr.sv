@@ -1,7 +1,7 @@
 module mcr
   import mcr_pkg::*;
 #(
-  parameter int LANES = 48
+  parameter int LANES = 16
 ) (
   // clocks and resets
   input  logic         core_clk,
