@@ -281,6 +281,44 @@ afterwards. The clock gate is enabled during reset, so the flags of the lanes
 and the broadcast are cleared. The sums themselves have no reset, because
 every job clears them before its first pass.
 
+Size and timing
+---------------
+
+Synthesis of ``mcr_corr_array`` alone at SS with LVT cells, registers kept as
+written, a 714 ps clock with 20 ps of uncertainty and 150 ps of input and
+output delay on its ports gives the figures below. Slack is the synthesis
+estimate of the placed design, with the buffers of high fan-out nets built.
+
+.. list-table::
+   :header-rows: 1
+
+   * - L
+     - Cells
+     - Registers
+     - Slack at 714 ps
+   * - 16
+     - 25,612
+     - 5,296
+     - 7 ps
+   * - 32
+     - 39,114
+     - 7,849
+     - 2 ps
+   * - 48
+     - 50,727
+     - 9,408
+     - 11 ps
+
+A lane takes about 790 cells, 112 of them registers. The rest, about 13,000
+cells, is the normalizer (about 6,800), the window and template registers of
+the feed, the refinement (about 1,900), the control and the peak. The latest
+paths are the lanes' 8 x 8 products, from the window register or the group
+register of the broadcast. Synthesis trades area for slack down to a few
+picoseconds at any period, so the small slack does not measure the stages:
+the same RTL at L = 48 meets 600 ps in the estimate with 53,115 cells, 5% more.
+Before layout buffering the netlist's worst path runs from the ``rst`` input
+to the read address registers, because the reset net is not yet buffered.
+
 Verification
 ------------
 
