@@ -323,7 +323,7 @@ Verification
 ------------
 
 The reference model (model/correlation.py) gives the result and the cycles of
-one job. The unit testbench (tests/unit/corr) runs nine windows from
+one job. The unit testbench (tests/unit/corr) runs ten windows from
 tests/cases/corr through the RTL with a stand-in for the store, at L = 48 and
 L = 16, once with a store that answers every request after four cycles, where
 the cycles of every job must equal the table above, and once with random
@@ -331,8 +331,9 @@ latency from two to nine cycles and ``rd_ready`` low in about one cycle in
 four, where only the results are compared. The windows are a displacement of
 (+3.25, -5.75) pixels, a flat 32 x 32 patch at the top-left of the window,
 peaks on the left edge and on the bottom-right corner, a flat template, a flat
-window, noise, a window whose columns repeat every 16 pixels (equal keys), and
-an unrelated window. A core reset is applied in the middle of a job, after
+window, noise, a window whose columns repeat every 16 pixels (equal keys), a
+flat window with one varied column, where the peak's left neighbour is not
+eligible, and an unrelated window. A core reset is applied in the middle of a job, after
 which the array must be idle and the next job must run in the cycles of the
 table. Run in a four-state simulator, the bench also checks that no output of
 the array is unknown once reset has ended. It was seen to fail on a version

@@ -106,6 +106,13 @@ def cases():
     template = window[24 - 3:24 - 3 + 32, 24 + 2:24 + 2 + 32].copy()
     out["tie"] = (window, template)
 
+    # a flat window but for one column, so the peak's left neighbour has var_w = 0
+    rng = np.random.default_rng(11)
+    window = np.full((80, 80), 128, dtype=np.int64)
+    window[:, 24 + 6 + 31] = rng.integers(0, 256, size=80)
+    template = window[24 - 4:24 - 4 + 32, 24 + 6:24 + 6 + 32].copy()
+    out["flat_neighbour"] = (window, template)
+
     # unrelated window and template
     out["unrelated"] = (sample(texture(9), 80), sample(texture(10), 32))
 
