@@ -322,8 +322,10 @@ cases are:
 
 Each case also checks the counts of ``frame_start``, ``frame_last_line`` and
 ``evt_fifo_overrun``, that ``frame_start`` never comes while a frame is open
-and leads ``flt_sof`` by twelve cycles, and that neither unit gives a beat in
-reset. Three
+and leads ``flt_sof`` by twelve cycles, that neither unit gives a beat in
+reset, and that no control output is unknown from the first cycle of reset
+on. The five cases also pass in a four-state simulation, where a control
+output left without reset was seen to fail that check. Three
 changes to the RTL were seen to fail the bench: a wrong CSD digit in c(4),
 the flush gate removed (narrowing fails), and the row pointer not returned
 after an abort (resets fails). With resets of 1.5 ns reset_phases fails,

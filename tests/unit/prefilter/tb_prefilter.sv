@@ -123,6 +123,8 @@ module tb_prefilter;
   int last_lines = 0;
   int overruns = 0;
   int beats = 0;
+  int overlap = 0;
+  int gated = 0;
 
   // the port drives after each rising pixel edge
   initial begin
@@ -255,9 +257,6 @@ module tb_prefilter;
   end
 
   // how often the flush meets the next frame
-  int overlap = 0;
-  int gated = 0;
-
   always @(posedge core_clk) begin
     if (u_prefilter.flush_active && u_prefilter.in_active) overlap++;
     if (u_prefilter.offer && !u_prefilter.flush_ahead) gated++;
@@ -295,14 +294,23 @@ module tb_prefilter;
   logic core_rst_held = 1'b0;
   logic fifo_rst_held = 1'b0;
 
+  logic reset_seen = 1'b0;
+
   always @(posedge core_clk) begin
     core_rst_held <= core_rst;
     fifo_rst_held <= core_rst || pix_rst_core;
+    if (core_rst_held && core_rst) reset_seen <= 1'b1;
   end
 
   always @(posedge core_clk) begin
     if (fifo_rst_held && (core_rst || pix_rst_core) && px_valid) begin
       $display("ERROR: pixel fifo offers a beat in reset");
+      errors++;
+    end
+    if (reset_seen
+        && $isunknown({px_valid, px_ready, px_abort, evt_fifo_overrun, frame_start, frame_last_line,
+                       flt_valid, flt_sof, flt_eof, flt_abort})) begin
+      $display("ERROR: control output unknown after reset");
       errors++;
     end
     if (core_rst_held && core_rst && (flt_valid || frame_start)) begin
