@@ -20,7 +20,7 @@ WRITE_DEF = $(LAYPNR) -threads $(THREADS) -exit $(ROOT)/tools/write_def.tcl
 
 FLOORPLAN_SCRIPTS := flow/config.mk flow/outline.py flow/scan_swap.tcl \
 	flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl tools/flow.mk tools/write_def.tcl
-PLACE_SCRIPTS := flow/config.mk flow/pins.tcl tools/flow.mk tools/write_def.tcl tools/report_place.tcl
+PLACE_SCRIPTS := flow/config.mk flow/pins.tcl tools/place_repair.tcl tools/flow.mk tools/write_def.tcl tools/report_place.tcl
 
 # synthesis
 $(STAMPS)/synth.inputs: $(STAMPS)/platform.done FORCE

@@ -1,0 +1,12 @@
+# setup repair on the legal placement, then legal places again
+# Register copies are barred, because the register and equivalence checks pair registers by name.
+# The few ends that no repair can reach are set apart, so that the others are closed.
+estimate_parasitics -placement
+set_opt_config -close_reachable 1
+repair_timing -setup -copy_registers off
+detailed_placement
+optimize_mirroring
+utl::info FLW 12 "Placement violations [check_placement -verbose]."
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
