@@ -11,7 +11,7 @@ EARLY_OUT ?= build/signoff-early
 
 RTL_FILES := $(RTL_DIR)/mcr_pkg.sv $(filter-out $(RTL_DIR)/mcr_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
 
-.PHONY: all platform synth floorplan place early check-floorplan picture clean FORCE
+.PHONY: all platform synth floorplan place early check-floorplan check-floorplan-case picture clean FORCE
 all: place
 
 # the seven-metal platform
@@ -39,9 +39,13 @@ check-floorplan: $(BUILD)/place/mcr.def
 		--config flow/config.mk --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 		--macro-lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef --reports $(BUILD)/place
 
+check-floorplan-case:
+	scripts/check_floorplan_case.sh
+
 picture: $(BUILD)/place/mcr.def
 	QT_QPA_PLATFORM=offscreen MCR_PLATFORM=$(PLATFORM_DIR) MCR_DEF=$(abspath $(BUILD))/place/mcr.def \
-		MCR_IMAGE=$(ROOT)/runs/mcr_placed.png openroad -threads $(THREADS) -exit flow/picture.tcl
+		MCR_IMAGE=$(abspath $(BUILD))/place/mcr.png openroad -threads $(THREADS) -exit flow/picture.tcl > $(BUILD)/place/picture.log
+	convert $(BUILD)/place/mcr.png -resize 900x -colors 64 PNG8:runs/mcr_placed.png
 
 clean:
 	rm -rf $(BUILD)

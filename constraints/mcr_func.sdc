@@ -82,7 +82,12 @@ set_max_delay 714 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clo
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks pix_clk]
 
 # scan ports
-# The chains only shift while scan_en is 1, which this mode holds at 0, so scan data is never captured here.
-set_false_path -from [get_ports {scan_in[*]}]
-# The scan outputs are only observed by the tester in shift mode.
-set_false_path -to [get_ports {scan_out[*]}]
+# Scan data has no function while scan_en is 0. Half a core period keeps the stitched ports timed here, and
+# a chain that starts or ends in another domain falls under the crossing bounds above.
+set scan_inputs [get_ports {scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+set outside [at_mean_arrival core_clk]
+set_input_delay {*}$outside -max 357 $scan_inputs
+set_input_delay {*}$outside -min 0 $scan_inputs
+set_output_delay {*}$outside -max 357 $scan_outputs
+set_output_delay {*}$outside -min 0 $scan_outputs

@@ -56,10 +56,16 @@ def main():
     cell_area = sum(sizes[name] * count for name, count in counts.items())
     macro_area = macros * sizes[MACRO]
 
+    # the grid steps move utilization and aspect apart, so the nearest pair on the grid is taken
     core_area = (cell_area + macro_area) / UTILIZATION
-    height = math.sqrt(core_area / ASPECT)
-    height = round(height / HEIGHT_STEP) * HEIGHT_STEP
-    width = round(height * ASPECT / WIDTH_STEP) * WIDTH_STEP
+    ideal = math.sqrt(core_area / ASPECT)
+    candidates = []
+    for height_steps in range(math.floor(ideal / HEIGHT_STEP) - 1, math.ceil(ideal / HEIGHT_STEP) + 2):
+        height = height_steps * HEIGHT_STEP
+        for width in (math.floor(core_area / height / WIDTH_STEP) * WIDTH_STEP, math.ceil(core_area / height / WIDTH_STEP) * WIDTH_STEP):
+            error = abs(width * height / core_area - 1) + abs(width / height / ASPECT - 1)
+            candidates.append((error, width, height))
+    _, width, height = min(candidates)
 
     figures = {
         "cells": sum(counts.values()),

@@ -5,13 +5,13 @@ global_connect
 set_voltage_domain -power VDD -ground VSS
 
 # core grid
-# The M7 straps are the block's supply pins at a 17.28 um pitch. M5 and M6 share the current out to the
-# M1 and M2 rails.
+# The M7 straps are the block's supply pins at a 17.28 um pitch. M6 at 8.64 um and M5 at 4.32 um carry the
+# current out to the M1 and M2 rails.
 define_pdn_grid -name core -pins M7 -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch 8.64 -offset 2.16
-add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 17.28 -offset 4.32
+add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch 4.32 -offset 1.08
+add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 8.64 -offset 2.16
 add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 17.28 -offset 4.32
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

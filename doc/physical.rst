@@ -1,0 +1,250 @@
+======================================
+Floorplan, power grid, clocks and scan
+======================================
+
+The block is one flat partition with 45 SRAM macros standing in columns along its north edge, and the
+standard cells in the channels between the columns and in a band along the south edge. Data flows from
+the west edge, where the pixel stream and the register port enter, to the east edge, where the overlay
+leaves, and the columns follow that order.
+
+Technology
+==========
+
+The product's stack stops at M7. The build makes a copy of the installed ASAP7 platform outside the
+repository (``make platform``, ``flow/trim_platform.py``) and removes from its technology LEF the layers
+M8, M9, V7 and V8, the vias VIA78, VIA89 and VIA9Pad, and the via rules M8_M7, M9_M8 and Pad_M9, which
+name them. The layout tool's set-up scripts of the copy lose only their lines for those layers (the M8
+and M9 tracks and the V7 and V8 resistances), because the tool stops on a layer that the LEF no longer
+has. Nothing else is changed, so the kit's rule decks apply as shipped. Signals route on M2 to M7, and
+the grid uses M1, M2 and M5 to M7.
+
+Outline
+=======
+
+The core is sized from the first synthesis so that the standard cells and the macros fill 66% of it,
+with a width of 1.4 times its height. Its edges lie on a 2.16 um step in height (eight 0.27 um rows and
+45 M4 tracks) and a 0.432 um step in width (eight sites and nine M5 tracks), and of the pairs on those
+steps the one nearest to both targets is taken (``flow/outline.py``). The die adds a 2.16 um margin on
+every side for the pins.
+
+.. list-table:: Outline from the synthesis of RTL revision a98e6c1
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - standard cells
+     - 158,121 cells, 22,390 um²
+   * - macros
+     - 45 x 702.24 um² = 31,601 um²
+   * - core
+     - 338.256 x 241.92 um = 81,831 um²
+   * - utilization at the floorplan
+     - 65.98%
+   * - width over height
+     - 1.398
+   * - die
+     - 342.576 x 246.24 um
+
+The synthesis was twice the size that the plan foresaw (about 11,000 um²), and the outline grew with
+it. The register file, the wrappers and the correlation lanes hold about 31,600 flops, and each flop
+whose Q is read needs an inverter because the scan-ready flop has only QN.
+
+Macro columns
+=============
+
+Each SRAM is 16.72 um wide and 42 um tall, with its 139 signal pins and its supply pins on its west edge
+in R0. Columns of four, 168 um tall, stand flush with the north core edge. A column is mirrored (MY)
+where its pins must face east, so the two columns of a group face each other across the channel that
+holds the group's logic, and the backs of neighbouring groups touch. From west to east:
+
+.. list-table:: Columns and channels
+   :header-rows: 1
+
+   * - Order
+     - Content
+     - Orientation
+   * - strip
+     - pixel FIFO, AXI4-Lite slave and register file, against the west pins
+     -
+   * - 1, 2
+     - line buffers 0 to 3 and 4 to 7, across the pre-filter channel
+     - MY, R0
+   * - 3 to 8
+     - windows 0 to 23 in three facing pairs, across the capture and store channels
+     - MY, R0 in each pair
+   * - 9
+     - templates 0 to 3, with window 24 below them in the south band, facing a channel of its own
+     - MY
+   * - 10, 11
+     - tile buffers 0 and 1, four banks each, across the warp channel, flush with the east core edge
+     - MY, R0
+
+The south band, 73.92 um tall, holds the correlation array as a row along the block, the normalizer,
+the fit unit and the phase table. The columns are placed by ``flow/macros.tcl``, which finds the SRAMs by
+their master and groups them by the unit that instantiates them.
+
+Channel widths
+--------------
+
+Every channel keeps a row piece of at least 14 um between the keep-outs of its two columns, because the
+kit's taps do not reach shorter rows: 14 + 2 x 1.08 = 16.16 um, and 15.08 um for the west strip. The
+width that is left, 338.256 - 11 x 16.72 - 112.04 = 42.30 um, is shared by the logic that each channel
+holds. The weights count the SRAMs that face the channel, each with about 140 wrapper flops and one hold
+buffer on each of its 74 input pins (about 75 um² at SS), and the unit's datapath: pre-filter 1.2, each
+window pair 1.0, templates 0.6, warp 1.4 (the interpolation and the address step) and the strip the rest.
+
+.. list-table:: Channel widths at the current outline
+   :header-rows: 1
+
+   * - Channel
+     - Width (um)
+   * - west strip
+     - 21.95
+   * - pre-filter
+     - 23.07
+   * - window pairs
+     - 21.78 each
+   * - templates
+     - 19.62
+   * - warp
+     - 24.37
+
+The pins of an SRAM edge need no more than that. 139 pins on a 42 um edge are one pin per 0.30 um, and
+the 875 M4 tracks of that edge let each pin leave straight into the channel on M4 before it turns onto
+M3 or M5.
+
+Keep-outs and blockages
+-----------------------
+
+Rows are cut 1.08 um from every SRAM edge, and row pieces under 14 um are not made (``flow/tapcell.tcl``).
+Each channel mouth, where the channel opens into the south band, carries a soft placement blockage 8 um
+deep on either side of the column ends, so that global placement leaves room for the wires that turn
+there. Taps stand every 24 um in each row.
+
+Pins
+====
+
+.. list-table:: Pin edges
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Count
+     - Placement
+   * - west
+     - ``s_pix_*``, ``s_axil_*``, ``pix_clk``, ``pix_rst_n``, ``lite_clk``, ``lite_rst_n``
+     - 181
+     - whole edge, M4
+   * - north
+     - ``m_axi_*``
+     - 180
+     - above the template and tile buffer columns, M5
+   * - east
+     - ``m_ovl_*``, ``s_req_*``
+     - 48
+     - beside the south band, M4
+   * - south
+     - ``core_clk``, ``core_rst_n``, ``scan_*``
+     - 35
+     - ``core_clk`` at the middle of the edge, M5
+
+``flow/pins.tcl`` sets these regions from the placed columns before the pins are placed.
+
+Power grid
+==========
+
+M1 and M2 rails follow the cell rows. Vertical M5 straps, horizontal M6 straps and vertical M7 straps
+carry the supply down from the M7 straps, which are the block's VDD and VSS pins. Inside each SRAM's
+outline the M5 straps continue at the same pitch and drop onto its M4 supply pins. The vias between M6
+and M7 are given a cut pitch of 0.34 by 0.08 um, because the default array puts the V6 cuts 34 nm apart
+where the deck wants 45.
+
+.. list-table:: Grid against the track budgets
+   :header-rows: 1
+
+   * - Layer
+     - Width (um)
+     - Pitch of a VDD and VSS pair (um)
+     - Tracks blocked
+     - Share
+     - Budget
+   * - M7 (pins)
+     - 0.544
+     - 17.28
+     - 20 of 270
+     - 7.4%
+     - 25%
+   * - M6
+     - 0.288
+     - 8.64
+     - 12 of 135
+     - 8.9%
+     - 15%
+   * - M5
+     - 0.120
+     - 4.32
+     - 8 of 90
+     - 8.9%
+     - 15%
+   * - M3, M4
+     - via landings only
+     -
+     -
+     - under 1%
+     - 15%
+
+A strap blocks the tracks whose wires would come within the layer's spacing of it: its width plus two
+spacings and one wire width, over the track pitch (M5 0.048 um, M6 and M7 0.064 um).
+
+The static drop follows from the pitches. Taking 0.33 A of logic current over 50,000 um² (6.6 uA/um²)
+at 0.7 V, the worst M6 segment between two M7 straps carries 1 mA over 17.28 um and drops 2.8 mV, an M5
+segment between two M6 straps 1.0 mV, and the rails between M5 straps 0.1 mV, about 4 mV or 0.6% with the
+vias. The SRAMs draw 2.1 mA each over their own area, less than the logic. The limit is 3% on each rail,
+so the grid leaves room for a power twice the estimate. This is an estimate. Sign-off's ir check, fed at
+the M7 pins with the workload's activity, measures it on the routed block.
+
+The M7 strap pitch of 17.28 um, VDD first at 4.32 um from the core's west edge, is the pitch published
+with the pin order.
+
+Clocks
+======
+
+The root of ``core_clk`` is its pin at the middle of the south edge, so that the tree reaches the south
+band and the channels by paths of similar length. The SRAMs' clock pins join the register tree, and the
+registers on each port are balanced to within 30 ps of the clock's mean arrival, from which the port
+budgets count. ``lite_clk`` enters on the west edge next to the register port and is timed together with
+``core_clk``. ``pix_clk`` enters on the west edge and clocks only the FIFO's write side and the input
+stage beside it.
+
+Constraints
+===========
+
+``constraints/mcr_func.sdc`` and ``constraints/mcr_shift.sdc`` are in ps and fF, arranged by clock and
+interface. In the functional mode ``lite_clk`` is a second clock from the same origin as ``core_clk``
+with twice its period, so paths between them are ordinary synchronous paths. Paths between ``pix_clk``
+and ``core_clk`` are bounded to one core period with their clock latencies ignored, and have no hold
+check. The reset ports are bounded the same way, because each releases only through synchronizers.
+Port budgets count from the mean clock arrival at the registers. Every port is driven by a
+BUFx4_ASAP7_75t_L and loaded with 10 fF. In the shift mode all three clocks run at 5 ns and are timed
+together, ``scan_en`` is 1, the resets are held inactive, and every port has 1.0 ns in and out.
+
+Scan
+====
+
+Synthesis maps every flop to DFFHQN, which has the scan twin SDFH. After the floorplan the script
+``flow/scan_swap.tcl`` replaces each DFFHQNx1, x2 and x3 by the SDFH of the same drive, with SE on
+``scan_en`` and SI on the flop's own D net, so the function does not change until the chains are
+stitched. The reset synchronizers, whose flops have an asynchronous clear, stay plain and are not part of
+any chain. The chains are to be stitched by placement after global placement: 16 chains balanced to
+within one flop, with a lockup latch wherever a chain changes clock domain and no chain ending on a
+synchronizer's first stage. SDFH has only QN, so each chain inverts.
+
+Checks
+======
+
+``make check-floorplan`` runs ``scripts/check_floorplan.py`` on the placed DEF and the flow's settings:
+utilization and outline, pin edges and the clock root, column tops, orientation and facing, data-flow
+order, keep-outs and short rows, supply pins on M7, no geometry on M8, M9, V7 or V8, scan flops in place
+of plain ones, and the placed timing reports. It fails on a missing report or a line that it cannot
+read. ``make check-floorplan-case`` shows it failing on the bad case in ``tests/cases/floorplan_bad``.
+``make early`` runs sign-off's early checks of constraints and taps on the placed DEF.

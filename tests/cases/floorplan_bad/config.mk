@@ -1,0 +1,5 @@
+export DESIGN_NAME = mcr
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M9
+export PLACE_DENSITY = 0.60
+PLACE_DENSITY := 0.7
