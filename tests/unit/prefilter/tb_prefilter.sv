@@ -134,6 +134,10 @@ module tb_prefilter;
     $readmemh({case_name, ".stream.hex"}, stream);
     $readmemh({case_name, ".expected.hex"}, expected);
     $readmemh({case_name, ".counts.hex"}, counts);
+    if (counts[0] === 32'd0 || $isunknown(counts[0])) begin
+      $display("FAIL %s: no case files", case_name);
+      $finish;
+    end
 
     // a falling edge, so that the reset flops clear from any start state
     #10;
