@@ -225,6 +225,7 @@ module mcr
 
   mcr_pixel_input u_pixel_input (
     .pix_clk          (pix_clk),
+    .scan_en          (scan_en),
     .pix_rst          (pix_rst),
     .core_rst_pix     (core_rst_pix),
     .core_clk         (core_clk),

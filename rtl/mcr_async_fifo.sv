@@ -2,6 +2,7 @@ module mcr_async_fifo #(
   parameter int WIDTH = 70
 ) (
   input  logic             wr_clk,
+  input  logic             scan_en,
   input  logic             wr_rst,
   input  logic             wr_valid,
   input  logic [WIDTH-1:0] wr_data,
@@ -51,9 +52,18 @@ module mcr_async_fifo #(
     end
   end
 
-  always_ff @(posedge wr_clk) begin
-    if (wr_valid && !wr_full) begin
-      fifo_mem[wr_bin[3:0]] <= wr_data;
+  for (genvar w = 0; w < 16; w++) begin : g_word
+    logic word_clk;
+
+    mcr_clock_gate u_gate (
+      .clk     (wr_clk),
+      .enable  (wr_valid && !wr_full && (wr_bin[3:0] == 4'(w))),
+      .scan_en (scan_en),
+      .gclk    (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      fifo_mem[w] <= wr_data;
     end
   end
 

@@ -1,5 +1,6 @@
 module mcr_pixel_input (
   input  logic        pix_clk,
+  input  logic        scan_en,
   input  logic        pix_rst,
   input  logic        core_rst_pix,
   input  logic        core_clk,
@@ -83,6 +84,7 @@ module mcr_pixel_input (
     .WIDTH (70)
   ) u_fifo (
     .wr_clk   (pix_clk),
+    .scan_en  (scan_en),
     .wr_rst   (wr_rst),
     .wr_valid (accept),
     .wr_data  ({in_last, in_user[4:1], in_user[0], in_data}),

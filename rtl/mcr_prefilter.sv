@@ -289,6 +289,7 @@ module mcr_prefilter (
     mcr_sram u_buffer (
       .clk       (clk),
       .rst       (rst),
+      .scan_en   (scan_en),
       .req_valid (issue || write_here),
       .req_write (write_here),
       .req_addr  (write_here ? write_col : issue_col),

@@ -135,6 +135,7 @@ module mcr_search_store (
   mcr_store_memory u_memory (
     .clk              (clk),
     .rst              (rst),
+    .scan_en          (scan_en),
     .history          (history),
     .word_valid       (word_valid),
     .word_shift       (word_shift),

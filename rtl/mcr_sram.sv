@@ -1,6 +1,7 @@
 module mcr_sram (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        req_valid,
   input  logic        req_write,
   input  logic [7:0]  req_addr,
@@ -25,11 +26,30 @@ module mcr_sram (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (req_valid) begin
-      addr_q  <= req_addr;
-      wdata_q <= req_wdata;
-    end
+  logic input_clk;
+
+  mcr_clock_gate u_input_gate (
+    .clk     (clk),
+    .enable  (req_valid),
+    .scan_en (scan_en),
+    .gclk    (input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
+    addr_q <= req_addr;
+  end
+
+  logic data_clk;
+
+  mcr_clock_gate u_data_gate (
+    .clk     (clk),
+    .enable  (req_valid & req_write),
+    .scan_en (scan_en),
+    .gclk    (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    wdata_q <= req_wdata;
   end
 
   // macro
@@ -57,10 +77,17 @@ module mcr_sram (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_q) begin
-      rsp_rdata <= macro_rdata;
-    end
+  logic output_clk;
+
+  mcr_clock_gate u_output_gate (
+    .clk     (clk),
+    .enable  (read_q),
+    .scan_en (scan_en),
+    .gclk    (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    rsp_rdata <= macro_rdata;
   end
 
 endmodule

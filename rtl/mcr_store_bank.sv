@@ -3,6 +3,7 @@ module mcr_store_bank #(
 ) (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        a_valid,
   input  logic [7:0]  a_address,
   input  logic [63:0] a_data,
@@ -76,6 +77,7 @@ module mcr_store_bank #(
   mcr_sram u_sram (
     .clk       (clk),
     .rst       (rst),
+    .scan_en   (scan_en),
     .req_valid (write | read_valid),
     .req_write (write),
     .req_addr  (write ? write_address : read_address),

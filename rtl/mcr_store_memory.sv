@@ -1,6 +1,7 @@
 module mcr_store_memory (
   input  logic                 clk,
   input  logic                 rst,
+  input  logic                 scan_en,
 
   // capture writes
   input  logic [95:0]          history,
@@ -131,6 +132,7 @@ module mcr_store_memory (
     ) u_bank (
       .clk          (clk),
       .rst          (rst),
+      .scan_en   (scan_en),
       .a_valid      (word_valid[LOWER] & (window_address[LOWER][12:8] == 5'(m))),
       .a_address    (window_address[LOWER][7:0]),
       .a_data       (word_data[LOWER]),
@@ -152,6 +154,7 @@ module mcr_store_memory (
     ) u_bank (
       .clk          (clk),
       .rst          (rst),
+      .scan_en   (scan_en),
       .a_valid      (word_valid[8 + 2*m]),
       .a_address    ({1'b0, template_address[2*m]}),
       .a_data       (word_data[8 + 2*m]),

@@ -718,6 +718,7 @@ module mcr_warp
   mcr_warp_buffers u_buffers (
     .clk           (clk),
     .rst           (rst),
+    .scan_en       (scan_en),
     .read_enable   (read_enable),
     .read_buffer   (step_buffer),
     .read_address  (read_address),

@@ -1,6 +1,7 @@
 module mcr_warp_buffers (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  scan_en,
   input  logic                  read_enable,
   input  logic                  read_buffer,
   input  logic [3:0][7:0]       read_address,
@@ -25,6 +26,7 @@ module mcr_warp_buffers (
       mcr_sram u_sram (
         .clk       (clk),
         .rst       (rst),
+        .scan_en   (scan_en),
         .req_valid (read | write),
         .req_write (write),
         .req_addr  (write ? write_address[k] : read_address[k]),

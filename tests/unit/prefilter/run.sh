@@ -31,6 +31,7 @@ MODEL
 verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique \
   --top-module tb_prefilter -Mdir "$build/obj" -o tb_prefilter \
   "$root/rtl/mcr_sync.sv" "$root/rtl/mcr_reset_sync.sv" "$root/rtl/mcr_sram.sv" \
+  "$root/rtl/mcr_clock_gate.sv" "$root/tests/models/icg_cell.v" \
   "$root/rtl/mcr_async_fifo.sv" "$root/rtl/mcr_pixel_input.sv" \
   "$root/rtl/mcr_prefilter_fir.sv" "$root/rtl/mcr_prefilter_taps.sv" \
   "$root/rtl/mcr_prefilter_horizontal.sv" "$root/rtl/mcr_prefilter.sv" \

@@ -65,6 +65,7 @@ module tb_prefilter;
 
   mcr_pixel_input u_pixel_input (
     .pix_clk          (pix_clk),
+    .scan_en          (1'b0),
     .pix_rst          (pix_rst),
     .core_rst_pix     (core_rst_pix),
     .core_clk         (core_clk),

@@ -17,6 +17,8 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
   --top-module tb_search_store -Mdir "$build/obj" -o tb_search_store \
   "$build/fakeram_256x64.v" \
   "$root/rtl/mcr_sram.sv" \
+  "$root/rtl/mcr_clock_gate.sv" \
+  "$root/tests/models/icg_cell.v" \
   "$root/rtl/mcr_store_bank.sv" \
   "$root/rtl/mcr_store_memory.sv" \
   "$root/rtl/mcr_store_jobs.sv" \
