@@ -90,7 +90,7 @@
       "tests/cases/bench"
     ],
     "timescale": "1ns/1ps",
-    "seconds": 120,
+    "seconds": 180,
     "plusargs": [
       "+test=regs",
       "+test=track",

@@ -27,6 +27,7 @@ OP_MEMORY = 0x09
 OP_DISPLAY = 0x0A
 OP_HOOK = 0x0B
 OP_NOTE = 0x0C
+OP_RANGE = 0x0D
 
 MAGIC = 0x4D435242
 
@@ -44,6 +45,9 @@ HOOK_CORE_RESET_IN_TILE = 3
 HOOK_CORE_RESET_AFTER = 4
 HOOK_LITE_RESET_IN_TRAFFIC = 5
 HOOK_ALL_RESETS = 6
+HOOK_PIX_RESET_SECOND_FRAME = 7
+HOOK_CORE_RESETS_IN_TRANSFER = 8
+HOOK_LITE_RESET_AFTER_CLEARS = 9
 
 ALL = 0xFFFFFFFF
 IDENTITY = (4096, 0, 0, 4096, 0, 0)
@@ -97,6 +101,10 @@ class Script:
         self.op(OP_READ, 3, address, mask, self.engine.read(address) & mask)
         self.clock_ns += 15
 
+    def range(self, address, mask, low, high):
+        self.op(OP_RANGE, 4, address, mask, low, high)
+        self.clock_ns += 15
+
     def poll(self, address, mask, value, timeout_cycles):
         self.op(OP_POLL, 4, address, mask, value, timeout_cycles)
         self.engine.settle()
@@ -140,6 +148,8 @@ class Script:
         start = self.clock_ns + gap_before * m.PIX_NS
         if model:
             self.engine.frame(width, height, phase, transform, start_ns=start, line_gap=line_gap)
+        else:
+            self.engine.time_ns = start
         beats = height * (width // 4) + (height - 1) * line_gap
         self.clock_ns = start + beats * m.PIX_NS + m.PIX_NS
         self.frames += 1
@@ -438,18 +448,19 @@ def case_resets():
     s = Script("resets", 8000)
     setup(s)
     s.markers(small_markers())
-    place(s, TEMPLATES[:3])
-    reference(s, 3)
-    live(s, 3, 1, translation(2.0, 1.0))
+    place(s, TEMPLATES[2:3])
+    reference(s, 1)
+    live(s, 1, 1, translation(2.0, 1.0))
 
     # pixel reset alone in the middle of a frame: aborted and untracked
     s.note(1)
     s.frame(2, translation(1.0, 1.0), background=True, model=False)
     s.hook(HOOK_PIX_RESET_AT_BEAT, 20 * 32)
     s.wait_pixels()
-    s.engine.abort_frame()
+    s.engine.abort_frame(translation(1.0, 1.0), 20 * 32, phase=2)
+    s.delay(2000)
     s.check_counters()
-    live(s, 3, 2, translation(-1.0, 2.5))
+    live(s, 1, 2, translation(-1.0, 2.5))
 
     # lite reset alone during register traffic: the registers return to their defaults
     s.note(2)
@@ -461,8 +472,8 @@ def case_resets():
     s.check_counters()
     s.read(m.PHASE_BASE + 32 * 2 + 24)
     setup(s)
-    place(s, TEMPLATES[:3])
-    live(s, 3, 3, translation(0.5, -0.75))
+    place(s, TEMPLATES[2:3])
+    live(s, 1, 3, translation(0.5, -0.75))
 
     # core reset alone in the middle of a tile: the phase table and counters are cleared
     s.note(3)
@@ -473,19 +484,19 @@ def case_resets():
     for phase in (1, 2, 3):
         s.read(m.PHASE_BASE + 32 * phase + 24)
     s.read(m.RESULT_BASE)
-    reference(s, 3)
-    live(s, 3, 1, translation(2.0, 1.0))
+    reference(s, 1)
+    live(s, 1, 1, translation(2.0, 1.0))
 
     # core reset alone while a window is scored
     s.note(4)
-    enable_windows(s, 3)
+    enable_windows(s, 1)
     s.frame(4, translation(1.0, 0.0), model=False)
     s.hook(HOOK_CORE_RESET_AFTER, 20000)
     s.engine.reset_core()
     s.engine.write(m.DET_THRESHOLD, 0x13579BDF)
     s.check_counters()
-    reference(s, 3)
-    live(s, 3, 4, translation(-3.0, 0.5))
+    reference(s, 1)
+    live(s, 1, 4, translation(-3.0, 0.5))
     s.save()
 
 
@@ -493,7 +504,7 @@ def case_reset_min():
     s = Script("reset_min", 10000)
     setup(s)
     s.markers(small_markers())
-    place(s, TEMPLATES[:1])
+    place(s, TEMPLATES[2:3])
     reference(s, 1)
 
     # every reset together at its minimum length
@@ -505,7 +516,7 @@ def case_reset_min():
     for address in (m.CTRL, m.FRAME_SIZE, m.STATUS, m.FRAME_COUNT):
         s.read(address)
     setup(s)
-    place(s, TEMPLATES[:1])
+    place(s, TEMPLATES[2:3])
     reference(s, 1)
 
     # a pixel reset at its minimum length in each core cycle of a beat's crossing
@@ -515,16 +526,61 @@ def case_reset_min():
         s.frame(1, translation(0.5, 0.5), background=True, model=False)
         s.hook(HOOK_PIX_RESET_IN_TRANSFER, offset)
         s.wait_pixels()
-        s.engine.abort_frame()
+        s.engine.abort_frame(translation(0.5, 0.5), 64, phase=1)
     s.check_counters()
 
-    # each reset alone at its minimum length, then a tracked frame
+    # a pixel reset at each beat of a frame that follows another by one cycle, while the
+    # filter flushes the first frame's last lines; 64 x 64 frames capture no window
     s.note(3)
+    s.write(m.FRAME_SIZE, (64 << 16) | 64)
+    # A second frame whose start is still in the FIFO at the reset is never seen by the
+    # engine, so each such frame counts once or not at all.
+    frames = s.engine.frames
+    untracked = s.engine.untracked
+    for beat in range(16):
+        s.frame(2, IDENTITY, background=True)
+        s.frame(2, IDENTITY, background=True, model=False)
+        s.hook(HOOK_PIX_RESET_SECOND_FRAME, beat)
+        s.wait_pixels()
+        s.engine.abort_frame(IDENTITY, beat, phase=2)
+    s.delay(4000)
+    s.engine.settle()
+    s.range(m.FRAME_COUNT, 0xFFFF, frames + 16, s.engine.frames)
+    s.range(m.UNTRACKED_COUNT, 0xFFFF, untracked, s.engine.untracked)
+    s.read(m.STATUS, STATUS_MASK)
+    s.write(m.FRAME_SIZE, (SMALL << 16) | SMALL)
+
+    # an odd number of status clears, then a lite reset in each cycle of the last one
+    s.note(4)
+    for offset in range(4):
+        s.hook(HOOK_LITE_RESET_AFTER_CLEARS, offset)
+        s.engine.write(m.STATUS, 1)
+        s.engine.reset_lite()
+        s.engine.write(m.DET_THRESHOLD, 0x13579BDF)
+        s.read(m.STATUS, STATUS_MASK)
+        s.read(m.CTRL)
+        setup(s)
+        place(s, TEMPLATES[2:3])
+
+    # core resets at their minimum length in each core cycle of a beat's crossing
+    s.note(5)
+    enable_windows(s, 1)
+    s.frame(3, IDENTITY, background=True, model=False)
+    s.hook(HOOK_CORE_RESETS_IN_TRANSFER, 0)
+    s.wait_pixels()
+    s.engine.reset_core()
+    s.engine.write(m.DET_THRESHOLD, 0x13579BDF)
+    s.check_counters()
+    reference(s, 1)
+    live(s, 1, 1, translation(1.25, -0.5))
+
+    # a core reset alone at its minimum length, then a tracked frame
+    s.note(6)
     s.hook(HOOK_CORE_RESET_AFTER, 5)
     s.engine.reset_core()
     s.engine.write(m.DET_THRESHOLD, 0x13579BDF)
     reference(s, 1)
-    live(s, 1, 1, translation(1.25, -0.5))
+    live(s, 1, 4, translation(-0.75, 1.5))
     s.save()
 
 

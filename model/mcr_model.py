@@ -6,6 +6,8 @@ store, the correlation results, the phase table and the warp state, and
 gives the value of every register and the beats of every tile.
 """
 
+import os
+import re
 import zlib
 
 import numpy as np
@@ -16,7 +18,16 @@ import prefilter
 import search_store
 import warp
 
-LANES = 48
+
+
+def default_lanes():
+    """LANES as the top level sets it."""
+    path = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "rtl", "mcr.sv")
+    with open(path) as f:
+        return int(re.search(r"parameter\s+int\s+LANES\s*=\s*(\d+)", f.read()).group(1))
+
+
+LANES = default_lanes()
 CORE_NS = 0.714
 PIX_NS = 5.71
 
@@ -236,24 +247,49 @@ class Engine:
         self.time_ns = end_ns
         return filtered
 
-    def abort_frame(self):
-        """A frame whose start was taken and which a pixel reset aborts early."""
+    def abort_frame(self, transform, stop_beat, phase=0):
+        """A frame that a pixel reset aborts at input beat stop_beat.
+
+        The vertical filter holds four lines, so filtered rows lag the input by
+        about five lines; a reset within a line of that boundary is refused.
+        """
         self.settle(self.time_ns)
         if not self.registers[CTRL] & 1:
             return
-        self.store.frame_start(self.settings(), 0)
+        size = self.registers[FRAME_SIZE]
+        width = size & 0x7FF
+        height = (size >> 16) & 0x7FF
+        row = stop_beat // (width // 4)
+        if 3 <= row <= 6:
+            raise ValueError(f"a reset in input row {row} is too near the filter delay")
+        delivered = max(0, row - 5) * (width // 4)
+        self.store.frame_start(self.settings(), phase)
         before = len(self.store.frame_ends)
-        self.store.abort()
+        if delivered == 0:
+            self.store.abort()
+        else:
+            pixels = scene(width, height, transform, self.markers)
+            filtered = np.array(prefilter.prefilter_frame(pixels.tolist()), dtype=np.int64)
+            self.store.frame(filtered, stop=delivered)
         for end in self.store.frame_ends[before:]:
             self.frames += 1
             if not end["tracked"]:
                 self.untracked += 1
                 self.status |= 1 << STATUS_UNTRACKED
+            else:
+                self.pending_jobs.append((end, [], self.time_ns))
+        assert not self.store.jobs, "an aborted frame completed a window"
 
     def settle(self, until_ns=None):
         """Score the jobs and run the fits that finish before until_ns (None: all)."""
         while self.pending_jobs:
             end, jobs, end_ns = self.pending_jobs[0]
+            if not jobs:
+                if until_ns is not None and until_ns < end_ns:
+                    return
+                self.pending_jobs.pop(0)
+                self.score(end, [])
+                continue
             clock = max(self.busy_until_ns, jobs[0][2] if jobs else end_ns)
             finish = clock
             for k, slot, ready in jobs:

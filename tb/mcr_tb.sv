@@ -100,7 +100,7 @@ module mcr_tb;
     pix_phase_ns = 0.1 + 0.001 * ($urandom(seed) % 5000);
     core_reset_min_ns = 2.0 * pix_period_ns + 3.0 * core_period_ns;
     pix_reset_min_ns = 2.0 * pix_period_ns + 3.0 * core_period_ns;
-    lite_reset_min_ns = 3.0 * 2.0 * core_period_ns;
+    lite_reset_min_ns = 2.0 * core_period_ns;
   end
 
   // core_clk and lite_clk, rising edges aligned on every other core edge
@@ -219,8 +219,12 @@ module mcr_tb;
       if (s_axil_awvalid && s_axil_awready) fail("write address accepted in reset");
       if (s_axil_wvalid && s_axil_wready) fail("write data accepted in reset");
       if (s_axil_arvalid && s_axil_arready) fail("read address accepted in reset");
-      if (s_axil_bvalid && s_axil_bready) fail("write response sent in reset");
-      if (s_axil_rvalid && s_axil_rready) fail("read data sent in reset");
+    end
+
+    // a response already valid may still be taken in a core reset alone
+    if (!lite_clk && lite_in_reset) begin
+      if (s_axil_bvalid && s_axil_bready) fail("write response sent in lite reset");
+      if (s_axil_rvalid && s_axil_rready) fail("read data sent in lite reset");
     end
   endfunction
 
@@ -381,7 +385,7 @@ module mcr_tb;
   frame_t frame_queue[$];
   logic   pix_busy = 1'b0;
   longint pix_beats_sent = 0;
-  int     pix_frame_beat = 0;
+  int     pix_frame_beat = -1;
   realtime last_beat_time = 0;
   realtime loop_start_time = 0;
   int     frames_sent = 0;
@@ -427,6 +431,7 @@ module mcr_tb;
       end
       last_beat_time = $realtime;
       if (frame_queue[0].flags[FRAME_LOOP_START]) loop_start_time = $realtime;
+      pix_frame_beat = -1;
       frames_sent++;
       void'(frame_queue.pop_front());
       if (frame_queue.size() == 0) pix_busy = 1'b0;
@@ -759,6 +764,21 @@ module mcr_tb;
           argument = next_word();
           run_hook(count, argument);
         end
+        OP_RANGE: begin
+          int address;
+          int mask;
+          int low;
+          int high;
+          logic [31:0] data;
+          address = next_word();
+          mask = next_word();
+          low = next_word();
+          high = next_word();
+          lite_read(12'(address), data);
+          if ((data & mask) < low || (data & mask) > high) begin
+            fail($sformatf("register %h read %h, expected %h to %h", address, data & mask, low, high));
+          end
+        end
         OP_NOTE: $display("step %0d at %0t ns, core cycle %0d", count, $realtime, core_cycle);
         default: begin
           fail($sformatf("unknown script operation %h at word %0d", op, pc - 1));
@@ -769,6 +789,16 @@ module mcr_tb;
   endtask
 
   // reset hooks
+
+  bit first_tile_done;
+
+  task automatic first_tile_after_core_reset();
+    logic [31:0] crc;
+    request_tile(0, 0, 1);
+    while (tile_crcs.size() == 0) core_step();
+    crc = tile_crcs.pop_front();
+    if (crc !== 32'hEFB5_AF2E) fail($sformatf("first tile after a core reset has crc %h, not zeros", crc));
+  endtask
 
   task automatic access_after_reset();
     logic [31:0] data;
@@ -783,12 +813,12 @@ module mcr_tb;
     case (kind)
       // pixel reset alone while the background frame is at beat argument
       1: begin
-        wait (pix_busy && pix_frame_beat >= argument);
+        while (!(pix_busy && pix_frame_beat >= argument)) @(posedge pix_clk);
         pulse_resets(0, 1, 0, pix_reset_min_ns);
       end
-      // pixel reset alone, argument core cycles after a beat of row 4
+      // pixel reset alone, argument core cycles after a beat of row 2
       2: begin
-        wait (pix_busy && pix_frame_beat >= 128);
+        while (!(pix_busy && pix_frame_beat >= 64)) @(posedge pix_clk);
         pix_step();
         repeat (argument) core_step();
         pulse_resets(0, 1, 0, pix_reset_min_ns);
@@ -798,7 +828,7 @@ module mcr_tb;
         fork
           request_tile(0, 0, 1);
         join_none
-        wait (tile_beat_count >= argument || tiles_done >= tiles_expected && tiles_expected > 0);
+        while (!(tile_beat_count >= argument || tiles_done >= tiles_expected && tiles_expected > 0)) @(posedge core_clk);
         pulse_resets(1, 0, 0, core_reset_min_ns);
         disable fork;
         s_req_valid <= 1'b0;
@@ -807,13 +837,29 @@ module mcr_tb;
         tile_beat_count = 0;
         running_crc = 32'hFFFF_FFFF;
         tile_crcs.delete();
+        first_tile_done = 0;
+        fork
+          begin
+            first_tile_after_core_reset();
+            first_tile_done = 1;
+          end
+        join_none
         access_after_reset();
+        while (!first_tile_done) core_step();
       end
       // core reset alone after argument cycles
       4: begin
         repeat (argument) core_step();
         pulse_resets(1, 0, 0, core_reset_min_ns);
+        first_tile_done = 0;
+        fork
+          begin
+            first_tile_after_core_reset();
+            first_tile_done = 1;
+          end
+        join_none
         access_after_reset();
+        while (!first_tile_done) core_step();
       end
       // lite reset alone during register traffic
       5: begin
@@ -840,6 +886,42 @@ module mcr_tb;
       6: begin
         repeat (argument) core_step();
         pulse_resets(1, 1, 1, (core_reset_min_ns > pix_reset_min_ns) ? core_reset_min_ns : pix_reset_min_ns);
+        access_after_reset();
+      end
+      // pixel reset alone at beat argument of the second of two back-to-back frames
+      7: begin
+        int start;
+        start = frames_sent;
+        while (!(frames_sent > start && pix_frame_beat >= argument)) @(posedge pix_clk);
+        pulse_resets(0, 1, 0, pix_reset_min_ns);
+      end
+      // core reset alone, argument core cycles after a beat, twelve times during one frame
+      8: begin
+        for (int n = 0; n < 12; n++) begin
+          while (!(pix_busy && pix_frame_beat >= 64 * (n + 1))) @(posedge pix_clk);
+          pix_step();
+          repeat (argument + n) core_step();
+          pulse_resets(1, 0, 0, core_reset_min_ns);
+          repeat (64) core_step();
+        end
+        access_after_reset();
+      end
+      // an odd number of status clears, then a lite reset at its minimum length in each
+      // lite cycle of the last clear's way to the core
+      9: begin
+        repeat (2) lite_write(REG_STATUS, 32'h0000_0001);
+        fork
+          lite_write(REG_STATUS, 32'h0000_0001);
+        join_none
+        repeat (argument) @(posedge lite_clk);
+        #(drive_skew_ns);
+        lite_rst_n = 1'b0;
+        #(lite_reset_min_ns);
+        disable fork;
+        s_axil_awvalid <= 1'b0;
+        s_axil_wvalid <= 1'b0;
+        s_axil_bready <= 1'b0;
+        lite_rst_n = 1'b1;
         access_after_reset();
       end
       default: fail($sformatf("unknown hook %0d", kind));

@@ -14,6 +14,7 @@ package mcr_tb_pkg;
   localparam int OP_DISPLAY  = 8'h0A;
   localparam int OP_HOOK     = 8'h0B;
   localparam int OP_NOTE     = 8'h0C;
+  localparam int OP_RANGE    = 8'h0D;
 
   localparam int SCRIPT_MAGIC = 32'h4D43_5242;
 
