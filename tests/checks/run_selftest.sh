@@ -1,0 +1,63 @@
+#!/usr/bin/env bash
+# every own check must fail on its bad input, with the expected verdict
+set -u
+
+root="$(cd "$(dirname "$0")/../.." && pwd)"
+cases="$root/tests/cases/checks"
+work="${WORK:-/tmp/check_selftest}"
+kit="${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7"
+mkdir -p "$work"
+cd "$root"
+
+failures=0
+
+expect_failure() {
+  local name=$1
+  local verdict=$2
+  shift 2
+  local output
+  output=$("$@" 2>&1)
+  local status=$?
+  local first
+  first=$(printf '%s\n' "$output" | head -n 1)
+  if [ $status -ne 0 ] && printf '%s\n' "$first" | grep -q -- "$verdict"; then
+    echo "$name: fails on its bad input as expected: $first"
+  else
+    echo "$name: SELFTEST FAIL, status $status: $first"
+    failures=$((failures + 1))
+  fi
+}
+
+# bad inputs made at run time
+python3 "$cases/make_layers_bad_gds.py" "$work/layers_bad.gds"
+python3 "$cases/make_grid_bad.py" "$work/grid_bad.def"
+PLATFORM="$kit" OUTPUT="$work/port_skew_bad.def" openroad -exit "$cases/make_port_skew_bad.tcl" > "$work/make_port_skew_bad.log" 2>&1 \
+  || echo "port_skew_bad.def not made, see $work/make_port_skew_bad.log"
+
+expect_failure layers "^layers: FAIL ([1-9][0-9]* shapes or references on M8" \
+  python3 scripts/check_layers.py --gds "$work/layers_bad.gds" --def "$cases/layers_bad.def" \
+  --tech-lef "$kit/lef/asap7_tech_1x_201209.lef"
+
+expect_failure grid_tracks "^grid_tracks: FAIL (over the limit on M6, M7" \
+  python3 scripts/check_grid_tracks.py --def "$work/grid_bad.def" --tech-lef "$kit/lef/asap7_tech_1x_201209.lef"
+
+expect_failure slvt "^slvt: FAIL (SLVT 50.00% of 6 instances" \
+  python3 scripts/check_slvt.py --netlist "$cases/slvt_bad.v"
+
+expect_failure port_skew "^port_skew: FAIL (worst port register [3-9][0-9]\.[0-9] ps" \
+  python3 scripts/check_port_skew.py --layout "$work/port_skew_bad.def" \
+  --lef "$kit/lef/asap7_tech_1x_201209.lef" --lef "$kit/lef/asap7sc7p5t_28_L_1x_220121a.lef" \
+  --sdc "$cases/port_skew_bad.sdc" --rc-script "$kit/setRC.tcl" --work "$work/port_skew" \
+  --corner slow estimate "$kit/lib/NLDM/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz" \
+  "$kit/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib" \
+  --corner fast estimate "$kit/lib/NLDM/asap7sc7p5t_INVBUF_LVT_FF_nldm_220122.lib.gz" \
+  "$kit/lib/NLDM/asap7sc7p5t_SEQ_LVT_FF_nldm_220123.lib"
+
+expect_failure reset_fourstate "^reset_fourstate: FAIL (1 of 10 control outputs unknown" \
+  python3 scripts/check_reset_fourstate.py "$cases/fourstate_bad_mcr.sv" --work "$work/fourstate"
+
+if [ $failures -ne 0 ]; then
+  echo "$failures checks passed a bad input or failed for another reason"
+  exit 1
+fi
+echo "every check failed on its bad input"
