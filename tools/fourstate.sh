@@ -9,4 +9,4 @@ seconds=$4
 threads=$5
 cd "$work" || exit 2
 exec timeout "$seconds" poppy sim -f "$list" --top "$top" --timescale 1ns/1ps \
-  --threads "$threads" --build-threads "$threads" --seed 1 --error-exit 1
+  --threads "$threads" --build-threads "$threads" --seed 1 --error-exit 1 -nospecify
