@@ -25,18 +25,55 @@ def sram_model(work):
     return path
 
 
+def kit_cells(work, suffix):
+    """A run-time copy of the kit's cell models under the netlist's threshold suffix, each primitive once."""
+    folder = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/verilog/stdcell")
+    kinds = ("SEQ", "INVBUF", "SIMPLE", "AO", "OA")
+    sources = [os.path.join(folder, name) for name in sorted(os.listdir(need_file_folder(folder)))
+               if name.startswith("asap7sc7p5t_") and name.split("_")[1] in kinds and name.endswith(".v")]
+    if len(sources) != len(kinds):
+        raise CheckFailure(f"{folder}: expected one model file of each of {', '.join(kinds)}")
+    seen = set()
+    blocks = ["`timescale 1ns / 1ps"]
+    pattern = re.compile(r"^\s*(primitive|module)\s+(\w+).*?^\s*end\1\b", re.S | re.M)
+    for source in sources:
+        with open(source) as handle:
+            text = re.sub(r"^\s*`timescale.*$", "", handle.read(), flags=re.M)
+        for block in pattern.finditer(text):
+            name = block.group(2)
+            if name not in seen:
+                seen.add(name)
+                blocks.append(block.group(0).replace("_ASAP7_75t_R", f"_ASAP7_75t_{suffix}"))
+    path = os.path.join(work, f"kit_cells_{suffix}.v")
+    with open(path, "w") as handle:
+        handle.write("\n\n".join(blocks) + "\n")
+    return path
+
+
+def need_file_folder(folder):
+    if not os.path.isdir(folder):
+        raise CheckFailure(f"missing folder {folder}")
+    return folder
+
+
 def main():
     parser = argparse.ArgumentParser(description="no control output of mcr unknown after reset")
     parser.add_argument("files", nargs="+", help="sources of mcr, packages first")
     parser.add_argument("--work", default="/tmp/fourstate")
     parser.add_argument("--timeout", type=int, default=900)
     parser.add_argument("--threads", type=int, default=2)
+    parser.add_argument("--kit-cells", metavar="SUFFIX",
+                        help="for a netlist: the kit's cell models, renamed to this threshold suffix (L, SL)")
     options = parser.parse_args()
 
     def body():
         work = os.path.abspath(options.work)
         os.makedirs(work, exist_ok=True)
-        files = [sram_model(work), need_file(os.path.join(ROOT, "tests/checks/icg_model.sv"))]
+        files = [sram_model(work)]
+        if options.kit_cells:
+            files.append(kit_cells(work, options.kit_cells))
+        else:
+            files.append(need_file(os.path.join(ROOT, "tests/checks/icg_model.sv")))
         files += [os.path.abspath(need_file(path)) for path in options.files]
         files.append(need_file(os.path.join(ROOT, "tests/checks/fourstate_tb.sv")))
         file_list = os.path.join(work, "files.f")
