@@ -377,7 +377,9 @@ each request. An ordinary request is accepted when the tile being sent has at
 most two beats left to read from its buffer, or no tile is being sent, and
 no earlier request waits. A first-tile request (``s_req_first`` high) is
 accepted only when no tile is being sent, no request waits and the frame
-whose last line arrived most recently has been fitted or marked untracked.
+whose last line arrived most recently has been fitted or marked untracked. A
+frame counts from the first beat of its last row at the pixel port, so a
+first-tile request made during that row waits for the frame's fit.
 Its acceptance latches that frame's phase, its phase-table entry, FRAME_SIZE
 and the three roadmap registers, which hold until the next first-tile
 request. It also empties both tile buffers and cancels every fetch in

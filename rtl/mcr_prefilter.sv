@@ -99,10 +99,14 @@ module mcr_prefilter (
   logic start;
   logic row_end;
   logic frame_end;
+  logic last_row_start;
 
   assign start = accept && !in_active;
   assign row_end = accept && in_active && beat_last_col;
   assign frame_end = row_end && (in_row == in_last_row);
+
+  // the overlay hold starts with the last row, well before its last beat reaches the core
+  assign last_row_start = accept && in_active && (in_row == in_last_row) && (in_col == 8'd0);
 
   // flush issue, in cycles that the input leaves free
   logic flush_issue;
@@ -227,7 +231,7 @@ module mcr_prefilter (
       frame_last_line <= 1'b0;
     end else begin
       frame_start     <= announce;
-      frame_last_line <= frame_end;
+      frame_last_line <= last_row_start;
     end
   end
 

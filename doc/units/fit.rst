@@ -268,9 +268,13 @@ after a core reset, RESULT_k reads zero.
 Overlay hold
 ------------
 
-``ovl_hold`` is high while a frame whose last line has arrived is neither
-fitted nor marked untracked. A ``frame_last_line`` pulse raises it from the
-next cycle. The frame's end then arrives with ``fe_valid``. An untracked end
+``ovl_hold`` is high while a frame whose last line has started to arrive is
+neither fitted nor marked untracked. A ``frame_last_line`` pulse, given with
+the first beat of the frame's last row, raises it from the next cycle. The
+hold therefore starts about one line time before the frame's last beat
+reaches the pixel port, which is longer than the pixel FIFO's crossing, so a
+first-tile request that follows the last beat at the port by a single cycle
+is already held. The frame's end then arrives with ``fe_valid``. An untracked end
 settles the frame at once. A tracked end keeps the hold until that frame's
 fit has written the table, and the hold falls in the cycle after the write,
 together with ``evt_fit_done``. A read on ``pt_index`` in that cycle returns

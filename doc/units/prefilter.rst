@@ -48,8 +48,8 @@ Ports
      - A frame is announced, one pulse, with its phase bin.
    * - ``frame_last_line``
      - out
-     - Pulse when the last input beat of an announced frame (row H - 1,
-       end of line) is taken.
+     - Pulse when the first input beat of the last row (row H - 1) of an
+       announced frame is taken.
    * - ``flt_valid``, ``flt_data``, ``flt_col``, ``flt_row``
      - out
      - One filtered beat: pixel 4 ``flt_col`` + i of row ``flt_row`` in bits
