@@ -9,7 +9,6 @@ class CheckFailure(Exception):
 
 
 def run(name, main, timeout=900):
-    """Run one check: a verdict line, then its table; a crash, time-out or missing input fails."""
 
     def expire(signum, frame):
         raise CheckFailure(f"time-out after {timeout} s")
@@ -50,7 +49,7 @@ def need_file(path):
 
 
 def def_statements(path):
-    """Yield (section, tokens) for every ';'-ended DEF statement; section is None at the top level."""
+    # (section, tokens) of each statement, section None at the top level
     sections = ("VIAS", "COMPONENTS", "PINS", "SPECIALNETS", "NETS", "BLOCKAGES", "FILLS", "REGIONS", "GROUPS",
                 "NONDEFAULTRULES", "STYLES", "PROPERTYDEFINITIONS", "PINPROPERTIES", "SCANCHAINS", "SLOTS")
     section = None
@@ -71,14 +70,13 @@ def def_statements(path):
             if statement == ["END", section]:
                 section = None
                 statement = []
-    if statement not in ([], ["END", "DESIGN"]):
-        raise CheckFailure(f"{path}: unended statement {' '.join(statement)[:80]}")
+    if statement != ["END", "DESIGN"]:
+        raise CheckFailure(f"{path}: no END DESIGN after {' '.join(statement)[:80]}")
     if section is not None:
         raise CheckFailure(f"{path}: section {section} has no END")
 
 
 def lef_layers(path):
-    """Routing and cut layers of a technology LEF with their type, direction, pitch, width and spacing (um)."""
     layers = {}
     current = None
     table = None

@@ -14,7 +14,6 @@ FORMULA = """share = sum of (w + s(w)) x l over the straps / (p x floor(C / p) x
 
 
 def points(tokens, start):
-    """The points of a DEF path from tokens[start], with '*' repeating the last coordinate."""
     found = []
     position = start
     while position < len(tokens) and tokens[position] == "(":
@@ -28,7 +27,7 @@ def points(tokens, start):
 
 
 def supply_wires(path):
-    """Wire rectangles (layer, width, x1, y1, x2, y2) of the special nets, in DEF units, and the DEF's facts."""
+    # rectangles (layer, width, x1, y1, x2, y2) of the special wires in DEF units
     wires = []
     facts = {"units": None, "rows": [], "nets": 0}
     for section, tokens in def_statements(path):

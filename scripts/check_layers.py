@@ -76,7 +76,10 @@ def check_def(path, tech_lef):
             counts[(section or "TRACKS", layer)] += 1
 
     for section, tokens in def_statements(path):
-        statements[section or "TRACKS" if tokens[:1] == ["TRACKS"] else section] += 1
+        if section is None and tokens[:1] == ["TRACKS"]:
+            statements["TRACKS"] += 1
+        else:
+            statements[section] += 1
         if section is None and tokens and tokens[0] == "TRACKS":
             for layer in tokens[tokens.index("LAYER") + 1:] if "LAYER" in tokens else []:
                 hit(None, layer)

@@ -12,7 +12,7 @@ OUTPUTS = ("s_axil_awready", "s_axil_wready", "s_axil_bvalid", "s_axil_arready",
 
 
 def sram_model(work):
-    """A run-time copy of the kit's SRAM model that writes whole words, since the shipped one ORs them in."""
+    # the kit's model ORs a write into the old word, so a run-time copy writes whole words
     kit = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/verilog/fakeram_256x64.v")
     with open(need_file(kit)) as handle:
         text = handle.read()
@@ -26,7 +26,7 @@ def sram_model(work):
 
 
 def kit_cells(work, suffix):
-    """A run-time copy of the kit's cell models under the netlist's threshold suffix, each primitive once."""
+    # the kit ships RVT models only and repeats its primitives in every file
     folder = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/verilog/stdcell")
     kinds = ("SEQ", "INVBUF", "SIMPLE", "AO", "OA")
     sources = [os.path.join(folder, name) for name in sorted(os.listdir(need_file_folder(folder)))

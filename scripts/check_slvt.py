@@ -16,7 +16,6 @@ INSTANCE = re.compile(rf"^({IDENTIFIER})\s+(?:#\s*\(.*?\)\s*)?({IDENTIFIER})\s*(
 
 
 def netlist_cells(path, top):
-    """Leaf cell counts of a structural Verilog netlist, each module counted as often as it is instantiated."""
     with open(need_file(path)) as handle:
         text = re.sub(r"/\*.*?\*/", " ", handle.read(), flags=re.S)
     text = re.sub(r"//[^\n]*", " ", text)
