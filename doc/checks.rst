@@ -68,8 +68,9 @@ Port register skew
 The script runs one OpenROAD session for each corner (``scripts/port_skew.tcl``). It reads the LEF files,
 the corner's Liberty, the DEF or database and the functional SDC, then the corner's SPEF, or with
 ``estimate`` the layer RC settings and placement parasitics. Clocks are propagated. A register is on a port
-path when a timed input reaches its data pin or its output reaches a timed output. Scan and reset ports are
-left out because in the functional mode they are held or asynchronous. The arrival at a register is the
+path when an input reaches its data pin through logic, or when its output reaches an output port. Clock,
+scan and reset inputs are left out, because in the functional mode they are clocks, held or asynchronous.
+A reset synchronizer whose output gates a ready signal at a port therefore counts as a port register. The arrival at a register is the
 midpoint of the early and late rising arrival at its clock pin. The mean is taken over the rising-edge
 registers of the clock, without the SRAM macros, as the port budgets in the SDC are. Insertion delay is
 given as the least, mean and greatest arrival, and skew as the greatest less the least.
@@ -103,6 +104,9 @@ build folder::
         --corner fast $BUILD/final/mcr_fast.spef $PLATFORM/lib/NLDM/*_LVT_FF_*.lib* $PLATFORM/lib/NLDM/fakeram_256x64.lib
     scripts/check_reset_fourstate.py $(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
+For a netlist, ``--kit-cells L`` replaces the clock gate model by a run-time copy of the kit's cell
+models, which the kit ships for RVT only, renamed to the netlist's LVT cells.
+
 ``tests/checks/run_selftest.sh`` runs every check on its bad input in ``tests/cases/checks`` and
 expects each to fail with its verdict. It needs no make.
 
@@ -129,3 +133,39 @@ expects each to fail with its verdict. It needs no make.
    * - reset, four-state
      - ``fourstate_bad_mcr.sv``, an ``mcr`` whose ``s_req_ready`` comes from a register without reset
      - 1 of 10 outputs unknown
+
+Results
+=======
+
+The checks were run on the outputs that existed when they were written: the synthesized netlist and the
+placed DEF of RTL revision a98e6c1, and the RTL of revision 7898664. No clock tree, routing, SPEF or GDS
+existed, so the port register skew was measured with placement parasitics and no tree, and the GDS half of
+the layer check was run on no layout of this block.
+
+.. list-table:: Results on RTL revision a98e6c1 (placed) and 7898664 (RTL)
+   :header-rows: 1
+
+   * - Check
+     - Input
+     - Result
+   * - layers
+     - placed DEF
+     - pass, nothing on M8, M9, V7 or V8 in 28 track statements, 13 vias, 452 pins, 2 special nets and
+       177,106 nets
+   * - grid tracks
+     - placed DEF
+     - pass, M3 0.18%, M4 0.00%, M5 8.92%, M6 8.26%, M7 7.10%
+   * - SLVT share
+     - netlist and placed DEF
+     - pass, no SLVT cell among 158,166 (netlist) and 169,587 (placed) instances
+   * - port register skew
+     - placed DEF, SS and FF, placement parasitics
+     - fail, because ``core_clk`` has no tree yet and reaches its 29,730 registers in 12.1 to 39.3 ns at
+       SS. ``lite_clk`` and ``pix_clk`` show no skew on their single nets.
+   * - reset, four-state
+     - RTL 7898664
+     - pass, every control output known for 400 cycles
+   * - reset, four-state
+     - netlist of a98e6c1, kit cell models
+     - fail, ``m_ovl_tlast`` unknown in all 400 cycles. That RTL loaded the register without reset, which
+       the warp output has done since, so the next synthesis is expected to pass.
