@@ -397,10 +397,11 @@ display cycle over the measured tiles of the rate cases.
 
 Every case passes on the RTL. The rate cases measure 256.0 cycles a tile
 with no idle display cycle, and the buffered tiles reach the port in 9
-cycles. The stress generator was also run over 720 seeds outside the
-repository, all passing after the two faults it found (a settings latch one
-cycle late and a negative buffer origin taken as positive) were fixed; the
-seeds that found them are kept as cases.
+cycles. The stress generator was also run over 520 seeds outside the
+repository, and over the first 200 of them again on the final RTL, all
+passing after the two faults it found (a settings latch one cycle late and a
+negative buffer origin taken as positive) were fixed. The seeds that found
+them are kept as cases.
 
 Not run on this unit yet: the bench on the synthesized netlist (a first
 build of the flattened netlist under the simulator did not finish within 15
