@@ -14,7 +14,8 @@ grep -q 'mem\[addr_in\] <= wd_in;' "$BUILD/fakeram_256x64.v"
 verilator --cc --exe --build -j "$JOBS" --assert -Wno-fatal -Wno-lint -Wno-style \
   -Wno-SPECIFYIGN -Wno-MULTIDRIVEN \
   --top-module mcr_warp -Mdir "$BUILD/obj" -o tb_warp \
-  "$ROOT/rtl/mcr_pkg.sv" "$ROOT/rtl/mcr_sram.sv" "$BUILD/fakeram_256x64.v" \
+  "$ROOT/rtl/mcr_pkg.sv" "$ROOT/rtl/mcr_sram.sv" "$ROOT/rtl/mcr_clock_gate.sv" \
+  "$ROOT/tests/models/icg_cell.v" "$BUILD/fakeram_256x64.v" \
   "$ROOT"/rtl/mcr_warp*.sv "$ROOT/tests/unit/warp/tb_warp.cpp" > "$BUILD/build.log" 2>&1 \
   || { tail -30 "$BUILD/build.log"; exit 1; }
 
