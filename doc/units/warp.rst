@@ -413,8 +413,9 @@ Implementation figures
 ----------------------
 
 Synthesis of ``mcr_warp`` alone at SS with LVT cells and the project's
-register settings gives 24,702 cells, 4,513 of them registers, and meets
-714 ps in the synthesis estimate with 2 ps to spare. The horizontal
+register settings gives 23,183 cells, 4,513 of them registers and 24 of
+them clock gates (three in each macro wrapper), and meets 714 ps in the
+synthesis estimate with 4 ps to spare. The horizontal
 interpolation, from the neighbourhood registers through the two 8 x 8
 products, is within a few picoseconds of the period. The enable of the
 settings latched by a first tile is taken from registers (``s_req_ready``
