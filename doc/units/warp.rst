@@ -352,7 +352,7 @@ The unit bench ``tests/unit/warp`` (Verilator, ``run.sh``) drives
 returns the first beat of a burst 140 cycles after the address handshake and
 then one beat a cycle, in order, with a procedural roadmap
 (``roadmap_byte`` in the model) and error ranges. It compares every beat and
-``tlast``, counts the events, and asserts the port rules in reset, the hold of
+``tlast``, checks each tile's events and their totals, and asserts the port rules in reset, the hold of
 first-tile requests, the burst form and 4 KB rule, at most 32 bursts
 outstanding, the 10-cycle latency of tiles marked as buffered, and no idle
 display cycle over the measured tiles of the rate cases.
@@ -406,8 +406,7 @@ them are kept as cases.
 Not run on this unit yet: the bench on the synthesized netlist (a first
 build of the flattened netlist under the simulator did not finish within 15
 minutes), mutants and coverage, equivalence, and timing after placement.
-The bench checks the zero-tile events as totals over a case, not tile by
-tile, and it resets the core only once, at one point of one tile.
+The bench resets the core only once, at one point of one tile.
 
 Implementation figures
 ----------------------

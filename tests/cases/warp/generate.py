@@ -58,7 +58,8 @@ class Case:
         beats, events = self.frame.tile(x, y)
         for event in events:
             self.events[event] += 1
-        self.lines.append("tile %d %d %d %s %d %d" % (x, y, self.first, mode, wait, latency))
+        bits = sum(1 << i for i, name in enumerate(("range", "region", "read_error")) if name in events)
+        self.lines.append("tile %d %d %d %s %d %d %d" % (x, y, self.first, mode, wait, latency, bits))
         self.lines.append(" ".join("%08x" % beat for beat in beats))
         self.first = 0
         self.tiles += 1

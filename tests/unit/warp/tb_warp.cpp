@@ -29,6 +29,8 @@ struct Tile {
   char mode;
   int wait;
   int check_latency;
+  int events;
+  int seen;
   std::vector<uint32_t> beats;
   int frame;
 };
@@ -102,7 +104,8 @@ int main(int argc, char** argv) {
       frames.push_back(f);
     } else if (word == "tile") {
       Tile t;
-      s >> t.x >> t.y >> t.first >> t.mode >> t.wait >> t.check_latency;
+      s >> t.x >> t.y >> t.first >> t.mode >> t.wait >> t.check_latency >> t.events;
+      t.seen = 0;
       t.frame = (int)frames.size() - 1;
       std::string beats_line;
       std::getline(in, beats_line);
@@ -305,6 +308,12 @@ int main(int argc, char** argv) {
     if (top->evt_warp_range) counts[0]++;
     if (top->evt_warp_region) counts[1]++;
     if (top->evt_read_error) counts[2]++;
+
+    // a tile's event follows its acceptance and comes before the next acceptance
+    if (next_request > 0 && !top->rst) {
+      Tile& t = tiles[next_request - 1];
+      t.seen |= (top->evt_warp_range ? 1 : 0) | (top->evt_warp_region ? 2 : 0) | (top->evt_read_error ? 4 : 0);
+    }
     if (hold_left > 0 && valid) hold_left--;
 
     // clock edge, with the phase table read one cycle later
@@ -320,6 +329,10 @@ int main(int argc, char** argv) {
 
   CHECK(next_output >= tiles.size(), "only %zu of %zu tiles arrived", next_output, tiles.size());
   CHECK(outstanding_limit_seen <= 32, "%d bursts outstanding", outstanding_limit_seen);
+  for (size_t i = 0; i < tiles.size() && reset_tile < 0; i++) {
+    CHECK(tiles[i].seen == tiles[i].events, "tile %zu (%d, %d) events %d expected %d", i, tiles[i].x, tiles[i].y, tiles[i].seen,
+          tiles[i].events);
+  }
   if (reset_tile < 0) {
     CHECK(counts[0] == expect_range && counts[1] == expect_region && counts[2] == expect_error, "events %d %d %d expected %d %d %d",
           counts[0], counts[1], counts[2], expect_range, expect_region, expect_error);
