@@ -352,10 +352,11 @@ The unit bench ``tests/unit/warp`` (Verilator, ``run.sh``) drives
 returns the first beat of a burst 140 cycles after the address handshake and
 then one beat a cycle, in order, with a procedural roadmap
 (``roadmap_byte`` in the model) and error ranges. It compares every beat and
-``tlast``, checks each tile's events and their totals, and asserts the port rules in reset, the hold of
-first-tile requests, the burst form and 4 KB rule, at most 32 bursts
-outstanding, the 10-cycle latency of tiles marked as buffered, and no idle
-display cycle over the measured tiles of the rate cases.
+``tlast``, checks each tile's events and their totals, and asserts the port
+rules in reset, the hold of first-tile requests, the burst form and 4 KB
+rule, at most 32 bursts outstanding, the 10-cycle latency of tiles marked as
+buffered, and no idle display cycle over the measured tiles of the rate
+cases.
 
 .. list-table::
    :header-rows: 1
