@@ -413,17 +413,21 @@ Implementation figures
 ----------------------
 
 Synthesis of ``mcr_warp`` alone at SS with LVT cells and the project's
-register settings gives 23,183 cells, 4,513 of them registers and 24 of
-them clock gates (three in each macro wrapper), and meets 714 ps in the
-synthesis estimate with 4 ps to spare. The horizontal
-interpolation, from the neighbourhood registers through the two 8 x 8
-products, is within a few picoseconds of the period. The enable of the
-settings latched by a first tile is taken from registers (``s_req_ready``
-and the first flag seen in the cycle before), not from the port, because it
-fans out to 91 registers. The output register's load from ``m_ovl_tready``
-(34 registers) and the outstanding-beat count from the R handshake are the
-port paths left with the least margin in the synthesis timing report. Of the registers, 1,120 are in the eight macro wrappers,
-about 800 in the fill's staging and read queue, about 700 hold the latched
-frame and its derived values, and about 300 the output queue. Each register
-also takes an inverter and usually an enable multiplexer, so the figure
-exceeds the plan's estimate of 14,000 cells.
+register settings gives 23,183 cells, among them 4,513 registers and 24
+clock gates (three in each macro wrapper). It meets 714 ps in the synthesis
+estimate with 4 ps to spare. The horizontal interpolation, from the
+neighbourhood registers through the two 8 x 8 products, is within a few
+picoseconds of the period.
+
+Of the registers, 1,120 are in the eight macro wrappers, about 800 in the
+fill's staging and read queue, about 700 hold the latched frame and its
+derived values, and about 300 the output queue. Each register also takes an
+inverter and often an enable multiplexer, so the figure exceeds the plan's
+estimate of 14,000 cells.
+
+The enable of the settings latched by a first tile is taken from registers
+(``s_req_ready`` and the first flag seen in the cycle before), not from the
+port, because it fans out to 91 registers. The output register's load from
+``m_ovl_tready`` (34 registers) and the outstanding-beat count from the R
+handshake are the port paths with the least margin in the synthesis timing
+report.
