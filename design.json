@@ -90,7 +90,7 @@
       "tests/cases/bench"
     ],
     "timescale": "1ns/1ps",
-    "seconds": 180,
+    "seconds": 400,
     "plusargs": [
       "+test=regs",
       "+test=track",

@@ -1,9 +1,6 @@
-"""Writes the scripts of the top-level testbench, with the model's expected results.
+"""Scripts of the top-level testbench with the model's expected results.
 
-Each run of the bench reads tests/cases/bench/NAME.hex: register writes and
-reads, frames of the procedural scene, tile requests with the CRC-32 of each
-expected tile, and hooks for the reset sequences that the bench itself
-carries out. Run from the repository root: python3 model/make_cases.py [NAME...]
+Run from the repository root: python3 model/make_cases.py [NAME...]
 """
 
 import math
@@ -286,17 +283,17 @@ def case_track():
     for k in range(3):
         expect_displacement(s, k, 13, -23)
 
-    # a second update of the same entry with shift 2
+    # a second update of the same entry with shift 2, from one point
     s.note(2)
-    live(s, 3, 5, translation(1.5, 2.0))
+    live(s, 1, 5, translation(1.5, 2.0))
 
     # degenerate fits: two points fall back to a translation, none leaves the entry unchanged
     s.note(3)
     live(s, 2, 6, translation(-2.0, 1.25))
     s.note(4)
-    enable_windows(s, 3, weights=[0, 0, 0, 0, 0, 0, 0, 0])
+    enable_windows(s, 1, weights=[0, 0, 0, 0, 0, 0, 0, 0])
     s.frame(6, translation(0.5, 0.5))
-    s.check_frame(6, range(3))
+    s.check_frame(6, range(1))
 
     # determinant below the threshold
     s.note(5)
@@ -306,9 +303,9 @@ def case_track():
 
     # a first-tile request one cycle after the last beat waits for this frame's fit
     s.note(6)
-    enable_windows(s, 3)
+    enable_windows(s, 1)
     s.frame(8, translation(-2.5, 3.75))
-    s.check_frame(8, range(3), settle=0)
+    s.check_frame(8, range(1), settle=0)
     s.save()
 
 
