@@ -154,7 +154,7 @@ the layer check was run on no layout of this block.
        177,106 nets
    * - grid tracks
      - placed DEF
-     - pass, M3 0.18%, M4 0.00%, M5 8.92%, M6 8.26%, M7 7.10%
+     - pass, M3 0.18%, M4 0.00%, M5 8.91%, M6 8.25%, M7 7.10%
    * - SLVT share
      - netlist and placed DEF
      - pass, no SLVT cell among 158,166 (netlist) and 169,587 (placed) instances

@@ -34,10 +34,10 @@ def supply_wires(path):
         if section is None and tokens[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
             facts["units"] = int(tokens[3])
         elif section is None and tokens[:1] == ["ROW"]:
-            sites = int(tokens[tokens.index("DO") + 1]), int(tokens[tokens.index("BY") + 1])
-            step = int(tokens[tokens.index("STEP") + 1]), int(tokens[tokens.index("STEP") + 2])
+            sites = int(tokens[tokens.index("DO") + 1])
+            step = int(tokens[tokens.index("STEP") + 1])
             x, y = int(tokens[3]), int(tokens[4])
-            facts["rows"].append((x, y, x + sites[0] * max(step[0], 1), y + sites[1] * max(step[1], 1)))
+            facts["rows"].append((x, y, x + sites * step))
         if section != "SPECIALNETS":
             continue
         facts["nets"] += 1
@@ -96,8 +96,13 @@ def main():
         layers = lef_layers(options.tech_lef)
         wires, facts = supply_wires(options.def_path)
         units = facts["units"]
-        core = klayout.db.Box(min(row[0] for row in facts["rows"]), min(row[1] for row in facts["rows"]),
-                              max(row[2] for row in facts["rows"]), max(row[3] for row in facts["rows"]))
+        # the DEF gives no row height, so it is taken as the least distance between rows
+        heights = sorted({row[1] for row in facts["rows"]})
+        if len(heights) < 2:
+            raise CheckFailure("one row only, so the core height is unknown")
+        height = min(upper - lower for lower, upper in zip(heights, heights[1:]))
+        core = klayout.db.Box(min(row[0] for row in facts["rows"]), heights[0],
+                              max(row[2] for row in facts["rows"]), heights[-1] + height)
         shapes = collections.defaultdict(list)
         for layer, width, x1, y1, x2, y2 in wires:
             if layer in LIMITS:
