@@ -122,7 +122,7 @@ expects each to fail with its verdict. It needs no make.
      - 10 shapes or references
    * - grid tracks
      - a 20 um core from ``make_grid_bad.py`` with M7 and M6 straps
-     - M7 37.02%, M6 16.49%
+     - M7 37.02%, M6 16.23%
    * - SLVT share
      - ``slvt_bad.v``, three SLVT cells of six in two levels of hierarchy
      - 50.00%
