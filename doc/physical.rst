@@ -27,27 +27,27 @@ with a width of 1.4 times its height. Its edges lie on a 2.16 um step in height 
 steps the one nearest to both targets is taken (``flow/outline.py``). The die adds a 2.16 um margin on
 every side for the pins.
 
-.. list-table:: Outline from the synthesis of RTL revision a98e6c1
+.. list-table:: Outline from the synthesis of RTL revision 78bc018
    :header-rows: 1
 
    * - Quantity
      - Value
    * - standard cells
-     - 158,121 cells, 22,390 um²
+     - 111,796 cells, 16,970 um²
    * - macros
      - 45 x 702.24 um² = 31,601 um²
    * - core
-     - 338.256 x 241.92 um = 81,831 um²
+     - 321.408 x 228.96 um = 73,590 um²
    * - utilization at the floorplan
-     - 65.98%
+     - 66.00%
    * - width over height
-     - 1.398
+     - 1.404
    * - die
-     - 342.576 x 246.24 um
+     - 325.728 x 233.28 um
 
-The synthesis was twice the size that the plan foresaw (about 11,000 um²), and the outline grew with
-it. The register file, the wrappers and the correlation lanes hold about 31,600 flops, and each flop
-whose Q is read needs an inverter because the scan-ready flop has only QN.
+The synthesis is half again the area that the plan foresaw (about 11,000 um²), and the outline grew
+with it. The design holds about 27,500 flops, and each flop whose Q is read needs an inverter because
+the scan-ready flop has only QN.
 
 Macro columns
 =============
@@ -79,7 +79,7 @@ holds the group's logic, and the backs of neighbouring groups touch. From west t
      - tile buffers 0 and 1, four banks each, across the warp channel, flush with the east core edge
      - MY, R0
 
-The south band, 73.92 um tall, holds the correlation array as a row along the block, the normalizer,
+The south band, 60.96 um tall, holds the correlation array as a row along the block, the normalizer,
 the fit unit and the phase table. The columns are placed by ``flow/macros.tcl``, which finds the SRAMs by
 their master and groups them by the unit that instantiates them.
 
@@ -88,7 +88,7 @@ Channel widths
 
 Every channel keeps a row piece of at least 14 um between the keep-outs of its two columns, because the
 kit's taps do not reach shorter rows: 14 + 2 x 1.08 = 16.16 um, and 15.08 um for the west strip. The
-width that is left, 338.256 - 11 x 16.72 - 112.04 = 42.30 um, is shared by the logic that each channel
+width that is left, 321.408 - 11 x 16.72 - 112.04 = 25.45 um, is shared by the logic that each channel
 holds. The weights count the SRAMs that face the channel, each with about 140 wrapper flops and one hold
 buffer on each of its 74 input pins (about 75 um² at SS), and the unit's datapath: pre-filter 1.2, each
 window pair 1.0, templates 0.6, warp 1.4 (the interpolation and the address step) and the strip the rest.
@@ -99,15 +99,15 @@ window pair 1.0, templates 0.6, warp 1.4 (the interpolation and the address step
    * - Channel
      - Width (um)
    * - west strip
-     - 21.95
+     - 19.79
    * - pre-filter
-     - 23.07
+     - 20.05
    * - window pairs
-     - 21.78 each
+     - 19.62 each
    * - templates
-     - 19.62
+     - 17.89
    * - warp
-     - 24.37
+     - 20.91
 
 The pins of an SRAM edge need no more than that. 139 pins on a 42 um edge are one pin per 0.30 um, and
 the 875 M4 tracks of that edge let each pin leave straight into the channel on M4 before it turns onto

@@ -59,3 +59,38 @@ No clock tree, routing or extraction yet, so hold, overflow and DRC are not meas
 are not stitched. Sign-off's early checks ran on the place-1 DEF and passed sdc, constrained and
 placement (taps). The exceptions item failed on the two false paths of the scan ports, which match no
 path until the chains exist. The functional SDC now gives those ports a budget instead.
+
+Revision 78bc018
+================
+
+In the next RTL revision the reset-gated ports meet their budgets. It synthesized to 111,796 cells
+(27,507 registers, 16,970 um² of standard cells), so the outline shrank to 321.408 x 228.96 um at 66.00%.
+The repair now also prices one percent of the period at ten percent of area
+(``set_opt_config -area_per_period 10`` in ``tools/place_repair.tcl``), because the block's size is set
+by its SRAMs. It closed every end (place-4):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - place-3 (a98e6c1)
+     - place-4 (78bc018)
+   * - cells after synthesis
+     - 158,121
+     - 111,796
+   * - WNS (ps)
+     - -284.9
+     - +6.3
+   * - TNS (ps)
+     - -1,091
+     - 0
+   * - hold, ideal clocks (ps)
+     - +12.1
+     - +9.1
+   * - placed area (um²)
+     - 56,991
+     - 51,447
+
+The least slack is in the warp interpolation (``u_warp.u_interp.top[11]``, +6.3 ps), the horizontal
+pre-filter (``u_prefilter.u_horizontal.g_fir[2].u_fir.negative[24]``, +8.0 ps), the peak refinement and
+the correlation lanes' products (+8 to +9 ps). ``make check-floorplan`` passed.

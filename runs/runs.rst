@@ -45,5 +45,14 @@ that passes through it is an estimate. Area is the placed cell and macro area.
      - not routed
      - not routed
      - 56,991
+   * - place-4
+     - 78bc018
+     - placement, setup repair with period priced over area
+     - +6.3
+     - 0
+     - +9.1
+     - not routed
+     - not routed
+     - 51,447
 
 The records of these runs are in ``place_first_rtl.rst``.
