@@ -106,6 +106,8 @@ def main():
                     name, worst = "-", "none"
                 rows.append((corner, clock, len(arrivals), f"{min(arrivals):.1f}/{mean:.1f}/{max(arrivals):.1f}",
                              f"{max(arrivals) - min(arrivals):.1f}", len(on_ports), worst, name))
+        if not any(row[5] for row in rows[1:]):
+            raise CheckFailure("no register on a port path")
         summary = f"worst port register {worst_overall:.1f} ps from its clock's mean, limit {LIMIT_PS:.0f} ps"
         return passed, summary, rows
 
