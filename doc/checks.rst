@@ -138,11 +138,11 @@ Results
 =======
 
 The checks were run on the outputs that existed when they were written: the synthesized netlist and the
-placed DEF of RTL revision a98e6c1, and the RTL of revision 7898664. No clock tree, routing, SPEF or GDS
+placed DEF of RTL revision a98e6c1, and the RTL of revision 7898664 with its synthesized netlist. No clock tree, routing, SPEF or GDS
 existed, so the port register skew was measured with placement parasitics and no tree, and the GDS half of
 the layer check was run on no layout of this block.
 
-.. list-table:: Results on RTL revision a98e6c1 (placed) and 7898664 (RTL)
+.. list-table:: Results on RTL revisions a98e6c1 and 7898664
    :header-rows: 1
 
    * - Check
@@ -167,5 +167,10 @@ the layer check was run on no layout of this block.
      - pass, every control output known for 400 cycles
    * - reset, four-state
      - netlist of a98e6c1, kit cell models
-     - fail, ``m_ovl_tlast`` unknown in all 400 cycles. That RTL loaded the register without reset, which
-       the warp output has done since, so the next synthesis is expected to pass.
+     - fail, ``m_ovl_tlast`` unknown in all 400 cycles, because that RTL loaded the register without reset
+   * - reset, four-state
+     - netlist of 7898664, kit cell models
+     - pass, every control output known for 400 cycles
+   * - SLVT share
+     - netlist of 7898664
+     - pass, no SLVT cell among 111,841 instances
