@@ -70,10 +70,11 @@ the corner's Liberty, the DEF or database and the functional SDC, then the corne
 ``estimate`` the layer RC settings and placement parasitics. Clocks are propagated. A register is on a port
 path when an input reaches its data pin through logic, or when its output reaches an output port. Clock,
 scan and reset inputs are left out, because in the functional mode they are clocks, held or asynchronous.
-A reset synchronizer whose output gates a ready signal at a port therefore counts as a port register. The arrival at a register is the
-midpoint of the early and late rising arrival at its clock pin. The mean is taken over the rising-edge
-registers of the clock, without the SRAM macros, as the port budgets in the SDC are. Insertion delay is
-given as the least, mean and greatest arrival, and skew as the greatest less the least.
+A reset synchronizer whose output gates a ready signal at a port therefore counts as a port register.
+The arrival at a register is the midpoint of the early and late rising arrival at its clock pin. The mean
+is taken over the rising-edge registers of the clock, without the SRAM macros, as the port budgets in the
+SDC are. Insertion delay is given as the least, mean and greatest arrival, and skew as the greatest less
+the least.
 
 Four-state reset
 ================
