@@ -138,40 +138,37 @@ expects each to fail with its verdict. It needs no make.
 Results
 =======
 
-The checks were run on the outputs that existed when they were written: the synthesized netlist and the
-placed DEF of RTL revision a98e6c1, and the RTL of revision 7898664 with its synthesized netlist. No clock tree, routing, SPEF or GDS
-existed, so the port register skew was measured with placement parasitics and no tree, and the GDS half of
-the layer check was run on no layout of this block.
+The checks were run on the outputs that existed when they were written: placed DEFs of RTL revisions
+a98e6c1 and 78bc018, and the RTL of revision 7898664 with its synthesized netlist. No clock tree,
+routing, SPEF or GDS existed, so the port register skew was measured with placement parasitics and no
+tree, and the GDS half of the layer check was run on no layout of this block.
 
-.. list-table:: Results on RTL revisions a98e6c1 and 7898664
+.. list-table:: Results
    :header-rows: 1
 
    * - Check
      - Input
      - Result
    * - layers
-     - placed DEF
+     - placed DEF of 78bc018
      - pass, nothing on M8, M9, V7 or V8 in 28 track statements, 13 vias, 452 pins, 2 special nets and
-       177,106 nets
+       128,505 nets
    * - grid tracks
-     - placed DEF
-     - pass, M3 0.18%, M4 0.00%, M5 8.91%, M6 8.25%, M7 7.10%
+     - placed DEF of 78bc018
+     - pass, M3 0.17%, M4 0.00%, M5 8.96%, M6 8.24%, M7 7.09%
    * - SLVT share
-     - netlist and placed DEF
-     - pass, no SLVT cell among 158,166 (netlist) and 169,587 (placed) instances
+     - placed DEF of 78bc018, netlist of 7898664
+     - pass, no SLVT cell among 120,827 placed and 111,841 synthesized instances
    * - port register skew
-     - placed DEF, SS and FF, placement parasitics
+     - placed DEF of a98e6c1, SS and FF, placement parasitics
      - fail, because ``core_clk`` has no tree yet and reaches its 29,730 registers in 12.1 to 39.3 ns at
        SS. ``lite_clk`` and ``pix_clk`` show no skew on their single nets.
    * - reset, four-state
-     - RTL 7898664
+     - RTL of 7898664
+     - pass, every control output known for 400 cycles
+   * - reset, four-state
+     - netlist of 7898664, kit cell models
      - pass, every control output known for 400 cycles
    * - reset, four-state
      - netlist of a98e6c1, kit cell models
      - fail, ``m_ovl_tlast`` unknown in all 400 cycles, because that RTL loaded the register without reset
-   * - reset, four-state
-     - netlist of 7898664, kit cell models
-     - pass, every control output known for 400 cycles
-   * - SLVT share
-     - netlist of 7898664
-     - pass, no SLVT cell among 111,841 instances
