@@ -94,3 +94,7 @@ by its SRAMs. It closed every end (place-4):
 The least slack is in the warp interpolation (``u_warp.u_interp.top[11]``, +6.3 ps), the horizontal
 pre-filter (``u_prefilter.u_horizontal.g_fir[2].u_fir.negative[24]``, +8.0 ps), the peak refinement and
 the correlation lanes' products (+8 to +9 ps). ``make check-floorplan`` passed.
+
+Sign-off's early checks then ran on the place-4 DEF with both modes: placement (taps), sdc (22 items),
+constrained (19) and exceptions (3) passed, SIGNOFF PARTIAL, in 11 minutes on six cores. They ran from a
+scratch copy of the project with its own design description, since the repository has none yet.
