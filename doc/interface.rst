@@ -72,7 +72,8 @@ Clocks, resets and scan
      - out
      - 16
      - all
-     - scan chain outputs, driven low until the chains are stitched
+     - scan chain outputs, tied low in the RTL and driven by the chains
+       once they are stitched in the layout
 
 Pixel stream
 ------------
@@ -113,6 +114,15 @@ which ``s_pix_tvalid`` is high. A frame is W pixels wide and H lines high as
 set by FRAME_SIZE when its start-of-frame beat is taken, so a line is W / 4
 beats with ``s_pix_tlast`` on the last. A start of frame taken while
 CTRL.enable is 0 starts no frame, and its beats are discarded.
+
+A frame whose stream breaks this form is aborted: a start of frame inside
+the frame, ``s_pix_tlast`` on another beat than W / 4 - 1, or that beat
+without ``s_pix_tlast``. Beats are then discarded until a start of frame,
+and a start of frame that caused the abort begins the next frame. Windows
+that the aborted frame completed before the abort are still scored and
+fitted. A frame aborted before its first filtered row, about five lines
+after its start, is untracked. A frame whose stream stops before its last
+line stays open until the next start of frame aborts it.
 
 Beats arrive through a 16-word FIFO into the core. When it is full, beats
 are lost, STATUS bit 6 is set and the frame ends. The four last lines of a
@@ -299,10 +309,24 @@ Roadmap read port
      - read data ready
 
 The port has no ID signals, so every burst uses one ID and data returns in
-request order. Each burst fetches one segment of one roadmap row, is of type
-INCR and never crosses a 4 KB boundary. Up to 32 bursts can be outstanding.
-The loop-time figures assume that the memory system returns the first beat of
-a burst within 140 ``core_clk`` cycles (100 ns) and then one beat a cycle.
+request order. Each burst fetches one segment of one roadmap row. It is of
+type INCR with 16-byte beats, starts on a 16-byte boundary, has one to four
+beats (``m_axi_arlen`` 0 to 3) and never crosses a 4 KB boundary. An address
+is offered at most every other cycle, and up to 32 bursts are outstanding,
+counted from the address handshake to the beat with ``m_axi_rlast``. A beat
+that holds the last pixel of a roadmap row is read whole, so with W = 8
+modulo 16 the eight bytes after the row's last pixel are read and ignored.
+The loop-time and rate figures assume that the memory system returns the
+first beat of a burst within 140 ``core_clk`` cycles (100 ns) and then one
+beat a cycle.
+
+The addresses of the tile after next are sent once the tile being read from
+its buffer has 150 beats left, so that the memory latency passes while that
+buffer is still in use. The block takes up to two beats into its read queue
+and then holds ``m_axi_rready`` low until the buffer is free. With the
+display taking a beat every cycle the wait is up to about 140 cycles, and it
+lasts longer while the display stalls. The memory system must keep the read
+data of up to 32 outstanding bursts through such a wait.
 
 Overlay stream and tile requests
 --------------------------------
@@ -372,18 +396,32 @@ pixels outside the frame read as zero without a fetch, and an invalid entry
 gives tiles of zeros.
 
 ``s_req_ready`` is a register. It rises only in the cycle after
-``s_req_valid`` has been seen high and stays high for at most one cycle of
-each request. An ordinary request is accepted when the tile being sent has at
-most two beats left to read from its buffer, or no tile is being sent, and
-no earlier request waits. A first-tile request (``s_req_first`` high) is
-accepted only when no tile is being sent, no request waits and the frame
-whose last line arrived most recently has been fitted or marked untracked. A
-frame counts from the first beat of its last row at the pixel port, so a
-first-tile request made during that row waits for the frame's fit.
-Its acceptance latches that frame's phase, its phase-table entry, FRAME_SIZE
-and the three roadmap registers, which hold until the next first-tile
-request. It also empties both tile buffers and cancels every fetch in
-flight, so the first tile of an overlay frame is always fetched.
+``s_req_valid`` has been seen high, and it is high for at most one cycle of
+each request, so a request must be held until it is accepted. It rises
+after a cycle in which the request was seen and its condition held:
+
+* an ordinary request when the tile being read from its buffer has at most
+  two beats left, or no tile is being read, and no earlier request is still
+  waiting to start;
+* a first-tile request (``s_req_first`` high) only when no tile is being read
+  from a buffer, no request is waiting and the overlay hold was low.
+
+The overlay hold rises when the pre-filter takes the first beat of a frame's
+last row, within two ``pix_clk`` cycles of that beat at the pixel port, and
+falls in the cycle after that frame's fit has written its phase-table entry,
+or at once when the frame is untracked. A first-tile request made after the
+frame's last beat therefore always waits for the fit of that frame.
+
+An accepted first-tile request latches the values that FRAME_SIZE,
+ROADMAP_BASE, ROADMAP_PHASE and ROADMAP_ROW hold in its acceptance cycle,
+and the phase bin and phase-table entry of the most recent frame whose last
+row has arrived, as they stand in that cycle. They hold until the next
+first-tile request. Acceptance also empties both tile buffers and cancels
+every fetch in flight, so the first tile of an overlay frame is always
+fetched. The first request after a core reset must be a first-tile request.
+Until one is accepted no entry is latched and every tile is sent as zeros,
+and until a frame has been fitted after the reset the latched entry is
+empty and gives zeros too.
 
 While one buffer serves a tile, the other is filled with a tile that follows
 in raster order. A request for a tile held in a buffer gives its first beat
@@ -392,8 +430,18 @@ display has taken every earlier beat, within the limit of 10. Requested in
 raster order with the display never stalling, tiles follow one every 256
 cycles. A tile that is not held or being filled (a miss) cancels every fetch
 and is fetched on its own, about 350 cycles for a region of 34 rows of three
-beats at 140 cycles of memory latency. The warp engine chapter gives the
-transform range, the tile regions and the zero tiles.
+beats at 140 cycles of memory latency.
+
+A tile is sent as zeros, without a fetch, when the latched entry is empty,
+when the transform is outside the range of the tile buffer's read window,
+or when the tile's region exceeds a buffer. A tile is also sent as zeros
+when a beat of its fetch returns an error response. Each such tile pulses
+its own event in the cycle after it starts, which sets its STATUS bit: bit 3
+for the range, bit 4 for the region and bit 5 for a read error. An empty
+entry gives no event. Where several reasons apply, only the first of empty
+entry, range, region and read error counts. A STATUS bit cleared between
+two zero tiles is therefore set again by the next one. The warp engine
+chapter gives the range and the region rule.
 
 Clocks and resets
 =================
@@ -420,9 +468,10 @@ logic behind it is in reset.
    * - ``lite_rst_n``
      - one ``lite_clk`` cycle (1.428 ns)
      - every register of the register file to its default, any register
-       transfer in progress, which gets no response
-     - STATUS, the counters, FIT_STATUS, RESULT_k and the phase table,
-       which live in the core domain
+       transfer in progress, which gets no response, and a write not yet
+       carried out
+     - STATUS, the counters, FIT_STATUS, RESULT_k, the phase table and
+       every engine state, which live in the core domain
    * - ``core_rst_n``
      - two ``pix_clk`` plus three ``core_clk`` cycles (13.56 ns)
      - STATUS, UNTRACKED_COUNT, FRAME_COUNT, FIT_STATUS, the results, the
@@ -431,16 +480,21 @@ logic behind it is in reset.
      - the register file's read-write registers
    * - ``pix_rst_n``
      - two ``pix_clk`` plus three ``core_clk`` cycles (13.56 ns)
-     - both pixel FIFO pointers and the FIFO contents, the frame in
-       progress, which is aborted and not tracked
-     - registers and core state
+     - both pixel FIFO pointers and the FIFO contents. The frame in capture
+       is aborted as in Pixel stream above: windows it completed are still
+       scored, and a frame aborted before its first filtered row is
+       untracked.
+     - registers, the phase table, the scoring and fits of earlier frames
+       and the overlay
 
-The exact pixel and core reset lengths and their effect on the frame in
-progress are given in the pixel input chapter, which this table follows.
+The pixel and core lengths let both ends of the pixel FIFO clear before
+either end leaves reset. They are derived in the pixel input chapter of the
+specification.
 
 Since the register file's defaults have CTRL.enable low, a lite reset alone
 disables the engine from the next start of frame. The frame in progress keeps
-the settings latched at its start. A core reset requires the memory system's
+the settings latched at its start, and the overlay frame in progress keeps
+its latched entry and settings. A core reset requires the memory system's
 read channel to be reset with it, because bursts outstanding at the reset are
 forgotten by the block and their data must not arrive afterwards.
 
@@ -466,11 +520,13 @@ Reset seen at the ports
        start-of-frame beat
    * - roadmap read port, core reset
      - ``m_axi_arvalid`` and ``m_axi_rready`` are low
-     - no burst is outstanding
+     - no burst is outstanding, and the memory system, reset with the core,
+       returns no data of earlier bursts
    * - overlay stream and tile requests, core reset
      - ``s_req_ready`` and ``m_ovl_tvalid`` are low
-     - the next accepted request must have ``s_req_first`` high to give a
-       tile from a valid entry, because the phase table is empty
+     - a request can be made in the first cycle after the reset ends. It
+       must be a first-tile request, and tiles are zeros until a frame has
+       been fitted, because the phase table is empty
 
 Register port after a reset
 ---------------------------
@@ -834,7 +890,8 @@ Bits not listed read 0 and ignore writes.
 
 Windows and templates are clamped inside the frame by the search store
 (x at most W - 80 or W - 32, y at most H - 80 or H - 32). The registers hold
-the value written, not the clamped one. Values of FRAME_SIZE outside the
+the value written, not the clamped one. A frame narrower or lower than 80
+pixels captures no window, though it can still capture templates. Values of FRAME_SIZE outside the
 ranges above are stored but not supported.
 
 Each setting is taken by the unit that uses it at a fixed point:
@@ -850,7 +907,9 @@ Each setting is taken by the unit that uses it at a fixed point:
      - at each start of frame, held for that frame until its fit is done
    * - CTRL update shift
      - during the phase-table update, a few cycles before a fit ends
-   * - CTRL respiratory enable, RESP_SCALE, DET_THRESHOLD
+   * - CTRL respiratory enable
+     - when a fit starts
+   * - RESP_SCALE, DET_THRESHOLD
      - while a fit runs
    * - FRAME_SIZE for the overlay, ROADMAP_BASE, ROADMAP_PHASE, ROADMAP_ROW
      - at each accepted first-tile request, for that overlay frame
@@ -907,14 +966,23 @@ Collisions and ordering
    * - A tile request during a prefetch
      - A request for a tile held in a buffer is served at once, and one for
        the tile being filled waits for that fill. Any other request is a
-       miss, which cancels every fetch in flight. The beats of bursts already
-       sent are taken and discarded before the missed tile's data. A
-       first-tile request also empties both buffers.
+       miss, which cancels every fetch in flight. An address already on the
+       port is still handed over, and the beats of every burst already sent
+       are taken and discarded, error responses included, before the missed
+       tile's data. A first-tile request also empties both buffers.
    * - A first-tile request while the fit of the most recent frame is
        pending
      - The request is held with ``s_req_ready`` low until that frame is
        fitted or marked untracked. It is accepted no earlier than the cycle
-       after the hold ends.
+       after the hold ends, and then latches the new entry.
+   * - A first-tile request while a tile is being sent
+     - The request waits until the last beat of that tile has been read from
+       its buffer and every earlier request has started. Beats still in the
+       output queue are sent first.
+   * - A register write against a first-tile request
+     - The request latches the register values of its acceptance cycle. A
+       write whose ``s_axil_bvalid`` rises at or before the start of that
+       cycle applies to the new overlay frame, and a later one to the next.
    * - Capture writes against row fetches in the search store
      - Each memory macro takes one access a cycle. Capture writes come first,
        because the pixel stream has no back-pressure, and a row fetch waits
@@ -940,3 +1008,16 @@ commands before it, each reset in each of the eight ``core_clk`` cycles that
 follow a command's acceptance, the first access after each reset, and resets
 at random times in the middle of random traffic. Throughout the run it asserts that no
 handshake completes and no response starts in either reset.
+
+The top-level testbench (``tb/``) drives every port of the block from its own
+register, pixel, memory and display models, and compares each register read
+and the checksum of each overlay tile with the reference model. In every run
+it asserts that no port completes a transfer while the logic behind it is in
+reset, that an overlay beat stays unchanged until it is taken, that
+``m_ovl_tvalid`` stays high within a tile, that ``m_ovl_tlast`` marks beat
+255, and that every burst is INCR, aligned, within 4 KB and one of at most
+32 outstanding. The warp runs also check that a buffered tile's first beat
+comes within 10 cycles of acceptance. Its runs are regs, track, size, untracked, warp, warp_steep, resets, reset_min
+and workload. The register collisions are checked exactly only in the unit
+testbench, because the top-level regs run accepts either value of a read
+that meets a write.

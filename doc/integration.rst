@@ -1,0 +1,291 @@
+=================
+Integration notes
+=================
+
+Atikokan-MCR is one flat block in ASAP7 on a stack that stops at M7, with
+three clocks, three asynchronous resets, five bus interfaces and 16 scan
+chains. These notes give what the chip must provide around it. The ports and
+registers are specified in the interface description, and the floorplan,
+grid and pins in the physical chapter of the specification.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 18 54
+
+   * - Clock
+     - Period
+     - Pin
+     - Source and relation
+   * - ``core_clk``
+     - 714 ps (1.40 GHz)
+     - south, middle of the edge
+     - eight times the frequency of the detector's pixel clock, with no
+       phase relation to it
+   * - ``lite_clk``
+     - 1,428 ps (700 MHz)
+     - west
+     - ``core_clk`` divided by two outside the block. Its rising edges must
+       coincide with every other rising edge of ``core_clk``.
+   * - ``pix_clk``
+     - 5.71 ns (175 MHz)
+     - west
+     - recovered from the detector's serial link, asynchronous to both
+       others
+
+``lite_clk`` and ``core_clk`` are timed together, so every path between the
+register file and the core is an ordinary single-cycle path of 714 ps. The
+chip must deliver the two clocks to the block's pins from one source with
+their rising edges aligned, and the skew between them at the pins counts
+against those paths. The register port is timed against ``lite_clk``, so the
+AXI4-Lite master must drive and sample it with ``lite_clk`` or a clock of the
+same phase, not with ``core_clk``. ``pix_clk`` crosses into the core only
+through the pixel FIFO's Gray pointers and the reset synchronizers.
+
+In the scan shift mode all three clock pins run at 200 MHz from the tester,
+``scan_en`` is 1 and the three resets are held inactive.
+
+Resets
+======
+
+``core_rst_n``, ``pix_rst_n`` and ``lite_rst_n`` are active low and
+asynchronous. Each asserts its domain's reset at once and is released through
+a two-flop synchronizer in each domain that it clears. Any reset may be
+applied alone or together with the others, in any order, and no port
+accepts a transfer while the logic behind it is in reset.
+
+.. list-table:: Minimum low time of each reset
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Clocks that must run during it
+   * - ``core_rst_n``
+     - 13.56 ns, two ``pix_clk`` plus three ``core_clk`` cycles
+     - ``core_clk`` and ``pix_clk``
+   * - ``pix_rst_n``
+     - 13.56 ns, two ``pix_clk`` plus three ``core_clk`` cycles
+     - ``pix_clk`` and ``core_clk``
+   * - ``lite_rst_n``
+     - 1.428 ns, one ``lite_clk`` cycle
+     - ``lite_clk``
+
+The lengths count clock cycles, because every flip-flop except those of the
+synchronizers resets synchronously. If ``pix_clk`` is not running, for
+example while the detector link is down at power-up, ``pix_rst_n`` and
+``core_rst_n`` must be held low, or applied again, until it has run for two
+cycles with them low. Otherwise the read side of the pixel FIFO can take the
+uncleared write pointer for data. A reset of the three together at
+power-up for at least 13.56 ns with all clocks running brings the block to
+its defaults.
+
+What each reset clears is given in the specification (Resets). Three of its
+effects concern the chip:
+
+* The memory system's read channel for this port must be reset with
+  ``core_rst_n``. The block forgets the bursts that are outstanding at a core
+  reset, and data of those bursts must not arrive after the reset ends.
+* A register transfer in progress at a lite reset gets no response. The
+  AXI4-Lite master or its interconnect port must be reset with
+  ``lite_rst_n``, or be idle when it is applied. During a core reset the
+  register port only waits, from the assertion until the second
+  ``lite_clk`` edge after the core reset ends.
+* After a core reset the first tile request of the display compositor must
+  be a first-tile request.
+
+Roadmap in memory
+=================
+
+The block reads the contrast roadmaps and never writes them. Software places
+16 roadmaps, one for each ECG phase bin, as 8-bit pixels, W bytes a row and
+H rows, at
+
+   ROADMAP_BASE + phase x ROADMAP_PHASE + v x ROADMAP_ROW + u
+
+for roadmap pixel (u, v) of phase 0 to 15. ROADMAP_BASE is a multiple of 16
+bytes, ROADMAP_PHASE a multiple of 4 KB and ROADMAP_ROW a multiple of 16
+bytes up to 65,520. Rows and phases do not overlap when ROADMAP_ROW is at
+least W rounded up to 16 bytes and ROADMAP_PHASE at least H x ROADMAP_ROW.
+The block reads whole 16-byte beats, so when W is 8 modulo 16 it reads 8
+bytes past the end of each row, and these must be readable. A read that returns SLVERR or DECERR turns its
+tile into zeros and sets STATUS bit 5.
+
+The read port issues INCR bursts of one to four 16-byte beats, each within
+one row segment and never across a 4 KB boundary, with at most 32
+outstanding and a single ID. The loop time and the overlay rate of the
+specification assume that the memory system returns the first beat of a
+burst within 140 ``core_clk`` cycles (100 ns) and then one beat a cycle.
+During an overlay the port reads about 1.6 KB every 256 cycles, about
+9 GB/s. The block sends a tile's addresses before its tile buffer is free
+and holds ``m_axi_rready`` low until the buffer frees, up to about 140
+cycles while the display takes a beat every cycle and longer while it
+stalls. The memory system must keep the data of up to 32 outstanding bursts
+through such a wait. An interconnect that holds a shared channel while
+``m_axi_rready`` is low stalls its other masters for that time.
+
+Pixel stream
+============
+
+The detector interface drives a 64-bit AXI4-Stream of four pixels a beat on
+``pix_clk`` with no TREADY. The ECG phase bin of a frame is read from
+``s_pix_tuser[4:1]`` on its start-of-frame beat (``s_pix_tuser[0]`` high)
+only, so the bin must be valid on the first beat of row 0 and is ignored on
+every other beat. Each line carries ``s_pix_tlast`` on its beat W / 4 - 1,
+and FRAME_SIZE must match the stream when the start of frame arrives. A
+frame that breaks this form is aborted.
+
+A frame may start one ``pix_clk`` cycle after the last beat of the frame
+before, because the pre-filter finishes the earlier frame's last four rows
+beside the new frame's first lines. The new frame must then be at least
+(W + 4) / 7 - 16 pixels wide, where W is the width of the frame before, for
+example 136 after a frame 1,024 wide. A narrower frame overruns the pixel
+FIFO, sets STATUS bit 6 and is aborted. Frames that follow each other faster
+than the shortest tracking interval of the search store chapter are counted
+as untracked.
+
+Display compositor
+==================
+
+A tile request must be held until ``s_req_ready`` is high, which comes at
+the earliest one cycle after the request is seen. A request for a tile held
+in a buffer gives its first beat 9 cycles after acceptance, within the
+compositor's limit of 10. A first-tile request waits for the fit of the
+frame whose last row has arrived most recently. Requested in raster order
+with ``m_ovl_tready`` high, tiles follow one every 256 cycles.
+
+Port budgets
+============
+
+The budgets are the targets of ``signoff/mcr.limits.toml``. They count from
+the mean arrival of the port's clock at the block's registers, and the
+registers on each port are balanced to within 30 ps of that mean. Minimum
+delays are 0. Every input is taken as driven by a BUFx4_ASAP7_75t_L and every
+output as loaded with 10 fF. The clock uncertainty is 20 ps for setup and
+8 ps for hold on every clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+   * - ``s_pix_*``
+     - ``pix_clk``, 5.71 ns
+     - 2.6 ns
+     - no outputs
+   * - ``s_axil_*``
+     - ``lite_clk``, 1,428 ps
+     - 0.72 ns
+     - 0.72 ns
+   * - ``m_axi_*``
+     - ``core_clk``, 714 ps
+     - 0.29 ns
+     - 0.29 ns
+   * - ``m_ovl_*``, ``s_req_*``
+     - ``core_clk``, 714 ps
+     - 0.32 ns
+     - 0.32 ns
+   * - every port in the shift mode
+     - all clocks at 5 ns
+     - 1.0 ns
+     - 1.0 ns
+
+The reset pins have no clock. The wire from each to its synchronizers is
+bounded to one core period inside the block, and the chip must treat them as
+asynchronous inputs.
+
+Supply and pins
+===============
+
+The block is fed only through its M7 straps, which are its VDD and VSS pins.
+They run vertically over the whole core height, 0.544 um wide. A VDD strap
+stands every 17.28 um, the first 4.32 um east of the core's west edge, and a
+VSS strap stands midway between two VDD straps, 8.64 um east of each. The
+straps take about 7% of the M7 tracks, against a budget of 25%. The block's static IR drop target of 3%
+on each rail counts from these pins, so the chip's own drop up to the pins
+adds to it and must be budgeted apart. There is no geometry on M8, M9, V7 or
+V8, and the layer set-up is trimmed by ``flow/trim_platform.py``.
+
+.. list-table:: Pin edges
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layer
+   * - west
+     - ``s_pix_*``, ``s_axil_*``, ``pix_clk``, ``pix_rst_n``, ``lite_clk``,
+       ``lite_rst_n``
+     - 187
+     - M4
+   * - north
+     - ``m_axi_*``, above the template and tile buffer columns
+     - 180
+     - M5
+   * - east
+     - ``m_ovl_*``, ``s_req_*``, beside the south band
+     - 48
+     - M4
+   * - south
+     - ``core_clk`` at the middle of the edge, ``core_rst_n``, ``scan_*``
+     - 35
+     - M5
+
+``flow/pins.tcl`` sets these edge regions from the placed SRAM columns, and
+the pin placer orders the pins within them. The order at the current outline
+is in the placed DEF. The physical chapter of the specification gives the
+outline and the strap pitch.
+
+Scan
+====
+
+The block has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``,
+enabled by ``scan_en``. The chains are stitched in the layout after global
+placement, and the placed DEF of the current flow has the scan flip-flops
+but no chains yet. The RTL ties the scan outputs low. The scan flip-flops have only an inverted output,
+so each chain inverts its data.
+
+Hand-off views
+==============
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Built by
+     - State
+   * - synthesized netlist
+     - ``make synth``
+     - built
+   * - placed DEF and picture
+     - ``make place``, ``make picture``
+     - built
+   * - layer-trimming script and trimmed platform
+     - ``make platform`` (``flow/trim_platform.py``)
+     - built
+   * - SDC, functional and shift modes
+     - ``constraints/mcr_func.sdc``, ``constraints/mcr_shift.sdc``
+     - written by hand, no make target
+   * - routed netlist
+     - no target yet
+     - not built
+   * - GDS
+     - no target yet
+     - not built
+   * - LEF abstract
+     - no target yet
+     - not built
+   * - Liberty timing views
+     - no target yet
+     - not built
+   * - SPEF
+     - no target yet
+     - not built
+
+The SDC files take the port budgets from the sign-off command's helper
+script, so a chip-level copy needs that helper or the budgets written out.
+The clock tree, routing and extraction have not been run on the block yet,
+so every view after placement is still to come.
