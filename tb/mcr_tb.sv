@@ -86,9 +86,15 @@ module mcr_tb;
   real    pix_reset_min_ns;
   real    lite_reset_min_ns;
 
+  // a run stops after a few errors, so a failing run costs little
   function automatic void fail(string text);
-    $display("ERROR: %s at %0t ns", text, $realtime);
+    $display("ERROR: %s at %0.3f ns", text, $realtime);
     errors++;
+    if (errors >= 20) begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+      $finish;
+    end
   endfunction
 
   initial begin
@@ -104,14 +110,11 @@ module mcr_tb;
   end
 
   // core_clk and lite_clk, rising edges aligned on every other core edge
-  logic lite_edge = 1'b0;
-
   initial begin
     #(core_period_ns);
     forever begin
-      lite_edge = ~lite_clk;
       core_clk = 1'b1;
-      lite_clk = lite_edge;
+      lite_clk = ~lite_clk;
       #(core_period_ns / 2.0);
       core_clk = 1'b0;
       #(core_period_ns / 2.0);
@@ -581,6 +584,7 @@ module mcr_tb;
     int      previous_y;
     longint  busy_start;
     int      bursts_start;
+    int      beats_start;
     realtime start_time;
     int      mismatches;
     mismatches = 0;
@@ -588,6 +592,7 @@ module mcr_tb;
     previous_y = -1;
     busy_start = u_memory.busy_cycles;
     bursts_start = u_memory.bursts;
+    beats_start = u_memory.beats;
     start_time = $realtime;
     tile_crcs.delete();
     for (int n = 0; n < count; n++) begin
@@ -668,6 +673,7 @@ module mcr_tb;
       $display("FIGURE loop_ns %0d", longint'(last_pixel_time - loop_start_time));
       $display("FIGURE fetch_cycles_per_tile %0d", (u_memory.busy_cycles - busy_start) / count);
       $display("FIGURE bursts_per_tile %0d", (u_memory.bursts - bursts_start) / count);
+      $display("FIGURE fetch_beats_per_tile %0d", (u_memory.beats - beats_start) / count);
       $display("overlay of %0d tiles took %0.0f ns", count, last_pixel_time - start_time);
     end
     if (latency_checked > 0) $display("buffered tiles %0d, longest latency %0d cycles", latency_checked, latency_max);
@@ -779,7 +785,7 @@ module mcr_tb;
             fail($sformatf("register %h read %h, expected %h to %h", address, data & mask, low, high));
           end
         end
-        OP_NOTE: $display("step %0d at %0t ns, core cycle %0d", count, $realtime, core_cycle);
+        OP_NOTE: $display("step %0d at %0.1f ns, core cycle %0d", count, $realtime, core_cycle);
         default: begin
           fail($sformatf("unknown script operation %h at word %0d", op, pc - 1));
           break;
@@ -794,8 +800,14 @@ module mcr_tb;
 
   task automatic first_tile_after_core_reset();
     logic [31:0] crc;
+    longint start;
     request_tile(0, 0, 1);
-    while (tile_crcs.size() == 0) core_step();
+    start = core_cycle;
+    while (tile_crcs.size() == 0 && core_cycle - start < 20000) core_step();
+    if (tile_crcs.size() == 0) begin
+      fail("first tile after a core reset never came");
+      return;
+    end
     crc = tile_crcs.pop_front();
     if (crc !== 32'hEFB5_AF2E) fail($sformatf("first tile after a core reset has crc %h, not zeros", crc));
   endtask

@@ -51,7 +51,7 @@ module mcr_tb_memory
   endfunction
 
   task automatic violation(string text);
-    $display("ERROR: read port: %s at %0t", text, $time);
+    $display("ERROR: read port: %s at %0.3f ns", text, $realtime);
     violations++;
   endtask
 
@@ -168,6 +168,7 @@ module mcr_tb_memory
       tail <= next_tail;
       beat <= next_beat;
       if (next_tail - next_head > max_outstanding) max_outstanding = next_tail - next_head;
+      if (next_tail - next_head > 32) violation($sformatf("%0d bursts outstanding", next_tail - next_head));
       m_axi_arready <= (next_tail - next_head) < DEPTH - 1;
     end
   end
