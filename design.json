@@ -90,7 +90,7 @@
       "tests/cases/bench"
     ],
     "timescale": "1ns/1ps",
-    "seconds": 400,
+    "seconds": 340,
     "plusargs": [
       "+test=regs",
       "+test=track",

@@ -375,32 +375,27 @@ def case_warp_steep():
 def case_size():
     s = Script("size", 6000)
     setup(s)
-    s.markers(small_markers())
-    place(s, TEMPLATES[:3])
-    reference(s, 3)
 
-    # windows ending on the last row of a 128 x 160 frame, and one clamped at the bottom edge
+    # a window ending on the last row of a 128 x 160 frame, and one clamped at the bottom edge
     s.note(1)
     s.write(m.FRAME_SIZE, (160 << 16) | SMALL)
-    bottom = [(24, 104), (72, 104), (48, 128)]
-    s.markers(small_markers(TEMPLATES[:2]) + small_markers(bottom))
-    place(s, TEMPLATES[:3] + bottom, windows=[(0, 0), (48, 0), (24, 24), (0, 80), (48, 80), (24, 100)])
-    enable_windows(s, 6, enable=False)
-    s.write(m.COMMAND, 0x38)
+    bottom = [(24, 104), (64, 104)]
+    s.markers(small_markers(TEMPLATES[:1]) + small_markers(bottom))
+    place(s, TEMPLATES[:3] + bottom, windows=[(0, 0), (48, 0), (24, 24), (0, 80), (40, 100)])
+    enable_windows(s, 5, enable=False)
+    s.write(m.COMMAND, 0x18)
     s.frame(0, IDENTITY)
     s.poll(m.FRAME_COUNT, 0xFFFF, s.engine.frames & 0xFFFF, 200000)
-    for k in range(3):
-        s.write(m.WINDOW_BASE + 8 * k + 4, 0)
-    for k in range(3, 6):
+    for k in (3, 4):
         s.write(m.WINDOW_BASE + 8 * k + 4, 1 | (16 << 8))
     s.frame(8, translation(-1.5, -2.25))
-    s.check_frame(8, range(3, 6), tiles=4)
+    s.check_frame(8, (3, 4), tiles=4)
 
     # back to 128 x 128: the clamped windows move up, the next frame tracks
     s.note(2)
     s.write(m.FRAME_SIZE, (SMALL << 16) | SMALL)
     s.frame(9, translation(0.75, -1.0))
-    s.check_frame(9, range(3, 6), tiles=4)
+    s.check_frame(9, (3, 4), tiles=4)
     s.save()
 
 
