@@ -49,3 +49,21 @@ picture: $(BUILD)/place/mcr.def
 
 clean:
 	rm -rf $(BUILD)
+
+# continuous integration: sign-off's design and bench checks, unit benches, the layout as far as it goes
+CI_OUT ?= build/signoff-ci
+
+.PHONY: ci ci-signoff ci-units ci-layout ci-checks
+ci: ci-signoff ci-units ci-layout ci-checks
+
+ci-signoff:
+	signoff run signoff/mcr.toml --only lock,design,bench -j $(THREADS) --out $(CI_OUT)
+
+ci-units:
+	tests/unit/run_all.sh
+
+ci-layout: place check-floorplan early
+	python3 scripts/check_slack.py $(BUILD)/place/wns.rpt --key place_setup
+
+ci-checks: check-floorplan-case
+	tests/checks/run_selftest.sh

@@ -56,6 +56,12 @@ expect_failure port_skew "^port_skew: FAIL (worst port register [3-9][0-9]\.[0-9
 expect_failure reset_fourstate "^reset_fourstate: FAIL (1 of 10 control outputs unknown" \
   python3 scripts/check_reset_fourstate.py "$cases/fourstate_bad_mcr.sv" --work "$work/fourstate"
 
+expect_failure slack_negative "^FAIL place_setup: worst slack -12.5 and no row" \
+  python3 scripts/check_slack.py "$cases/slack_negative.rpt" --key place_setup --pending /dev/null
+
+expect_failure slack_unparsed "^FAIL place_setup: unparsed line" \
+  python3 scripts/check_slack.py "$cases/slack_unparsed.rpt" --key place_setup --pending /dev/null
+
 if [ $failures -ne 0 ]; then
   echo "$failures checks passed a bad input or failed for another reason"
   exit 1

@@ -1,0 +1,48 @@
+include = "signoff/mcr.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/mcr/synth/mcr.v"
+def = "build/mcr/final/mcr.def"
+gds = "build/mcr/final/mcr.gds"
+
+[platform]
+lef = ["build/mcr/platform/asap7/lef/asap7_tech_1x_201209.lef", "build/mcr/platform/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mcr_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mcr_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; the RTL ties the scan outputs low"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_pixel_input.u_fifo.wr_gray*", "u_pixel_input.u_fifo.rd_gray*"]
+reason = "pixel FIFO pointers cross in Gray code through two-flop synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_pixel_input.overrun_toggle*"]
+reason = "a FIFO overrun toggles a level that the core side turns into a one-cycle event"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_pixel_input.u_fifo.fifo_mem*"]
+reason = "a FIFO word is read only after the synchronized write pointer covers it"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "pix_rst_n", "lite_rst_n"]
+reason = "each reset asserts asynchronously and is released through a two-flop synchronizer in every domain that it clears"

@@ -1,0 +1,13 @@
+#!/usr/bin/env bash
+# every unit bench in turn; exits 1 if any fails
+set -u
+root="$(cd "$(dirname "$0")/../.." && pwd)"
+status=0
+for script in corr/run fit/run.sh prefilter/run.sh regs/run store/run.sh warp/run.sh; do
+  echo "== tests/unit/$script"
+  if ! bash "$root/tests/unit/$script"; then
+    echo "FAIL tests/unit/$script"
+    status=1
+  fi
+done
+exit $status
