@@ -1,8 +1,4 @@
-# scan chains by location, after global placement
-# Every SDFH joins one of the chains from scan_in[i] to scan_out[i]. Flops are cut into vertical strips of
-# equal count, one strip a chain, and each strip is walked as a serpentine of narrow columns that starts and
-# ends at the south edge, where the scan ports are. Within a chain the flops of one clock domain are walked
-# together, and a lockup latch follows the last flop of each domain but the last.
+# scan chains by placement
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -137,7 +133,7 @@ set flop_count [dict size $flops]
 set short_length [expr {$flop_count / $chain_count}]
 set long_chains [expr {$flop_count % $chain_count}]
 
-# vertical strips of equal count, west to east
+# one vertical strip of equal count for each chain, west to east
 # A synchronizer pair that would straddle two strips goes to the eastern one, and the next single flop
 # takes its place.
 set units [lsort -integer -index 0 [lsort -integer -index 1 $units]]
@@ -177,7 +173,7 @@ if {[llength $strips] != $chain_count} {
   utl::error FLW 817 "[llength $strips] strips for $chain_count chains."
 }
 
-# serpentine per domain within a strip
+# serpentine of narrow columns for each domain within a strip, lockup latches between domains
 # The column count is even, so the walk ends at the south end, and near the square root of
 # count * width / (3 * height), which balances the steps along and across a column.
 proc serpentine {units} {
@@ -298,6 +294,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     if {$previous ne ""} {
       lassign [dict get $flops $previous] previous_inst previous_domain
       set source_net [output_net $previous_inst QN]
+      # The latch is clocked by the launching flop and open while its clock is low, so the next domain
+      # sees the data half a period after the launch, clear of any skew between the two trees.
       if {$previous_domain ne $domain} {
         set lockup_name "scan_lockup_${chain}_[llength [lsearch -all -exact -index 0 $lockups $chain]]"
         set lockup [odb::dbInst_create $block $lockup_master $lockup_name]
