@@ -442,7 +442,7 @@ module mcr_tb;
   end
 
   task automatic wait_pixels();
-    while (pix_busy || frame_queue.size() > 0) pix_step();
+    while (pix_busy || frame_queue.size() > 0) core_step();
   endtask
 
   // roadmap memory
@@ -543,8 +543,9 @@ module mcr_tb;
   int     latency_checked = 0;
   int     tile_crc_errors = 0;
 
-  task automatic request_tile(int x, int y, bit first);
-    core_step();
+  // an immediate request is offered at once, so that it can follow the last pixel beat by one cycle
+  task automatic request_tile(int x, int y, bit first, bit immediate = 0);
+    if (!immediate) core_step();
     s_req_x <= 5'(x);
     s_req_y <= 5'(y);
     s_req_first <= first;
@@ -595,6 +596,9 @@ module mcr_tb;
     beats_start = u_memory.beats;
     start_time = $realtime;
     tile_crcs.delete();
+    if (flags[OVERLAY_LOOP_END]) begin
+      $display("first tile request offered %0.3f ns after the last pixel beat", start_time - loop_start_time);
+    end
     for (int n = 0; n < count; n++) begin
       int word;
       word = next_word();
@@ -609,7 +613,7 @@ module mcr_tb;
     if (flags[OVERLAY_PIPELINED]) begin
       fork
         begin
-          for (int n = 0; n < count; n++) request_tile(request_x[n], request_y[n], request_first[n]);
+          for (int n = 0; n < count; n++) request_tile(request_x[n], request_y[n], request_first[n], n == 0);
         end
       join_none
     end
@@ -637,7 +641,7 @@ module mcr_tb;
         if (flags[OVERLAY_DURING_FETCH] && first && n == 0) begin
           while (memory_outstanding == 0) core_step();
         end
-        request_tile(x, y, first);
+        request_tile(x, y, first, n == 0);
         if (flags[OVERLAY_DURING_FETCH] && first && n == 0 && memory_outstanding == 0) begin
           fail("first tile was not requested during a fetch");
         end
