@@ -95,7 +95,10 @@ No top-level run is listed as a known failure (``tb/pending`` is empty).
      - size: windows ending on the last row of a 128 x 160 frame, one
        clamped at the bottom edge, then a height change. Every frame is
        fitted and the next one tracked.
-     - passes
+     - passes. Open: a window whose job ends before its frame does is left
+       out of the frame's end report, so the fit loses its point. Seen with
+       the workload's windows moved to rows 376 to 503 at L = 16 and with
+       the workload at L = 48. No bench run covers it yet.
    * - R5
      - Commands sent as level toggles fire by themselves when the lite or
        the core reset is applied alone, and writes accepted during a core

@@ -239,7 +239,13 @@ The top-level testbench's workload run (``+test=workload``) streams a
 1024 x 1024 frame whose eight windows end 56 and 8 rows above the last row,
 so four jobs start before the last line. On the RTL at the block's L = 16 it
 prints ``loop_ns`` 1,027,620 (1.028 ms), against 1.029 ms from the same
-derivation for its windows.
+derivation for its windows. The same run at L = 48, built from a copy of the
+top level with the parameter changed, prints no loop figure. Its first job
+ends before the frame does, the search store's end report (``fe_complete``)
+then leaves that window out, and the fit uses seven of the eight points, so
+the overlay differs from the model. The search store chapter counts a window
+whose job was offered as complete, so the fault is in the RTL, and it also
+affects L = 16 whenever a window is scored before its frame ends.
 
 Frame interval for tracking
 ===========================
