@@ -891,8 +891,8 @@ Bits not listed read 0 and ignore writes.
 Windows and templates are clamped inside the frame by the search store
 (x at most W - 80 or W - 32, y at most H - 80 or H - 32). The registers hold
 the value written, not the clamped one. A frame narrower or lower than 80
-pixels captures no window, though it can still capture templates. Values of FRAME_SIZE outside the
-ranges above are stored but not supported.
+pixels captures no window, though it can still capture templates. Values of
+FRAME_SIZE outside the ranges above are stored but not supported.
 
 Each setting is taken by the unit that uses it at a fixed point:
 
@@ -998,16 +998,16 @@ Verification
 ============
 
 The register file and the event unit are checked by their own unit testbench
-(tests/unit/regs) from several random start states. It covers the reset
-values of every address, reads and writes with every byte strobe pattern,
-writes to read-only and unmapped words, write-one-to-clear, a clear in the
-cycle before, of and after its event, a read and a write of one word in one
-cycle and one and two cycles apart, commands as single ``core_clk`` pulses,
-each reset alone and together at its minimum length with an odd number of
-commands before it, each reset in each of the eight ``core_clk`` cycles that
-follow a command's acceptance, the first access after each reset, and resets
-at random times in the middle of random traffic. Throughout the run it asserts that no
-handshake completes and no response starts in either reset.
+(tests/unit/regs) from four random start states, all of which pass. It covers
+the reset values of every address, reads and writes with every byte strobe
+pattern, writes to read-only and unmapped words, write-one-to-clear, a clear
+in the cycle before, of and after its event, a read and a write of one word in
+one cycle and one and two cycles apart, commands as single ``core_clk``
+pulses, each reset alone and together at its minimum length with an odd number
+of commands before it, each reset in each of the eight ``core_clk`` cycles
+that follow a command's acceptance, the first access after each reset, and
+resets at random times in the middle of random traffic. Throughout the run it
+asserts that no handshake completes and no response starts in either reset.
 
 The top-level testbench (``tb/``) drives every port of the block from its own
 register, pixel, memory and display models, and compares each register read
@@ -1017,7 +1017,7 @@ reset, that an overlay beat stays unchanged until it is taken, that
 ``m_ovl_tvalid`` stays high within a tile, that ``m_ovl_tlast`` marks beat
 255, and that every burst is INCR, aligned, within 4 KB and one of at most
 32 outstanding. The warp runs also check that a buffered tile's first beat
-comes within 10 cycles of acceptance. Its runs are regs, track, size, untracked, warp, warp_steep, resets, reset_min
-and workload. The register collisions are checked exactly only in the unit
+comes within 10 cycles of acceptance. Its runs are regs, track, size,
+untracked, warp, warp_steep, resets, reset_min and workload. The register collisions are checked exactly only in the unit
 testbench, because the top-level regs run accepts either value of a read
 that meets a write.
