@@ -57,7 +57,8 @@ No top-level run is listed as a known failure (``tb/pending`` is empty).
        and a status bit. Fetched rows are staged in pairs so that every
        word is written whole.
      - warp: rotate_plus2, rotate_minus2, rotate_5, rotate_10 and shear,
-       every beat against the model, no idle display cycle in a tile.
+       every beat against the model, no idle display cycle in the rate
+       cases.
      - warp (+2 and -2 degrees) and warp_steep (5 degrees, a shear,
        display stalls), every tile against the model, ``m_ovl_tvalid``
        asserted high within a tile.

@@ -285,7 +285,8 @@ Hand-off views
      - no target yet
      - not built
 
-The SDC files take the port budgets from the sign-off command's helper
-script, so a chip-level copy needs that helper or the budgets written out.
+The SDC files set the port budgets through a procedure that the sign-off
+command installs, so a chip-level copy needs that procedure or the budgets
+written out.
 The clock tree, routing and extraction have not been run on the block yet,
 so every view after placement is still to come.
