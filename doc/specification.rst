@@ -225,15 +225,14 @@ then one beat a cycle.
      - 1.105 ms
      - 0.509 ms
 
-The job cycles assume that the store answers every read in time, which it
-does while capture writes leave its macros enough free cycles (correlation
-chapter, Window feed). The fit figure was measured in the fit unit bench
-(``tests/unit/fit/run.sh``). The first-tile figure is the warp
-chapter's estimate for a tile of 34 rows of three beats. The job count
-dominates, and it falls as L grows, so L = 16 gives the longest loop of the
-allowed values. It leaves 0.89 ms of the 2 ms. Counted from the first beat
-of the last line instead, the loop is one line time (2,048 cycles, 1.46 us)
-longer.
+The job cycles assume that the store answers every read in time, which it does
+while capture writes leave its macros enough free cycles (correlation chapter,
+Window feed). The fit figure was measured in the fit unit bench
+(``tests/unit/fit/run.sh``). The first-tile figure is the warp chapter's
+estimate for a tile of 34 rows of three beats. The job cycles dominate, and
+they fall as L grows, so L = 16 gives the longest loop of the allowed values.
+It leaves 0.89 ms of the 2 ms. Counted from the first beat of the last line
+instead, the loop is one line time (2,048 cycles, 1.46 us) longer.
 
 The top-level testbench's workload run (``+test=workload``) streams a
 1024 x 1024 frame whose eight windows end 56 and 8 rows above the last row,
