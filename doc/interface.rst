@@ -407,10 +407,11 @@ after a cycle in which the request was seen and its condition held:
   from a buffer, no request is waiting and the overlay hold was low.
 
 The overlay hold rises when the pre-filter takes the first beat of a frame's
-last row, within two ``pix_clk`` cycles of that beat at the pixel port, and
-falls in the cycle after that frame's fit has written its phase-table entry,
-or at once when the frame is untracked. A first-tile request made after the
-frame's last beat therefore always waits for the fit of that frame.
+last row, within two ``pix_clk`` cycles of that beat at the pixel port, for
+every frame that started with CTRL.enable set. It falls in the cycle after
+that frame's fit ends, with its phase-table entry written or left unchanged,
+or at the frame's end when the frame is untracked. A first-tile request made
+after the frame's last beat therefore always waits for the fit of that frame.
 
 An accepted first-tile request latches the values that FRAME_SIZE,
 ROADMAP_BASE, ROADMAP_PHASE and ROADMAP_ROW hold in its acceptance cycle,
