@@ -78,8 +78,6 @@ module mcr_tb;
   real    pix_phase_ns;
   int     errors;
   longint core_cycle;
-  longint lite_cycle;
-  longint pix_cycle;
 
   // reset lengths, from the specification's minimums
   real    core_reset_min_ns;
@@ -132,8 +130,6 @@ module mcr_tb;
   end
 
   always @(posedge core_clk) core_cycle++;
-  always @(posedge lite_clk) lite_cycle++;
-  always @(posedge pix_clk) pix_cycle++;
 
   // watchdog
   real watchdog_us = 3000.0;
@@ -948,7 +944,6 @@ module mcr_tb;
 
   task automatic test_registers();
     logic [31:0] data;
-    logic [31:0] masks [16];
 
     // values after reset
     check_read(REG_ID, '1, ID_VALUE, "ID");
@@ -1012,7 +1007,6 @@ module mcr_tb;
     check_read(REG_STATUS, '1, 32'h0, "STATUS after clearing nothing");
     lite_write(REG_COMMAND, 32'h0000_0000);
     check_read(REG_COMMAND, '1, 32'h0, "COMMAND");
-    foreach (masks[i]) masks[i] = 0;
     for (int a = 12'h034; a < 12'h040; a += 4) begin
       lite_write(12'(a), '1);
       check_read(12'(a), '1, 32'h0, "unmapped");
@@ -1021,10 +1015,17 @@ module mcr_tb;
     check_read(12'h300, '1, 32'h0, "unmapped");
     check_read(12'hFFC, '1, 32'h0, "unmapped");
 
+    // byte strobes
+    lite_write(REG_DET_THRESHOLD, 32'h0000_0000);
+    lite_write(REG_DET_THRESHOLD, 32'hFFFF_FFFF, 4'b0101);
+    check_read(REG_DET_THRESHOLD, '1, 32'h00FF_00FF, "after strobes 0101");
+    lite_write(REG_DET_THRESHOLD, 32'h1234_5678, 4'b1000);
+    check_read(REG_DET_THRESHOLD, '1, 32'h12FF_00FF, "after strobes 1000");
+
     // collisions on one register
     lite_write(REG_DET_THRESHOLD, 32'h1111_1111);
     collide(REG_DET_THRESHOLD, 32'h2222_2222, data);
-    if (data !== 32'h1111_1111 && data !== 32'h2222_2222) fail($sformatf("colliding read gave %h", data));
+    if (data !== 32'h1111_1111) fail($sformatf("read accepted with a write of the same register gave %h", data));
     check_read(REG_DET_THRESHOLD, '1, 32'h2222_2222, "after collision");
     split_write(REG_DET_THRESHOLD, 32'h3333_3333, 1);
     check_read(REG_DET_THRESHOLD, '1, 32'h3333_3333, "address first");
