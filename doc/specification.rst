@@ -234,12 +234,12 @@ they fall as L grows, so L = 16 gives the longest loop of the allowed values.
 It leaves 0.89 ms of the 2 ms. Counted from the first beat of the last line
 instead, the loop is one line time (2,048 cycles, 1.46 us) longer.
 
-The top-level testbench's workload run (``+test=workload``) streams a
-1024 x 1024 frame whose eight windows end 56 and 8 rows above the last row,
-so four jobs start before the last line. On the RTL at the block's L = 16 it
-prints ``loop_ns`` 1,027,620 (1.028 ms), against 1.029 ms from the same
-derivation for its windows. The same run at L = 48, built from a copy of the
-top level with the parameter changed, prints no loop figure. Its first job
+The top-level testbench's workload run (``+test=workload``) streams a 1024 x
+1024 frame whose eight windows end 56 and 8 rows above the last row, so four
+jobs start before the last line. On the RTL of revision fde790d at the block's
+L = 16 it prints ``loop_ns`` 1,027,620 (1.028 ms), against 1.029 ms from the
+same derivation for its windows. The same run at L = 48, built from a copy of
+the top level with the parameter changed, prints no loop figure. Its first job
 ends before the frame does, the search store's end report (``fe_complete``)
 then leaves that window out, and the fit uses seven of the eight points, so
 the overlay differs from the model. The search store chapter counts a window
