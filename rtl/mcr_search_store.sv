@@ -178,6 +178,7 @@ module mcr_search_store (
   // windows and templates
   logic [7:0] busy;
   logic [7:0] complete;
+  logic [7:0] scored;
   logic [7:0] template_capturing;
   logic [7:0] window_slot;
   logic [7:0] pending;
@@ -294,7 +295,8 @@ module mcr_search_store (
   assign end_windows       = slot_window_capture[end_slot];
   assign end_templates     = slot_template_capture[end_slot];
   assign end_template_done = ~template_capturing | tail_last[15:8];
-  assign end_complete      = end_windows & (complete | tail_last[7:0]) & end_template_done;
+  // a window scored before its frame ends still counts for the fit
+  assign end_complete      = end_windows & (((complete | tail_last[7:0]) & end_template_done) | scored);
   assign end_left          = end_windows & ~end_complete;
   assign end_template_left = end_templates & ~end_template_done;
 
@@ -305,6 +307,7 @@ module mcr_search_store (
   logic [7:0] pending_next;
   logic [7:0] busy_next;
   logic [7:0] complete_next;
+  logic [7:0] scored_next;
   logic [7:0] capturing_next;
 
   assign start_take   = frame_start & (~latched_valid | head_abort);
@@ -343,6 +346,13 @@ module mcr_search_store (
     end
     busy_next     = busy_next & ~result_clear & ~end_clear;
     complete_next = (complete | (tail_last[7:0] & busy)) & ~result_clear & ~end_clear;
+    scored_next   = scored | result_clear;
+    if (end_take & end_tracked) begin
+      scored_next = scored_next & ~end_windows;
+    end
+    if (sof_take & sof_tracked) begin
+      scored_next = scored_next & ~sof_capture;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -355,6 +365,7 @@ module mcr_search_store (
       dropped_due        <= 1'b0;
       busy               <= '0;
       complete           <= '0;
+      scored             <= '0;
       template_capturing <= '0;
       pending            <= '0;
       fe_valid           <= 1'b0;
@@ -362,6 +373,7 @@ module mcr_search_store (
     end else begin
       busy               <= busy_next;
       complete           <= complete_next;
+      scored             <= scored_next;
       template_capturing <= capturing_next;
       pending            <= pending_next;
 
