@@ -133,7 +133,7 @@ Pins
      - Placement
    * - west
      - ``s_pix_*``, ``s_axil_*``, ``pix_clk``, ``pix_rst_n``, ``lite_clk``, ``lite_rst_n``
-     - 181
+     - 187
      - whole edge, M4
    * - north
      - ``m_axi_*``

@@ -42,7 +42,7 @@ Ports
      - DET_THRESHOLD, unsigned, in units of 256 px⁴ (see Degenerate point sets).
    * - ``frame_last_line``
      - in
-     - Pulse when the last input beat of a frame is accepted.
+     - Pulse when the first input beat of a frame's last row is accepted.
    * - ``res_valid`` and ``res_*``
      - in
      - One result a job: window, slot, found, dx, dy and the two edge flags.
