@@ -11,7 +11,7 @@ EARLY_OUT ?= build/signoff-early
 
 RTL_FILES := $(RTL_DIR)/mcr_pkg.sv $(filter-out $(RTL_DIR)/mcr_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
 
-.PHONY: all platform synth floorplan place early check-floorplan check-floorplan-case picture clean FORCE
+.PHONY: all platform synth floorplan place cts grt route eco final early check-floorplan check-floorplan-case picture clean FORCE
 all: place
 
 # the seven-metal platform
@@ -26,10 +26,16 @@ $(STAMPS)/platform.done: $(STAMPS)/platform.inputs
 	touch $@
 
 include tools/flow.mk
+include tools/route.mk
 
 synth: $(BUILD)/synth/mcr.v
 floorplan: $(BUILD)/floorplan/mcr.def
 place: $(BUILD)/place/mcr.def
+cts: $(BUILD)/cts/mcr.def
+grt: $(BUILD)/grt/mcr.def
+route: $(BUILD)/route/mcr.def
+eco: $(BUILD)/eco/mcr.def
+final: $(BUILD)/final/mcr.def
 
 early: $(BUILD)/place/mcr.def
 	signoff run signoff/mcr.toml -j $(THREADS) --early $(BUILD)/place/mcr.def --out $(EARLY_OUT)

@@ -25,6 +25,7 @@ export PDN_TCL = $(MCR_ROOT)/flow/pdn.tcl
 
 # placement
 export PRE_IO_PLACEMENT_TCL = $(MCR_ROOT)/flow/pins.tcl
+export POST_GLOBAL_PLACE_TCL = $(MCR_ROOT)/flow/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(MCR_ROOT)/tools/place_repair.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5

@@ -1,0 +1,18 @@
+include $(MCR_ROOT)/flow/config.mk
+
+# both corners from the clock tree on, the SRAM's typical view in each
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export HOLD_SLACK_MARGIN = 3
+
+# clock tree
+export PRE_CTS_TCL = $(MCR_ROOT)/flow/cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# global and detailed routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# finishing
+export USE_FILL = 1
