@@ -20,7 +20,7 @@ WRITE_DEF = $(LAYPNR) -threads $(THREADS) -exit $(ROOT)/tools/write_def.tcl
 
 FLOORPLAN_SCRIPTS := flow/config.mk flow/outline.py flow/scan_swap.tcl \
 	flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl tools/flow.mk tools/write_def.tcl
-PLACE_SCRIPTS := flow/config.mk flow/pins.tcl tools/place_repair.tcl tools/flow.mk tools/write_def.tcl tools/report_place.tcl
+PLACE_SCRIPTS := flow/config.mk flow/pins.tcl flow/scan_stitch.tcl tools/place_repair.tcl tools/flow.mk tools/write_def.tcl tools/report_place.tcl
 
 # synthesis
 $(STAMPS)/synth.inputs: $(STAMPS)/platform.done FORCE
@@ -38,7 +38,7 @@ $(STAMPS)/floorplan.inputs: $(BUILD)/synth/mcr.v FORCE
 
 $(BUILD)/floorplan/mcr.def: $(STAMPS)/floorplan.inputs
 	@mkdir -p $(@D) $(RESULTS)
-	rm -f $(RESULTS)/1_* $(RESULTS)/2_* $(RESULTS)/3_*
+	rm -f $(RESULTS)/1_* $(RESULTS)/2_*
 	python3 flow/outline.py $(NETLIST) --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 		$(PLATFORM_DIR)/lef/fakeram_256x64.lef --make $(OUTLINE) --json $(BUILD)/floorplan/outline.json
 	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
@@ -49,7 +49,7 @@ $(BUILD)/floorplan/mcr.def: $(STAMPS)/floorplan.inputs
 
 # placement: pins, global placement, repair, detailed placement
 $(STAMPS)/place.inputs: $(BUILD)/floorplan/mcr.def FORCE
-	@scripts/stamp.sh $@ $(THREADS) -- $(BUILD)/floorplan/mcr.def $(PLACE_SCRIPTS)
+	@scripts/stamp.sh $@ $(THREADS) -- $(BUILD)/floorplan/mcr.def constraints/mcr_func.sdc $(PLACE_SCRIPTS)
 
 $(BUILD)/place/mcr.def: $(STAMPS)/place.inputs
 	@mkdir -p $(@D)
