@@ -100,6 +100,9 @@
       "+test=warp_steep",
       "+test=resets",
       "+test=reset_min +seed=2",
+      "+test=midframe",
+      "+test=scale",
+      "+test=overlap",
       "+test=workload"
     ]
   },

@@ -603,6 +603,133 @@ def case_workload():
     s.save()
 
 
+def flat_disc(x, y, radius):
+    """A marker deep enough to clip the scene to zero, so the filtered image is flat inside it."""
+    return (4 * x, 4 * y, 4 * radius, 4000)
+
+
+def expect_flat(filtered, x, y, size=32):
+    patch = m.np.asarray(filtered)[y:y + size, x:x + size]
+    if patch.min() != patch.max():
+        raise SystemExit(f"patch at ({x}, {y}) is not flat: {patch.min()} to {patch.max()}")
+
+
+def expect_found(s, k, found):
+    word = s.engine.results[k]
+    if (word >> 16) & 1 != found:
+        raise SystemExit(f"{s.name}: window {k} found {(word >> 16) & 1}, expected {found}")
+    return m.fit.signed(word, 8), m.fit.signed(word >> 8, 8)
+
+
+def case_midframe():
+    s = Script("midframe", 6000)
+    height = 320
+    setup(s, height=height)
+
+    # windows 0 and 1 at the top, 3 and 2 lower down; template 3 and the top-left
+    # search patch of window 0 lie in flat discs, so template 3 gives no point and
+    # the flat patch must not take window 0's peak
+    templates = [(28, 28), (72, 24), (72, 264), (24, 184)]
+    windows = [(4, 4), (48, 0), (48, 240), (0, 160)]
+    s.markers(small_markers(templates[:3]) + [flat_disc(20, 20, 32), flat_disc(40, 200, 32)])
+    place(s, templates, windows=windows)
+    reference(s, 4)
+    expect_flat(m.unpack_block(s.engine.store.template_words(3), 32), 0, 0)
+
+    # a line gap of 100 beats makes a row 0.75 us long, so window 0 is scored about
+    # 80 rows before the frame ends and window 1 is still being scored at its end
+    s.note(1)
+    enable_windows(s, 4)
+    shift = translation(1.25, -0.75)
+    s.frame(9, shift, line_gap=100)
+    filtered = m.prefilter.prefilter_frame(m.scene(SMALL, height, shift, s.engine.markers).tolist())
+    expect_flat(filtered, windows[0][0], windows[0][1])
+    row_ns = (SMALL // 4 + 100) * m.PIX_NS
+    first_ready = (windows[0][1] + 86) * row_ns
+    if first_ready + m.correlation.job_cycles(m.LANES) * m.CORE_NS > (height - 40) * row_ns:
+        raise SystemExit("midframe: window 0 is not scored well before the frame ends")
+    s.check_frame(9, range(4))
+    for k in range(3):
+        dx, dy = expect_found(s, k, 1)
+        # the disc's edge crosses template 0, which moves its peak by a fraction
+        if abs(dx - 5) > 4 or abs(dy + 3) > 4:
+            raise SystemExit(f"midframe: window {k} found ({dx}, {dy}), expected (5, -3) within a pixel")
+    expect_found(s, 3, 0)
+    if (s.engine.fit_status >> 8) & 0xFF != 3 or s.engine.fit_status & 3 != 0:
+        raise SystemExit(f"midframe: fit status {s.engine.fit_status:04x}, expected three points, affine")
+    s.save()
+
+
+def scale_x(factor, centre_x, shift_x=0.0, shift_y=0.0):
+    """Horizontal scale of the frame about a column, then a shift."""
+    m00 = round(4096 * factor)
+    t0 = round(4096 * (centre_x - factor * centre_x + shift_x))
+    return (m00, 0, 0, 4096, t0, round(4096 * shift_y))
+
+
+def case_scale():
+    s = Script("scale", 6000)
+    setup(s)
+    s.markers(small_markers())
+    place(s, TEMPLATES[:3])
+    reference(s, 3)
+
+    # a = 1.1: four output pixels span more than four source pixels, and the tiles of a
+    # raster start at every quarter of a read word
+    s.note(1)
+    live(s, 3, 6, scale_x(1.1, 64, shift_x=0.5, shift_y=-0.25))
+    a = s.engine.table.entries[6].coefficients()[0]
+    if not 1.05 * 16384 < a < 1.15 * 16384:
+        raise SystemExit(f"scale: entry a is {a / 16384:.4f}")
+    s.overlay(s.raster(), OVERLAY_LATENCY)
+    s.read(m.STATUS, STATUS_MASK | 0x18)
+    s.save()
+
+
+def case_overlap():
+    s = Script("overlap", 6000)
+    setup(s)
+    s.markers(small_markers())
+    place(s, TEMPLATES)
+    reference(s, 4)
+
+    # frame A scores windows 0 and 1 with unequal weights
+    s.note(1)
+    weights = [16, 48, 0, 0, 0, 0, 0, 0]
+    enable_windows(s, 2, weights=weights)
+    s.frame(1, translation(1.75, -1.0))
+
+    # while A is scored, windows 0 and 1 and their templates move, their weights change,
+    # and both templates are to be captured again; B tracks window 3 alone
+    s.note(2)
+    s.write(m.TEMPLATE_BASE + 0, (72 << 16) | 24)
+    s.write(m.TEMPLATE_BASE + 4, (72 << 16) | 72)
+    s.write(m.WINDOW_BASE + 0, (48 << 16) | 0)
+    s.write(m.WINDOW_BASE + 8, (48 << 16) | 48)
+    s.write(m.COMMAND, 0x03)
+    s.write(m.WINDOW_BASE + 4, 200 << 8)
+    s.write(m.WINDOW_BASE + 12, 5 << 8)
+    s.write(m.WINDOW_BASE + 28, 1 | (16 << 8))
+    s.frame(2, translation(-1.0, 0.5))
+    if s.engine.store.pending != 0x03:
+        raise SystemExit("overlap: the template captures were not deferred")
+    s.check_frame(2, [3])
+    for i in range(7):
+        s.read(m.PHASE_BASE + 32 * 1 + 4 * i)
+    for k in (0, 1):
+        s.read(m.RESULT_BASE + 4 * k)
+
+    # frame C takes the deferred templates and scores the moved windows against them,
+    # so both are found at no displacement
+    s.note(3)
+    enable_windows(s, 2, weights=[200, 5, 0, 0, 0, 0, 0, 0])
+    s.frame(3, translation(0.5, 1.25))
+    s.check_frame(3, [0, 1])
+    expect_displacement(s, 0, 0, 0)
+    expect_displacement(s, 1, 0, 0)
+    s.save()
+
+
 CASES = {
     "track": case_track,
     "warp": case_warp,
@@ -611,6 +738,9 @@ CASES = {
     "untracked": case_untracked,
     "resets": case_resets,
     "reset_min": case_reset_min,
+    "midframe": case_midframe,
+    "scale": case_scale,
+    "overlap": case_overlap,
     "workload": case_workload,
 }
 

@@ -36,6 +36,7 @@ OP_JOIN = 15
 OP_CONTEXT = 16
 OP_STREAM_RESET = 17
 OP_READ_STALLED = 18
+OP_JOB_BACKGROUND = 19
 
 
 class Case:
@@ -436,6 +437,35 @@ def case_reset():
     return case
 
 
+def case_early():
+    """A window scored while its frame is still streaming is reported complete at the frame end."""
+    case = Case(7)
+    width, height = 96, 160
+    case.window(0, 0, 0, enable=1, weight=0x20)
+    case.window(1, 8, 80, enable=1, weight=0x30)
+    case.template(0, 20, 4)
+    case.template(1, 40, 100)
+    case.command(0x03)
+    case.start(phase=6)
+
+    # window 0 ends on row 79 and is answered 200 cycles after its job, near row 85
+    # of 160, while the stream goes on; window 1 ends on the last row
+    index = len(case.ops)
+    case.stream(width, height, gap=1)
+    window, slot = case.model.jobs[0]
+    total = case.model.tpl_sum[window]
+    square = case.model.tpl_sumsq[window]
+    case.model.result(window)
+    case.op(OP_JOB_BACKGROUND, window, slot, 200, total, square, 1)
+    case.ops.insert(index, case.ops.pop())
+    case.join()
+    case.frame_ends()
+    case.jobs()
+    case.fit(slot)
+    case.check()
+    return case
+
+
 CASES = {
     "capture": case_capture,
     "abort": case_abort,
@@ -443,6 +473,7 @@ CASES = {
     "overlap": case_overlap,
     "edges": case_edges,
     "reset": case_reset,
+    "early": case_early,
 }
 
 

@@ -338,6 +338,7 @@ module tb_search_store;
   int background_start;
   int background_count;
   int background_delay;
+  logic [31:0] background_job [8];
   logic [31:0] f [8];
 
   initial begin
@@ -431,6 +432,13 @@ module tb_search_store;
           join_none
         end
         15: wait fork;
+        19: begin
+          background_job = f;
+          fork
+            answer_job(background_job[1], background_job[2], background_job[3], background_job[4],
+                       background_job[5], background_job[6]);
+          join_none
+        end
         18: begin
           if (read_stalls == 0) begin
             fail("no read met a capture write");
