@@ -90,7 +90,7 @@
       "tests/cases/bench"
     ],
     "timescale": "1ns/1ps",
-    "seconds": 340,
+    "seconds": 450,
     "plusargs": [
       "+test=regs",
       "+test=track",

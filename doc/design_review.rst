@@ -15,9 +15,10 @@ affected.
 
 Each row names the unit bench that covers it (``tests/unit/NAME``) and the
 runs of the top-level testbench that cover it (``+test=NAME``, listed in
-``design.json``). The states are those of revision fde790d, on which every
-unit bench script and all nine top-level runs pass, with ``LANES`` at 16.
-No top-level run is listed as a known failure (``tb/pending`` is empty).
+``design.json``). The unit bench states are those of revision fde790d, on
+which every unit bench script passes. The store bench and the twelve
+top-level runs were run on revision 2b51872, with ``LANES`` at 16, and all
+pass. No top-level run is listed as a known failure.
 
 .. list-table::
    :header-rows: 1
@@ -91,15 +92,21 @@ No top-level run is listed as a known failure (``tb/pending`` is empty).
        end of the frame is left out and the fit uses the others. Frame size
        changes take effect at the next start of frame.
      - store: edges (windows on the last row and column at every shift),
-       capture (clamped windows) and abort (incomplete windows). prefilter:
-       every case checks the flushed rows.
+       capture (clamped windows), abort (incomplete windows) and early (a
+       window answered near row 85 of 160 is still in ``fe_complete``).
+       prefilter: every case checks the flushed rows.
      - size: windows ending on the last row of a 128 x 160 frame, one
        clamped at the bottom edge, then a height change. Every frame is
-       fitted and the next one tracked.
-     - passes. Open: a window whose job ends before its frame does is left
-       out of the frame's end report, so the fit loses its point. Seen with
-       the workload's windows moved to rows 376 to 503 at L = 16 and with
-       the workload at L = 48. No bench run covers it yet.
+       fitted and the next one tracked. midframe: a 128 x 320 frame with
+       rows of 0.75 us, in which window 0 is scored about 80 rows before
+       the frame ends and window 1 is still being scored at its end.
+       FIT_STATUS (three points, affine) and the phase-table entry against
+       the model.
+     - passes. A window whose job ended before its frame did was left out
+       of the frame's end report, so the fit lost its point. midframe read
+       FIT_STATUS 0x291 (two points, translation) instead of 0x390, and the
+       store's early case reported ``fe_complete`` 02 instead of 03, on the
+       RTL before revision 698a395. Both pass since.
    * - R5
      - Commands sent as level toggles fire by themselves when the lite or
        the core reset is applied alone, and writes accepted during a core
@@ -181,8 +188,9 @@ No top-level run is listed as a known failure (``tb/pending`` is empty).
        measurements.
      - none
      - workload: 3.8 million core cycles, 95 s on the RTL on one thread.
-       The nine runs take 377 s together, close to the bench's limit of
-       400 s in ``design.json``.
+       The twelve runs take 447 s together with three running at a time
+       (workload 110 s, midframe 24 s, scale 18 s, overlap 26 s), and
+       ``design.json`` gives the bench 450 s.
      - open: no run on a netlist yet, so the netlist time and the mutant
        and gate-level patience are not set from a measurement.
    * - R11
@@ -229,8 +237,11 @@ No top-level run is listed as a known failure (``tb/pending`` is empty).
      - warp: scale_1p1 (a = 1.1 and -1.1 at 16 start fractions),
        scale_wide (a = 1.25, -1.25, 1.5 and 1.6 at 8 start fractions) and
        range, every beat against the model.
-     - not covered: no run has abs(a) above 1.
-     - unit bench passes
+     - scale: a fit of three points gives a = 1.0972, and the whole
+       overlay of 16 tiles is compared with the model. The tiles of a row
+       start at u mod 4 of 2.19, 1.30, 0.41 and 3.52 pixels. Negative a and
+       abs(a) of 1.25 and above are run only in the unit bench.
+     - passes
    * - S2
      - The first update of an empty phase-table entry computes
        0 + ((fit - 0) >> k), so the entry holds the fit divided by 2^k and
@@ -255,9 +266,13 @@ No top-level run is listed as a known failure (``tb/pending`` is empty).
      - store: overlap (a frame starting inside the previous one), untracked
        (both slots taken, a deferred template). fit: bookkeeping and
        overlap (two frames waiting in either slot order).
-     - not covered: no run changes the settings while an earlier frame is
-       scored.
-     - unit benches pass
+     - overlap: while frame A's two windows are scored, their positions,
+       weights and templates are changed and both templates are commanded to
+       be captured again. Frame B starts during the scoring and is tracked
+       in the other slot with window 3 alone. A's entry and results, B's
+       fit, and a third frame that takes the deferred templates are compared
+       with the model.
+     - passes
    * - S4
      - The flush of a frame's last four lines takes about four lines of
        filter cycles. When the next start of frame follows the last line by
@@ -286,8 +301,12 @@ No top-level run is listed as a known failure (``tb/pending`` is empty).
        template gives found = 0. The model and the RTL share this rule.
      - corr: a flat patch in the window, a flat template, a flat window,
        and a flat window with one varied column.
-     - not covered: no run has a flat window or template.
-     - unit bench passes
+     - midframe: the top-left search patch of window 0 (offset -24, -24)
+       lies in a region that is flat in the filtered frame, and template 3
+       is flat. Window 0 is found within a pixel of its displacement and
+       window 3 gives found = 0, so the fit has three points. A wholly flat
+       window is run only in the unit bench.
+     - passes
    * - S6
      - A tile buffer is free for prefetch only when it has finished serving
        its tile. Its 34 or more bursts then take 140 cycles of latency plus

@@ -1019,6 +1019,6 @@ reset, that an overlay beat stays unchanged until it is taken, that
 255, and that every burst is INCR, aligned, within 4 KB and one of at most
 32 outstanding. The warp runs also check that a buffered tile's first beat
 comes within 10 cycles of acceptance. Its runs are regs, track, size,
-untracked, warp, warp_steep, resets, reset_min and workload. The register collisions are checked exactly only in the unit
+untracked, warp, warp_steep, resets, reset_min, midframe, scale, overlap and workload. The register collisions are checked exactly only in the unit
 testbench, because the top-level regs run accepts either value of a read
 that meets a write.
