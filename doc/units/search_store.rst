@@ -382,10 +382,14 @@ job order and slots, the end reports and the untracked count. Its cases are:
 * edges: windows ending on the last row and column at every shift, and a
   frame of 64 x 72 that captures templates only;
 * reset: a core reset in mid-frame with every window held and both slots
-  taken, then a frame that is tracked in slot 0 and captures everything.
+  taken, then a frame that is tracked in slot 0 and captures everything;
+* early: a window answered near row 85 of a 160-row frame, while the stream
+  goes on, must still be in ``fe_complete`` at the frame end.
 
-All six pass. The first run showed a fault, fixed since, in which an
-untracked frame wrote the templates of the slot's previous frame.
+All seven pass. The first run showed a fault, fixed since, in which an
+untracked frame wrote the templates of the slot's previous frame. The early
+case reported ``fe_complete`` 02 instead of 03 on the RTL before the scored
+bits were added to the end report.
 Not covered by a test: two frames whose ends reach the store within two
 cycles, a ``frame_start`` in the cycle of an abort, and a reset at its minimum
 length in every cycle of a frame.
