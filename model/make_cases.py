@@ -674,8 +674,8 @@ def case_scale():
     place(s, TEMPLATES[:3])
     reference(s, 3)
 
-    # a = 1.1: four output pixels span more than four source pixels, and the tiles of a
-    # raster start at every quarter of a read word
+    # a = 1.1: four output pixels span more than four source pixels, and the four tiles
+    # of a row start in different quarters of a read word
     s.note(1)
     live(s, 3, 6, scale_x(1.1, 64, shift_x=0.5, shift_y=-0.25))
     a = s.engine.table.entries[6].coefficients()[0]
