@@ -62,9 +62,11 @@ Chains of the placed block
 
 The stitching step writes ``scan_chains.rpt`` (lengths, domains, lockup latches and the flop-to-flop
 wire length at global placement) and ``scan_order.txt`` (one line a flop) into the flow's report folder.
-On the placed block of the first full synthesis (31,559 scan flops, 16 lanes):
+The table gives the chains of the block placed from the synthesis of 158,121 cells, with 31,559 scan
+flops, as the stitching step reported them and as the chain trace found them again in the netlist after
+placement repair and detailed placement.
 
-.. list-table:: Chains after global placement
+.. list-table:: Chains of the placed block
    :header-rows: 1
 
    * - Chains
@@ -97,24 +99,47 @@ On the placed block of the first full synthesis (31,559 scan flops, 16 lanes):
      - none
 
 That is ten lockup latches. The flop-to-flop wire, measured as Manhattan distance between flop centres at
-global placement, is 59.3 mm in all, 2.9 to 4.6 mm a chain, or about 1.9 um a step. The register file's
+global placement, is 59.3 mm in all, 2.9 to 4.6 mm a chain, and 56.0 mm after detailed placement. The
+median step is 1.1 to 1.4 um, but 149 steps are longer than 20 um and make up 9.5 mm, up to 216 um
+each. They are mostly vertical (8.7 mm of the 9.5), where neighbouring columns of a serpentine end at
+different heights beside the SRAM columns, and 76 of them join the south band to a channel. Starting each
+column at the end nearer to where the last one ended would shorten some of them. The register file's
 configuration registers lie beside the logic that reads them, across the western half of the block, which
-is why chains 3 to 7 start with a few ``lite_clk`` flops.
+is why chains 3 to 7 start with a few ``lite_clk`` flops. The placement repair built the ``scan_en``
+tree from 1,327 buffers and inverters in 21 levels, with at most 64 loads a net, for 31,592 SE pins
+(the scan flops and the 33 clock gates).
 
 Shift check
 ~~~~~~~~~~~
 
 ``scripts/scan_shift_sim.py`` simulates the stitched netlist with the kit's cell models and the SRAM
 model, copied and adapted outside the repository at run time. ``scan_en`` is held at 1, the resets are
-held inactive, and all three clocks run together at the 5 ns shift period. A random pattern of L + 128
-bits enters each chain, and from the L-th edge on, every bit at ``scan_out[i]`` must equal the bit
-shifted in L - 1 cycles earlier, inverted when L is odd. An unknown value counts as a mismatch. The check
-fails when any chain mismatches, when the simulator does not report every chain, or when it can't run.
+held inactive, and all three clocks run together at the 5 ns shift period. Each chain gets its own
+random pattern, 128 bits longer than the longest chain, on its ``scan_in`` pin. From the L-th edge on,
+every bit at ``scan_out[i]`` must equal the bit shifted in L - 1 cycles earlier, inverted when L is odd,
+so at least 128 bits are compared on every chain. An unknown value counts as a mismatch. The check fails
+when any chain mismatches, when the simulator does not report every chain, or when it can't run.
+
+``scripts/check_scan_chains.py`` traces the same netlist without simulation, in seconds. From each
+``scan_in[i]`` it follows the SI connections through buffers and lockup latches to ``scan_out[i]``, and
+fails on a chain that breaks, branches or ends elsewhere, on a scan flop in no chain, on lengths more
+than one flop apart, on a change of domain without a lockup latch or a latch inside one domain, on a
+synchronizer's first stage followed by anything but its second stage or ending a chain, and on an SE
+pin that does not follow ``scan_en``.
 
 The copies of the cell models drop their specify blocks and drive the delayed inputs of the timing
 checks straight from the pins, because the simulator can't read the kit's edge-sensitive conditional
-paths. Flop and latch outputs get a 20 ps delay. Without it a flop behind a clock gate, whose clock
-arrives a few simulation steps late, takes the value that its neighbour launched on the same edge.
+paths. Flop and latch outputs get a 20 ps delay, so that a flop behind a clock gate, whose clock arrives
+a few simulation steps late, can't take the value that its neighbour launched on the same edge, in
+whatever order the simulator evaluates them. A run of the netlist below without that delay passed as
+well, so the delay is a margin and not a repair.
 
 ``tests/cases/scan/break_chain.py`` writes a copy of a stitched netlist with the SI pin of one flop left
-open (by default the middle flop of chain 5). The check must fail on that copy for chain 5 alone.
+open, by default the middle flop of chain 5. ``scripts/scan_shift_case.sh`` runs both checks on that copy
+and passes only when the trace finds chain 5 broken and the simulation fails on chain 5 alone.
+
+On the netlist of that placement, the chain trace passed in 6 s and the shift simulation passed on all
+16 chains, comparing 129 or 130 bits on each, in 33 minutes of one core (2,101 shift cycles). On the copy
+with chain 5 cut at its 987th flop, the trace reported chain 5 broken after 986 flops and 987 flops in no
+chain, and the simulation failed chain 5 on every one of its 129 compared bits while the other 15 chains
+passed.
