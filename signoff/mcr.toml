@@ -25,7 +25,12 @@ name = "fakeram_256x64"
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched after placement; the RTL ties the scan outputs low"
+reason = "scan chains are stitched after global placement; the RTL ties the scan outputs low and leaves the scan inputs unread"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock domain to the next, transparent while the launching clock is low"
 
 [[crossing]]
 scheme = "synchroniser"
