@@ -1018,7 +1018,11 @@ reset, that an overlay beat stays unchanged until it is taken, that
 ``m_ovl_tvalid`` stays high within a tile, that ``m_ovl_tlast`` marks beat
 255, and that every burst is INCR, aligned, within 4 KB and one of at most
 32 outstanding. The warp runs also check that a buffered tile's first beat
-comes within 10 cycles of acceptance. Its runs are regs, track, size,
+comes within 10 cycles of acceptance, and the workload that raster tiles follow
+one every 256 cycles from the third tile on, with no display cycle left idle.
+The track and size runs read RESULT_k in the middle of each scoring job to
+check the job order, for windows completed in different rows and for two
+windows completed with the same beat. Its runs are regs, track, size,
 untracked, warp, warp_steep, resets, reset_min, midframe, scale, overlap and workload. The register collisions are checked exactly only in the unit
 testbench, because the top-level regs run accepts either value of a read
 that meets a write.

@@ -270,16 +270,52 @@ def expect_displacement(s, k, dx, dy):
         raise SystemExit(f"{s.name}: model found {got} for window {k}, expected ({dx}, {dy})")
 
 
+def expect_job_order(s, order, before):
+    """Reads RESULT_k in the middle of each job after the first, after the last frame.
+
+    A window scored already shows its new result and the others their results before
+    the frame (before), which must differ from the new ones.
+    """
+    _, jobs, _ = s.engine.pending_jobs[-1]
+    if [k for k, _, _ in jobs] != order:
+        raise SystemExit(f"{s.name}: model orders the jobs {[k for k, _, _ in jobs]}")
+    job_ns = m.correlation.job_cycles(s.engine.lanes) * m.CORE_NS
+    finish = max(s.engine.busy_until_ns, jobs[0][2])
+    middles = []
+    for _, _, ready in jobs[:-1]:
+        finish = max(finish, ready) + job_ns
+        middles.append(finish + job_ns / 2)
+    s.engine.settle()
+    after = list(s.engine.results)
+    for k in order:
+        if after[k] == before[k]:
+            raise SystemExit(f"{s.name}: window {k} gives the same result as before")
+    for n, middle in enumerate(middles):
+        if middle > s.clock_ns:
+            s.delay(int((middle - s.clock_ns) / m.CORE_NS))
+        for k in order:
+            word = after[k] if k in order[:n + 1] else before[k]
+            s.op(OP_READ, 3, m.RESULT_BASE + 4 * k, 0xFFFFF, word)
+            s.clock_ns += 15
+
+
 def case_track():
     s = Script("track", 4000)
     setup(s, update_shift=2)
-    s.markers(small_markers())
-    place(s, TEMPLATES[:3])
+
+    # templates and windows at byte offsets 1, 2 and 3 of a beat
+    templates = [(25, 24), (70, 24), (27, 72)]
+    s.markers(small_markers(templates))
+    place(s, templates)
     reference(s, 3)
     s.note(1)
 
-    # known displacement, checked to the quarter pixel; the entry of phase 5 is empty
-    live(s, 3, 5, translation(3.25, -5.75))
+    # known displacement, checked to the quarter pixel; the entry of phase 5 is empty.
+    # Window 1 waits while window 0 is scored and window 2 completes, and is scored first.
+    enable_windows(s, 3)
+    s.frame(5, translation(3.25, -5.75))
+    expect_job_order(s, [0, 1, 2], [0] * 8)
+    s.check_frame(5, range(3))
     for k in range(3):
         expect_displacement(s, k, 13, -23)
 
@@ -320,12 +356,18 @@ def case_warp():
     # +2 and -2 degrees, each in its own phase, whole overlays
     s.note(1)
     live(s, 3, 1, rotation(2.0, centre, centre))
-    s.overlay(s.raster(), OVERLAY_LATENCY)
-    # the second overlay frame starts on tile (0, 0), held from the wrapped prefetch of the first
-    s.note(2)
+    tiles = s.raster()
+    s.overlay(tiles[:8], OVERLAY_LATENCY)
+
+    # the -2 degree frame is fitted while the overlay frame of +2 degrees is half sent,
+    # whose later tiles keep the entry latched at its first tile
     enable_windows(s, 3)
     s.frame(2, rotation(-2.0, centre, centre))
-    s.delay(300)
+    s.poll(m.PHASE_BASE + 32 * 2 + 24, 1, 1, 2000000)
+    s.overlay(tiles[8:], OVERLAY_LATENCY)
+
+    # the second overlay frame starts on tile (0, 0), held from the wrapped prefetch of the first
+    s.note(2)
     s.overlay(s.raster(), OVERLAY_LATENCY)
     for i in range(7):
         s.read(m.PHASE_BASE + 32 * 2 + 4 * i)
@@ -391,11 +433,36 @@ def case_size():
     s.frame(8, translation(-1.5, -2.25))
     s.check_frame(8, (3, 4), tiles=4)
 
-    # back to 128 x 128: the clamped windows move up, the next frame tracks
+    # back to 128 x 128: the clamped windows move up, the next frame tracks and
+    # captures templates 2 and 7
     s.note(2)
     s.write(m.FRAME_SIZE, (SMALL << 16) | SMALL)
+    s.write(m.TEMPLATE_BASE + 4 * 2, (24 << 16) | 48)
+    s.write(m.TEMPLATE_BASE + 4 * 7, (88 << 16) | 48)
+    s.write(m.COMMAND, 0x84)
     s.frame(9, translation(0.75, -1.0))
     s.check_frame(9, (3, 4), tiles=4)
+
+    # windows 3 and 7 at one position inside a flat disc, so neither is found, and window 2
+    # 64 rows above them: its last rows and the first rows of window 3 complete their words
+    # with the same beats in the macro they share, and window 3's words there are held for a
+    # cycle. Windows 3 and 7 complete together while window 2 is scored, and window 3 goes
+    # first. Any stale word in window 3 or 7 would make an offset eligible.
+    s.note(3)
+    s.write(m.FRAME_SIZE, (160 << 16) | SMALL)
+    s.markers(small_markers(TEMPLATES[:1]) + small_markers(bottom) + [flat_disc(64, 104, 64)])
+    for k, (x, y) in ((2, (24, 0)), (3, (24, 64)), (7, (24, 64))):
+        s.write(m.WINDOW_BASE + 8 * k, (y << 16) | x)
+    for k in range(8):
+        s.write(m.WINDOW_BASE + 8 * k + 4, (1 | (16 << 8)) if k in (2, 3, 7) else 0)
+    before = list(s.engine.results)
+    s.frame(10, IDENTITY)
+    filtered = m.prefilter.prefilter_frame(m.scene(SMALL, 160, IDENTITY, s.engine.markers).tolist())
+    expect_flat(filtered, 24, 64, size=80)
+    expect_job_order(s, [2, 3, 7], before)
+    s.check_frame(10, (2, 3, 7))
+    expect_found(s, 3, 0)
+    expect_found(s, 7, 0)
     s.save()
 
 
@@ -433,6 +500,24 @@ def case_untracked():
         s.frame(12, translation(0.25, -0.5 * n), background=True, gap_before=fast)
     s.wait_pixels()
     s.check_frame(12, [0])
+
+    # a frame 80 wide right after one 1,024 wide overruns the pixel FIFO while the filter
+    # flushes: its beats are lost from the first full FIFO on, its fifth row never completes,
+    # it ends untracked when the next start of frame arrives, and the frame after it tracks
+    s.note(4)
+    s.write(m.FRAME_SIZE, (64 << 16) | 1024)
+    s.frame(13, IDENTITY, background=True)
+    s.delay(200)
+    s.write(m.FRAME_SIZE, (64 << 16) | 80)
+    s.frame(13, IDENTITY, background=True, model=False)
+    s.wait_pixels()
+    s.write(m.FRAME_SIZE, (SMALL << 16) | SMALL)
+    s.engine.frames += 1
+    s.engine.untracked += 1
+    s.engine.status |= (1 << m.STATUS_UNTRACKED) | (1 << m.STATUS_FIFO_OVERRUN)
+    s.frame(14, translation(0.5, -0.25))
+    s.check_frame(14, [0])
+    s.read(m.STATUS, STATUS_MASK | (1 << m.STATUS_FIFO_OVERRUN))
     s.save()
 
 
@@ -681,8 +766,41 @@ def case_scale():
     a = s.engine.table.entries[6].coefficients()[0]
     if not 1.05 * 16384 < a < 1.15 * 16384:
         raise SystemExit(f"scale: entry a is {a / 16384:.4f}")
-    s.overlay(s.raster(), OVERLAY_LATENCY)
+
+    # roadmap rows of 272 bytes from 64 bytes below a 4 KB boundary, so that every few
+    # rows a row segment crosses a boundary, at a different beat each time
+    s.write(m.ROADMAP_BASE, 0x0010_0FC0)
+    s.write(m.ROADMAP_ROW, 0x110)
+    tiles = s.raster()
+    s.overlay(tiles[:6], OVERLAY_LATENCY)
+
+    # settings written during an overlay frame wait for its next first tile
+    s.write(m.FRAME_SIZE, (64 << 16) | 64)
+    s.write(m.ROADMAP_BASE, 0x0030_0000)
+    s.write(m.ROADMAP_PHASE, 0x0002_0000)
+    s.write(m.ROADMAP_ROW, 0x200)
+    s.overlay(tiles[6:], OVERLAY_LATENCY)
     s.read(m.STATUS, STATUS_MASK | 0x18)
+    s.write(m.FRAME_SIZE, (SMALL << 16) | SMALL)
+    s.overlay(s.raster(count=2), OVERLAY_LATENCY)
+
+    # template 3 in a flat disc at the bottom-left corner, captured from a frame that the next
+    # one follows at once; the flush of its last rows then meets the next frame's first line in
+    # the line buffers, and an unpadded tap below the last row would make the template uneven
+    s.note(2)
+    s.markers(small_markers(TEMPLATES[:3]) + [flat_disc(16, 112, 34)])
+    s.write(m.TEMPLATE_BASE + 4 * 3, (127 << 16) | 0)
+    s.write(m.WINDOW_BASE + 8 * 3, (24 << 16) | 48)
+    s.write(m.COMMAND, 0x08)
+    enable_windows(s, 0)
+    s.frame(7, IDENTITY, background=True)
+    s.frame(7, IDENTITY, background=True)
+    s.wait_pixels()
+    expect_flat(m.unpack_block(s.engine.store.template_words(3), 32), 0, 0)
+    s.write(m.WINDOW_BASE + 8 * 3 + 4, 1 | (16 << 8))
+    s.frame(7, translation(0.5, 0.5))
+    s.check_frame(7, [3])
+    expect_found(s, 3, 0)
     s.save()
 
 

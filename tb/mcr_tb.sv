@@ -470,6 +470,16 @@ module mcr_tb;
     .violations    (memory_violations)
   );
 
+  // a read port violation counts as an error at once, so that a broken fetch ends the run early
+  int memory_violations_seen = 0;
+
+  always @(negedge core_clk) begin
+    if (memory_violations > memory_violations_seen) begin
+      memory_violations_seen = memory_violations;
+      fail("read port violation");
+    end
+  end
+
   // idle cycles of the read port, for buffered-tile requests
   longint memory_idle_cycles = 0;
 
@@ -530,6 +540,18 @@ module mcr_tb;
 
   always @(posedge core_clk) begin
     m_ovl_tready <= display_enable && (($urandom % 100) >= display_stall_percent);
+  end
+
+  // display cycles without a beat while a requested tile is due, from the third tile of a
+  // pipelined overlay on; the first two wait for the fit and for their own fetches
+  bit     count_idle = 0;
+  int     idle_from_tile;
+  longint idle_cycles = 0;
+
+  always @(negedge core_clk) begin
+    if (count_idle && tiles_done >= idle_from_tile && tiles_done < tiles_expected && !m_ovl_tvalid && m_ovl_tready) begin
+      idle_cycles++;
+    end
   end
 
   // tile requester
@@ -607,6 +629,9 @@ module mcr_tb;
 
     // requests back to back, as fast as the engine takes them
     if (flags[OVERLAY_PIPELINED]) begin
+      idle_cycles = 0;
+      idle_from_tile = tiles_done + 2;
+      count_idle = 1;
       fork
         begin
           for (int n = 0; n < count; n++) request_tile(request_x[n], request_y[n], request_first[n], n == 0);
@@ -666,6 +691,13 @@ module mcr_tb;
     request_x.delete();
     request_y.delete();
     request_first.delete();
+
+    // raster requests with the display never stalling give a tile every 256 cycles
+    if (flags[OVERLAY_PIPELINED]) begin
+      count_idle = 0;
+      $display("display idle cycles from the third tile on %0d", idle_cycles);
+      if (display_stall_percent == 0 && idle_cycles > 0) fail($sformatf("%0d idle display cycles between raster tiles", idle_cycles));
+    end
     if (mismatches > 8) fail($sformatf("%0d tiles of %0d differ from the model", mismatches, count));
     if (flags[OVERLAY_LOOP_END] && mismatches > 0) begin
       $display("no loop figure: %0d tiles differ from the model", mismatches);
