@@ -11,7 +11,7 @@ EARLY_OUT ?= build/signoff-early
 
 RTL_FILES := $(RTL_DIR)/mcr_pkg.sv $(filter-out $(RTL_DIR)/mcr_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
 
-.PHONY: all platform synth floorplan place cts grt route eco final early check-floorplan check-floorplan-case picture clean FORCE
+.PHONY: all platform synth floorplan place cts grt route eco final early check-floorplan check-floorplan-case picture route-pictures clean FORCE
 all: place
 
 # the seven-metal platform
@@ -52,6 +52,14 @@ picture: $(BUILD)/place/mcr.def
 	QT_QPA_PLATFORM=offscreen MCR_PLATFORM=$(PLATFORM_DIR) MCR_DEF=$(abspath $(BUILD))/place/mcr.def \
 		MCR_IMAGE=$(abspath $(BUILD))/place/mcr.png openroad -threads $(THREADS) -exit flow/picture.tcl > $(BUILD)/place/picture.log
 	convert $(BUILD)/place/mcr.png -resize 900x -colors 64 PNG8:runs/mcr_placed.png
+
+route-pictures: $(BUILD)/final/mcr.def
+	QT_QPA_PLATFORM=offscreen MCR_PLATFORM=$(PLATFORM_DIR) MCR_DEF=$(abspath $(BUILD))/final/mcr.def \
+		MCR_IMAGE=$(abspath $(BUILD))/final/mcr.png openroad -threads $(THREADS) -exit flow/picture.tcl > $(BUILD)/final/picture.log
+	convert $(BUILD)/final/mcr.png -resize 900x -colors 64 PNG8:runs/mcr_routed.png
+	MCR_ODB=$(abspath $(BUILD))/grt/mcr.odb MCR_MAP=$(abspath $(BUILD))/grt/congestion.map \
+		$(CONGESTION_MAP) > $(BUILD)/grt/congestion_map.log
+	python3 scripts/congestion_picture.py $(BUILD)/grt/congestion.map runs/mcr_congestion.png
 
 clean:
 	rm -rf $(BUILD)

@@ -216,6 +216,18 @@ budgets count. ``lite_clk`` enters on the west edge next to the register port an
 ``core_clk``. ``pix_clk`` enters on the west edge and clocks only the FIFO's write side and the input
 stage beside it.
 
+The trees are built after placement by ``flow/cts.tcl`` and the router's tree builder, with clock wires
+estimated on M5 (about 19 ohm/um against the platform's default of 51) and the skew of every tree bounded
+to 30 ps, so that the builder does not spend skew on data paths. Branches behind clock gates are balanced
+against the ungated ones. The builder would give the SRAMs a tree of their own, clocked well ahead of the
+registers, so their clock pins are taken off before the build. Afterwards ``flow/cts_sram.tcl`` gives
+each SRAM a buffer beside its clock pin, driven from the net above the leaf buffer nearest to the pin, so
+that the macro sees about the leaf arrival and no leaf carries the macro's pin load.
+
+After the tree the SDC is read again, because the port budgets count from the mean arrival of the built
+tree, and setup and hold are repaired at SS and FF together with a hold margin of 3 ps. ``scan_en`` is
+freed from its case analysis for this repair, so that hold on the scan shift paths is repaired too.
+
 Constraints
 ===========
 
@@ -224,6 +236,8 @@ interface. In the functional mode ``lite_clk`` is a second clock from the same o
 with twice its period, so paths between them are ordinary synchronous paths. Paths between ``pix_clk``
 and ``core_clk`` are bounded to one core period with their clock latencies ignored, and have no hold
 check. The reset ports are bounded the same way, because each releases only through synchronizers.
+No function crosses from ``pix_clk`` to ``lite_clk``, but a scan chain can, through its lockup latch,
+so that crossing gets the same bound.
 Port budgets count from the mean clock arrival at the registers. Every port is driven by a
 BUFx4_ASAP7_75t_L and loaded with 10 fF. In the shift mode all three clocks run at 5 ns and are timed
 together, ``scan_en`` is 1, the resets are held inactive, and every port has 1.0 ns in and out.
@@ -235,9 +249,32 @@ Synthesis maps every flop to DFFHQN, which has the scan twin SDFH. After the flo
 ``flow/scan_swap.tcl`` replaces each DFFHQNx1, x2 and x3 by the SDFH of the same drive, with SE on
 ``scan_en`` and SI on the flop's own D net, so the function does not change until the chains are
 stitched. The reset synchronizers, whose flops have an asynchronous clear, stay plain and are not part of
-any chain. The chains are to be stitched by placement after global placement: 16 chains balanced to
-within one flop, with a lockup latch wherever a chain changes clock domain and no chain ending on a
-synchronizer's first stage. SDFH has only QN, so each chain inverts.
+any chain. The chains are stitched by placement after global placement (``flow/scan_stitch.tcl``, the flow's
+POST_GLOBAL_PLACE_TCL): 16 chains balanced to within one flop, with a lockup latch wherever a chain
+changes clock domain and no chain ending on a synchronizer's first stage. SDFH has only QN, so each chain
+inverts. ``scan_en`` fans out to every scan flop and clock gate and gets its buffer tree from the repair
+after placement.
+
+Routing and finishing
+=====================
+
+Global routing takes M2 to M7 for signals and M4 to M7 for clocks, with a quarter of each layer's
+capacity held back on M2 to M5 and 15% on M6 and M7, whose straps already block their own tracks
+(``flow/fastroute.tcl``). Setup and hold are repaired once more on the global routes, again at both
+corners. Detailed routing then runs on the same layers. The macros of a column stand 0.288 um apart,
+because the SRAM's lowest signal pin lies 48 nm above its edge and a wire to it would otherwise come
+within the spacing of the obstruction of the macro below.
+
+``flow/eco.tcl`` reads the routed database, extracts it and times it at SS and FF. If setup, hold, slew
+or capacitance still fails, it repairs the design incrementally, destroys the wiring of every net whose
+pins changed or moved, and routes them again. If nothing fails it writes the database unchanged.
+``flow/finish.tcl`` then fills every row with filler and decap cells and ties every supply pin, and the
+flow writes the final database, DEF, netlist and GDS. The GDS is streamed with KLayout from the flow's
+results folder, with the technology file of the trimmed platform, so that the vias are kept.
+``scripts/check_layers.py`` holds both the DEF and the GDS to M1 to M7. ``make route-pictures`` draws the
+routed layout and the global routing congestion (``scripts/congestion_picture.py``).
+
+The results of each stage are in the run records under ``runs/``.
 
 Checks
 ======

@@ -13,6 +13,4 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # global and detailed routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-
-# finishing
-export USE_FILL = 1
+export FASTROUTE_TCL = $(MCR_ROOT)/flow/fastroute.tcl

@@ -1,6 +1,5 @@
 # SRAM clock pins onto the register tree
-# Each macro joins the leaf net of its own clock whose driver lies nearest to its clock pin. A leaf net is
-# one that drives register clock pins. Without any, the macro goes back on the net it came from.
+# A leaf net is one that drives register clock pins. Without any, a macro goes back on the net it came from.
 set block [ord::get_db_block]
 
 proc clock_leaves {net} {
@@ -53,12 +52,14 @@ proc driver_place {net} {
   return {}
 }
 
+# Each macro gets a buffer of its own beside its clock pin, driven from the net above the nearest leaf
+# buffer, so that it sees about the leaf arrival and adds no load to a leaf.
 set joined 0
 dict for {name net_name} $::sram_clock_nets {
   set inst [$block findInst $name]
   set pin [$inst findITerm clk]
   set origin [$block findNet $net_name]
-  set best $origin
+  set best ""
   set best_distance inf
   lassign [pin_place $pin] pin_x pin_y
   foreach leaf [clock_leaves $origin] {
@@ -73,9 +74,37 @@ dict for {name net_name} $::sram_clock_nets {
       set best_distance $distance
     }
   }
-  $pin connect $best
-  if {$best ne $origin} {
-    incr joined
+  if {$best eq ""} {
+    $pin connect $origin
+    continue
   }
+
+  set leaf_driver ""
+  foreach iterm [$best getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf_driver [$iterm getInst]
+    }
+  }
+  set input [$leaf_driver findITerm A]
+  if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+    $pin connect $best
+    incr joined
+    continue
+  }
+  set buffer [odb::dbInst_create $block [$leaf_driver getMaster] "sram_clock_buffer_$joined"]
+  set net [odb::dbNet_create $block "sram_clock_$joined"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [$input getNet]
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  set box [$inst getBBox]
+  if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
+    set x [expr {[$box xMin] - 2 * [[$buffer getMaster] getWidth]}]
+  } else {
+    set x [expr {[$box xMax] + [[$buffer getMaster] getWidth]}]
+  }
+  $buffer setLocation $x $pin_y
+  $buffer setPlacementStatus PLACED
+  incr joined
 }
-utl::info FLW 832 "Hung $joined of [dict size $::sram_clock_nets] SRAM clock pins on leaf nets of the register tree."
+utl::info FLW 832 "Gave $joined of [dict size $::sram_clock_nets] SRAM clock pins a buffer on the register tree."

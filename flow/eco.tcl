@@ -18,17 +18,17 @@ set_dont_use $::env(MCR_DONT_USE)
 source $platform/setRC.tcl
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 
-# what still fails
+# what still fails, slack in ps
 proc failures {} {
   return [list \
-    [expr {min(0, [sta::worst_slack_cmd max])}] \
-    [expr {min(0, [sta::worst_slack_cmd min])}] \
+    [expr {min(0.0, 1e12 * [sta::worst_slack_cmd max])}] \
+    [expr {min(0.0, 1e12 * [sta::worst_slack_cmd min])}] \
     [sta::max_slew_violation_count] \
     [sta::max_capacitance_violation_count]]
 }
 set before [failures]
-utl::info FLW 840 "Before the ECO: setup [lindex $before 0] ps, hold [lindex $before 1] ps, slew [lindex $before 2], capacitance [lindex $before 3]."
-if {$before eq {0 0 0 0}} {
+utl::info FLW 840 [format "Before the ECO: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations." {*}$before]
+if {[lindex $before 0] == 0 && [lindex $before 1] == 0 && [lindex $before 2] == 0 && [lindex $before 3] == 0} {
   utl::info FLW 841 "Nothing fails, so the routed database is kept as it is."
   write_db $::env(MCR_ODB_OUT)
   exit
@@ -76,5 +76,5 @@ detailed_route -output_drc $::env(MCR_REPORTS)/eco_drc.rpt -droute_end_iter 64 -
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 set after [failures]
-utl::info FLW 843 "After the ECO: setup [lindex $after 0] ps, hold [lindex $after 1] ps, slew [lindex $after 2], capacitance [lindex $after 3]."
+utl::info FLW 843 [format "After the ECO: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations." {*}$after]
 write_db $::env(MCR_ODB_OUT)

@@ -104,12 +104,16 @@ if {abs($x - $core_x1) > 0.001} {
   error "the columns end at $x, not at the east core edge $core_x1"
 }
 
+# The lowest signal pin of the SRAM lies 48 nm above its edge, too close to the obstruction of an abutting
+# macro below for the router, so the macros of a column stand a gap apart, six M4 tracks to keep the pins
+# on the track grid.
+set stack_gap 0.288
 foreach column $placed {
   lassign $column column_x orient names
   set row 1
   foreach name $names {
     set inst [$block findInst $name]
-    set y [expr {$core_y1 - $row * $macro_height}]
+    set y [expr {$core_y1 - $row * $macro_height - ($row - 1) * $stack_gap}]
     $inst setOrient $orient
     $inst setLocation [expr {round($column_x * $dbu)}] [expr {round($y * $dbu)}]
     $inst setPlacementStatus LOCKED
@@ -118,7 +122,7 @@ foreach column $placed {
 }
 
 # soft blockages at the channel mouths, where the channels open into the south band
-set band_top [expr {$core_y1 - 4 * $macro_height}]
+set band_top [expr {$core_y1 - 4 * $macro_height - 3 * $stack_gap}]
 set mouth_depth 8.0
 foreach mouth $mouths {
   lassign $mouth mouth_x0 mouth_x1

@@ -26,4 +26,6 @@ define_pdn_grid -name sram -macro -cells fakeram_256x64 -grid_over_boundary
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -pitch 4.32 -offset 1.08
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
-add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+# The core grid already joins M6 to M7 over the macros. A second connection from this grid put narrow
+# V6 arrays at the strap edges, 8 nm from the core grid's cuts.

@@ -54,5 +54,44 @@ that passes through it is an estimate. Area is the placed cell and macro area.
      - not routed
      - not routed
      - 51,447
+   * - route-1
+     - 753637c
+     - detailed route, extracted
+     - +0.2
+     - 0
+     - +4.2 (FF)
+     - 0 (43 edges over the adjusted capacity, free tracks left)
+     - 1,716
+     - not reported
+   * - route-2
+     - 753637c
+     - detailed route, extracted
+     - -0.5
+     - -0.5
+     - +0.2 (FF)
+     - 0 (35 edges over the adjusted capacity, free tracks left)
+     - 40
+     - 53,569
+   * - route-3
+     - 753637c
+     - detailed route, extracted
+     - -1.2
+     - -1.2
+     - +2.8 (FF)
+     - 0 (59 edges over the adjusted capacity, free tracks left)
+     - 0
+     - 54,030
+   * - final-3
+     - 753637c
+     - ECO, fill and GDS, extracted
+     - +0.4
+     - 0
+     - +4.4 (FF)
+     - 0
+     - 0
+     - 54,052
 
-The records of these runs are in ``place_first_rtl.rst``.
+The records of the placement runs are in ``place_first_rtl.rst``.
+
+The routed runs are recorded in ``route_first.rst``. From route-1 on, timing is at SS with the built
+clock tree and extracted wires, and hold is the worse of SS and FF.
