@@ -35,6 +35,14 @@ foreach corner {slow fast} {
   report_checks -path_delay min -corner $corner -group_path_count 5 -digits 1 > $reports/hold_$corner.rpt
   report_clock_skew -corner $corner > $reports/skew_$corner.rpt
 }
+set cells 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(FILLER|DECAP|TAPCELL)} $master]} {
+    incr cells
+  }
+}
+puts $summary "cells $cells, without fill, decap and taps"
 close $summary
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
 report_design_area > $reports/area.rpt

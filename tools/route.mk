@@ -11,9 +11,10 @@ ORFS_LATE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # specification's window of the mean, and 60 ps of slew at SS stays under 60 at the typical corner.
 CTS_ARGS := -max_skew 30 -max_slew 60
 
+CONGESTION_MAP = $(LAYPNR) -threads $(THREADS) -exit $(ROOT)/flow/congestion_map.tcl
 REPORT_STAGE = MCR_ROOT=$(ROOT) MCR_PLATFORM=$(PLATFORM_DIR) $(LAYPNR) -threads $(THREADS) -exit $(ROOT)/tools/report_stage.tcl
 
-LATE_SCRIPTS := flow/config.mk flow/config_route.mk tools/route.mk tools/write_def.tcl tools/report_stage.tcl
+LATE_SCRIPTS := flow/config.mk flow/config_route.mk flow/fastroute.tcl tools/route.mk tools/write_def.tcl tools/report_stage.tcl
 CTS_SCRIPTS := $(LATE_SCRIPTS) flow/cts.tcl flow/cts_sram.tcl tools/cts_repair.tcl
 
 # clock tree and repair at both corners
@@ -88,5 +89,8 @@ $(BUILD)/final/mcr.def: $(STAMPS)/final.inputs
 	cp $(RESULTS)/6_final.gds $(BUILD)/final/mcr.gds
 	MCR_ODB=$(RESULTS)/6_final.odb MCR_REPORTS=$(ABS_BUILD)/final MCR_PARASITICS=extraction $(REPORT_STAGE) \
 		> $(BUILD)/final/report.log 2>&1
-	python3 scripts/check_layers.py --def $(BUILD)/final/mcr.def --gds $(BUILD)/final/mcr.gds
+	python3 scripts/check_layers.py --def $(BUILD)/final/mcr.def --gds $(BUILD)/final/mcr.gds \
+		--tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		> $(BUILD)/final/layers.rpt || (cat $(BUILD)/final/layers.rpt; exit 1)
+	@cat $(BUILD)/final/layers.rpt
 	@cat $(BUILD)/final/timing.rpt
