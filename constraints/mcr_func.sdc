@@ -88,12 +88,12 @@ set_max_delay 714 -ignore_clock_latency -from [get_clocks pix_clk] -to [get_cloc
 set_false_path -hold -from [get_clocks pix_clk] -to [get_clocks lite_clk]
 
 # scan ports
-# Scan data has no function while scan_en is 0. Half a core period keeps the stitched ports timed here, and
-# a chain that starts or ends in another domain falls under the crossing bounds above.
+# Scan data has no function while scan_en is 0, and the specification budgets these ports in shift only, so
+# they get no port delay here. Like the resets, they keep a bound of one core period on their wires, with no
+# hold check, so that no stitched path is left untimed.
 set scan_inputs [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
-set outside [at_mean_arrival core_clk]
-set_input_delay {*}$outside -max 357 $scan_inputs
-set_input_delay {*}$outside -min 0 $scan_inputs
-set_output_delay {*}$outside -max 357 $scan_outputs
-set_output_delay {*}$outside -min 0 $scan_outputs
+set_max_delay 714 -ignore_clock_latency -from $scan_inputs
+set_false_path -hold -from $scan_inputs
+set_max_delay 714 -ignore_clock_latency -to $scan_outputs
+set_false_path -hold -to $scan_outputs
