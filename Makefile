@@ -66,12 +66,14 @@ clean:
 
 # continuous integration: sign-off's design and bench checks, unit benches, the layout as far as it goes
 CI_OUT ?= build/signoff-ci
+CI_THREADS ?= 12
+CI_CHECKS ?= lock,design,bench,mutants
 
 .PHONY: ci ci-signoff ci-units ci-layout ci-checks
 ci: ci-signoff ci-units ci-layout ci-checks
 
 ci-signoff:
-	signoff run signoff/mcr.toml --only lock,design,bench -j $(THREADS) --out $(CI_OUT)
+	signoff run signoff/mcr.toml --only $(CI_CHECKS) -j $(CI_THREADS) --out $(CI_OUT)
 
 ci-units:
 	tests/unit/run_all.sh
