@@ -13,7 +13,9 @@ Scan chains in the placement
 ============================
 
 ``flow/scan_stitch.tcl`` now runs as the flow's POST_GLOBAL_PLACE_TCL. It stitched 27,503 scan flops
-into 16 chains of 1,718 or 1,719 flops with 14 lockup latches. The first placement with the chains
+into 16 chains of 1,718 or 1,719 flops, with 14 lockup latches in the first placement and 12 in
+route-3. ``scan_en`` keeps its buffer tree through the later repairs: in the final database it reaches
+its sinks through 1,099 buffers and inverters, with at most 65 loads on a net. The first placement with the chains
 (route-0) missed by 213 ps on one end::
 
   The worst path runs from scan_lockup_2_0/CLK to u_regs.bvalid$_DFFE_PP_/SI, with slack -213.003.
@@ -32,7 +34,8 @@ Clock tree
 ==========
 
 The trees are built with skew bounded to 30 ps and a slew aim of 60 ps at SS, clock wires estimated on
-M5. ``core_clk`` has 25,675 sinks, a latency of 300 to 319 ps and 19 ps of skew by the builder.
+M5. In route-3 ``core_clk`` has a latency of 294 to 317 ps and 23 ps of skew by the builder, ``lite_clk``
+215 to 221 ps and ``pix_clk`` 177 to 181 ps. Hold repair after the tree added 19,115 buffers.
 
 The SRAM clock pins were first hung on the nearest leaf net of the register tree. At the typical corner
 that left 558 clock pins above 60 ps of slew, the worst 148.8 ps, because each leaf buffer then drove a
@@ -141,7 +144,12 @@ violation, setup at -1.3 ps and hold met. Fill, supplies and the final database 
      - 54,052
      -
 
-Slew, capacitance and fanout have no violator at SS and FF. ``scripts/check_layers.py`` passed on the
+Slew, capacitance and fanout have no violator at SS and FF. ``scripts/check_port_skew.py`` on the final DEF and its extracted SPEF
+passed: the worst port register lies 9.9 ps from its clock's mean at SS and 10.2 ps at FF. The whole
+``core_clk`` tree spreads over 109.5 ps at SS by the same script (201 to 311 ps), against 23 ps by the
+tree builder before the repairs; which sinks lie early was not looked at. The largest clock pin slew of
+the final database at the typical corner, with
+extracted wires, is 52.7 ps (an SRAM clock pin), and no pin is above 60 ps. ``scripts/check_layers.py`` passed on the
 final GDS and DEF: no shape on M8, M9, V7 or V8. The GDS holds the signal vias (V1 to V6).
 
 The scan port section of the functional SDC changed while route-3 ran: the ports lost their port delays
