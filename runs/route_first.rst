@@ -160,8 +160,8 @@ What was not run
 ================
 
 Sign-off (``signoff run``) was not run on the final DEF. The scan shift simulation
-(``scripts/scan_shift_sim.py``) was not run on the final netlist, and the shift mode's timing was not
-reported, only the functional mode's with ``scan_en`` free during the repairs. The KLayout DRC deck and
+(``scripts/scan_shift_sim.py``) on the final netlist passed shift cycle 1,536 of 1,847 and then hit its
+time limit of 20 minutes, so it has no result. The shift mode's timing was not reported, only the functional mode's with ``scan_en`` free during the repairs. The KLayout DRC deck and
 the IR drop were not run. The final stage of route-3 ran by hand from the flow's own commands, after a
 second synthesis had started, so the stamps of that build no longer match it and ``make final`` would
 rebuild it from synthesis.
