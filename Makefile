@@ -64,7 +64,7 @@ route-pictures: $(BUILD)/final/mcr.def
 clean:
 	rm -rf $(BUILD)
 
-# continuous integration: sign-off's design and bench checks, unit benches, the layout as far as it goes
+# continuous integration: sign-off's design, bench and mutant checks, unit benches, the layout through routing
 CI_OUT ?= build/signoff-ci
 CI_THREADS ?= 12
 CI_CHECKS ?= lock,design,bench,mutants
@@ -78,8 +78,10 @@ ci-signoff:
 ci-units:
 	tests/unit/run_all.sh
 
-ci-layout: place check-floorplan early
+ci-layout: final check-floorplan early
 	python3 scripts/check_slack.py $(BUILD)/place/wns.rpt --key place_setup
+	python3 scripts/check_route.py --timing $(BUILD)/final/timing.rpt \
+		--drc $(BUILD)/orfs/reports/asap7/mcr/base/5_route_drc.rpt
 
 ci-checks: check-floorplan-case
 	tests/checks/run_selftest.sh

@@ -2,13 +2,16 @@ include = "signoff/mcr.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+build = "build/mcr"
+
 [files]
-synth = "build/mcr/synth/mcr.v"
-def = "build/mcr/final/mcr.def"
-gds = "build/mcr/final/mcr.gds"
+synth = "$build/synth/mcr.v"
+def = "$build/final/mcr.def"
+gds = "$build/final/mcr.gds"
 
 [platform]
-lef = ["build/mcr/platform/asap7/lef/asap7_tech_1x_201209.lef", "build/mcr/platform/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef"]
+lef = ["$build/platform/asap7/lef/asap7_tech_1x_201209.lef", "$build/platform/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef"]
 
 [[mode]]
 name = "func"

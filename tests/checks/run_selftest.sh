@@ -62,6 +62,12 @@ expect_failure slack_negative "^FAIL place_setup: worst slack -12.5 and no row" 
 expect_failure slack_unparsed "^FAIL place_setup: unparsed line" \
   python3 scripts/check_slack.py "$cases/slack_unparsed.rpt" --key place_setup --pending /dev/null
 
+expect_failure route_timing "^route: FAIL (route_setup_slow -12.0 ps; route_hold_fast -1.5 ps" \
+  python3 scripts/check_route.py --timing "$cases/route_timing_bad.rpt" --drc /dev/null --pending /dev/null
+
+expect_failure route_drc "^route: FAIL (route_drc 1 markers" \
+  python3 scripts/check_route.py --timing "$cases/route_timing_bad.rpt" --drc "$cases/route_drc_bad.rpt" --pending tests/cases/checks/route_pending_timing
+
 if [ $failures -ne 0 ]; then
   echo "$failures checks passed a bad input or failed for another reason"
   exit 1
