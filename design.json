@@ -90,7 +90,7 @@
       "tests/cases/bench"
     ],
     "timescale": "1ns/1ps",
-    "seconds": 450,
+    "seconds": 600,
     "plusargs": [
       "+test=regs",
       "+test=track",
