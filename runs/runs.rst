@@ -91,7 +91,36 @@ that passes through it is an estimate. Area is the placed cell and macro area.
      - 0
      - 54,052
 
+   * - ci-place
+     - ed85587
+     - placement from a clean checkout (``make ci``)
+     - +12.1
+     - 0
+     - -10.5 (ideal clocks)
+     - not routed
+     - not routed
+     - 51,462
+   * - ci-final
+     - 985cb40
+     - ECO, fill and GDS from a clean checkout (``make final``)
+     - -7.0
+     - -9.7
+     - +5.8 (FF)
+     - 0
+     - 0
+     - not reported
+   * - signoff-route-3
+     - 753637c
+     - sign-off's slack and electrical checks on final-3
+     - func met at SS, TT, FF
+     - 0
+     - shift -72.4 (SS)
+     - 0
+     - 0
+     - 54,052
+
 The records of the placement runs are in ``place_first_rtl.rst``.
 
-The routed runs are recorded in ``route_first.rst``. From route-1 on, timing is at SS with the built
+The routed runs are recorded in ``route_first.rst``, and sign-off's checks on final-3 in
+``signoff_timing_route3.rst``. From route-1 on, timing is at SS with the built
 clock tree and extracted wires, and hold is the worse of SS and FF.
