@@ -13,6 +13,8 @@ MACRO = "fakeram_256x64"
 MACRO_COUNT = 45
 KEEP_OUT = 1.08
 ROW_LEAST = 14.0
+# the SRAMs of a column stand six M4 tracks apart (physical design chapter, floorplan)
+STACK_GAP = 0.288
 REMOVED_LAYERS = {"M8", "M9", "V7", "V8"}
 TOP_LAYER = "M7"
 GROUP_ORDER = ["u_prefilter", "u_search_store", "u_warp"]
@@ -197,8 +199,8 @@ def main():
         tops = {round(y + height, 3) for _, _, y, _ in macros}
         for name, x, y, orient in macros:
             top = y + height
-            stacked = any(abs(other_x - x) < 0.01 and abs(other_y - top) < 0.01 for _, other_x, other_y, _ in macros)
-            check.expect(abs(top - core[3]) < 0.01 or stacked, f"{name} is neither flush with the north core edge nor below another SRAM")
+            stacked = any(abs(other_x - x) < 0.01 and abs(other_y - top - STACK_GAP) < 0.01 for _, other_x, other_y, _ in macros)
+            check.expect(abs(top - core[3]) < 0.01 or stacked, f"{name} is neither flush with the north core edge nor {STACK_GAP} um below another SRAM")
             check.expect(orient in ("N", "FN"), f"{name} has orientation {orient}, not R0 or MY")
 
         # pin edges face channels, and the backs face backs or the core edge
