@@ -1,4 +1,4 @@
-include = "signoff/mcr.limits.toml"
+include = ["signoff/mcr.limits.toml", "signoff/coverage.toml"]
 design = "design.json"
 patience = 4
 
@@ -34,6 +34,16 @@ reason = "scan chains are stitched after global placement; the RTL ties the scan
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock domain to the next, transparent while the launching clock is low"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axi_arburst", "m_axi_arsize", "s_axil_bresp", "s_axil_rresp"]
+reason = "every read is an incrementing burst of 16-byte beats, and every register access answers OKAY"
+
+[[allow]]
+what = "unread_input"
+names = ["m_axi_rresp[0]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_arprot", "s_axil_awprot"]
+reason = "registers are word aligned, protection attributes are ignored, and SLVERR and DECERR are both taken as a read error by the upper response bit"
 
 [[crossing]]
 scheme = "synchroniser"
