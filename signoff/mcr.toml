@@ -2,6 +2,9 @@ include = ["signoff/mcr.limits.toml", "signoff/coverage.toml"]
 design = "design.json"
 patience = 4
 
+# lite_clk is core_clk divided by two outside the block, each rising edge on a rising edge of core_clk
+related_clocks = [["core_clk", "lite_clk"]]
+
 [vars]
 build = "build/mcr"
 
