@@ -25,6 +25,7 @@ OP_DISPLAY = 0x0A
 OP_HOOK = 0x0B
 OP_NOTE = 0x0C
 OP_RANGE = 0x0D
+OP_ADDRESS_STALL = 0x0E
 
 MAGIC = 0x4D435242
 
@@ -122,6 +123,9 @@ class Script:
 
     def display(self, stall_percent):
         self.op(OP_DISPLAY, stall_percent)
+
+    def address_stall(self, percent):
+        self.op(OP_ADDRESS_STALL, percent)
 
     def hook(self, kind, argument=0):
         self.op(OP_HOOK, kind, argument)
@@ -342,6 +346,46 @@ def case_track():
     enable_windows(s, 1)
     s.frame(8, translation(-2.5, 3.75))
     s.check_frame(8, range(1), settle=0)
+
+    # a 256 x 160 frame with three windows: window 0 a cardiac point, window 3 a diaphragm
+    # window over a bright disc that drives the filter output to 0 and 255, and window 4
+    # with its template written at (1000, 1000), clamped to the bottom-right corner, whose
+    # peak lies on the edge of the range in x and y. The respiratory shift is added to the
+    # translation of the single point, and STATUS bit 7 is set and then cleared.
+    s.note(7)
+    wide, high = 256, 160
+    s.write(m.FRAME_SIZE, (high << 16) | wide)
+    extra = [(150, 20), (1000, 1000)]
+    s.markers(small_markers(templates) + [bright_disc(150 + 16, 20 + 16, 10), small_markers([(224, 128)])[0]])
+    for k, (x, y) in zip((3, 4), extra):
+        s.write(m.TEMPLATE_BASE + 4 * k, (y << 16) | x)
+        s.write(m.WINDOW_BASE + 8 * k, (max(y - 24, 0) << 16) | max(x - 24, 0))
+    enable_windows(s, 0)
+    s.write(m.COMMAND, 0x18)
+    s.frame(0, IDENTITY)
+    s.poll(m.FRAME_COUNT, 0xFFFF, s.engine.frames & 0xFFFF, 200000)
+    s.write(m.RESP_SCALE, (0xFF80 << 16) | 0x0180)
+    s.write(m.CTRL, 1 | (2 << 4) | (1 << 8))
+    for k in range(8):
+        config = 0
+        if k in (0, 3, 4):
+            config = 1 | (16 << 8) | (int(k == 3) << 1)
+        s.write(m.WINDOW_BASE + 8 * k + 4, config)
+    shift = translation(-1.0, -1.25)
+    s.frame(9, shift)
+    filtered = m.np.asarray(m.prefilter.prefilter_frame(m.scene(wide, high, shift, s.engine.markers).tolist()))
+    window = filtered[0:80, 126:206]
+    if window.min() != 0 or window.max() != 255:
+        raise SystemExit(f"track: diaphragm window spans {window.min()} to {window.max()}")
+    s.check_frame(9, (0, 3, 4))
+    expect_displacement(s, 0, -4, -5)
+    expect_displacement(s, 3, -4, -21)
+    word = s.engine.results[4]
+    if (word >> 16) & 7 != 7:
+        raise SystemExit(f"track: window 4 result {word:05x}, expected a peak on both edges")
+    s.read(m.STATUS, 1 << m.STATUS_PEAK_EDGE)
+    s.write(m.STATUS, 1 << m.STATUS_PEAK_EDGE)
+    s.read(m.STATUS, 1 << m.STATUS_PEAK_EDGE)
     s.save()
 
 
@@ -379,6 +423,28 @@ def case_warp():
     s.overlay(s.raster(count=2))
     s.overlay(s.raster(start=(1, 2), count=3), OVERLAY_DURING_FETCH)
     s.memory()
+
+    # an overlay frame 120 pixels wide, so the last beat of each roadmap row is half
+    # outside it, with the read port's address ready low half the time. A miss while the
+    # tile after next is being filled cancels that fill, whose error response marks no
+    # tile. The cancelled tile requested again is sent as zeros with STATUS bit 5.
+    s.note(4)
+    s.write(m.FRAME_SIZE, (SMALL << 16) | 120)
+    s.address_stall(50)
+    s.engine.tile(0, 0, True)
+    frame = s.engine.overlay
+    others = set()
+    for x, y in ((0, 0), (1, 0), (3, 2), (0, 3), (1, 3)):
+        others |= set(frame.fetched_beats(x, y))
+    marked = sorted(set(frame.fetched_beats(2, 0)) - others)
+    if not marked:
+        raise SystemExit("warp: no beat of tile (2, 0) is read for that tile alone")
+    s.memory(error_low=marked[0], error_high=marked[0] + 16)
+    s.overlay([(0, 0, True), (3, 2, False), (2, 0, False)])
+    s.read(m.STATUS, STATUS_MASK)
+    s.memory()
+    s.address_stall(0)
+    s.write(m.FRAME_SIZE, (SMALL << 16) | SMALL)
     s.save()
 
 
@@ -688,6 +754,11 @@ def case_workload():
     s.save()
 
 
+def bright_disc(x, y, radius):
+    """A marker of negative gain that clips the scene at full scale."""
+    return (4 * x, 4 * y, 4 * radius, -4000)
+
+
 def flat_disc(x, y, radius):
     """A marker deep enough to clip the scene to zero, so the filtered image is flat inside it."""
     return (4 * x, 4 * y, 4 * radius, 4000)
@@ -845,6 +916,30 @@ def case_overlap():
     s.check_frame(3, [0, 1])
     expect_displacement(s, 0, 0, 0)
     expect_displacement(s, 1, 0, 0)
+
+    # frames D, E and F back to back. D scores window 1 after its last row, reading
+    # template 1 from the macro that it shares with template 0, while E captures template 0
+    # into that macro, so reads wait for capture writes. E's lines are one beat longer than
+    # 32 beats, so its writes fall in every phase of the fetch schedule. F finds both slots
+    # taken, D's waiting for its fit and E's open, and is untracked. G then scores window 0
+    # against the template that E captured.
+    s.note(4)
+    s.write(m.WINDOW_BASE + 4, 0)
+    s.write(m.WINDOW_BASE + 12, 1 | (16 << 8))
+    s.frame(4, translation(0.25, -0.5), background=True)
+    s.delay(2000)
+    s.write(m.WINDOW_BASE + 12, 0)
+    s.write(m.COMMAND, 0x01)
+    s.frame(4, translation(1.0, 0.5), background=True, line_gap=1)
+    s.frame(4, translation(0.0, 0.0), background=True)
+    s.wait_pixels()
+    if s.engine.store.frame_ends[-1]["tracked"] or not s.engine.store.frame_ends[-2]["tracked"]:
+        raise SystemExit("overlap: frame E must be tracked and frame F untracked")
+    s.check_frame(4, [1])
+    enable_windows(s, 1)
+    s.frame(5, translation(-0.75, 1.5))
+    s.check_frame(5, [0])
+    expect_displacement(s, 0, -7, 4)
     s.save()
 
 

@@ -444,6 +444,7 @@ module mcr_tb;
   // roadmap memory
 
   int          memory_latency = 140;
+  int          address_stall_percent = 0;
   logic [31:0] error_low = '0;
   logic [31:0] error_high = '0;
   int          memory_outstanding;
@@ -453,6 +454,7 @@ module mcr_tb;
     .clk           (core_clk),
     .rst_n         (core_rst_n),
     .latency       (memory_latency),
+    .address_stall_percent (address_stall_percent),
     .error_low     (error_low),
     .error_high    (error_high),
     .m_axi_araddr  (m_axi_araddr),
@@ -797,6 +799,7 @@ module mcr_tb;
           error_high = next_word();
         end
         OP_DISPLAY: display_stall_percent = count;
+        OP_ADDRESS_STALL: address_stall_percent = count;
         OP_HOOK: begin
           int argument;
           argument = next_word();

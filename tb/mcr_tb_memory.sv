@@ -4,6 +4,7 @@ module mcr_tb_memory
   input  logic         clk,
   input  logic         rst_n,
   input  int           latency,
+  input  int           address_stall_percent,
   input  logic [31:0]  error_low,
   input  logic [31:0]  error_high,
   input  logic [31:0]  m_axi_araddr,
@@ -169,7 +170,7 @@ module mcr_tb_memory
       beat <= next_beat;
       if (next_tail - next_head > max_outstanding) max_outstanding = next_tail - next_head;
       if (next_tail - next_head > 32) violation($sformatf("%0d bursts outstanding", next_tail - next_head));
-      m_axi_arready <= (next_tail - next_head) < DEPTH - 1;
+      m_axi_arready <= ((next_tail - next_head) < DEPTH - 1) && (address_stall_percent == 0 || ($urandom % 100) >= address_stall_percent);
     end
   end
 

@@ -15,6 +15,7 @@ package mcr_tb_pkg;
   localparam int OP_HOOK     = 8'h0B;
   localparam int OP_NOTE     = 8'h0C;
   localparam int OP_RANGE    = 8'h0D;
+  localparam int OP_ADDRESS_STALL = 8'h0E;
 
   localparam int SCRIPT_MAGIC = 32'h4D43_5242;
 
