@@ -477,6 +477,26 @@ def case_warp_steep():
     s.memory()
     s.overlay(s.raster(count=4))
     s.read(m.STATUS, STATUS_MASK)
+
+    # a live frame mirrored about column 64, from three markers of different sizes near
+    # that column, so the fit gives a = -1 and the overlay steps u downwards along each line
+    s.note(4)
+    mirrored = [(40, 14), (56, 46), (44, 79)]
+    s.markers([(4 * (x + 16), 4 * (y + 16), radius, 400) for (x, y), radius in zip(mirrored, (16, 28, 40))])
+    for k, (x, y) in enumerate(mirrored, start=3):
+        s.write(m.TEMPLATE_BASE + 4 * k, (y << 16) | x)
+        s.write(m.WINDOW_BASE + 8 * k, (max(y - 24, 0) << 16) | max(x - 24, 0))
+    enable_windows(s, 0)
+    s.write(m.COMMAND, 0x38)
+    s.frame(0, IDENTITY)
+    s.poll(m.FRAME_COUNT, 0xFFFF, s.engine.frames & 0xFFFF, 200000)
+    for k in range(8):
+        s.write(m.WINDOW_BASE + 8 * k + 4, (1 | (16 << 8)) if k in (3, 4, 5) else 0)
+    s.frame(5, (-4096, 0, 0, 4096, 4096 * 128, 0))
+    s.check_frame(5, (3, 4, 5), tiles=6)
+    a = s.engine.table.entries[5].coefficients()[0]
+    if not -1.02 * 16384 < a < -0.98 * 16384:
+        raise SystemExit(f"warp_steep: mirrored entry a is {a / 16384:.4f}")
     s.save()
 
 
