@@ -16,7 +16,9 @@ module mcr_async_fifo #(
 );
 
   // sixteen words, five-bit pointers with a wrap bit
-  logic [WIDTH-1:0] fifo_mem [16];
+  // The words are a packed vector, not an array, because each has a write clock of its own, which a
+  // memory cannot have.
+  logic [15:0][WIDTH-1:0] fifo_mem;
 
   // pointers
   logic [4:0] wr_bin;
