@@ -11,6 +11,8 @@ set_propagated_clock [all_clocks]
 # hold repair covers them as well.
 unset_case_analysis [get_ports scan_en]
 
+source $::env(MCR_ROOT)/flow/port_buffers.tcl
+
 estimate_parasitics -placement
 set_opt_config -close_reachable 1
 set_opt_config -area_per_period 10

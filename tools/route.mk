@@ -15,7 +15,7 @@ CONGESTION_MAP = $(LAYPNR) -threads $(THREADS) -exit $(ROOT)/flow/congestion_map
 REPORT_STAGE = MCR_ROOT=$(ROOT) MCR_PLATFORM=$(PLATFORM_DIR) $(LAYPNR) -threads $(THREADS) -exit $(ROOT)/tools/report_stage.tcl
 
 LATE_SCRIPTS := flow/config.mk flow/config_route.mk flow/fastroute.tcl tools/route.mk tools/write_def.tcl tools/report_stage.tcl
-CTS_SCRIPTS := $(LATE_SCRIPTS) flow/cts.tcl flow/cts_sram.tcl tools/cts_repair.tcl
+CTS_SCRIPTS := $(LATE_SCRIPTS) flow/cts.tcl flow/cts_sram.tcl flow/port_buffers.tcl tools/cts_repair.tcl
 
 # clock tree and repair at both corners
 $(STAMPS)/cts.inputs: $(BUILD)/place/mcr.def FORCE
@@ -62,13 +62,13 @@ $(BUILD)/route/mcr.def: $(STAMPS)/route.inputs
 
 # ECO on the routed database
 $(STAMPS)/eco.inputs: $(BUILD)/route/mcr.def FORCE
-	@scripts/stamp.sh $@ $(THREADS) -- $(BUILD)/route/mcr.def $(LATE_SCRIPTS) flow/eco.tcl
+	@scripts/stamp.sh $@ $(THREADS) -- $(BUILD)/route/mcr.def $(LATE_SCRIPTS) tools/eco.tcl constraints/mcr_shift.sdc
 
 $(BUILD)/eco/mcr.def: $(STAMPS)/eco.inputs
 	@mkdir -p $(@D)
-	MCR_PLATFORM=$(PLATFORM_DIR) MCR_SDC=$(ROOT)/constraints/mcr_func.sdc MCR_DONT_USE='$(FLOW_DONT_USE)' \
-		MCR_ODB=$(RESULTS)/5_2_route.odb MCR_ODB_OUT=$(ABS_BUILD)/eco/mcr.odb MCR_REPORTS=$(ABS_BUILD)/eco \
-		$(LAYPNR) -threads $(THREADS) -exit flow/eco.tcl > $(BUILD)/eco/eco.log 2>&1 || (tail -30 $(BUILD)/eco/eco.log; exit 1)
+	MCR_PLATFORM=$(PLATFORM_DIR) MCR_SDC=$(ROOT)/constraints/mcr_func.sdc MCR_SHIFT_SDC=$(ROOT)/constraints/mcr_shift.sdc \
+		MCR_DONT_USE='$(FLOW_DONT_USE)' MCR_ODB=$(RESULTS)/5_2_route.odb MCR_ODB_OUT=$(ABS_BUILD)/eco/mcr.odb MCR_REPORTS=$(ABS_BUILD)/eco \
+		$(LAYPNR) -threads $(THREADS) -exit tools/eco.tcl > $(BUILD)/eco/eco.log 2>&1 || (tail -30 $(BUILD)/eco/eco.log; exit 1)
 	MCR_ODB=$(ABS_BUILD)/eco/mcr.odb MCR_DEF=$(ABS_BUILD)/eco/mcr.def $(WRITE_DEF) > $(BUILD)/eco/def.log 2>&1
 	@grep -h "FLW-084" $(BUILD)/eco/eco.log
 
@@ -94,3 +94,9 @@ $(BUILD)/final/mcr.def: $(STAMPS)/final.inputs
 		> $(BUILD)/final/layers.rpt || (cat $(BUILD)/final/layers.rpt; exit 1)
 	@cat $(BUILD)/final/layers.rpt
 	@cat $(BUILD)/final/timing.rpt
+
+# parasitics of the final layout for the own checks
+$(BUILD)/checks/mcr.spef: $(BUILD)/final/mcr.def
+	@mkdir -p $(@D)
+	MCR_PLATFORM=$(PLATFORM_DIR) MCR_ODB=$(ABS_BUILD)/final/mcr.odb MCR_SPEF=$(ABS_BUILD)/checks/mcr.spef \
+		$(LAYPNR) -threads $(THREADS) -exit tools/write_spef.tcl > $(BUILD)/checks/spef.log 2>&1 || (tail -20 $(BUILD)/checks/spef.log; exit 1)
