@@ -265,9 +265,19 @@ corners. Detailed routing then runs on the same layers. The macros of a column s
 because the SRAM's lowest signal pin lies 48 nm above its edge and a wire to it would otherwise come
 within the spacing of the obstruction of the macro below.
 
-``flow/eco.tcl`` reads the routed database, extracts it and times it at SS and FF. If setup, hold, slew
-or capacitance still fails, it repairs the design incrementally, destroys the wiring of every net whose
-pins changed or moved, and routes them again. If nothing fails it writes the database unchanged.
+The ECO stage (``tools/eco.tcl``) reads the routed database with both modes loaded: the functional
+mode at SS and FF, and the shift mode on two scenes of its own at the same corners. It extracts the
+wires, prints the worst setup and hold slack of each of the four, and repairs setup, hold, slew and
+capacitance on the extracted wires in incremental rounds, each routed and extracted again, and a round
+that makes things worse is taken back. Shift needs this stage, because it times the three clocks
+together: the pixel FIFO's word paths into the core domain and the scan inputs, which reach flops of
+every domain, need hold there, and the functional mode has no hold check on them. The stage prints the
+slack of the four scenes again at its end.
+
+Before the repair after the clock tree, ``flow/port_buffers.tcl`` puts a buffer on every signal input
+that still reaches a gate or a flop directly, such as the scan inputs, which are joined only when the
+chains are stitched, and marks every port buffer so that later repairs keep it.
+
 ``flow/finish.tcl`` then fills every row with filler and decap cells and ties every supply pin, and the
 flow writes the final database, DEF, netlist and GDS. The GDS is streamed with KLayout from the flow's
 results folder, with the technology file of the trimmed platform, so that the vias are kept.
