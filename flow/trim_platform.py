@@ -5,7 +5,8 @@ import re
 import shutil
 import sys
 
-REMOVED = {"M8", "M9", "V7", "V8"}
+# V9 and Pad go too, since the router stops on a cut layer that has no via
+REMOVED = {"M8", "M9", "V7", "V8", "V9", "Pad"}
 TECH_LEF = "lef/asap7_tech_1x_201209.lef"
 
 # the layout tool's own set-up names every layer, and stops on a layer that the LEF no longer has
