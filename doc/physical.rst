@@ -13,9 +13,10 @@ Technology
 The product's stack stops at M7. The build makes a copy of the installed ASAP7 platform outside the
 repository (``make platform``, ``flow/trim_platform.py``) and removes from its technology LEF the layers
 M8, M9, V7 and V8, the vias VIA78, VIA89 and VIA9Pad, and the via rules M8_M7, M9_M8 and Pad_M9, which
-name them. The layout tool's set-up scripts of the copy lose only their lines for those layers (the M8
-and M9 tracks and the V7 and V8 resistances), because the tool stops on a layer that the LEF no longer
-has. Nothing else is changed, so the kit's rule decks apply as shipped. Signals route on M2 to M7, and
+name them. The cut layer V9 and the Pad layer go as well, because the router stops on a cut layer that
+has no via. The layout tool's set-up scripts of the copy lose only their lines for those layers (the M8,
+M9 and Pad tracks and the V7 and V8 resistances), because the tool stops on a layer that the LEF no
+longer has. Nothing else is changed, so the kit's rule decks apply as shipped. Signals route on M2 to M7, and
 the grid uses M1, M2 and M5 to M7.
 
 Outline
