@@ -74,7 +74,7 @@ $(BUILD)/eco/mcr.def: $(STAMPS)/eco.inputs
 
 # fill, supplies, final database, netlist and GDS
 $(STAMPS)/final.inputs: $(BUILD)/eco/mcr.def FORCE
-	@scripts/stamp.sh $@ $(THREADS) -- $(BUILD)/eco/mcr.def $(LATE_SCRIPTS) flow/finish.tcl scripts/check_layers.py
+	@scripts/stamp.sh $@ $(THREADS) -- $(BUILD)/eco/mcr.def $(LATE_SCRIPTS) flow/finish.tcl tools/check_drc.tcl scripts/check_layers.py
 
 $(BUILD)/final/mcr.def: $(STAMPS)/final.inputs
 	@mkdir -p $(@D)
@@ -89,6 +89,8 @@ $(BUILD)/final/mcr.def: $(STAMPS)/final.inputs
 	cp $(RESULTS)/6_final.gds $(BUILD)/final/mcr.gds
 	MCR_ODB=$(RESULTS)/6_final.odb MCR_REPORTS=$(ABS_BUILD)/final MCR_PARASITICS=extraction $(REPORT_STAGE) \
 		> $(BUILD)/final/report.log 2>&1
+	MCR_ODB=$(RESULTS)/6_final.odb MCR_DRC=$(ABS_BUILD)/final/drc.rpt $(LAYPNR) -threads $(THREADS) -exit tools/check_drc.tcl \
+		> $(BUILD)/final/drc.log 2>&1 || (tail -20 $(BUILD)/final/drc.log; exit 1)
 	python3 scripts/check_layers.py --def $(BUILD)/final/mcr.def --gds $(BUILD)/final/mcr.gds \
 		--tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt \
 		> $(BUILD)/final/layers.rpt || (cat $(BUILD)/final/layers.rpt; exit 1)
