@@ -106,7 +106,7 @@ ci-units:
 ci-layout: final check-floorplan early
 	python3 scripts/check_slack.py $(BUILD)/place/wns.rpt --key place_setup
 	python3 scripts/check_route.py --timing $(BUILD)/final/timing.rpt \
-		--drc $(BUILD)/orfs/reports/asap7/mcr/base/5_route_drc.rpt
+		--drc $(BUILD)/final/drc.rpt
 
 ci-checks: check-floorplan-case
 	tests/checks/run_selftest.sh
