@@ -140,12 +140,18 @@ class Script:
         self.engine.markers = list(markers)
 
     def frame(self, phase, transform=IDENTITY, background=False, loop_start=False, line_gap=0, gap_before=0,
-              model=True):
+              model=True, rows=None):
+        """rows: send only the first rows of the frame, which the next start of frame aborts."""
         size = self.engine.registers[m.FRAME_SIZE]
         width = size & 0x7FF
         height = (size >> 16) & 0x7FF
         flags = (FRAME_BACKGROUND if background else 0) | (FRAME_LOOP_START if loop_start else 0)
-        self.op(OP_FRAME, 12, width, height, phase, flags, *transform, line_gap, gap_before)
+        if rows is not None:
+            flags |= rows << 16
+            height = rows
+            model = False
+        self.op(OP_FRAME, 12, width, height if rows is None else (size >> 16) & 0x7FF, phase, flags,
+                *transform, line_gap, gap_before)
         start = self.clock_ns + gap_before * m.PIX_NS
         if model:
             self.engine.frame(width, height, phase, transform, start_ns=start, line_gap=line_gap)
@@ -623,6 +629,14 @@ def case_resets():
     s.engine.abort_frame(translation(1.0, 1.0), 20 * 32, phase=2)
     s.delay(2000)
     s.check_counters()
+
+    # frames cut short by the next start of frame: one after two lines, before its first
+    # filtered row, is untracked, and one after 40 lines is fitted without its window, which
+    # had not completed. The start of frame that aborts each frame begins the next one.
+    s.frame(2, translation(0.5, 0.0), background=True, rows=2)
+    s.frame(2, translation(0.0, 0.5), background=True, rows=40)
+    s.engine.abort_frame(translation(0.5, 0.0), 2 * 32, phase=2)
+    s.engine.abort_frame(translation(0.0, 0.5), 40 * 32, phase=2)
     live(s, 1, 2, translation(-1.0, 2.5))
 
     # lite reset alone during register traffic: the registers return to their defaults

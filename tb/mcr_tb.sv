@@ -389,14 +389,18 @@ module mcr_tb;
   realtime loop_start_time = 0;
   int     frames_sent = 0;
 
+  // a frame with rows set in flags[31:16] stops after those rows, so the next start of frame
+  // falls inside it
   task automatic send_frame(frame_t f);
     int beats_per_row;
+    int rows;
     beats_per_row = f.width / 4;
+    rows = (f.flags[31:16] != 0) ? f.flags[31:16] : f.height;
     repeat (f.gap_before) begin
       pix_step();
       s_pix_tvalid <= 1'b0;
     end
-    for (int y = 0; y < f.height; y++) begin
+    for (int y = 0; y < rows; y++) begin
       for (int b = 0; b < beats_per_row; b++) begin
         logic [63:0] data;
         for (int i = 0; i < 4; i++) data[16*i +: 16] = scene_pixel(4 * b + i, y, f);
@@ -408,7 +412,7 @@ module mcr_tb;
         pix_beats_sent++;
         pix_frame_beat = y * beats_per_row + b;
       end
-      if (y != f.height - 1) begin
+      if (y != rows - 1) begin
         repeat (f.line_gap) begin
           pix_step();
           s_pix_tvalid <= 1'b0;
