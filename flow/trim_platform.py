@@ -81,7 +81,7 @@ def main():
         path = os.path.join(arguments.target, script)
         with open(path) as handle:
             lines = handle.readlines()
-        kept = [line for line in lines if not set(re.findall(r"\b[MV]\d\b", line)) & REMOVED]
+        kept = [line for line in lines if not set(re.findall(r"\b(?:[MV]\d|Pad)\b", line)) & REMOVED]
         with open(path, "w") as handle:
             handle.writelines(kept)
         for line in lines:
