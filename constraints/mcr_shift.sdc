@@ -46,6 +46,20 @@ foreach clock {core_clk pix_clk lite_clk} {
   set first_clock 0
 }
 
+# A chain begins in one domain, and the tester launches its scan input for that domain's flops, so the
+# hold check of a scan input against the other domains' clocks times no real path. Setup is kept.
+set_false_path -hold -from [get_clocks {pix_clk lite_clk}] -through $scan_inputs -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks {lite_clk core_clk}] -through $scan_inputs -to [get_clocks pix_clk]
+set_false_path -hold -from [get_clocks {pix_clk core_clk}] -through $scan_inputs -to [get_clocks lite_clk]
+
+# pixel to core crossing
+# Under shift the scan enable selects SI, so the D inputs of the flops that take the pixel FIFO's words,
+# its write pointer and its overrun level into the core domain capture nothing, and their hold from the
+# pixel clock is not a path of this mode. The cell's view has no condition on the scan enable for that
+# check, so it is removed here. The SI inputs of the same flops keep their hold check.
+set crossing_inputs [get_pins {u_pixel_input.u_fifo.rd_data*/D u_pixel_input.u_fifo.u_wr_gray_sync.first*/D u_pixel_input.u_overrun_sync.first*/D}]
+set_false_path -hold -from [get_clocks pix_clk] -to $crossing_inputs
+
 # functional ports, held to the same tester budget
 set pixel_inputs [get_ports {s_pix_tdata[*] s_pix_tuser[*] s_pix_tlast s_pix_tvalid}]
 set outside [at_mean_arrival pix_clk]
