@@ -674,6 +674,20 @@ def case_resets():
     s.check_counters()
     reference(s, 1)
     live(s, 1, 4, translation(-3.0, 0.5))
+
+    # a frame cut after two lines right behind a frame whose window ends on its last row,
+    # so it is aborted while the filter flushes the frame before, which still completes its
+    # window and is fitted; the frame after the cut one has no window and is fitted unchanged
+    s.note(5)
+    enable_windows(s, 1)
+    s.frame(5, translation(1.5, -1.0), background=True)
+    s.delay(2000)
+    s.write(m.WINDOW_BASE + 4, 0)
+    s.frame(5, translation(0.5, 0.5), background=True, rows=2)
+    s.engine.abort_frame(translation(0.5, 0.5), 2 * 32, phase=5)
+    s.frame(5, IDENTITY, background=True)
+    s.wait_pixels()
+    s.check_frame(5, [0])
     s.save()
 
 
