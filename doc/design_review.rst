@@ -191,8 +191,12 @@ pass. No top-level run is listed as a known failure.
        The twelve runs take 447 s together with three running at a time
        (workload 110 s, midframe 24 s, scale 18 s, overlap 26 s), and
        ``design.json`` gives the bench 450 s.
-     - open: no run on a netlist yet, so the netlist time and the mutant
-       and gate-level patience are not set from a measurement.
+       On the netlists of e1e1588 (runs/bench_netlist.rst) the track run
+       took 849 to 952 s on the synthesized netlist and over 2,600 s on
+       the final one, 14 to 15 and over 42 times its RTL time, so the
+       whole gate simulation needs about 30 processor hours.
+     - open: gate simulation of every run does not fit a working day or
+       CI, and stands in the open items with these figures.
    * - R11
      - With a few bursts outstanding the prefetch cannot keep up. 34 row
        bursts at 140 cycles of latency with 4 outstanding take about 1,190
