@@ -40,6 +40,11 @@ final: $(BUILD)/final/mcr.def
 early: $(BUILD)/place/mcr.def
 	signoff run signoff/mcr.toml -j $(THREADS) --early $(BUILD)/place/mcr.def --out $(EARLY_OUT)
 
+# equivalence of the final netlist with the RTL
+.PHONY: equiv
+equiv: final
+	tools/equiv.sh --synth-netlist $(BUILD)/synth/mcr.v $(BUILD)/final/mcr.v $(BUILD)/equiv $(PLATFORM_DIR) $(THREADS) $(RTL_FILES)
+
 check-floorplan: $(BUILD)/place/mcr.def
 	python3 scripts/check_floorplan.py --def $(BUILD)/place/mcr.def --outline $(BUILD)/floorplan/outline.json \
 		--config flow/config.mk --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -95,7 +100,7 @@ CI_THREADS ?= 12
 CI_CHECKS ?= lock,design,bench,mutants
 
 .PHONY: ci ci-signoff ci-units ci-layout ci-checks
-ci: ci-signoff ci-units ci-layout ci-checks
+ci: ci-signoff ci-units ci-layout equiv ci-checks
 
 ci-signoff:
 	signoff run signoff/mcr.toml --only $(CI_CHECKS) -j $(CI_THREADS) --out $(CI_OUT)
