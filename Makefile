@@ -59,24 +59,40 @@ LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_THREADS ?= 4
 
-checks: check-floorplan $(BUILD)/final/mcr.def $(CHECKS)/mcr.spef
+.PHONY: check-layers check-grid-tracks check-slvt check-port-skew check-fourstate check-scan
+checks: check-floorplan check-layers check-grid-tracks check-slvt check-port-skew check-fourstate check-scan
+
+check-layers: $(BUILD)/final/mcr.def
 	python3 scripts/check_layers.py --def $(BUILD)/final/mcr.def --gds $(BUILD)/final/mcr.gds \
 		--tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt
+
+check-grid-tracks: $(BUILD)/final/mcr.def
 	python3 scripts/check_grid_tracks.py --def $(BUILD)/final/mcr.def --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+
+check-slvt: $(BUILD)/final/mcr.def
 	python3 scripts/check_slvt.py --netlist $(BUILD)/final/mcr.v
+
+check-port-skew: $(BUILD)/final/mcr.def $(CHECKS)/mcr.spef
 	python3 scripts/check_port_skew.py --layout $(BUILD)/final/mcr.def --sdc constraints/mcr_func.sdc \
 		--lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 		--lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef --threads $(THREADS) --work $(CHECKS)/port_skew \
 		--corner slow $(CHECKS)/mcr.spef $(LIB_DIR)/*_LVT_SS_*.lib* $(LIB_DIR)/fakeram_256x64.lib \
 		--corner fast $(CHECKS)/mcr.spef $(LIB_DIR)/*_LVT_FF_*.lib* $(LIB_DIR)/fakeram_256x64.lib
+
+check-fourstate:
 	python3 scripts/check_reset_fourstate.py --work $(CHECKS)/fourstate \
 		$$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
+check-scan: $(BUILD)/final/mcr.def
 	python3 scripts/check_scan_chains.py --netlist $(BUILD)/final/mcr.v
 	python3 scripts/scan_shift_sim.py --netlist $(BUILD)/final/mcr.v --order $(BUILD)/orfs/reports/asap7/mcr/base/scan_order.txt \
 		--work $(abspath $(CHECKS))/scan_shift
 
-signoff: checks
-	signoff run signoff/mcr.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)
+# every own check runs, then the whole sign-off, and the target fails if either did
+signoff: $(BUILD)/final/mcr.def
+	status=0; $(MAKE) -k checks || status=1; \
+		signoff run signoff/mcr.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) || status=1; \
+		exit $$status
 
 picture: $(BUILD)/place/mcr.def
 	QT_QPA_PLATFORM=offscreen MCR_PLATFORM=$(PLATFORM_DIR) MCR_DEF=$(abspath $(BUILD))/place/mcr.def \
