@@ -68,6 +68,16 @@ expect_failure route_timing "^route: FAIL (route_setup_slow -12.0 ps; route_hold
 expect_failure route_drc "^route: FAIL (route_drc 1 markers" \
   python3 scripts/check_route.py --timing "$cases/route_timing_bad.rpt" --drc "$cases/route_drc_bad.rpt" --pending tests/cases/checks/route_pending_timing
 
+# the final netlist with one inverter of the register file's read path made a buffer
+build="${BUILD:-build/mcr}"
+rtl_files=(rtl/mcr_pkg.sv $(ls rtl/*.sv | grep -v '^rtl/mcr_pkg.sv$' | LC_ALL=C sort))
+python3 "$cases/make_equiv_bad.py" "$build/final/mcr.v" "$work/equiv_bad.v" > "$work/make_equiv_bad.log" 2>&1 \
+  || echo "equiv_bad.v not made, see $work/make_equiv_bad.log"
+
+expect_failure equivalence "^equiv: FAIL (not equal to the RTL, difference at s_axil_rdata\[0\]" \
+  tools/equiv.sh --stages "$build/equiv/stages" "$work/equiv_bad.v" "$work/equiv" "$build/platform/asap7" \
+  "${THREADS:-4}" "${rtl_files[@]}"
+
 if [ $failures -ne 0 ]; then
   echo "$failures checks passed a bad input or failed for another reason"
   exit 1
