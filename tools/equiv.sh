@@ -104,21 +104,25 @@ start=$SECONDS
 status=$?
 wall=$((SECONDS - start))
 
-summary=$(python3 - "$work/report.json" <<'PYTHON'
+summary=$(python3 - "$work/report.json" 2> "$work/summary.log" <<'PYTHON'
 import json
 import sys
 try:
     report = json.load(open(sys.argv[1]))
 except (OSError, ValueError):
     sys.exit(0)
-print(f"memory {report['resources']['peak_rss_mb'] / 1024:.1f} GB")
-print(f"compared {report['comparison']['compare_points_compared']} points")
+resources = report.get("resources") or {}
+comparison = report.get("comparison") or {}
+print(f"verdict {report.get('verdict')}")
+if resources.get("peak_rss_mb"):
+    print(f"memory {resources['peak_rss_mb'] / 1024:.1f} GB")
+print(f"compared {comparison.get('compare_points_compared')} points")
 if report.get("claim"):
     print(f"claim {report['claim']}")
 if report.get("why"):
     print(f"why {report['why']}")
-for difference in report["comparison"]["differences"][:4]:
-    print(f"difference at {difference['golden']} in frame {difference['frames']}")
+for difference in (comparison.get("differences") or [])[:4]:
+    print(f"difference at {difference.get('golden')} in frame {difference.get('frames')}")
 PYTHON
 )
 notes+=("time ${wall} s of ${budget} s budget, $threads threads")
@@ -128,7 +132,11 @@ done <<< "$summary"
 notes+=("log $work/equiv.log, output $work/eqcheck.out")
 
 case $status in
-  0) finish "PASS (the netlist equals the RTL)" ;;
+  0)
+    if grep -qx "verdict EQUIVALENT" <<< "$summary"; then
+      finish "PASS (the netlist equals the RTL)"
+    fi
+    finish "FAIL (exit 0 without a verdict of equal in $work/report.json)" ;;
   1) finish "FAIL (not equal to the RTL, $(grep -m 1 -o 'difference at [^ ]*' <<< "$summary"))" ;;
   2) finish "FAIL (no answer within the budget)" ;;
   124|137) finish "FAIL (time-out after $wall s)" ;;
