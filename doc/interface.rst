@@ -1026,3 +1026,116 @@ windows completed with the same beat. Its runs are regs, track, size,
 untracked, warp, warp_steep, resets, reset_min, midframe, scale, overlap and workload. The register collisions are checked exactly only in the unit
 testbench, because the top-level regs run accepts either value of a read
 that meets a write.
+
+The runs also take the block through the corner cases below, each compared
+with the reference model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Corner cases
+   * - track
+     - the respiratory shift of a diaphragm window added to a one-point
+       translation, a template written at (1000, 1000) and clamped to the
+       bottom-right corner of a 256 x 160 frame, whose window finds its peak
+       on both edges of the range and sets STATUS bit 7, which is then
+       cleared, and a bright disc that drives the filter output to 0 and 255
+   * - overlap
+     - capture writes of template 0 into the macro from which a job reads
+       template 1, a frame that finds both context slots taken and is
+       untracked, and a later job on the template captured during the other
+       job
+   * - warp
+     - an overlay frame 120 pixels wide, read address ready low half the
+       time, and a miss that cancels the fill of the tile after next, whose
+       error response marks no tile, then that tile requested again and sent
+       as zeros
+   * - warp_steep
+     - a live frame mirrored about a column, fitted to a = -1
+   * - resets
+     - frames cut short by the next start of frame, one before its first
+       filtered row, one with its window incomplete, and one right behind
+       a frame whose flush goes on and completes its window
+
+Coverage
+--------
+
+Sign-off's coverage check runs the twelve runs on the RTL with line and branch
+coverage, counting each module once over its instances. Both figures must be
+at least 90%. On commit a7d0b18 the command::
+
+  signoff run signoff/mcr.toml --only design,bench,coverage -j 4
+
+gave the figures below. The bench runs took 490 s in all on a shared machine,
+against 397 s for the runs of commit eb0324c in an earlier run of the same
+bench check. They simulate 17.7 million core cycles, 11% more than before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Lines
+     - Branches
+   * - eb0324c
+     - 98.80% (2,543 of 2,574)
+     - 97.94% (1,141 of 1,165)
+   * - a7d0b18
+     - 99.73% (2,549 of 2,556)
+     - 99.31% (1,150 of 1,158)
+
+The exclusions in ``signoff/coverage.toml`` take out seven points that no
+input can reach.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Code
+     - Reason
+   * - ``mcr_corr_feed``
+     - the step of the request and response counters to a second shadow row
+     - At L = 16 the lanes form one row, so both row counters are loaded
+       with 0, which is already the last row, and only this step could
+       change them.
+   * - ``mcr_corr_control``
+     - the default item of the sequencer's state case
+     - The state is an enum of six values in three bits, reset to IDLE and
+       only assigned named values.
+   * - ``mcr_fit_solver``
+     - the zero arm of ``narrow_index``
+     - Its only caller passes a select inside the narrow registers' range.
+
+Eight points are not reached and not excluded:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Location
+     - Code not reached
+     - Why no run reaches it
+   * - ``mcr_corr_control.sv`` 79
+     - the gap counter held at 127
+     - A gap between passes ends at 64 cycles once the shadow fill is
+       ready, and every peak search of the runs ended before 127.
+   * - ``mcr_corr_control.sv`` 215
+     - a row change that waits for the shadow fill
+     - The ten reads of a row's fill and their latency take about half of
+       the row's 32 cycles, and capture writes delay them by a few cycles.
+   * - ``mcr_fit.sv`` 129
+     - the count of pending last lines held at 3
+     - Every frame ends a few lines after its last line, before the next
+       frame's last line, so the count is never above 1.
+   * - ``mcr_fit.sv`` 159 and 160
+     - a tracked frame end in the same cycle as the end of a fit
+     - The two events are seldom one cycle apart and no run aims at it.
+   * - ``mcr_search_store.sv`` 431
+     - an abort that ends the frame in capture while a later frame waits
+       for its first row
+     - A later frame starts only after the input of the frame before has
+       ended, and an abort then ends only the later frame, because the flush
+       of the one before goes on.
+   * - ``mcr_store_memory.sv`` 64
+     - a second read queued behind a read that waits for a capture write
+     - The overlap run stalls reads on template 0's writes, but none of the
+       stalls falls before another request of the same fill.
