@@ -45,6 +45,55 @@ extract_parasitics -for_timing {*}$extraction
 report_scenes "Before the ECO"
 
 remove_fillers
+
+# weak buffers on the clock trunks
+# The tree builder leaves a few BUFx2 and BUFx3 above the leaves. Behind the routed wires their branches
+# come out late, and one carries the AXI read port's registers about 30 ps past the clock's mean. They
+# are sized up to the trunk's usual cell, and the nets that this moves are routed again.
+proc net_shapes {} {
+  set shapes [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[[$inst getMaster] getName]"
+    }
+    dict set shapes [$net getName] [lsort $pins]
+  }
+  return $shapes
+}
+set old_shapes [net_shapes]
+global_route -start_incremental
+set resized 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {[string match clkbuf_* $name] && ![string match clkbuf_leaf_* $name] \
+      && [regexp {^BUFx[23]_} [[$inst getMaster] getName]]} {
+    replace_cell $name BUFx12f_ASAP7_75t_L
+    incr resized
+  }
+}
+detailed_placement
+set touched 0
+dict for {name pins} [net_shapes] {
+  if {[dict exists $old_shapes $name] && [dict get $old_shapes $name] eq $pins} {
+    continue
+  }
+  set wire [[[ord::get_db_block] findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr touched
+}
+global_route -end_incremental
+detailed_route -droute_end_iter 64
+utl::info FLW 844 "$resized trunk clock buffers sized up, $touched nets routed again."
+extract_parasitics -for_timing {*}$extraction
+report_scenes "After the trunk buffers"
+
 repair_routed_timing -hold_margin 5 -extract_args $extraction \
   -repair_args {-copy_registers off} -hold_args {-copy_registers off} \
   -route_args [list -output_drc $::env(MCR_REPORTS)/eco_drc.rpt -droute_end_iter 64]
