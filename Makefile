@@ -59,8 +59,8 @@ LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_THREADS ?= 4
 
-.PHONY: check-layers check-grid-tracks check-slvt check-port-skew check-fourstate check-scan
-checks: check-floorplan check-layers check-grid-tracks check-slvt check-port-skew check-fourstate check-scan
+.PHONY: check-layers check-grid-tracks check-slvt check-port-skew check-fourstate check-scan-chains check-scan-shift
+checks: check-floorplan check-layers check-grid-tracks check-slvt check-port-skew check-fourstate check-scan-chains check-scan-shift
 
 check-layers: $(BUILD)/final/mcr.def
 	python3 scripts/check_layers.py --def $(BUILD)/final/mcr.def --gds $(BUILD)/final/mcr.gds \
@@ -83,8 +83,10 @@ check-fourstate:
 	python3 scripts/check_reset_fourstate.py --work $(CHECKS)/fourstate \
 		$$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-check-scan: $(BUILD)/final/mcr.def
+check-scan-chains: $(BUILD)/final/mcr.def
 	python3 scripts/check_scan_chains.py --netlist $(BUILD)/final/mcr.v
+
+check-scan-shift: $(BUILD)/final/mcr.def
 	python3 scripts/scan_shift_sim.py --netlist $(BUILD)/final/mcr.v --order $(BUILD)/orfs/reports/asap7/mcr/base/scan_order.txt \
 		--work $(abspath $(CHECKS))/scan_shift
 
@@ -110,10 +112,11 @@ route-pictures: $(BUILD)/final/mcr.def
 clean:
 	rm -rf $(BUILD)
 
-# continuous integration: sign-off's design, bench and mutant checks, unit benches, the layout through routing
+# continuous integration: sign-off's design, bench, coverage and mutant checks, unit benches, the layout through
+# routing with the own checks but the shift simulation, and the equivalence of the final netlist with the RTL
 CI_OUT ?= build/signoff-ci
 CI_THREADS ?= 12
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-signoff ci-units ci-layout ci-checks
 ci: ci-signoff ci-units ci-layout equiv ci-checks
@@ -124,10 +127,10 @@ ci-signoff:
 ci-units:
 	tests/unit/run_all.sh
 
-ci-layout: final check-floorplan early
+ci-layout: final check-floorplan early check-layers check-grid-tracks check-slvt check-port-skew check-scan-chains
 	python3 scripts/check_slack.py $(BUILD)/place/wns.rpt --key place_setup
 	python3 scripts/check_route.py --timing $(BUILD)/final/timing.rpt \
 		--drc $(BUILD)/final/drc.rpt
 
-ci-checks: check-floorplan-case
+ci-checks: check-floorplan-case check-fourstate
 	tests/checks/run_selftest.sh
