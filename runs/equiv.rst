@@ -6,7 +6,8 @@ The equivalence check (``tools/equiv.sh``, as ``make equiv`` runs it) was run on
 synthesized and final netlists of the complete build of commit e1e1588, against the RTL of that commit,
 with 4 threads on the 15-core build machine while a layout flow and a sign-off run went on beside it.
 The proof covers the functional mode with ``scan_en`` held low, ``scan_out`` taken off both sides, all
-three clocks listed and the 45 SRAM macros compared at their pins.
+three clocks listed and the 45 SRAM macros compared at their pins. The final netlist of a later build,
+whose RTL equals that of 973a021, was checked the same way.
 
 .. code-block:: sh
 
@@ -54,6 +55,16 @@ Results
      - PASS
      - 58
      - 2.7
+   * - final of a later build, 151,655 cells
+     - 973a021
+     - PASS, 4,131 points compared
+     - 67
+     - 2.5
+   * - the same, one inverter before ``u_regs.read_data[0]`` made a buffer
+     - 973a021
+     - FAIL, difference at ``s_axil_rdata[0]``
+     - 415
+     - 2.6
 
 The report lines of the final netlist:
 
@@ -93,5 +104,5 @@ Not checked
 The shift mode, the scan chains and the lockup latches are not proved, and are left to the scan shift
 simulation. Glitches on clocks and resets and the crossings between ``core_clk``, ``pix_clk`` and
 ``lite_clk`` are left to sign-off's crossings check. The proof holds for every power-up state of the
-netlist, taken as some power-up state of the RTL, and says nothing of timing. The check has not yet run
-in CI on a netlist built from the current RTL.
+netlist, taken as some power-up state of the RTL, and says nothing of timing. The bad-input case takes
+about 7 minutes, most of the check's share of a CI run.
