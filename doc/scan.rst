@@ -143,3 +143,9 @@ On the netlist of that placement, the chain trace passed in 6 s and the shift si
 with chain 5 cut at its 987th flop, the trace reported chain 5 broken after 986 flops and 987 flops in no
 chain, and the simulation failed chain 5 on every one of its 129 compared bits while the other 15 chains
 passed.
+
+On the final netlist of the routed block (RTL of 973a021, layout of commit 2aad375, 151,655 cells with
+its clock trees, hold buffers and port buffers), the chain trace passed and the shift simulation passed
+on all 16 chains with no mismatch, 129 or 130 bits compared on each, in about 40 minutes of one core
+beside other runs (``make check-scan-chains check-scan-shift``). The layout after it differs in twelve
+clock buffers and the ECO's hold buffers, and its chains are the same.
