@@ -1,8 +1,8 @@
 include = ["signoff/mcr.limits.toml", "signoff/coverage.toml"]
 design = "design.json"
-# The bench takes about 450 s on the RTL. On the netlists of e1e1588 the track run took 15 times its RTL
-# time on the synthesized netlist and over 42 times on the final one, about three times the step from RTL
-# to synthesized netlist that the earlier patience of 4 allowed for, so the time-outs are tripled.
+# The bench takes about 450 s on the RTL, from which the patience was first set to 4. On the netlists of
+# e1e1588 the track run took 15 times its RTL time on the synthesized netlist and over 42 times on the final
+# one, so the time-outs are tripled.
 patience = 12
 
 # lite_clk is core_clk divided by two outside the block, each rising edge on a rising edge of core_clk
