@@ -91,8 +91,15 @@ run-time copy of the kit's, changed to write whole words, and the clock gate cel
 Commands
 ========
 
-Run from the repository root, with ``PLATFORM`` the trimmed platform copy of the build and ``BUILD`` the
-build folder::
+``make checks`` runs every check below on the final layout of the build, one make target each
+(``check-floorplan``, ``check-layers``, ``check-grid-tracks``, ``check-slvt``, ``check-port-skew``,
+``check-fourstate``, ``check-scan-chains`` and ``check-scan-shift``), so that ``make -k checks`` reports
+them all. The port skew check reads a SPEF of the final layout that the build writes for it. ``make
+signoff`` builds the block if needed, runs every own check, then the whole sign-off, and fails if either
+failed. CI runs all of them but the shift simulation, which takes about 40 minutes of one core.
+
+By hand, from the repository root, with ``PLATFORM`` the trimmed platform copy of the build and ``BUILD``
+the build folder::
 
     scripts/check_layers.py --gds $BUILD/final/mcr.gds --def $BUILD/final/mcr.def \
         --tech-lef $PLATFORM/lef/asap7_tech_1x_201209.lef
