@@ -275,6 +275,12 @@ together: the pixel FIFO's word paths into the core domain and the scan inputs, 
 every domain, need hold there, and the functional mode has no hold check on them. The stage prints the
 slack of the four scenes again at its end.
 
+Before the repair the stage sizes up every buffer above the leaves of a clock tree that the tree builder
+left as a BUFx2 or BUFx3, to BUFx12f, legalizes the placement and routes the nets that this moved again.
+Behind the routed wires such a buffer makes its branch late, and on the routed block one of them put the
+AXI read port's registers 36.5 ps after the mean arrival of ``core_clk`` at SS, against the 30 ps that
+the port registers are allowed. With twelve buffers sized up they lie within 15.0 ps.
+
 Before the repair after the clock tree, ``flow/port_buffers.tcl`` puts a buffer on every signal input
 that still reaches a gate or a flop directly, such as the scan inputs, which are joined only when the
 chains are stitched, and marks every port buffer so that later repairs keep it.
