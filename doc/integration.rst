@@ -269,24 +269,24 @@ Hand-off views
    * - SDC, functional and shift modes
      - ``constraints/mcr_func.sdc``, ``constraints/mcr_shift.sdc``
      - written by hand, no make target
-   * - routed netlist
-     - no target yet
-     - not built
+   * - final netlist, DEF and database
+     - ``make final`` (``$BUILD/final/mcr.v``, ``mcr.def``, ``mcr.odb``)
+     - built
    * - GDS
-     - no target yet
-     - not built
+     - ``make final`` (``$BUILD/final/mcr.gds``)
+     - built
+   * - SPEF
+     - ``make checks`` (``$BUILD/checks/mcr.spef``), one extraction, which serves SS and FF alike
+     - built
    * - LEF abstract
      - no target yet
      - not built
    * - Liberty timing views
      - no target yet
      - not built
-   * - SPEF
-     - no target yet
-     - not built
 
 The SDC files set the port budgets through a procedure that the sign-off
 command installs, so a chip-level copy needs that procedure or the budgets
 written out.
-The clock tree, routing and extraction have not been run on the block yet,
-so every view after placement is still to come.
+The LEF abstract and the Liberty views of the routed block are still to come. Each Liberty view is to
+be written in a session that has only its own corner loaded, from an SDC without the driving cells.
