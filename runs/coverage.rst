@@ -86,4 +86,20 @@ one cycle (a frame end with the end of a fit, an abort with the end of a frame
 in capture, and a second read queued behind a stalled one). The last is a row
 change that would wait for a shadow fill delayed by most of a row.
 
-The mutant check was run again on the new bench; its result is below.
+Mutants
+=======
+
+The mutant check was run again on the new bench (commit 59fe6e3, whose RTL
+and bench are those of a7d0b18)::
+
+  signoff run signoff/mcr.toml --only mutants -j 4
+
+It caught 29 of 30 mutants over all modules, against 28 before, and 18 of 20
+in control logic, as before. The bars are 26 of 30 and 14 of 20. The run took
+4,437 s, against about 45 minutes before the new cases. The survivors are:
+
+.. code-block:: text
+
+   survivor 9 (all): rtl/mcr_store_jobs.sv:71: the value after 'older[i][j] <= 1'b0;' inverted
+   survivor 100 (control): rtl/mcr_warp.sv:387: '~pending & have_last' stuck at 1
+   survivor 108 (control): rtl/mcr_search_store.sv:381: u_search_store.start_take stuck at 1
