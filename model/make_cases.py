@@ -36,6 +36,7 @@ OVERLAY_LOOP_END = 1
 OVERLAY_LATENCY = 2
 OVERLAY_DURING_FETCH = 4
 OVERLAY_PIPELINED = 8
+OVERLAY_FETCHES = 16
 
 HOOK_PIX_RESET_AT_BEAT = 1
 HOOK_PIX_RESET_IN_TRANSFER = 2
@@ -167,12 +168,20 @@ class Script:
 
     # overlay
 
-    def overlay(self, tiles, flags=0):
-        """tiles: list of (x, y, first)."""
+    def overlay(self, tiles, flags=0, fetched=None):
+        """tiles: list of (x, y, first).
+
+        fetched: tiles whose read beats are the whole traffic of the read port from the
+        first request until the port has been idle after the last tile.
+        """
         words = []
         for x, y, first in tiles:
             beats, crc = self.engine.tile(x, y, first)
             words += [x | (y << 8) | (int(first) << 16), crc]
+        if fetched is not None:
+            flags |= OVERLAY_FETCHES
+            count = sum(len(self.engine.overlay.fetched_beats(x, y)) for x, y in fetched)
+            words = [count] + words
         self.op(OP_OVERLAY, len(tiles), flags, *words)
         self.clock_ns = max(self.clock_ns, self.engine.busy_until_ns) + len(tiles) * 256 * m.CORE_NS + 500
 
@@ -313,18 +322,19 @@ def case_track():
     s = Script("track", 4000)
     setup(s, update_shift=2)
 
-    # templates and windows at byte offsets 1, 2 and 3 of a beat
-    templates = [(25, 24), (70, 24), (27, 72)]
+    # templates and windows at byte offsets 1, 3 and 2 of a beat
+    templates = [(25, 24), (27, 72), (70, 24)]
     s.markers(small_markers(templates))
     place(s, templates)
     reference(s, 3)
     s.note(1)
 
     # known displacement, checked to the quarter pixel; the entry of phase 5 is empty.
-    # Window 1 waits while window 0 is scored and window 2 completes, and is scored first.
+    # Window 2 completes in the last row of window 0 and waits while window 0 is scored.
+    # Window 1 completes 48 rows later and is scored after window 2, though its index is lower.
     enable_windows(s, 3)
     s.frame(5, translation(3.25, -5.75))
-    expect_job_order(s, [0, 1, 2], [0] * 8)
+    expect_job_order(s, [0, 2, 1], [0] * 8)
     s.check_frame(5, range(3))
     for k in range(3):
         expect_displacement(s, k, 13, -23)
@@ -451,6 +461,12 @@ def case_warp():
     s.memory()
     s.address_stall(0)
     s.write(m.FRAME_SIZE, (SMALL << 16) | SMALL)
+
+    # a first tile away from the raster successor of the last overlay frame's tile, with the
+    # port idle before it. Only the tile and the two prefetches after it are read.
+    s.note(5)
+    s.overlay([(0, 0, True)])
+    s.overlay([(2, 1, True)], fetched=[(2, 1), (3, 1), (0, 2)])
     s.save()
 
 

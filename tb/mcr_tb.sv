@@ -604,6 +604,8 @@ module mcr_tb;
   int request_y[$];
   bit request_first[$];
 
+  int expect_fetch_beats;
+
   task automatic run_overlay(int count, int flags);
     int      previous_x;
     int      previous_y;
@@ -615,6 +617,11 @@ module mcr_tb;
     mismatches = 0;
     previous_x = -1;
     previous_y = -1;
+
+    // the read port is counted from idle to idle
+    if (flags[OVERLAY_FETCHES]) begin
+      while (memory_idle_cycles < 300) core_step();
+    end
     busy_start = u_memory.busy_cycles;
     bursts_start = u_memory.bursts;
     beats_start = u_memory.beats;
@@ -703,6 +710,13 @@ module mcr_tb;
       count_idle = 0;
       $display("display idle cycles from the third tile on %0d", idle_cycles);
       if (display_stall_percent == 0 && idle_cycles > 0) fail($sformatf("%0d idle display cycles between raster tiles", idle_cycles));
+    end
+    if (flags[OVERLAY_FETCHES]) begin
+      while (memory_idle_cycles < 300) core_step();
+      $display("read beats of the overlay %0d, expected %0d", u_memory.beats - beats_start, expect_fetch_beats);
+      if (u_memory.beats - beats_start != expect_fetch_beats) begin
+        fail($sformatf("overlay read %0d beats, expected %0d", u_memory.beats - beats_start, expect_fetch_beats));
+      end
     end
     if (mismatches > 8) fail($sformatf("%0d tiles of %0d differ from the model", mismatches, count));
     if (flags[OVERLAY_LOOP_END] && mismatches > 0) begin
@@ -793,6 +807,7 @@ module mcr_tb;
         OP_OVERLAY: begin
           int flags;
           flags = next_word();
+          if (flags[OVERLAY_FETCHES]) expect_fetch_beats = next_word();
           run_overlay(count, flags);
         end
         OP_WAIT_PIX: wait_pixels();

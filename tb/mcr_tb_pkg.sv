@@ -28,6 +28,7 @@ package mcr_tb_pkg;
   localparam int OVERLAY_LATENCY    = 1;
   localparam int OVERLAY_DURING_FETCH = 2;
   localparam int OVERLAY_PIPELINED  = 3;
+  localparam int OVERLAY_FETCHES    = 4;
 
   localparam int MARKERS = 16;
 
