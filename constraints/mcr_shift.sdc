@@ -33,6 +33,8 @@ source /opt/signoff/sdc.tcl
 
 # scan chains
 # A chain may start or end in any of the three domains, so the scan ports are timed against each clock.
+# A scan input's hold is then met against the earliest of the three, by hold buffers on its path to the
+# chain's first flop.
 set scan_inputs [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
 set first_clock 1
@@ -45,12 +47,6 @@ foreach clock {core_clk pix_clk lite_clk} {
   set_output_delay {*}$outside -min 0 -add_delay $scan_outputs
   set first_clock 0
 }
-
-# A chain begins in one domain, and the tester launches its scan input for that domain's flops, so the
-# hold check of a scan input against the other domains' clocks times no real path. Setup is kept.
-set_false_path -hold -from [get_clocks {pix_clk lite_clk}] -through $scan_inputs -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks {lite_clk core_clk}] -through $scan_inputs -to [get_clocks pix_clk]
-set_false_path -hold -from [get_clocks {pix_clk core_clk}] -through $scan_inputs -to [get_clocks lite_clk]
 
 # pixel to core crossing
 # Under shift the scan enable selects SI, so the D inputs of the flops that take the pixel FIFO's words,
