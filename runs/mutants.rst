@@ -107,7 +107,8 @@ repository and built by the bench check's own build command with the RTL
 paths of that copy. Its track run, started from the repository root with
 ``obj/bench +verilator+seed+1 +test=track +period_ns=0.714``, fails in the
 middle of the second job, where RESULT_1 already holds its result and
-RESULT_2 still reads zero.
+RESULT_2 still reads zero. The same build passes the track run of the commit
+before, whose windows complete in index order.
 
 Survivor 108
 ============
