@@ -1021,8 +1021,11 @@ reset, that an overlay beat stays unchanged until it is taken, that
 comes within 10 cycles of acceptance, and the workload that raster tiles follow
 one every 256 cycles from the third tile on, with no display cycle left idle.
 The track and size runs read RESULT_k in the middle of each scoring job to
-check the job order, for windows completed in different rows and for two
-windows completed with the same beat. Its runs are regs, track, size,
+check the job order, for windows completed in different rows, for two
+windows completed with the same beat, and for a window that completes after a
+higher-numbered one and must be scored after it. The warp run also counts the
+read beats that follow a first-tile request away from the last tile's
+successor, which must be that tile and its two prefetches alone. Its runs are regs, track, size,
 untracked, warp, warp_steep, resets, reset_min, midframe, scale, overlap and workload. The register collisions are checked exactly only in the unit
 testbench, because the top-level regs run accepts either value of a read
 that meets a write.
