@@ -118,6 +118,24 @@ that passes through it is an estimate. Area is the placed cell and macro area.
      - 0
      - 0
      - 54,052
+   * - final-4
+     - 973a021
+     - ECO in both modes, fill and GDS, extracted (layout scripts of 9484ea1)
+     - +5.0
+     - 0
+     - +9.6 (FF)
+     - 0 (50 edges over the adjusted capacity, free tracks left)
+     - 0
+     - 54,380
+   * - signoff-final-4
+     - 973a021
+     - sign-off on final-4, every check but gate simulation, power and IR
+     - func +8.5 at SS
+     - 0
+     - func +9.3 (FF), shift +7.3 (FF)
+     - 0
+     - 0
+     - 54,380
 
 The records of the placement runs are in ``place_first_rtl.rst``.
 
