@@ -34,7 +34,7 @@ $(BUILD)/synth/mcr.v: $(STAMPS)/synth.inputs
 
 # floorplan: outline, scan flops, SRAM columns, taps, grid
 $(STAMPS)/floorplan.inputs: $(BUILD)/synth/mcr.v FORCE
-	@scripts/stamp.sh $@ $(THREADS) -- $(BUILD)/synth/mcr.v constraints/mcr_func.sdc $(FLOORPLAN_SCRIPTS)
+	@scripts/stamp.sh $@ $(THREADS) -- $(STAMPS)/platform.inputs $(BUILD)/synth/mcr.v constraints/mcr_func.sdc $(FLOORPLAN_SCRIPTS)
 
 $(BUILD)/floorplan/mcr.def: $(STAMPS)/floorplan.inputs
 	@mkdir -p $(@D) $(RESULTS)
