@@ -120,24 +120,25 @@ that passes through it is an estimate. Area is the placed cell and macro area.
      - 54,052
    * - final-4
      - 973a021
-     - ECO in both modes, fill and GDS, extracted (layout scripts of 9484ea1)
+     - ECO in both modes, fill and GDS, extracted (layout scripts of f864016)
      - +5.0
      - 0
      - +9.6 (FF)
      - 0 (50 edges over the adjusted capacity, free tracks left)
      - 0
-     - 54,380
+     - 54,379
    * - signoff-final-4
      - 973a021
      - sign-off on final-4, every check but gate simulation, power and IR
      - func +8.5 at SS
      - 0
-     - func +9.3 (FF), shift +7.3 (FF)
+     - func +9.3 (FF), shift +9.3 (FF)
      - 0
-     - 0
-     - 54,380
+     - 0 (DRC on the layout of 6306d69)
+     - 54,379
 
-The records of the placement runs are in ``place_first_rtl.rst``.
+The records of the placement runs are in ``place_first_rtl.rst``, and sign-off's run on final-4 in
+``signoff_final.rst``.
 
 The routed runs are recorded in ``route_first.rst``, and sign-off's checks on final-3 in
 ``signoff_timing_route3.rst``. From route-1 on, timing is at SS with the built

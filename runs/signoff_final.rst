@@ -48,7 +48,7 @@ Stage figures
      - +20.7 (SS), +9.6 (FF)
      - 0
      - 0 (rule check of the finished layout)
-     - 54,380
+     - 54,379
 
 The stage figures are the flow's own timing at SS and FF in the functional mode, with its extraction.
 
@@ -92,11 +92,11 @@ Worst slack of each mode and corner, from the reports of the slack check:
      - +22.7
    * - func
      - TT
-     - +134.7
+     - +136.2
      - +15.8
    * - func
      - FF
-     - +187.8
+     - +187.6
      - +9.3
    * - shift
      - SS
@@ -109,7 +109,7 @@ Worst slack of each mode and corner, from the reports of the slack check:
    * - shift
      - FF
      - +2,357.3
-     - +7.3
+     - +9.3
 
 The block is one flat level, so there is no flat timing across a hierarchy to join, and the levels check
 has no hardened block to judge.
