@@ -38,7 +38,7 @@ Stage figures
    * - detailed route, before the ECO
      - +5.2
      - 0
-     - +14.9 (SS), +5.3 (FF); shift -32.8 (SS)
+     - +14.9 (SS), +5.3 (FF); shift -173.5 (SS), repaired by the ECO
      - 0, 50 gcell edges over the adjusted capacity with free tracks
      - 0
      -
@@ -55,27 +55,59 @@ The stage figures are the flow's own timing at SS and FF in the functional mode,
 Sign-off
 ========
 
+On the final layout of f864016 (the recording run, which had not reached the constraint audits, the
+clocks check and the record when the session's runs were stopped):
+
 .. code-block:: text
 
    PASS  lock         2 of 2 items passed
    PASS  size         2 of 2 items passed
-   PASS  placement    4 of 4 items passed
    PASS  structure    7 of 7 items passed
+   PASS  placement    4 of 4 items passed
    PASS  grid         7 of 7 items passed
    PASS  macros       7 of 7 items passed
    PASS  crossings    6 of 6 items passed
    PASS  lvs          7 of 7 items passed
+   PASS  equiv        6 of 6 items passed
    PASS  electrical   13 of 13 items passed
    PASS  parasitics   3 of 3 items passed
    PASS  slack        48 of 48 items passed
    PASS  corners      11 of 11 items passed
-   PASS  equiv        6 of 6 items passed
+   PASS  routing      6 of 6 items passed
    PASS  rtl          7 of 7 items passed
            note: not a full proof: 343 of 86045 compare points rest on 20000 random cycles
-   PASS  routing      6 of 6 items passed
    N/A   antenna      the kit has no antenna rules
    N/A   frozen       the configuration freezes nothing
    N/A   rebuilt      no [[rebuilt]] view is listed
+
+On the layout of 6306d69, one ECO earlier:
+
+.. code-block:: text
+
+   PASS  constrained  19 of 19 items passed
+   PASS  clocks       22 of 22 items passed
+   PASS  sdc          22 of 22 items passed
+   PASS  drc          3 of 3 items passed
+           note: the deck ran on 159 of the die's 792 windows; --seed draws others
+           note: 73972 markers lie in 15 rules that stock blocks break too, and are not judged
+   FAIL  exceptions   2 of 3 items passed
+           fail paths: 3 of 19 exceptions match no path in any mode: set_false_path at constraints/mcr_shift.sdc:51, ...
+
+Those three were the scan inputs' hold exceptions against the other domains' clocks, written with
+``-through`` the scan input ports. They were taken out in f864016, and the ECO pads the sixteen scan
+input paths instead. With the constraints of f864016, the early run on the placed DEF of a clean checkout
+gives:
+
+.. code-block:: text
+
+   PASS  exceptions   3 of 3 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  sdc          22 of 22 items passed
+
+Power and IR drop did not end. On the final netlist of 2aad375 the workload ran for 10,394 s without a
+verdict (patience 4 at the time). A run with the short ``scale`` run as the power workload was started
+on the final layout of f864016 and had not ended when the session's runs were stopped, so the figures
+of ``[power]`` in the configuration are unchanged and no power or drop figure exists yet.
 
 Worst slack of each mode and corner, from the reports of the slack check:
 
