@@ -149,3 +149,17 @@ well, so the difference is load and not simulated work.
    PASS  design       14 of 14 items passed, 65 s
    PASS  bench        17 of 17 items passed, 564 s
    PASS  coverage     7 of 7 items passed, 605 s
+
+Mutant check on the new bench
+=============================
+
+Sign-off's lock, design, bench, coverage and mutant checks were run as CI runs them, in a clean checkout
+of commit 22a38ba, with 8 jobs (``make ci-signoff CI_THREADS=8``, 50.6 minutes). All five pass. The
+mutant check caught 29 of 30 over all modules and 19 of 20 in control logic: mutant 100 is caught by the
+warp run's read-beat count, and 9 and 108 survive as the sections above reason.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 3035 s
+           note: survivor 9 (all): rtl/mcr_store_jobs.sv:71
+           note: survivor 108 (control): rtl/mcr_search_store.sv:381
