@@ -27,6 +27,7 @@ $(STAMPS)/platform.done: $(STAMPS)/platform.inputs
 
 include tools/flow.mk
 include tools/route.mk
+include tools/views.mk
 
 synth: $(BUILD)/synth/mcr.v
 floorplan: $(BUILD)/floorplan/mcr.def
