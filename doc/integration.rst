@@ -244,49 +244,55 @@ Scan
 
 The block has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``,
 enabled by ``scan_en``. The chains are stitched in the layout after global
-placement, and the placed DEF of the current flow has the scan flip-flops
-but no chains yet. The RTL ties the scan outputs low. The scan flip-flops have only an inverted output,
+placement, so the placed, routed and final DEFs and netlists contain them,
+while the RTL ties the scan outputs low. The scan flip-flops have only an inverted output,
 so each chain inverts its data.
 
 Hand-off views
 ==============
 
+``make views`` copies and writes the views of the final layout into
+``$BUILD/views``.
+
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Built by
-     - State
-   * - synthesized netlist
-     - ``make synth``
-     - built
-   * - placed DEF and picture
-     - ``make place``, ``make picture``
-     - built
-   * - layer-trimming script and trimmed platform
-     - ``make platform`` (``flow/trim_platform.py``)
-     - built
-   * - SDC, functional and shift modes
-     - ``constraints/mcr_func.sdc``, ``constraints/mcr_shift.sdc``
-     - written by hand, no make target
-   * - final netlist, DEF and database
-     - ``make final`` (``$BUILD/final/mcr.v``, ``mcr.def``, ``mcr.odb``)
-     - built
+     - File
+     - Source
    * - GDS
-     - ``make final`` (``$BUILD/final/mcr.gds``)
-     - built
-   * - SPEF
-     - ``make checks`` (``$BUILD/checks/mcr.spef``), one extraction, which serves SS and FF alike
-     - built
+     - ``mcr.gds``
+     - the final layout, streamed with the trimmed layer set-up
    * - LEF abstract
-     - no target yet
-     - not built
-   * - Liberty timing views
-     - no target yet
-     - not built
+     - ``mcr.lef``
+     - the final database, with every used layer blocked over the die and
+       the VDD and VSS pins on the M7 straps
+   * - Liberty models
+     - ``mcr_slow.lib``, ``mcr_typical.lib``, ``mcr_fast.lib``
+     - the final database with its extracted parasitics and the functional
+       SDC, at SS, TT and FF
+   * - netlist
+     - ``mcr.v``
+     - the final netlist, with scan chains, clock trees and fill
+   * - SPEF
+     - ``mcr.spef``
+     - one extraction, which serves every corner
+   * - SDC
+     - ``mcr_func.sdc``, ``mcr_shift.sdc``
+     - ``constraints/``, the functional and scan shift modes
+
+Each Liberty model is written in a session that has only its own corner
+loaded, because with several corners loaded every model takes the slow
+corner's clock-to-output delays, which hides hold misses at the chip level.
+The models are written from the functional SDC without its
+``set_driving_cell`` line, so that the chip's own drivers are not counted
+twice. They contain the port checks and arcs against the three clocks and
+the clock tree delays of each clock (``core_clk`` about 280 ps at SS). The
+model writer leaves out path exceptions with ``-through`` or ``-to``, of
+which the functional SDC has only the pixel to core clock crossing inside the
+block, so no port arc is affected. The area in the models is the cell area
+(53,420 um²), while the outline in the LEF is the die, 326.592 x 233.280 um.
 
 The SDC files set the port budgets through a procedure that the sign-off
 command installs, so a chip-level copy needs that procedure or the budgets
 written out.
-The LEF abstract and the Liberty views of the routed block are still to come. Each Liberty view is to
-be written in a session that has only its own corner loaded, from an SDC without the driving cells.
