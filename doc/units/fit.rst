@@ -412,5 +412,6 @@ reset that every entry reads zero. The cases are:
 
 All 91 frames and the two resets pass. The bench was seen to fail on a case
 file with one entry bit changed and on RTL that served the second slot of the
-queue first. Not yet covered: a core reset while results are still arriving,
-and the unit inside the top-level testbench.
+queue first. The unit bench does not cover a core reset while results are
+still arriving. The top-level testbench runs the unit inside the block, with
+core resets during a frame and while a window is scored.

@@ -404,10 +404,13 @@ passing after the two faults it found (a settings latch one cycle late and a
 negative buffer origin taken as positive) were fixed. The seeds that found
 them are kept as cases.
 
-Not run on this unit yet: the bench on the synthesized netlist (a first
-build of the flattened netlist under the simulator did not finish within 15
-minutes), mutants and coverage, equivalence, and timing after placement.
-The bench resets the core only once, at one point of one tile.
+The unit bench was not run on a netlist (a first build of the flattened
+netlist under the simulator did not finish within 15 minutes), and mutants,
+coverage, equivalence and timing were not run on the unit alone. They were
+run on the whole block, which contains the unit (``runs/coverage.rst``,
+``runs/mutants.rst``, ``runs/equiv.rst`` and the sign-off records in
+``runs/``). The unit bench resets the core only once, at one point of one
+tile.
 
 Implementation figures
 ----------------------
