@@ -114,7 +114,8 @@ clean:
 	rm -rf $(BUILD)
 
 # continuous integration: sign-off's design, bench, coverage and mutant checks, unit benches, the layout through
-# routing with the own checks but the shift simulation, and the equivalence of the final netlist with the RTL
+# routing with the own checks except the shift simulation, the hand-off views, and the equivalence of the final
+# netlist with the RTL
 CI_OUT ?= build/signoff-ci
 CI_THREADS ?= 12
 CI_CHECKS ?= lock,design,bench,coverage,mutants
@@ -128,7 +129,7 @@ ci-signoff:
 ci-units:
 	tests/unit/run_all.sh
 
-ci-layout: final check-floorplan early check-layers check-grid-tracks check-slvt check-port-skew check-scan-chains
+ci-layout: final check-floorplan early check-layers check-grid-tracks check-slvt check-port-skew check-scan-chains views
 	python3 scripts/check_slack.py $(BUILD)/place/wns.rpt --key place_setup
 	python3 scripts/check_route.py --timing $(BUILD)/final/timing.rpt \
 		--drc $(BUILD)/final/drc.rpt
