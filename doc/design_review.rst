@@ -195,8 +195,10 @@ pass. No top-level run is listed as a known failure.
        took 849 to 952 s on the synthesized netlist and over 2,600 s on
        the final one, 14 to 15 and over 42 times its RTL time, so the
        whole gate simulation needs about 30 processor hours.
-     - open: gate simulation of every run does not fit a working day or
-       CI, and stands in the open items with these figures.
+     - Gate simulation of every run on both netlists passed in the whole
+       sign-off of the f864016 layout, which took 4.6 hours on 13 cores;
+       the final netlist's workload runs took 6,251 to 6,511 s each
+       (runs/signoff_whole.rst). It does not fit CI.
    * - R11
      - With a few bursts outstanding the prefetch cannot keep up. 34 row
        bursts at 140 cycles of latency with 4 outstanding take about 1,190

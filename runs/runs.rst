@@ -137,8 +137,19 @@ that passes through it is an estimate. Area is the placed cell and macro area.
      - 0 (DRC on the layout of 6306d69)
      - 54,379
 
-The records of the placement runs are in ``place_first_rtl.rst``, and sign-off's run on final-4 in
-``signoff_final.rst``.
+   * - signoff-whole-4
+     - 973a021
+     - the whole sign-off on final-4 in one run (``--record``), every check passed, the verdict FAIL only
+       on four stale open items
+     - func +8.5 at SS
+     - 0
+     - +9.3 (FF), both modes
+     - 0
+     - 0 beyond the stock rules
+     - 54,379
+
+The records of the placement runs are in ``place_first_rtl.rst``, sign-off's partial run on final-4 in
+``signoff_final.rst``, and the whole sign-off of final-4 in ``signoff_whole.rst``.
 
 The routed runs are recorded in ``route_first.rst``, and sign-off's checks on final-3 in
 ``signoff_timing_route3.rst``. From route-1 on, timing is at SS with the built
