@@ -87,3 +87,7 @@ load_ff = 10
 [[goal]]
 figure = "bench_loop_ns"
 max = 2000000
+
+[[goal]]
+figure = "die_area_um2"
+max = 76188
