@@ -58,7 +58,11 @@ check-floorplan-case:
 CHECKS := $(BUILD)/checks
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 SIGNOFF_OUT ?= build/signoff
-SIGNOFF_THREADS ?= 4
+SIGNOFF_THREADS ?= 13
+# --release for the release bars, under which nothing may be open
+SIGNOFF_FLAGS ?=
+SIGNOFF ?= signoff
+SIGNOFF_CHECKS ?= checks
 
 .PHONY: check-layers check-grid-tracks check-slvt check-port-skew check-fourstate check-scan-chains check-scan-shift
 checks: check-floorplan check-layers check-grid-tracks check-slvt check-port-skew check-fourstate check-scan-chains check-scan-shift
@@ -91,10 +95,16 @@ check-scan-shift: $(BUILD)/final/mcr.def
 	python3 scripts/scan_shift_sim.py --netlist $(BUILD)/final/mcr.v --order $(BUILD)/orfs/reports/asap7/mcr/base/scan_order.txt \
 		--work $(abspath $(CHECKS))/scan_shift
 
-# every own check runs, then the whole sign-off, and the target fails if either did
-signoff: $(BUILD)/final/mcr.def
-	status=0; $(MAKE) -k checks || status=1; \
-		signoff run signoff/mcr.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) || status=1; \
+# The hand-off views are written first, since the sign-off compares the committed ones with them. Then the own
+# checks run beside the whole sign-off, their output in $(CHECKS)/checks.log, and the target fails if either
+# failed.
+signoff: views
+	@mkdir -p $(CHECKS)
+	@status=0; \
+		( $(MAKE) -k $(SIGNOFF_CHECKS) > $(CHECKS)/checks.log 2>&1 ) & checks=$$!; \
+		$(SIGNOFF) run signoff/mcr.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
+		if wait $$checks; then cat $(CHECKS)/checks.log; echo "own checks: all passed"; \
+		else cat $(CHECKS)/checks.log; echo "own checks: FAILED"; status=1; fi; \
 		exit $$status
 
 picture: $(BUILD)/place/mcr.def

@@ -70,3 +70,13 @@ reason = "a FIFO word is read only after the synchronized write pointer covers i
 scheme = "reset"
 from = ["core_rst_n", "pix_rst_n", "lite_rst_n"]
 reason = "each reset asserts asynchronously and is released through a two-flop synchronizer in every domain that it clears"
+
+# The hand-off views committed in views/, written again by make views from the final layout before each
+# whole run reads them
+[[rebuilt]]
+committed = "views/mcr.lef"
+built = "$build/views/mcr.lef"
+
+[[rebuilt]]
+committed = "views/mcr_*.lib"
+built = "$build/views/mcr_*.lib"
