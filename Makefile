@@ -127,11 +127,22 @@ clean:
 # routing with the own checks except the shift simulation, the hand-off views, and the equivalence of the final
 # netlist with the RTL
 CI_OUT ?= build/signoff-ci
-CI_THREADS ?= 12
+CI_THREADS ?= 9
 CI_CHECKS ?= lock,design,bench,coverage,mutants
+CI_LOG := build/ci-signoff.log
 
+# The sign-off group runs on CI_THREADS beside the layout on THREADS, its output held back until the layout is
+# done so the two logs stay readable. Each part that fails fails the target.
 .PHONY: ci ci-signoff ci-units ci-layout ci-checks
-ci: ci-signoff ci-units ci-layout equiv ci-checks
+ci:
+	@mkdir -p $(dir $(CI_LOG))
+	@status=0; \
+		( $(MAKE) ci-signoff > $(CI_LOG) 2>&1 ) & group=$$!; \
+		$(MAKE) ci-layout equiv || { echo "ci: layout or equivalence FAILED"; status=1; }; \
+		if wait $$group; then cat $(CI_LOG); else cat $(CI_LOG); echo "ci: sign-off group FAILED"; status=1; fi; \
+		$(MAKE) ci-units || { echo "ci: unit benches FAILED"; status=1; }; \
+		$(MAKE) ci-checks || { echo "ci: own check self-tests FAILED"; status=1; }; \
+		exit $$status
 
 ci-signoff:
 	signoff run signoff/mcr.toml --only $(CI_CHECKS) -j $(CI_THREADS) --out $(CI_OUT)
