@@ -68,6 +68,18 @@ expect_failure route_timing "^route: FAIL (route_setup_slow -12.0 ps; route_hold
 expect_failure route_drc "^route: FAIL (route_drc 1 markers" \
   python3 scripts/check_route.py --timing "$cases/route_timing_bad.rpt" --drc "$cases/route_drc_bad.rpt" --pending tests/cases/checks/route_pending_timing
 
+expect_failure pin_order_no_pins "^pin_order: FAIL (.*no pins in the PINS section" \
+  python3 scripts/pin_order.py --def "$cases/pin_order_no_pins.def" --tech-lef "$kit/lef/asap7_tech_1x_201209.lef" \
+  --output "$work/pin_order_no_pins.txt"
+
+expect_failure pin_order_unplaced "^pin_order: FAIL (pin data_out is not placed" \
+  python3 scripts/pin_order.py --def "$cases/pin_order_unplaced.def" --tech-lef "$kit/lef/asap7_tech_1x_201209.lef" \
+  --output "$work/pin_order_unplaced.txt"
+
+expect_failure pin_order_off_edge "^pin_order: FAIL (pin data_out lies on no edge of the die" \
+  python3 scripts/pin_order.py --def "$cases/pin_order_off_edge.def" --tech-lef "$kit/lef/asap7_tech_1x_201209.lef" \
+  --output "$work/pin_order_off_edge.txt"
+
 # the final netlist with one inverter of the register file's read path made a buffer
 build="${BUILD:-build/mcr}"
 rtl_files=(rtl/mcr_pkg.sv $(ls rtl/*.sv | grep -v '^rtl/mcr_pkg.sv$' | LC_ALL=C sort))
