@@ -50,10 +50,24 @@ def trim(text):
 
 
 def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("source", help="installed platform folder")
-    parser.add_argument("target", help="folder of the trimmed copy")
+    parser = argparse.ArgumentParser(
+        description="Copy an installed ASAP7 platform of OpenROAD-flow-scripts and remove M8, M9, V7 and V8, with "
+                    "V9, Pad and every via and via rule that names them, from the copy's technology LEF and from the "
+                    "layout tool's track and RC set-up. Nothing else in the copy is changed.",
+        epilog="example: trim_platform.py $FLOW_HOME/platforms/asap7 /tmp/asap7_m7 "
+               "(then give the flow PLATFORM_DIR=/tmp/asap7_m7)")
+    parser.add_argument("source", help="the installed platform folder, such as $FLOW_HOME/platforms/asap7")
+    parser.add_argument("target", help="folder of the trimmed copy; an existing folder there is replaced")
     arguments = parser.parse_args()
+
+    source = os.path.realpath(arguments.source)
+    target = os.path.realpath(arguments.target)
+    for name in [TECH_LEF] + SETUP_SCRIPTS:
+        if not os.path.isfile(os.path.join(source, name)):
+            sys.exit(f"{arguments.source} is no ASAP7 platform folder: it has no {name}")
+    # the target is removed first, so it must not hold the source or lie inside it
+    if os.path.commonpath([source, target]) in (source, target):
+        sys.exit(f"the target {arguments.target} and the source {arguments.source} overlap")
 
     if os.path.exists(arguments.target):
         shutil.rmtree(arguments.target)
