@@ -56,14 +56,10 @@ $(VIEWS)/mcr_pins.txt: $(BUILD)/final/mcr.def scripts/pin_order.py scripts/check
 	python3 scripts/pin_order.py --def $(BUILD)/final/mcr.def \
 		--tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --output $@
 
-# Each mode's SDC with its port delays written out at one corner, both modes in one laypnr session a corner.
-# The script reads each written SDC back and fails if its slack differs from the source's, and a failed
-# session leaves no SDC behind.
+# Each mode's SDC with its port delays written out at one corner, both modes in one laypnr session a corner
+# (tools/port_sdc.sh). The session reads each written SDC back and fails if its slack differs from the
+# source's, and a failed session leaves no SDC behind.
 $(VIEWS)/mcr_func_%.sdc $(VIEWS)/mcr_shift_%.sdc: $(BUILD)/final/mcr.def $(BUILD)/checks/mcr.spef \
-		constraints/mcr_func.sdc constraints/mcr_shift.sdc tools/write_port_sdc.tcl
-	@mkdir -p $(@D)
-	MCR_PLATFORM=$(PLATFORM_DIR) MCR_ODB=$(ABS_BUILD)/final/mcr.odb MCR_SPEF=$(ABS_BUILD)/checks/mcr.spef \
-		MCR_CORNER=$* MCR_SDC_DIR=$(ROOT)/constraints MCR_MODES="func shift" MCR_OUT=$(abspath $(VIEWS)) \
-		$(LAYPNR) -threads $(THREADS) -exit tools/write_port_sdc.tcl > $(VIEWS)/port_sdc_$*.log 2>&1 \
-		|| (rm -f $(VIEWS)/mcr_func_$*.sdc $(VIEWS)/mcr_shift_$*.sdc; tail -20 $(VIEWS)/port_sdc_$*.log; exit 1)
-	@grep -h "_worst" $(VIEWS)/port_sdc_$*.log
+		constraints/mcr_func.sdc constraints/mcr_shift.sdc tools/write_port_sdc.tcl tools/port_sdc.sh
+	LAYPNR=$(LAYPNR) tools/port_sdc.sh $(PLATFORM_DIR) $(ABS_BUILD)/final/mcr.odb $(ABS_BUILD)/checks/mcr.spef $* \
+		$(ROOT)/constraints $(abspath $(VIEWS)) $(THREADS) func shift

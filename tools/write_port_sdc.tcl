@@ -240,18 +240,26 @@ foreach mode $modes {
   set after [port_sdc::slacks]
   end_trial -undo
 
+  # Outputs may lose slack, because the timer's pessimism removal between the launching register and the
+  # reference pin has no counterpart in a plain delay. Nothing else may change.
   dict for {key value} $before {
     set written [dict get $after $key]
-    set difference [expr {$written - $value}]
-    set verdict ok
-    if {[string match *_outputs $key]} {
-      if {$difference > 0.1} { set verdict "FAIL, more slack than the source" }
-    } elseif {abs($difference) > 0.1} {
-      set verdict FAIL
+    if {$value eq "" || $written eq ""} {
+      set verdict [expr {$value eq $written ? "ok" : "FAIL"}]
+      puts [format "%s %s: %-12s source %10s written %10s %s" $mode $corner $key \
+        [expr {$value eq "" ? "none" : $value}] [expr {$written eq "" ? "none" : $written}] $verdict]
+    } else {
+      set difference [expr {$written - $value}]
+      set verdict ok
+      if {[string match *_outputs $key]} {
+        if {$difference > 0.1} { set verdict "FAIL, more slack than the source" }
+      } elseif {abs($difference) > 0.1} {
+        set verdict FAIL
+      }
+      puts [format "%s %s: %-12s source %10.3f written %10.3f difference %7.3f %s" $mode $corner $key $value \
+        $written $difference $verdict]
     }
     if {$verdict ne "ok"} { set failed 1 }
-    puts [format "%s %s: %-12s source %10.3f written %10.3f difference %7.3f %s" $mode $corner $key $value \
-      $written $difference $verdict]
   }
 }
 if {$failed} { error "a written SDC does not time as its source" }
