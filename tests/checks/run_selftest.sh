@@ -90,6 +90,11 @@ expect_failure equivalence "^equiv: FAIL (not equal to the RTL, difference at s_
   tools/equiv.sh --stages "$build/equiv/stages" "$work/equiv_bad.v" "$work/equiv" "$build/platform/asap7" \
   "${THREADS:-4}" "${rtl_files[@]}"
 
+# port delays of a clock with a source latency, which the written SDC counts a second time
+expect_failure port_sdc "^port_sdc: FAIL (port_sdc_bad fast: max_worst .* difference -50.000 FAIL" \
+  tools/port_sdc.sh "$build/platform/asap7" "$build/final/mcr.odb" "$build/checks/mcr.spef" fast "$cases" \
+  "$work/port_sdc" "${THREADS:-4}" port_sdc_bad
+
 if [ $failures -ne 0 ]; then
   echo "$failures checks passed a bad input or failed for another reason"
   exit 1
