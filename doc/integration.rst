@@ -280,6 +280,39 @@ Hand-off views
    * - SDC
      - ``mcr_func.sdc``, ``mcr_shift.sdc``
      - ``constraints/``, the functional and scan shift modes
+   * - routed database, for the layout tool and for an ECO on the block
+     - ``mcr.odb``
+     - the final layout after routing, fill and the ECO
+   * - DEF, for tools that can't read the database
+     - ``mcr.def``
+     - the final layout, with every cell, wire, pin and strap
+   * - pin order, for the chip's floorplan and supply feed
+     - ``mcr_pins.txt``
+     - ``scripts/pin_order.py`` on the final DEF: every signal pin with its edge, direction, layer, centre
+       and size, counter-clockwise from the south-west corner, and the VDD and VSS straps with their
+       layer, width, pitch, offset from the die's origin and count
+   * - layer-trimming script, to build the seven-metal platform from the installed ASAP7 platform
+     - ``trim_platform.py``
+     - ``flow/trim_platform.py``, run as ``trim_platform.py SOURCE TARGET``
+   * - functional SDC at SS, for a chip without the sign-off command
+     - ``mcr_func_slow.sdc``
+     - ``constraints/mcr_func.sdc`` with each port delay written as a figure that includes the clock
+       tree's arrival at SS
+   * - functional SDC at TT
+     - ``mcr_func_typical.sdc``
+     - the same at TT
+   * - functional SDC at FF
+     - ``mcr_func_fast.sdc``
+     - the same at FF
+   * - scan shift SDC at SS
+     - ``mcr_shift_slow.sdc``
+     - ``constraints/mcr_shift.sdc`` with its port delays written out at SS
+   * - scan shift SDC at TT
+     - ``mcr_shift_typical.sdc``
+     - the same at TT
+   * - scan shift SDC at FF
+     - ``mcr_shift_fast.sdc``
+     - the same at FF
 
 Each Liberty model is written in a session that has only its own corner
 loaded, because with several corners loaded every model takes the slow
