@@ -147,9 +147,19 @@ that passes through it is an estimate. Area is the placed cell and macro area.
      - 0
      - 0 beyond the stock rules
      - 54,379
+   * - views-4
+     - 973a021
+     - hand-off views of final-4 (``make views``), each written-out SDC timed against its source
+     - func +10.2 at SS (project extraction)
+     - 0
+     - +9.5 (FF), both modes
+     - as final-4
+     - as final-4
+     - 54,379
 
 The records of the placement runs are in ``place_first_rtl.rst``, sign-off's partial run on final-4 in
-``signoff_final.rst``, and the whole sign-off of final-4 in ``signoff_whole.rst``.
+``signoff_final.rst``, and the whole sign-off of final-4 in ``signoff_whole.rst``. The hand-off views of
+final-4 are recorded in ``views_handoff.rst``.
 
 The routed runs are recorded in ``route_first.rst``, and sign-off's checks on final-3 in
 ``signoff_timing_route3.rst``. From route-1 on, timing is at SS with the built
