@@ -30,6 +30,19 @@ foreach side {max min} {
     -fields {slew cap fanout net} -digits 2 > $out/${side}_paths.rpt
 }
 
+# endpoints named in MCR_ENDPOINTS, a line each: max or min, a tab and the pin
+if {[info exists ::env(MCR_ENDPOINTS)] && [file exists $::env(MCR_ENDPOINTS)]} {
+  set named [open $::env(MCR_ENDPOINTS)]
+  file delete $out/named_ends.rpt $out/named_paths.rpt
+  while {[gets $named line] >= 0} {
+    lassign [split $line \t] side pin
+    report_checks -to [get_pins $pin] -path_delay $side -format end -digits 2 >> $out/named_ends.rpt
+    report_checks -to [get_pins $pin] -path_delay $side -format full_clock_expanded \
+      -fields {slew cap fanout net} -digits 2 >> $out/named_paths.rpt
+  }
+  close $named
+}
+
 # where the time of the late paths goes
 report_failing_paths -format tsv -bits -slack_max 1000 -max_count 60 -file $out/max_parts.tsv
 
