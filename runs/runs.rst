@@ -156,6 +156,16 @@ that passes through it is an estimate. Area is the placed cell and macro area.
      - as final-4
      - as final-4
      - 54,379
+   * - worst-paths-4
+     - 973a021
+     - static timing of final-4 with extracted wires, the worst paths and the crossings between core_clk
+       and lite_clk (``tools/worst_paths.sh``)
+     - func +10.2 at SS (+8.5 on sign-off's extraction)
+     - 0
+     - +9.5 (FF), both modes (+9.3 on sign-off's extraction)
+     - not measured
+     - not measured
+     - 54,379
 
 The records of the placement runs are in ``place_first_rtl.rst``, sign-off's partial run on final-4 in
 ``signoff_final.rst``, and the whole sign-off of final-4 in ``signoff_whole.rst``. The hand-off views of
@@ -164,3 +174,6 @@ final-4 are recorded in ``views_handoff.rst``.
 The routed runs are recorded in ``route_first.rst``, and sign-off's checks on final-3 in
 ``signoff_timing_route3.rst``. From route-1 on, timing is at SS with the built
 clock tree and extracted wires, and hold is the worse of SS and FF.
+
+The worst paths of final-4 and the pin skew between ``core_clk`` and ``lite_clk`` that it tolerates are
+recorded in ``worst_paths.rst``.
