@@ -28,27 +28,31 @@ with a width of 1.4 times its height. Its edges lie on a 2.16 um step in height 
 steps the one nearest to both targets is taken (``flow/outline.py``). The die adds a 2.16 um margin on
 every side for the pins.
 
-.. list-table:: Outline from the synthesis of RTL revision 78bc018
+.. list-table:: Outline from the synthesis of the frozen RTL (973a021), ``make floorplan`` with the flow of f864016
    :header-rows: 1
 
    * - Quantity
      - Value
    * - standard cells
-     - 111,796 cells, 16,970 um²
+     - 112,976 cells, 17,122 um²
    * - macros
      - 45 x 702.24 um² = 31,601 um²
    * - core
-     - 321.408 x 228.96 um = 73,590 um²
+     - 322.272 x 228.96 um = 73,787 um²
    * - utilization at the floorplan
-     - 66.00%
+     - 66.03%
    * - width over height
-     - 1.404
+     - 1.408
    * - die
-     - 325.728 x 233.28 um
+     - 326.592 x 233.28 um = 76,187 um²
+
+The figures are those of ``outline.json`` in the build's floorplan folder. The synthesis report counts
+113,021 cells, which include the 45 macros. The whole sign-off (``runs/signoff_whole.rst``) measures the
+same core and die on the final layout.
 
 The synthesis is half again the area that the plan foresaw (about 11,000 um²), and the outline grew
-with it. The design holds about 27,500 flops, and each flop whose Q is read needs an inverter because
-the scan-ready flop has only QN.
+with it. The design holds 27,515 flops (``make synth`` at 973a021), and each flop whose Q is read needs
+an inverter because the scan-ready flop has only QN.
 
 Macro columns
 =============
@@ -80,7 +84,8 @@ holds the group's logic, and the backs of neighbouring groups touch. From west t
      - tile buffers 0 and 1, four banks each, across the warp channel, flush with the east core edge
      - MY, R0
 
-The south band, 60.96 um tall, holds the correlation array as a row along the block, the normalizer,
+The south band, 60.096 um tall below the lowest macros in the final layout, holds the correlation array
+as a row along the block, the normalizer,
 the fit unit and the phase table. The columns are placed by ``flow/macros.tcl``, which finds the SRAMs by
 their master and groups them by the unit that instantiates them.
 
@@ -89,12 +94,13 @@ Channel widths
 
 Every channel keeps a row piece of at least 14 um between the keep-outs of its two columns, because the
 kit's taps do not reach shorter rows: 14 + 2 x 1.08 = 16.16 um, and 15.08 um for the west strip. The
-width that is left, 321.408 - 11 x 16.72 - 112.04 = 25.45 um, is shared by the logic that each channel
+width that is left, 322.272 - 11 x 16.72 - 112.04 = 26.31 um, is shared by the logic that each channel
 holds. The weights count the SRAMs that face the channel, each with about 140 wrapper flops and one hold
 buffer on each of its 74 input pins (about 75 um² at SS), and the unit's datapath: pre-filter 1.2, each
 window pair 1.0, templates 0.6, warp 1.4 (the interpolation and the address step) and the strip the rest.
+Each share is taken from a total weight of 7.2 and rounded down to the 0.432 um step.
 
-.. list-table:: Channel widths at the current outline
+.. list-table:: Channel widths of the final layout of f864016, between the macro edges in its DEF
    :header-rows: 1
 
    * - Channel
@@ -102,11 +108,11 @@ window pair 1.0, templates 0.6, warp 1.4 (the interpolation and the address step
    * - west strip
      - 19.79
    * - pre-filter
-     - 20.05
+     - 20.48
    * - window pairs
      - 19.62 each
    * - templates
-     - 17.89
+     - 18.32
    * - warp
      - 20.91
 
@@ -125,7 +131,7 @@ there. Taps stand every 24 um in each row.
 Pins
 ====
 
-.. list-table:: Pin edges
+.. list-table:: Pin edges, counted in the DEF of the final layout of f864016
    :header-rows: 1
 
    * - Edge
@@ -160,49 +166,59 @@ outline the M5 straps continue at the same pitch and drop onto its M4 supply pin
 and M7 are given a cut pitch of 0.34 by 0.08 um, because the default array puts the V6 cuts 34 nm apart
 where the deck wants 45.
 
-.. list-table:: Grid against the track budgets
+.. list-table:: Grid against the track budgets, measured by ``make check-grid-tracks`` on the final layout of f864016
    :header-rows: 1
 
    * - Layer
      - Width (um)
      - Pitch of a VDD and VSS pair (um)
      - Tracks blocked
-     - Share
+     - Share, estimate
+     - Share, measured
      - Budget
    * - M7 (pins)
      - 0.544
      - 17.28
      - 20 of 270
      - 7.4%
+     - 7.07%
      - 25%
    * - M6
      - 0.288
      - 8.64
      - 12 of 135
      - 8.9%
+     - 8.23%
      - 15%
    * - M5
      - 0.120
      - 4.32
      - 8 of 90
      - 8.9%
+     - 8.82%
      - 15%
    * - M3, M4
      - via landings only
      -
      -
      - under 1%
+     - M3 0.17%, M4 0.00%
      - 15%
 
-A strap blocks the tracks whose wires would come within the layer's spacing of it: its width plus two
-spacings and one wire width, over the track pitch (M5 0.048 um, M6 and M7 0.064 um).
+In the estimate a strap blocks the tracks whose wires would come within the layer's spacing of it: its
+width plus two spacings and one wire width, over the track pitch (M5 0.048 um, M6 and M7 0.064 um). The
+check counts each strap's width and spacing over the tracks of the core (Own checks, Grid tracks), so its
+shares are a little lower (``runs/final_checks.rst``).
 
 The static drop follows from the pitches. Taking 0.33 A of logic current over 50,000 um² (6.6 uA/um²)
 at 0.7 V, the worst M6 segment between two M7 straps carries 1 mA over 17.28 um and drops 2.8 mV, an M5
 segment between two M6 straps 1.0 mV, and the rails between M5 straps 0.1 mV, about 4 mV or 0.6% with the
-vias. The SRAMs draw 2.1 mA each over their own area, less than the logic. The limit is 3% on each rail,
-so the grid leaves room for a power twice the estimate. This is an estimate. Sign-off's ir check, fed at
-the M7 pins with the workload's activity, measures it on the routed block.
+vias. The SRAMs draw 2.1 mA each over their own area, less than the logic. This is an estimate. Sign-off's
+ir check measured the static drop on the final layout of f864016, fed at the 19 VDD and 18 VSS pin shapes
+on M7 with the workload's activity at TT (286.1 mW), at 1.23% (8.62 mV) on VDD and 1.53% (10.7 mV) on VSS
+(``runs/signoff_whole.rst``), two to two and a half times the estimate. The limit is 3% on each rail,
+so the grid leaves room for about twice the measured power. The SRAMs enter that run at the
+specification's 1.5 mW each, so the measured drop is an estimate too.
 
 The M7 strap pitch of 17.28 um, VDD first at 4.32 um from the core's west edge, is the pitch published
 with the pin order.
@@ -277,9 +293,11 @@ slack of the four scenes again at its end.
 
 Before the repair the stage sizes up every buffer above the leaves of a clock tree that the tree builder
 left as a BUFx2 or BUFx3, to BUFx12f, legalizes the placement and routes the nets that this moved again.
-Behind the routed wires such a buffer makes its branch late, and on the routed block one of them put the
-AXI read port's registers 36.5 ps after the mean arrival of ``core_clk`` at SS, against the 30 ps that
-the port registers are allowed. With twelve buffers sized up they lie within 15.0 ps.
+Behind the routed wires such a buffer makes its branch late, and on a routed block of the same RTL built
+before this step existed, one of them put the AXI read port's registers 36.5 ps after the mean arrival of
+``core_clk`` at SS, against the 30 ps that the port registers are allowed. In the final layout of f864016
+the stage sized up twelve buffers, and the worst port register lies 15.0 ps from its clock's mean at SS
+and 12.8 ps at FF (``make check-port-skew``, ``runs/final_checks.rst``).
 
 Before the repair after the clock tree, ``flow/port_buffers.tcl`` puts a buffer on every signal input
 that still reaches a gate or a flop directly, such as the scan inputs, which are joined only when the
