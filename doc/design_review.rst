@@ -16,9 +16,11 @@ affected.
 Each row names the unit bench that covers it (``tests/unit/NAME``) and the
 runs of the top-level testbench that cover it (``+test=NAME``, listed in
 ``design.json``). The unit bench states are those of revision fde790d, on
-which every unit bench script passes. The store bench and the twelve
-top-level runs were run on revision 2b51872, with ``LANES`` at 16, and all
-pass. No top-level run is listed as a known failure.
+which every unit bench script passes. The store bench was run on revision
+2b51872. The twelve top-level runs pass on the frozen RTL (973a021) with
+``LANES`` at 16, on the RTL and on the synthesized and final netlists, in the
+whole sign-off (``runs/signoff_whole.rst``). No top-level run is listed as a
+known failure.
 
 .. list-table::
    :header-rows: 1
@@ -187,14 +189,14 @@ pass. No top-level run is listed as a known failure.
        are ordered first, and the sign-off patience is set from the
        measurements.
      - none
-     - workload: 3.8 million core cycles, 95 s on the RTL on one thread.
-       The twelve runs take 447 s together with three running at a time
-       (workload 110 s, midframe 24 s, scale 18 s, overlap 26 s), and
-       ``design.json`` gives the bench 450 s.
-       On the netlists of e1e1588 (runs/bench_netlist.rst) the track run
-       took 849 to 952 s on the synthesized netlist and over 2,600 s on
-       the final one, 14 to 15 and over 42 times its RTL time, so the
-       whole gate simulation needs about 30 processor hours.
+     - workload: 3.8 million core cycles. In the whole sign-off of the
+       frozen RTL (``runs/signoff_whole.rst``) the twelve runs took 520 s of
+       one core together (workload 115 s, midframe 26 s, scale 23 s,
+       overlap 35 s), and ``design.json`` gives the bench 600 s.
+       In the same run the track run took 1,134 to 1,248 s on the
+       synthesized netlist and 3,848 to 4,345 s on the final one, 15 to 16
+       and 49 to 56 times its 78 s on the RTL, and the whole gate
+       simulation took about 37 processor hours.
      - Gate simulation of every run on both netlists passed in the whole
        sign-off of the f864016 layout, which took 4.6 hours on 13 cores;
        the final netlist's workload runs took 6,251 to 6,511 s each
@@ -210,8 +212,8 @@ pass. No top-level run is listed as a known failure.
      - warp: memory at 140 cycles of latency, at most 32 bursts outstanding
        asserted, 256.0 cycles a tile in the rate cases.
      - workload at 140 cycles: 256 fetch cycles and 33 bursts a tile,
-       ``loop_ns`` 1,027,620 at L = 16. The L = 48 loop is derived in the
-       specification (Loop time).
+       ``loop_ns`` 1,027,620 at L = 16, in the whole sign-off of the frozen
+       RTL. The L = 48 loop is derived in the specification (Loop time).
      - passes
    * - R12
      - The cell estimate did not support the claim that L = 16 takes about a
@@ -222,8 +224,8 @@ pass. No top-level run is listed as a known failure.
      - Estimates corrected. The first full synthesis set L = 16.
      - none. The correlation chapter gives 25,612, 39,114 and 50,727 cells
        for the array at L = 16, 32 and 48.
-     - none. The runs record 111,796 cells for the block at revision
-       78bc018.
+     - none. The block's synthesis at the frozen RTL (973a021) has 112,976
+       cells and 27,515 registers (``runs/signoff_whole.rst``).
      - done, L = 16
    * - S1
      - The tile read window of four rows by eight pixels starts on a

@@ -1073,6 +1073,8 @@ at least 90%. On commit a7d0b18 the command::
 gave the figures below. The bench runs took 490 s in all on a shared machine,
 against 397 s for the runs of commit eb0324c in an earlier run of the same
 bench check. They simulate 17.7 million core cycles, 11% more than before.
+The whole sign-off of the frozen RTL (973a021, ``runs/signoff_whole.rst``)
+gave the same figures, with the bench runs at 520 s of one core in all.
 
 .. list-table::
    :header-rows: 1
@@ -1084,6 +1086,9 @@ bench check. They simulate 17.7 million core cycles, 11% more than before.
      - 98.80% (2,543 of 2,574)
      - 97.94% (1,141 of 1,165)
    * - a7d0b18
+     - 99.73% (2,549 of 2,556)
+     - 99.31% (1,150 of 1,158)
+   * - 973a021
      - 99.73% (2,549 of 2,556)
      - 99.31% (1,150 of 1,158)
 
@@ -1109,7 +1114,7 @@ input can reach.
      - the zero arm of ``narrow_index``
      - Its only caller passes a select inside the narrow registers' range.
 
-Eight points are not reached and not excluded:
+Eight points are not reached and not excluded, the same on a7d0b18 and 973a021:
 
 .. list-table::
    :header-rows: 1

@@ -12,7 +12,9 @@ chip.
 
 The block is implemented flat in ASAP7 on a seven-metal stack (M1 to M7) at
 1.40 GHz. It holds 45 single-port 256 x 64 SRAM macros (fakeram_256x64) and
-about 80,000 standard cells. Its ports, registers and the outcome of
+112,976 standard cells at synthesis (``runs/signoff_whole.rst``) and 151,862
+in the final layout with its clock trees, hold buffers and port buffers
+(``runs/final_checks.rst``). Its ports, registers and the outcome of
 colliding requests are given in the interface description. This document
 gives the function, the arithmetic and the implementation plan from which the
 RTL, the reference model and the testbench are written.
@@ -236,15 +238,16 @@ instead, the loop is one line time (2,048 cycles, 1.46 us) longer.
 
 The top-level testbench's workload run (``+test=workload``) streams a 1024 x
 1024 frame whose eight windows end 56 and 8 rows above the last row, so four
-jobs start before the last line. On the RTL of revision fde790d at the block's
-L = 16 it prints ``loop_ns`` 1,027,620 (1.028 ms), against 1.029 ms from the
-same derivation for its windows. The same run at L = 48, built from a copy of
-the top level with the parameter changed, prints no loop figure. Its first job
-ends before the frame does, the search store's end report (``fe_complete``)
-then leaves that window out, and the fit uses seven of the eight points, so
-the overlay differs from the model. The search store chapter counts a window
-whose job was offered as complete, so the fault is in the RTL, and it also
-affects L = 16 whenever a window is scored before its frame ends.
+jobs start before the last line. On the frozen RTL (973a021) at the block's
+L = 16 it prints ``loop_ns`` 1,027,620 (1.028 ms) in the whole sign-off
+(``runs/signoff_whole.rst``), against 1.029 ms from the same derivation for
+its windows. The same run at L = 48, built from a copy of the top level with
+the parameter changed, was last made on revision fde790d and printed no loop
+figure. Its first job ended before the frame did, the search store's end
+report (``fe_complete``) then left that window out, and the fit used seven of
+the eight points, so the overlay differed from the model. That fault of the
+RTL was fixed in revision 698a395, and the L = 48 run has not been made on
+the frozen RTL.
 
 Frame interval for tracking
 ===========================
@@ -267,13 +270,16 @@ of a 1024 x 1024 frame then takes 262,144 cycles (187 us) after its first
 tile.
 The rate was measured at 256.0 cycles a tile, with no idle display cycle, by
 the warp unit bench (``tests/unit/warp/run.sh``, cases identity_row and the
-rotations up to 10 degrees). It holds while a tile's region needs at most 54
-rows of three beats or 40 rows of four beats, because its fill must end
-within the 256 cycles of the tile before. A larger region, a tile requested
+rotations up to 10 degrees), and at 256 cycles a tile over the 1,024 tiles of
+the workload run in the whole sign-off. It holds while a tile's region needs
+at most 54 rows of three beats or 40 rows of four beats, because its fill
+must end within the 256 cycles of the tile before. A larger region, a tile requested
 out of raster order, a stalled display or a slower memory lowers the rate.
 Derived from the tile region, a tile near the identity reads 33 or 34
 bursts of three 16-byte beats, about 1.6 KB, so the read port carries about
-6.3 bytes a cycle (about 9 GB/s) at this rate.
+6.3 bytes a cycle (about 9 GB/s) at this rate. The workload run in the whole
+sign-off read 34,671 bursts for its 1,024 tiles, 33.9 a tile, and at least
+101 beats (about 1.6 KB) a tile.
 
 .. include:: units/pixel_input.rst
 .. include:: units/prefilter.rst
