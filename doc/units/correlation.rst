@@ -286,7 +286,8 @@ Size and timing
 
 Synthesis of ``mcr_corr_array`` alone at SS with LVT cells, registers kept as
 written, a 714 ps clock with 20 ps of uncertainty and 150 ps of input and
-output delay on its ports gives the figures below. Slack is the synthesis
+output delay on its ports gives the figures below (revision 04f80b2, whose
+array RTL is unchanged in the frozen RTL). Slack is the synthesis
 estimate of the placed design, with the buffers of high fan-out nets built.
 
 .. list-table::
@@ -318,6 +319,9 @@ picoseconds at any period, so the small slack does not measure the stages:
 the same RTL at L = 48 meets 600 ps in the estimate with 53,115 cells, 5% more.
 Before layout buffering the netlist's worst path runs from the ``rst`` input
 to the read address registers, because the reset net is not yet buffered.
+The block's synthesis of the frozen RTL (973a021, ``make synth``) holds the
+same 5,296 registers in the array at L = 16. Its flat netlist does not divide
+the other cells by unit.
 
 Verification
 ------------

@@ -331,12 +331,14 @@ hold multiplexer on each of about 3,500 flip-flops. The table's gates also
 open during reset, when zeros are written.
 
 A fit takes about 1,050 cycles after its last input for a translation and at
-most about 4,400 cycles for eight points, measured in the unit testbench. That
+most about 4,400 cycles for eight points, measured in the unit testbench at
+revision 3113440, whose unit RTL is unchanged in the frozen RTL. That
 is 3 µs, against more than 36,000 cycles for one correlation job at any L.
 
 Synthesis of the unit alone at SS (0.63 V, 100 °C) with LVT cells and a
 714 ps clock, 20 ps of uncertainty and 100 ps of output delay gives 14,463
-cells, of which 4,259 are flip-flops and 59 clock gates. With the inputs at
+cells, of which 4,259 are flip-flops and 59 clock gates (revision 3113440,
+whose unit RTL is unchanged in the frozen RTL). With the inputs at
 100 ps and ``rst`` at 60 ps, as from the reset synchronizer's flip-flop, no
 path has negative slack (worst slack +11 ps). With ``rst`` also at 100 ps,
 the paths from ``rst`` into the sequencer's program counter miss by up to
@@ -360,6 +362,9 @@ follows.
      - 458
    * - ``mcr_fit`` (result stores, bookkeeping, point selection)
      - 1,903
+
+In the block's synthesis of the frozen RTL (973a021, ``make synth``) the unit
+has 4,257 flip-flops and 59 clock gates.
 
 Verification
 ------------

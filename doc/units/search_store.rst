@@ -349,14 +349,17 @@ Size
 ----
 
 Synthesis of the unit alone at the SS corner with LVT cells and a 714 ps
-clock gives 32,126 cells including the 29 macros, 7,410 of them registers.
-The macro banks take 15,657 of them (428 cells for a bank with one writer and
+clock gives 32,126 cells including the 29 macros, 7,410 of them registers
+(revision a38115d, before the wrapper clock gates and the scored bits of the
+end report). The macro banks take 15,657 of them (428 cells for a bank with one writer and
 723 for one with two), because each memory wrapper holds 140 registers with
 load enables. The rest is the capture pipeline, the per-writer byte
 selection, the template sums, the context slots and the read path. The
 synthesis estimate of the layout meets the clock with no margin. Its longest
 paths are the row compare into the last-word flags and the high fan-out of
-the hold select in a shared bank, whose buffers are left to placement.
+the hold select in a shared bank, whose buffers are left to placement. In the
+block's synthesis of the frozen RTL (973a021, ``make synth``) the unit has
+7,402 registers and 87 clock gates.
 
 Model and verification
 ----------------------

@@ -417,7 +417,10 @@ Implementation figures
 
 Synthesis of ``mcr_warp`` alone at SS with LVT cells and the project's
 register settings gives 23,183 cells, among them 4,513 registers and 24
-clock gates (three in each macro wrapper). It meets 714 ps in the synthesis
+clock gates (three in each macro wrapper), at revision 78bc018, whose unit
+RTL is unchanged in the frozen RTL. The block's
+synthesis of the frozen RTL (973a021, ``make synth``) has the same 4,513
+registers and 24 clock gates in the unit. It meets 714 ps in the synthesis
 estimate with 4 ps to spare. The horizontal interpolation, from the
 neighbourhood registers through the two 8 x 8 products, is within a few
 picoseconds of the period.
