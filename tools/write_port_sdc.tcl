@@ -1,7 +1,5 @@
 # laypnr -exit tools/write_port_sdc.tcl with MCR_PLATFORM, MCR_ODB, MCR_SPEF, MCR_CORNER, MCR_SDC_DIR, MCR_MODES
 # and MCR_OUT set
-# Writes MCR_OUT/mcr_<mode>_<corner>.sdc for each mode, then reads it back and compares its slack with that of
-# the source SDC.
 set platform $::env(MCR_PLATFORM)
 set corner $::env(MCR_CORNER)
 set suffix [dict get {slow SS typical TT fast FF} $corner]
@@ -16,8 +14,9 @@ set ::clock_tree_built 1
 namespace eval port_sdc {
   variable calls {}
   variable current 0
-  variable helper_used {}
-  variable helper_sourced {}
+  variable mean_calls {}
+  variable procedure_source {}
+  variable own {}
 
   # top-level commands of a Tcl file, with their comments and blank lines
   proc commands {path} {
@@ -37,10 +36,11 @@ namespace eval port_sdc {
     return $found
   }
 
-  # the global variable that holds exactly these objects, so the written SDC can name it
+  # the SDC's variable that holds exactly these objects, so the written SDC can name it
   proc holder {objects} {
+    variable own
     foreach name [lsort [info vars ::*]] {
-      if {[array exists $name] || [string match ::port_sdc* $name]} continue
+      if {$name in $own || [array exists $name]} continue
       if {[set $name] eq $objects && [regexp {^::\w+$} $name]} { return [string range $name 2 end] }
     }
     return ""
@@ -88,6 +88,14 @@ namespace eval port_sdc {
     return [list [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
   }
 
+  # SDC variables go after each reading, so that none is taken for one of the next SDC
+  proc forget {} {
+    variable own
+    foreach name [info vars ::*] {
+      if {$name ni $own} { unset $name }
+    }
+  }
+
   proc slacks {} {
     set found {}
     foreach side {max min} {
@@ -106,24 +114,27 @@ namespace eval port_sdc {
   }
 }
 
-set modes $::env(MCR_MODES)
-set failed 0
-foreach mode $modes {
+proc port_sdc::write {mode corner suffix} {
+  variable calls
+  variable current
+  variable mean_calls
+  variable procedure_source
   set source_sdc [file join $::env(MCR_SDC_DIR) mcr_$mode.sdc]
   set target_sdc [file join $::env(MCR_OUT) mcr_${mode}_$corner.sdc]
 
-  # source SDC with the helper
+  # source SDC with the sign-off procedure
   begin_trial
   read_sdc $source_sdc
-  set before [port_sdc::slacks]
+  set before [slacks]
   end_trial -undo
+  forget
 
-  # the same SDC again, command by command, with its port delays taken down
+  # the same SDC again, command by command, with its port delays recorded
   begin_trial
-  set port_sdc::calls {}
-  set port_sdc::helper_used {}
-  set port_sdc::helper_sourced {}
-  set commands [port_sdc::commands $source_sdc]
+  set calls {}
+  set mean_calls {}
+  set procedure_source {}
+  set commands [commands $source_sdc]
   rename ::set_input_delay ::port_sdc::set_input_delay
   rename ::set_output_delay ::port_sdc::set_output_delay
   proc ::set_input_delay {args} {
@@ -136,13 +147,13 @@ foreach mode $modes {
   }
   set index 0
   foreach text $commands {
-    set port_sdc::current [incr index]
+    set current [incr index]
     uplevel #0 $text
     if {[regexp {^\s*source\s} $text] && [info commands ::at_mean_arrival] ne ""} {
-      lappend port_sdc::helper_sourced $port_sdc::current
+      lappend procedure_source $index
       rename ::at_mean_arrival ::port_sdc::at_mean_arrival
       proc ::at_mean_arrival {args} {
-        lappend port_sdc::helper_used $port_sdc::current
+        lappend port_sdc::mean_calls $port_sdc::current
         uplevel 1 [list ::port_sdc::at_mean_arrival {*}$args]
       }
     }
@@ -164,17 +175,17 @@ foreach mode $modes {
   set noted {}
   foreach text $commands {
     incr index
-    if {$index in $port_sdc::helper_sourced} {
+    if {$index in $procedure_source} {
       lappend lines "# The port delays below include the clock latency to a register near the mean arrival at the\n"
       lappend lines "# $corner corner ($suffix), so the clocks are propagated.\n"
       lappend lines "set_propagated_clock \[all_clocks\]\n"
       continue
     }
     set made {}
-    foreach call $port_sdc::calls {
+    foreach call $calls {
       if {[dict get $call command] == $index} { lappend made $call }
     }
-    if {![llength $made] && $index ni $port_sdc::helper_used} {
+    if {![llength $made] && $index ni $mean_calls} {
       lappend lines $text
       continue
     }
@@ -197,7 +208,7 @@ foreach mode $modes {
       set early 0.0
       set late 0.0
       if {$pin ne ""} {
-        lassign [port_sdc::arrival $clock $pin] early late
+        lassign [arrival $clock $pin] early late
         if {[list $clock $pin] ni $noted} {
           lappend noted [list $clock $pin]
           set name [get_full_name $pin]
@@ -219,6 +230,7 @@ foreach mode $modes {
     }
   }
   end_trial -undo
+  forget
 
   # variables that no written line uses any more
   set text [join $lines ""]
@@ -237,9 +249,11 @@ foreach mode $modes {
   # the written SDC alone
   begin_trial
   read_sdc $target_sdc
-  set after [port_sdc::slacks]
+  set after [slacks]
   end_trial -undo
+  forget
 
+  set failed 0
   # Outputs may lose slack, because the timer's pessimism removal between the launching register and the
   # reference pin has no counterpart in a plain delay. Nothing else may change.
   dict for {key value} $before {
@@ -261,5 +275,12 @@ foreach mode $modes {
     }
     if {$verdict ne "ok"} { set failed 1 }
   }
+  return $failed
+}
+
+set failed 0
+set port_sdc::own [concat [info vars ::*] ::failed ::mode]
+foreach mode $::env(MCR_MODES) {
+  if {[port_sdc::write $mode $corner $suffix]} { set failed 1 }
 }
 if {$failed} { error "a written SDC does not time as its source" }
