@@ -76,6 +76,10 @@ expect_failure pin_order_unplaced "^pin_order: FAIL (pin data_out is not placed"
   python3 scripts/pin_order.py --def "$cases/pin_order_unplaced.def" --tech-lef "$kit/lef/asap7_tech_1x_201209.lef" \
   --output "$work/pin_order_unplaced.txt"
 
+expect_failure pin_order_no_shape "^pin_order: FAIL (pin data_out has no shape" \
+  python3 scripts/pin_order.py --def "$cases/pin_order_no_shape.def" --tech-lef "$kit/lef/asap7_tech_1x_201209.lef" \
+  --output "$work/pin_order_no_shape.txt"
+
 expect_failure pin_order_off_edge "^pin_order: FAIL (pin data_out lies on no edge of the die" \
   python3 scripts/pin_order.py --def "$cases/pin_order_off_edge.def" --tech-lef "$kit/lef/asap7_tech_1x_201209.lef" \
   --output "$work/pin_order_off_edge.txt"
