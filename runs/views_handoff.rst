@@ -9,7 +9,11 @@ without rebuilding the layout::
 
 It took 3 min 4 s. The LEF abstract and the three Liberty models were not made again, and
 ``cmp`` found each equal to its copy in ``views/``. The SDCs with written-out port delays took about a
-minute a corner.
+minute a corner. The same command with the scripts of a3b0be1 wrote the same SDCs.
+
+The whole target was also run from a clean clone of b1892bf into an empty views folder, with the final
+layout and its SPEF linked in and ``THREADS=1``. It took 6 min 38 s and made the abstract and the models
+again, equal to ``views/``, and every other file equal to those above.
 
 Port delays
 ===========
@@ -111,8 +115,8 @@ give them. The supply pins are vertical M7 straps over the core height (2.151 to
 Checks seen to fail
 ===================
 
-The pin order stops on a DEF without pins, on an unplaced pin and on a pin that lies on no edge
-(``tests/cases/checks/pin_order_*.def``). The SDC comparison fails by 50 ps at FF on an SDC whose core
+The pin order stops on a DEF without pins, on an unplaced pin, on a pin without a shape and on a pin
+that lies on no edge (``tests/cases/checks/pin_order_*.def``). The SDC comparison fails by 50 ps at FF on an SDC whose core
 clock has a source latency of 50 ps (``tests/cases/checks/mcr_port_sdc_bad.sdc``), which the written
 delay counts twice.
 
