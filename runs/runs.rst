@@ -156,6 +156,16 @@ that passes through it is an estimate. Area is the placed cell and macro area.
      - as final-4
      - as final-4
      - 54,379
+   * - added-cells-4
+     - 973a021
+     - cells that final-4 adds to the synthesized netlist, by class, with the hold ends of both modes at
+       FF and SS
+     - not measured
+     - not measured
+     - +9.5 (FF), both modes
+     - as final-4
+     - as final-4
+     - 54,379
    * - worst-paths-4
      - 973a021
      - static timing of final-4 with extracted wires, the worst paths and the crossings between core_clk
@@ -177,3 +187,5 @@ clock tree and extracted wires, and hold is the worse of SS and FF.
 
 The worst paths of final-4 and the pin skew between ``core_clk`` and ``lite_clk`` that it tolerates are
 recorded in ``worst_paths.rst``.
+
+The cells that the layout of final-4 adds to the synthesized netlist are counted in ``added_cells.rst``.

@@ -1,0 +1,380 @@
+==================================
+Cells added by the layout, final-4
+==================================
+
+The final layout of f864016 (RTL of 973a021) holds 151,907 cells where synthesis gave 113,021, so the
+layout adds 38,886 cells (34%). They were counted on the final netlist against the synthesized one,
+with the scripts of 604e282, on the layout files as built, without rebuilding anything::
+
+  tools/hold_ends.sh build/mcr build/added
+  python3 scripts/added_cells.py --links build/added/links.tsv --picture runs/added_cells_hold.png
+
+The first command times every scan input, flop data input and SRAM input of the final database with
+the extracted parasitics of ``build/mcr/checks/mcr.spef``, in both modes at FF and SS, one session at a
+time on one thread (about 5 minutes). It also times the database that the clock tree stage left
+(``build/mcr/cts/mcr.odb``) as that stage's repair timed it: functional constraints with ``scan_en``
+free and wires estimated from the placement. The second reads the synthesized and final netlists, the
+final DEF, the DEFs of the clock tree, global route, detailed route and ECO stages, the LVT FF Liberty
+files of the trimmed platform for pin directions, and the timer's figures (23 s).
+
+How the cells were classed
+==========================
+
+A cell is added when its instance name is in the final netlist and not in the synthesized one, and
+removed in the opposite case. The class comes from the name that the flow gives a new cell, checked
+against its connections:
+
+- Hold buffers are the cells named ``hold<n>``. Each chain of them is followed forward through buffers
+  and inverters to the first pins that are not buffer inputs. A chain that ends on logic is followed
+  through that logic to the register and SRAM pins that it feeds, and is marked "through logic". The
+  unit of a chain is the first level of the hierarchy of the ends that it serves.
+- Clock tree cells are the ``clkbuf_*`` cells of the tree builder and the 45 ``sram_clock_buffer_*``
+  cells of ``flow/cts_sram.tcl``. The clock of each is found by tracing its input back through buffers
+  and clock gates to a port.
+- The ``scan_en`` tree is every added buffer or inverter that ``scan_en`` reaches through buffers and
+  inverters alone. All 1,107 of them carry setup repair names (``rebuffer<n>``).
+- Port buffers are ``input<n>`` and ``output<n>`` from the port buffering at placement,
+  ``port_buffer<n>`` from ``flow/port_buffers.tcl`` and ``scan_out_<n>_buffer`` from
+  ``flow/scan_stitch.tcl``.
+- Setup repair cells are the other ``rebuffer<n>`` buffers and inverters, and ``remap<n>`` is logic
+  that setup repair rebuilt. Electrical repair cells are named ``load_slew<n>``.
+- Tie cells are the TIEHI and TIELO cells, named after the load that each serves. Lockup latches are
+  the ``scan_lockup_*`` latches.
+
+No added cell fell outside these classes.
+
+Counts
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Cells
+   * - hold buffers, ending at SRAM inputs
+     - 9,612
+   * - hold buffers, ending at scan inputs (SI)
+     - 9,572
+   * - hold buffers, ending at flop D inputs
+     - 2,006
+   * - hold buffers, ending at flop D inputs through logic
+     - 4,846
+   * - hold buffers, ending at output ports
+     - 23
+   * - hold buffers whose chain serves ends of two classes
+     - 359
+   * - setup repair buffers and inverters
+     - 9,151
+   * - logic rebuilt by setup repair
+     - 5,394
+   * - ``scan_en`` tree
+     - 1,107
+   * - clock tree, ``core_clk`` (915 from the tree builder, 45 SRAM clock buffers)
+     - 960
+   * - clock tree, ``pix_clk``
+     - 167
+   * - clock tree, ``lite_clk``
+     - 64
+   * - port buffers, inputs (268 ``input``, 273 ``port_buffer``)
+     - 541
+   * - port buffers, outputs
+     - 107
+   * - port buffers, scan outputs
+     - 16
+   * - electrical repair (slew)
+     - 73
+   * - tie cells
+     - 126
+   * - scan lockup latches
+     - 9
+   * - **added**
+     - **44,133**
+   * - synthesized logic no longer in the layout (rebuilt or absorbed by the repairs)
+     - -3,250
+   * - synthesized buffers and inverters no longer in the layout
+     - -1,995
+   * - synthesized tie cells no longer in the layout
+     - -2
+   * - **difference, 151,907 less 113,021**
+     - **38,886**
+
+The hold buffers are 26,418 cells, 68% of the difference: 14,841 BUFx2, 11,527 BUFx4 and 50 BUFx3.
+
+Fill and taps are physical cells only. The final DEF holds 311,168 components: 148,413 fill and decap
+cells, 10,848 taps and the 151,907 cells above. The flow's final report counts 311,168 cells, and its
+151,907 leaves out fill, decap and taps, as the final netlist does. They are left out here too.
+
+The stage that added each hold buffer is the first of the stage DEFs that holds it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Ends that failed hold when the repair began
+     - SRAM input
+     - SI
+     - D
+     - D through logic
+     - Other
+     - All
+   * - clock tree
+     - 6,104
+     - 8,715
+     - 4,562
+     - 1,502
+     - 4,534
+     - 254
+     - 19,567
+   * - global route
+     - 67
+     - 637
+     - 2,500
+     - 389
+     - 312
+     - 96
+     - 3,934
+   * - ECO
+     - 28
+     - 260
+     - 2,510
+     - 115
+     - 0
+     - 32
+     - 2,917
+
+The ends that failed are those of the stage's own log. The clock tree stage inserted 19,602, of which
+35 went again in later repairs.
+
+Where the hold buffers sit
+==========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit of the ends served
+     - SRAM input
+     - SI
+     - D
+     - D through logic
+     - Other
+     - All
+   * - ``u_search_store``
+     - 6,456
+     - 2,070
+     - 874
+     - 1,745
+     - 236
+     - 11,381
+   * - ``u_fit``
+     - 0
+     - 3,274
+     - 140
+     - 388
+     - 4
+     - 3,806
+   * - ``u_warp``
+     - 1,370
+     - 1,109
+     - 547
+     - 528
+     - 28
+     - 3,582
+   * - ``u_prefilter``
+     - 1,786
+     - 728
+     - 88
+     - 126
+     - 39
+     - 2,767
+   * - ends in several units
+     - 0
+     - 0
+     - 0
+     - 1,974
+     - 43
+     - 2,017
+   * - ``u_pixel_input``
+     - 0
+     - 1,459
+     - 136
+     - 7
+     - 0
+     - 1,602
+   * - ``u_corr_array``
+     - 0
+     - 881
+     - 136
+     - 1
+     - 9
+     - 1,027
+   * - ``u_regs``
+     - 0
+     - 48
+     - 85
+     - 77
+     - 0
+     - 210
+   * - output ports
+     - 0
+     - 0
+     - 0
+     - 0
+     - 23
+     - 23
+   * - ``u_events``
+     - 0
+     - 3
+     - 0
+     - 0
+     - 0
+     - 3
+
+``added_cells_hold.png`` shows each hold buffer at its place, north up, 2 pixels a micron: red for SRAM
+inputs, blue for scan inputs, green for D inputs, orange for D inputs through logic and grey for
+the rest, with the macros in light grey. The SRAM chains stand in the channels at the macros' pin
+edges, and the scan chains spread over the south band and the west strip.
+
+SRAM inputs
+===========
+
+The SRAM's Liberty view (``fakeram_256x64.lib``, one file for every corner) asks 0.050 ns of hold, rise
+and fall, at every slew, on ``we_in``, ``ce_in``, ``addr_in`` and ``wd_in``. The 45 macros have 3,330
+such pins (74 each). 2,917 of them have hold buffers, 9,782 in all, 3.35 a buffered pin and up to 11.
+The plan kept room for about one a pin (3,300).
+
+At FF, in the functional mode, the SRAM clock pin comes a median of 10.2 ps after the clock of the
+wrapper register that drives the pin, after pessimism removal (-24.5 to +28.4 ps from 5% to 95% of the
+3,330 pins). The chain on a
+buffered pin gives 61.1 ps (30.9 to 89.6 ps, wires included), 19.4 ps a buffer. Without its chain a pin
+would miss by a median of 33.7 ps (53.2 to 10.3 ps), so every buffered pin needs a chain at FF. With it,
+hold is met by 28.4 ps (18.5 to 43.6 ps), where sign-off needs 0 with the 8 ps uncertainty of the SDC
+already counted. At SS 1,934 of the 2,917 pins need their chains. At the delay that its own chain gives
+a buffer, each pin needs 6,640 buffers in the worst scene, so 3,142 of the 9,782 (32%) are beyond what
+the library and the constraints ask.
+
+Scan links
+==========
+
+The LVT SDFHx1 view at FF (``asap7sc7p5t_SEQ_LVT_FF_nldm_220123.lib``, first table entries) gives
+clock to QN 28.79 ps rising and 26.79 ps falling. SI holds -3.08 ps rising and +3.86 ps falling
+(-4.22 and +2.06 ps under the condition D and SE). With the SDC's 8 ps hold uncertainty and its 0.95
+early derate on the clock to QN delay, a link between neighbouring flops misses only where the capture
+clock comes more than 13.6 ps (falling data) to 22.4 ps (rising data) after the launch clock. The
+count below uses 20 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scan links, shift mode at FF, extracted wires
+     - Links
+     - Hold buffers
+   * - all links
+     - 27,503
+     - 9,813
+   * - links with hold buffers
+     - 6,835
+     - 9,813
+   * - of these, from a scan input port or a lockup latch
+     - 16 and 7
+     - 155 and 61
+   * - capture later than launch by more than 20 ps, after pessimism removal
+     - 689
+     - 2,062
+   * - the same, by more than 14 ps
+     - 2,295
+     - 4,745
+   * - would pass without the chain in every mode and corner
+     - 5,758
+     - 6,764
+
+Capture minus launch after pessimism removal over the 6,819 buffered links launched by a register, in
+10 ps bins, and the hold slack of all 6,835 buffered links::
+
+  capture minus launch: 0 to 10: 2542, 10 to 20: 3588, 20 to 30: 640, 30 to 40: 42, over 100: 7
+  hold slack now (5 ps bins from 10): 50 1202 2695 1869 529 205 107 107 41 12, 18 above 70 ps
+
+So most buffered links do not need a buffer. The buffered links have 16.4 to 37.9 ps of hold slack at FF
+from 5% to 95% (median 24.2). At the chain's own delay a buffer, the worst scene needs 1,235 of the
+9,813 buffers on scan links, so 8,578 (87%) are beyond what sign-off asks.
+
+Every buffered link but one joins flops on two different leaf nets of the clock tree, while 16,888 of the
+20,668 links without buffers join flops of one leaf net, whose clock skew is near 0. The stitching orders
+a chain by place (``flow/scan_stitch.tcl``), across the leaf clusters, and that gives the 6 to 23 ps of
+skew of the buffered links. That skew alone does not call for the buffers.
+
+The cause is in the repairs, not in the library:
+
+- At the end of the clock tree stage, timed as its repair timed it, the same links already had 8.0 to
+  23.5 ps of hold slack at FF (median 13.0 ps) against the stage's margin of 3 ps, and 5,216 of the
+  6,819 would have passed without the chain that the stage gave them. At SS they had 26.2 to 65.1 ps,
+  so FF set the chains. The stage placed 74% of all hold buffers, on estimated wires.
+- The repairs buffer ends that already meet their margin. Global routing found 67 ends that failed
+  hold and added 3,934 buffers, 2,500 of them on scan links. The ECO found 28 and added 2,917, 2,510 of
+  them on scan links. The repair keeps slack in hand at ends that meet the margin unless told not to,
+  and the flow does not tell it (``tools/cts_repair.tcl``, the global route stage of the stock flow, and
+  ``tools/eco.tcl``).
+- The flow asks hold margins that sign-off does not: ``HOLD_SLACK_MARGIN = 3`` in
+  ``flow/config_route.mk`` (the clock tree and global route repairs) and ``-hold_margin 5`` in
+  ``tools/eco.tcl``. Sign-off asks for hold slack of 0 or more with the SDC's 8 ps uncertainty
+  (``signoff/mcr.limits.toml``, ``uncertainty_ns = [0.008, 0.020]`` on every clock). The margins are
+  3 and 5 ps, which is small beside the 16 to 38 ps that the links have now.
+- The lockup latches cost 61 buffers on 7 links into ``u_fit``. In shift those links have about 2.5 ns
+  of slack. The functional mode also times the SI pins, because the SDFH view's hold check on SI has an
+  unconditional arc, and there the latch opens on the falling edge of ``lite_clk``, which coincides with a
+  rising edge of ``core_clk``. Without their chains these links would miss by 79 to 92 ps in the
+  functional mode at FF, a check with no function behind it while ``scan_en`` is 0.
+
+The 16 links from the scan input ports carry 155 buffers, which their input delay of 0 from the clock
+mean does need (they would miss by 22 to 120 ps in shift at FF without).
+
+This is a fault of the flow. By the estimate below, 5,758 scan links carry 6,764 hold buffers that no
+mode or corner of sign-off needs, and at the chains' own delay a buffer about 8,578 of the 9,813 buffers
+on scan links and 3,142 of the 9,782 on SRAM inputs are beyond the need.
+
+Flop D inputs
+=============
+
+Of the 6,852 buffers that end at D inputs, 4,054 sit on chains from the register file's ``cfg_*``
+outputs (``lite_clk``) through the core's logic to ``core_clk`` flops. The ``lite_clk`` tree is built
+apart from the ``core_clk`` tree, with a latency of 159 to 163 ps against 308 to 329 ps at SS by the tree
+builder. Measured at FF with extracted wires, a ``lite_clk`` launch comes 96.0 to 102.9 ps before the
+``core_clk`` capture (157.7 ps median at SS), so these paths do need about 100 ps of delay each with the
+trees as built. Of the 661 D inputs that a chain reaches directly, 205 are ``lite_clk`` to ``core_clk``,
+and 149 would pass without their chain in every scene (219 buffers). The chains that end through logic
+were not timed one by one.
+
+Other classes
+=============
+
+The setup repairs of placement, the clock tree stage and global routing inserted 2,386, 3,608 and 1,868
+buffers and removed 3,554, 2,365 and 1,425, and rebuilt 1,643 and 1,808 cones of logic. What stands in the
+final layout is 9,151 setup repair buffers and inverters and 5,394 rebuilt gates, against 3,250 gates and
+1,995 buffers and inverters of the synthesized netlist that went. Among the setup repair buffers are
+384 HB1xp67 and 609 inverters of the xp sizes, which the flow's list of cells not to use names
+(``*xp*_ASAP7*`` in ``tools/flow.mk``). The same list keeps the delay cells HB2xp67 to HB4xp67 out of
+hold repair. HB4xp67 gives 28.6 ps at FF for the area of a BUFx4, which gives 15.5 ps (first table
+entries), so each hold chain could be about half as long.
+
+The ``scan_en`` tree (1,107 buffers and inverters) drives 27,503 SE pins of the scan flops and 211 of the
+clock gates. Synthesis leaves ``scan_en`` on the clock gates alone, and the tree is built by the repairs
+once the flops are swapped. The clock trees (1,191) are as the tree builder and ``flow/cts_sram.tcl``
+made them. Of the 308 signal inputs, 120 have two port buffers in series, a ``port_buffer`` ahead of
+the ``input`` buffer of placement. 41 have no port buffer: 11 are unread, 21 reach a hold buffer first
+and 9 a setup repair buffer.
+
+What was not checked
+====================
+
+- The count of buffers beyond the need is an estimate. It takes each chain's own delay a buffer, and
+  assumes that the wire stays and the pin loads do not change when a chain is shortened. It used the
+  project's extraction (``build/mcr/checks/mcr.spef``), not sign-off's own. No buffer was removed and
+  no layout was timed without them.
+- How the repair sizes the slack that it keeps in hand at ends that meet the margin was not measured,
+  nor how much of the clock tree stage's slack came from the setup repair that followed its hold repair.
+  The database before the stage's hold repair was not kept.
+- The 4,846 buffers on chains that end through logic, and the 359 on chains that serve two classes,
+  were classed by the ends that they reach but not timed one by one.
+- Why the repair used HB1xp67 and xp inverters despite the list, and whether hold repair would take the
+  HB cells if the list allowed them, were not checked.
+- The cause of the 120 doubled input buffers was not traced.
+- The SRAM figures rest on the macro's typical view, so they are estimates.
