@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# tools/worst_paths.sh [BUILD] [OUT] [SIGNOFF]: worst paths of the final layout, one laypnr session at a time on
-# one thread; with the folder of a sign-off run, its worst endpoints are also reported in full
+# tools/worst_paths.sh [BUILD] [OUT] [SIGNOFF]: worst paths of the final layout and a placement trial, one
+# laypnr session at a time on one thread; with the folder of a sign-off run, its worst endpoints are also
+# reported in full
 set -eu
 root="$(cd "$(dirname "$0")/.." && pwd)"
 cd "$root"
@@ -48,3 +49,15 @@ for session in func:slow func:fast shift:fast; do
   fi
   grep -h "worst slack" "$MCR_OUT/session.log" | sed "s/^/$session /"
 done
+
+# placement trial for the worst setup path, on the project's extraction only
+if [ -z "${WORST_PATHS_SPEF:-}" ]; then
+  export MCR_OUT=$out/trial
+  mkdir -p "$MCR_OUT"
+  if ! laypnr -threads 1 -no_splash -exit tools/trial_interp_region.tcl > "$MCR_OUT/session.log" 2>&1; then
+    tail -20 "$MCR_OUT/session.log"
+    echo "worst_paths: trial failed" >&2
+    exit 1
+  fi
+  grep -hE "^(before|after):" "$MCR_OUT/session.log" | sed "s/^/trial /"
+fi
