@@ -4,17 +4,17 @@ Worst paths and clock skew of final-4
 
 The worst setup and hold paths of the final layout (final-4, RTL 973a021, layout scripts of f864016) were
 taken from the whole sign-off run of ``signoff_whole.rst`` and timed again in the layout tool, one corner a
-session on one thread, with the scripts of commit e554300::
+session on one thread, with the scripts of commit aa93b72::
 
   tools/worst_paths.sh build/mcr build/worst_paths build/snap3/signoff-whole
 
 The inputs are the routed database ``build/mcr/final/mcr.odb``, its extracted parasitics
 ``build/mcr/checks/mcr.spef``, the LVT Liberty of the trimmed platform at SS or FF with the SRAM's
 ``fakeram_256x64.lib``, and ``constraints/mcr_func.sdc`` or ``constraints/mcr_shift.sdc`` with
-propagated clocks. The three sessions (func at SS, func at FF, shift at FF) took 72 s in all. The sign-off
-run gives the ranking of the endpoints, and its sign-off folder the ten setup and five hold endpoints that
-the script reports in full, because sign-off's own reports hold full paths for only five endpoints of
-each path group.
+propagated clocks. The three timing sessions (func at SS, func at FF, shift at FF) and the placement
+trial took 152 s in all. The sign-off run gives the ranking of the endpoints, and from its folder the
+script takes the ten setup and five hold endpoints that it reports in full, because sign-off's own reports
+hold full paths for only five endpoints of each path group.
 
 Sign-off extracts the layout itself, with its own via resistances. The same script was also run on that
 extraction (``WORST_PATHS_SPEF=build/snap3/signoff-whole/parasitics/SS.spef``, which is also its FF
@@ -26,7 +26,7 @@ file)::
 With sign-off's extraction the session reproduces sign-off's slacks to within 0.2 ps on every endpoint
 below (worst setup +8.54 ps against +8.50 ps, worst hold +9.35 ps against +9.32 ps). With the project's
 extraction the worst setup path reads +10.18 ps, 1.7 ps above sign-off, and the other endpoints lie within
-3 ps of it. The SRAM has a typical view only, so every figure of a path through a macro is an estimate.
+3 ps of sign-off's slacks. The SRAM has a typical view only, so every figure of a path through a macro is an estimate.
 None of the paths in the tables below passes through a macro.
 
 Setup, func at SS
@@ -35,9 +35,8 @@ Setup, func at SS
 Every one of the ten worst setup endpoints lies in the warp engine and is a register-to-register path of
 ``core_clk``. None of them is an SRAM access, a wire across a channel between macro columns or the
 correlation array's broadcast tree. Logic depth dominates every one, at 477 to 521 ps of the 714 ps
-period, and the six paths of the vertical interpolation and the tile control also lose about 34 ps to
-clock skew, because their launching register hangs on a deeper branch of the tree than the capturing
-one.
+period. Eight of them also lose about 34 ps to clock skew, and the other two 19 and 26 ps, because their
+launching register hangs on a deeper branch of the tree than the capturing one.
 
 .. list-table::
    :header-rows: 1
@@ -121,9 +120,9 @@ one.
      - logic depth, 21 cells (506 ps), 33.8 ps of skew
 
 Endpoints and start points are named below the unit's hierarchy prefix, and are a register's D pin and
-clock pin. Cell counts,
-logic time, skew and distances are those of the session on the project's extraction, in which the logic
-time excludes the launching register's clock-to-output (60 to 66 ps), buffers and wire.
+clock pin. Cell counts, logic time, skew and distances are those of the session on the project's
+extraction, in which the logic time excludes the launching register's clock-to-output (60 to 66 ps),
+buffers and wire.
 
 The ``out_data`` endpoints are the output registers of the vertical interpolation in ``mcr_warp_interp``,
 ``(256 top + (bottom - top) fv + 2048) >> 12``, which the RTL writes as two 12 x 8 products of ``bottom``
@@ -212,18 +211,49 @@ and 78 ps from ``[7]``, which sits in the channel at (290, 77).
 The next change is a placement region in the warp channel, about x = 290 to 310 um and y = 75 to 90 um,
 for the registers of the horizontal and vertical steps (``u_warp.u_interp.top``, ``bottom``,
 ``fraction_v_h`` and ``out_data``), so that the vertical step's operands start beside its logic and on the
-leaves of its output registers. The registers can move freely, because the paths into ``fraction_v_h`` have
-at least 461 ps of setup and 74 ps of hold slack at SS. The region removes the 27 um first wire and most of
-the 33.8 ps skew, which together are worth an estimated 40 to 50 ps at this endpoint (not run). The RTL,
-the 20 ps uncertainty and the 5% OCV stay as they are.
+leaves of its output registers. The registers can move freely, because the paths into the 32
+``fraction_v_h`` registers have at least 396 ps of setup and 55 ps of hold slack at SS. The RTL, the 20 ps
+uncertainty and the 5% OCV stay as they are.
 
-That lifts the block's worst setup slack only to that of the tile control paths, about +17 ps, which carry
-the same 34 ps of skew from ``last_tile`` on ``clkbuf_leaf_375``. A tighter bound on the tree's skew, or the
-same region for ``last_tile``, ``tag`` and ``queue_*``, is the step after. A pipeline cut in the
-vertical step would leave ample margin, but it takes the last spare cycle of the buffered-tile latency (9
-of 10 cycles now) and changes the frozen RTL. A trial synthesis of ``mcr_warp_interp`` alone with the
-vertical step written as one 13 x 8 signed product of ``bottom - top`` was 4.6 ps slower than the RTL as
-written (-31.8 against -27.2 ps in the unit's own estimate), so that rewrite is not proposed.
+The gain was measured by a trial in memory (``tools/trial_interp_region.tcl``, the last session of
+``tools/worst_paths.sh``). It moves ``fraction_v_h[3]`` and ``[4]`` beside the first cells of the vertical
+step, at (296.8, 80.5) and (298.5, 81.8), and onto ``clkbuf_leaf_248``, then reroutes the changed nets and
+extracts the whole layout again, before and after the move. That extraction reads the worst path 5.2 ps
+lower than the SPEF does, so both sides of the comparison use it.
+
+.. list-table:: Placement trial, func at SS (ps)
+   :header-rows: 1
+
+   * - Path
+     - Before
+     - After
+   * - ``fraction_v_h[3]`` to ``out_data[4]``
+     - +4.99
+     - +42.01
+   * - worst path to ``out_data[4]`` (after the move from ``bottom[1]``)
+     - +4.99
+     - +14.73
+   * - ``last_tile[2]`` to ``tag[9]``, the block's worst after the move
+     - +9.10
+     - +9.14
+   * - worst hold (the moved register's scan link to ``u_corr_array.u_normalizer.s9_var_mantissa[5]``)
+     - +20.74
+     - +11.51
+
+Moving the two registers gains 37 ps on their own paths. The block's worst setup slack rises only by
+4.2 ps, to that of the tile control paths, which carry the same 34 ps of skew from ``last_tile`` on
+``clkbuf_leaf_375``. On sign-off's figures the block would move from +8.5 ps to about +17 ps. The region
+must therefore take ``top`` and ``bottom`` as well, whose paths into ``out_data`` follow at +14.7 ps,
+and the same treatment, or a tighter bound on the tree's skew, is the step after for ``last_tile``,
+``tag`` and ``queue_*``. In the trial the moved registers kept their scan links to the normalizer flops
+27 um away, whose hold fell to +11.5 ps at SS. The flow stitches the chains by placement, so a rebuild
+with the region orders them again, and hold at FF was not timed in the trial.
+
+A pipeline cut in the vertical step would leave ample margin, but it takes the last spare cycle of the
+buffered-tile latency (9 of 10 cycles now) and changes the frozen RTL. A trial synthesis of
+``mcr_warp_interp`` alone with the vertical step written as one 13 x 8 signed product of ``bottom - top``
+was 4.6 ps slower than the RTL as written (-31.8 against -27.2 ps in the unit's own estimate), so that
+rewrite is not proposed.
 
 Skew between core_clk and lite_clk
 ==================================
@@ -275,33 +305,50 @@ into the first core flop of the next segment (SI pins).
 
 The skew that keeps every crossing slack non-negative is the smaller of two slacks in each direction.
 
-.. list-table:: Largest pin skew of lite_clk against core_clk (ps)
+.. list-table:: Largest pin skew of lite_clk against core_clk (ps), project's extraction, with sign-off's in brackets
    :header-rows: 1
 
    * - Direction
-     - SS
-     - FF
-     - Both corners
+     - Corner
+     - Largest skew
      - Limiting path
    * - lite_clk late
+     - SS
      - 73.1 (89.4)
+     - lite to core setup, ``u_regs.reg_phase_index[1]`` to ``u_fit.u_phase_table.reg_entry[87]``; with
+       sign-off's extraction ``u_regs.cfg_height[0]`` to ``u_prefilter.in_last_row[9]``
+   * - lite_clk late
+     - FF
      - 120.4 (126.7)
-     - 73 (89)
-     - lite to core setup at SS, ``u_regs.reg_phase_index[1]`` to ``u_fit.u_phase_table.reg_entry[87]``
+     - core to lite hold, ``u_fit.u_phase_table.reg_entry[103]`` to ``u_regs.read_data[15]``
    * - lite_clk early
+     - SS
      - 84.8 (77.0)
+     - lite to core hold, ``u_regs.cfg_det_threshold[2]`` to ``u_fit.u_solver.operand_a[2]``, with core to
+       lite setup 1.3 (8.0) ps behind
+   * - lite_clk early
+     - FF
      - 27.1 (19.7)
+     - lite to core hold, ``u_regs.cfg_resp_scale_x[1]`` to ``u_fit.u_solver.operand_b[1]``
+   * - lite_clk late
+     - both
+     - 73 (89)
+     - the SS limit
+   * - lite_clk early
+     - both
      - 27 (19)
-     - lite to core hold at FF, ``u_regs.cfg_resp_scale_x[1]`` to ``u_fit.u_solver.operand_b[1]``
+     - the FF limit
 
 The figures count the functional paths (D pins). The scan lockup paths carry no data while the scan
 enable is 0 in func. Counted too, they would lower only the early figure at SS, to 82.9 (74.6) ps, and not
-the figure over both corners. The reset synchronizer's recovery and removal checks have more than 190 ps. Across both extractions the block tolerates ``lite_clk`` up to 73 ps late and up to
-19 ps early at its pin. The early limit is tight because the register file's ``lite_clk`` tree reaches its
-flops in about 77 ps at FF while the solver's operand registers sit behind a clock gate at about 178 ps,
-and the path from ``cfg_resp_scale_x`` has five cells. The
-two extractions differ by up to 16 ps on the lite to core paths. With sign-off's extraction the capture
-clock of ``reg_entry[87]`` arrives 13.3 ps later and its data 5.9 ps earlier.
+the figure over both corners. The reset synchronizer's recovery and removal checks have more than 190 ps.
+
+Across both extractions the block tolerates ``lite_clk`` up to 73 ps late and up to 19 ps early at its
+pin. The early limit is tight because the register file's ``lite_clk`` tree reaches its flops in about
+77 ps at FF while the solver's operand registers sit behind a clock gate at about 178 ps, and the path
+from ``cfg_resp_scale_x`` has five cells. The two extractions differ by up to 16 ps on the lite to core
+paths. With sign-off's extraction the capture clock of ``reg_entry[87]`` arrives 13.3 ps later and its
+data 5.9 ps earlier.
 
 The register port's paths are counted apart. Its inputs and outputs have their 0.72 ns delays against
 ``lite_clk`` itself, at the mean arrival of its registers, and no path runs from an ``s_axil_*`` input to a
@@ -314,10 +361,11 @@ Not checked
 ===========
 
 - TT was not timed here, nor shift at SS, whose hold endpoints sign-off gives equal to func at SS.
-- The placement region was not tried, so its gain is an estimate from the parts of the path.
+- The placement region itself was not built. The trial moved two registers in memory, timed func at SS
+  only, and left the scan links as they were.
 - Sign-off reads a copy of the sequential Liberty without the ``when`` condition on the clock gates'
-  falling arc. The sessions here read the platform's files as they are, which leaves the 0.2 ps residue
-  against sign-off.
+  falling arc. The sessions here read the platform's files as they are, which may account for the
+  residue of up to 0.2 ps against sign-off.
 - The skew figures take one fixed offset between the pins. Jitter between the two clocks beyond the
   uncertainty already in the constraints, and a skew that differs between edges, were not studied.
 - The trial synthesis of the vertical step was a unit run in a build folder, not part of the script, and
