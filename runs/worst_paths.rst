@@ -264,11 +264,12 @@ crossing path one for one. If ``lite_clk`` arrives later than ``core_clk`` by d,
 core to lite paths and the setup slack of lite to core paths fall by d, and the other two rise by d. If it
 arrives earlier, the reverse holds.
 
-Every internal crossing was reported in both directions at SS and FF, up to 200 endpoints a path group.
-Core to lite paths end only at the register file's read data (``u_regs.read_data``, the core's status read
-through the register port) and at the core reset's synchronizer in the lite domain. Lite to core paths are
-the ``cfg_*`` settings and the phase-table read index into the core, and the scan chains' lockup latches
-into the first core flop of the next segment (SI pins).
+Every internal crossing was reported in both directions at SS and FF, the worst 200 endpoints of each
+path group. Core to lite paths reach 34 endpoints, the register file's read data (``u_regs.read_data``,
+the core's status read through the register port) and the core reset's synchronizer in the lite domain.
+Lite to core paths reach 1,376 endpoints from the register file's settings (``cfg_*`` and
+``roadmap_*_stored``), its phase-table read index, its command pulses (``capture_lite``, ``clear_lite``)
+and, on SI pins, the scan chains' lockup latches.
 
 .. list-table:: Worst slack of each crossing check (ps), project's extraction, with sign-off's in brackets
    :header-rows: 1
