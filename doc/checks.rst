@@ -96,7 +96,8 @@ Commands
 ``check-fourstate``, ``check-scan-chains`` and ``check-scan-shift``), so that ``make -k checks`` reports
 them all. The port skew check reads a SPEF of the final layout that the build writes for it. ``make
 signoff`` builds the block if needed, runs every own check, then the whole sign-off, and fails if either
-failed. CI runs all of them but the shift simulation, which takes about 40 minutes of one core.
+failed. CI runs all of them but the shift simulation, which took 29 minutes of one core on the final
+netlist (``runs/final_checks.rst``).
 
 By hand, from the repository root, with ``PLATFORM`` the trimmed platform copy of the build and ``BUILD``
 the build folder::
@@ -145,37 +146,43 @@ expects each to fail with its verdict. It needs no make.
 Results
 =======
 
-The checks were run on the outputs that existed when they were written: placed DEFs of RTL revisions
-a98e6c1 and 78bc018, and the RTL of revision 7898664 with its synthesized netlist. No clock tree,
-routing, SPEF or GDS existed, so the port register skew was measured with placement parasitics and no
-tree, and the GDS half of the layer check was run on no layout of this block.
+The checks below ran on the final layout of f864016 (RTL of 973a021), with the files of ``make final``
+and the SPEF that the build writes for the port skew check (``runs/final_checks.rst``).
 
-.. list-table:: Results
+.. list-table:: Results on the final layout of f864016
    :header-rows: 1
 
    * - Check
      - Input
      - Result
    * - layers
-     - placed DEF of 78bc018
-     - pass, nothing on M8, M9, V7 or V8 in 28 track statements, 13 vias, 452 pins, 2 special nets and
-       128,505 nets
+     - final GDS and DEF
+     - pass, nothing on M8, M9, V7 or V8 in 169 GDS cells, 26 track statements, 13 vias, 452 pins, 2
+       special nets, 159,377 nets and 6 blockages
    * - grid tracks
-     - placed DEF of 78bc018
-     - pass, M3 0.17%, M4 0.00%, M5 8.96%, M6 8.24%, M7 7.09%
+     - final DEF
+     - pass, M3 0.17%, M4 0.00%, M5 8.82%, M6 8.23%, M7 7.07%
    * - SLVT share
-     - placed DEF of 78bc018, netlist of 7898664
-     - pass, no SLVT cell among 120,827 placed and 111,841 synthesized instances
+     - final netlist
+     - pass, no SLVT cell among 151,907 instances (151,862 LVT cells and 45 macros)
    * - port register skew
-     - placed DEF of a98e6c1, SS and FF, placement parasitics
-     - fail, because ``core_clk`` has no tree yet and reaches its 29,730 registers in 12.1 to 39.3 ns at
-       SS. ``lite_clk`` and ``pix_clk`` show no skew on their single nets.
+     - final DEF and its SPEF, SS and FF
+     - pass, worst port register 15.0 ps from its clock's mean at SS and 12.8 ps at FF, both on
+       ``core_clk``. The ``core_clk`` tree reaches its 25,675 registers in 203.9 to 292.8 ps at SS.
    * - reset, four-state
-     - RTL of 7898664
-     - pass, every control output known for 400 cycles
+     - RTL of 973a021
+     - pass, every control output known for 400 cycles after the resets
    * - reset, four-state
-     - netlist of 7898664, kit cell models
-     - pass, every control output known for 400 cycles
-   * - reset, four-state
-     - netlist of a98e6c1, kit cell models
-     - fail, ``m_ovl_tlast`` unknown in all 400 cycles, because that RTL loaded the register without reset
+     - final netlist, kit cell models
+     - pass, every control output known for 400 cycles after the resets
+   * - scan chains
+     - final netlist
+     - pass, 16 chains of 1,718 or 1,719 flops, 27,503 flops, 9 lockup latches
+   * - scan shift
+     - final netlist
+     - pass, every bit at the scan outputs as shifted in, 129 or 130 bits compared on each of the 16
+       chains in 1,847 shift cycles
+
+The floorplan check (``make check-floorplan``) passed on the placed DEF of the same build, with a
+utilization of 66.03% at the floorplan, a width over height of 1.4075, 45 macros, 452 pins, 27,503 scan
+flops and a placed WNS of +6.0 ps at SS.

@@ -4,7 +4,7 @@ Scan chains
 Every scan flop of the block belongs to one of 16 chains, which run from ``scan_in[i]`` to
 ``scan_out[i]``. The chains are stitched by ``flow/scan_stitch.tcl`` once global placement has fixed
 where the flops lie, and before the placement repair, which then buffers the chain nets and builds the
-``scan_en`` tree like any other net. The ten flops of the five reset synchronizers have an asynchronous
+``scan_en`` tree like any other net. The twelve flops of the six reset synchronizers have an asynchronous
 clear and no scan twin, so they stay out of the chains. The clock gates take ``scan_en`` on their SE pin
 in the RTL, so every gated clock runs in shift.
 
@@ -62,11 +62,11 @@ Chains of the placed block
 
 The stitching step writes ``scan_chains.rpt`` (lengths, domains, lockup latches and the flop-to-flop
 wire length at global placement) and ``scan_order.txt`` (one line a flop) into the flow's report folder.
-The table gives the chains of the block placed from the synthesis of 158,121 cells, with 31,559 scan
-flops, as the stitching step reported them and as the chain trace found them again in the netlist after
-placement repair and detailed placement.
+The table gives the chains of the final layout of f864016 (RTL of 973a021, 112,976 synthesized cells,
+27,503 scan flops), as the stitching step reported them and as the chain trace
+(``make check-scan-chains``) found them again in the final netlist (``runs/final_checks.rst``).
 
-.. list-table:: Chains of the placed block
+.. list-table:: Chains of the final layout
    :header-rows: 1
 
    * - Chains
@@ -74,40 +74,36 @@ placement repair and detailed placement.
      - Domains in order
      - Lockup latches
    * - 0
-     - 1,973
-     - ``pix_clk`` 721, ``core_clk`` 1,252
-     - 1
+     - 1,719
+     - ``pix_clk`` 692, ``lite_clk`` 5, ``core_clk`` 1,022
+     - 2
    * - 1
-     - 1,973
-     - ``pix_clk`` 486, ``lite_clk`` 3, ``core_clk`` 1,484
+     - 1,719
+     - ``pix_clk`` 521, ``lite_clk`` 18, ``core_clk`` 1,180
      - 2
-   * - 2
-     - 1,973
-     - ``pix_clk`` 6, ``lite_clk`` 77, ``core_clk`` 1,890
-     - 2
-   * - 3 to 6
-     - 1,973
-     - ``lite_clk`` 18 to 276, then ``core_clk``
+   * - 2 to 6
+     - 1,719
+     - ``lite_clk`` 20 to 264, then ``core_clk``
      - 1 each
-   * - 7
-     - 1,972
-     - ``lite_clk`` 49, ``core_clk`` 1,923
-     - 1
-   * - 8 to 15
-     - 1,972
+   * - 7 to 14
+     - 1,719
+     - ``core_clk``
+     - none
+   * - 15
+     - 1,718
      - ``core_clk``
      - none
 
-That is ten lockup latches. The flop-to-flop wire, measured as Manhattan distance between flop centres at
-global placement, is 59.3 mm in all, 2.9 to 4.6 mm a chain, and 56.0 mm after detailed placement. The
-median step is 1.1 to 1.4 um, but 149 steps are longer than 20 um and make up 9.5 mm, up to 216 um
-each. They are mostly vertical (8.7 mm of the 9.5), where neighbouring columns of a serpentine end at
-different heights beside the SRAM columns, and 76 of them join the south band to a channel. Starting each
-column at the end nearer to where the last one ended would shorten some of them. The register file's
-configuration registers lie beside the logic that reads them, across the western half of the block, which
-is why chains 3 to 7 start with a few ``lite_clk`` flops. The placement repair built the ``scan_en``
-tree from 1,327 buffers and inverters in 21 levels, with at most 64 loads a net, for 31,592 SE pins
-(the scan flops and the 33 clock gates).
+That is nine lockup latches. The flop-to-flop wire, measured as Manhattan distance between flop centres,
+is 49.3 mm in all at global placement, as the stitching step reports it, and 48.1 mm in the final
+layout, 2.3 to 3.9 mm a chain. In the final layout the median step is 1.2 um, but 136 steps are longer
+than 20 um and make up 8.5 mm, up to 182 um each. They are mostly vertical (7.8 mm of the 8.5), where
+neighbouring columns of a serpentine end at different heights beside the SRAM columns, and 68 of them
+join the south band to a channel. Starting each column at the end nearer to where the last one ended
+would shorten some of them. The register file's configuration registers lie beside the logic that reads
+them, across the western half of the block, which is why chains 2 to 6 start with a few ``lite_clk``
+flops. In the final netlist the ``scan_en`` tree has 1,108 buffers and inverters in 18 levels, with at
+most 65 loads a net, for 27,714 SE pins (the scan flops and the 211 clock gates).
 
 Shift check
 ~~~~~~~~~~~
@@ -131,21 +127,21 @@ The copies of the cell models drop their specify blocks and drive the delayed in
 checks straight from the pins, because the simulator can't read the kit's edge-sensitive conditional
 paths. Flop and latch outputs get a 20 ps delay, so that a flop behind a clock gate, whose clock arrives
 a few simulation steps late, can't take the value that its neighbour launched on the same edge, in
-whatever order the simulator evaluates them. A run of the netlist below without that delay passed as
-well, so the delay is a margin and not a repair.
+whatever order the simulator evaluates them. A run of an earlier netlist (below) without that delay
+passed as well, so the delay is a margin and not a repair.
 
 ``tests/cases/scan/break_chain.py`` writes a copy of a stitched netlist with the SI pin of one flop left
 open, by default the middle flop of chain 5. ``scripts/scan_shift_case.sh`` runs both checks on that copy
 and passes only when the trace finds chain 5 broken and the simulation fails on chain 5 alone.
 
-On the netlist of that placement, the chain trace passed in 6 s and the shift simulation passed on all
-16 chains, comparing 129 or 130 bits on each, in 33 minutes of one core (2,101 shift cycles). On the copy
+On the placed netlist of an earlier synthesis (158,121 cells, 31,559 scan flops in chains of 1,972 and
+1,973), the chain trace passed in 6 s and the shift simulation passed on all 16 chains, comparing 129 or
+130 bits on each, in 33 minutes of one core (2,101 shift cycles). On the copy
 with chain 5 cut at its 987th flop, the trace reported chain 5 broken after 986 flops and 987 flops in no
 chain, and the simulation failed chain 5 on every one of its 129 compared bits while the other 15 chains
 passed.
 
-On the final netlist of the routed block (RTL of 973a021, layout of commit 2aad375, 151,655 cells with
-its clock trees, hold buffers and port buffers), the chain trace passed and the shift simulation passed
-on all 16 chains with no mismatch, 129 or 130 bits compared on each, in about 40 minutes of one core
-beside other runs (``make check-scan-chains check-scan-shift``). The layout after it differs in twelve
-clock buffers and the ECO's hold buffers, and its chains are the same.
+On the final netlist of f864016 (RTL of 973a021, 151,862 cells with its clock trees, hold buffers and
+port buffers), the chain trace passed and the shift simulation passed on all 16 chains with no mismatch,
+129 bits compared on chains 0 to 14 and 130 on chain 15, in 1,847 shift cycles and 29 minutes of one core
+(``make check-scan-chains check-scan-shift``, ``runs/final_checks.rst``).

@@ -156,6 +156,16 @@ that passes through it is an estimate. Area is the placed cell and macro area.
      - as final-4
      - as final-4
      - 54,379
+   * - checks-final-4
+     - 973a021
+     - the own checks on final-4 (layers, grid tracks, SLVT, port skew, four-state, scan chains and shift,
+       floorplan), every one passed
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - 54,379
    * - added-cells-4
      - 973a021
      - cells that final-4 adds to the synthesized netlist, by class, with the hold ends of both modes at
@@ -179,7 +189,7 @@ that passes through it is an estimate. Area is the placed cell and macro area.
 
 The records of the placement runs are in ``place_first_rtl.rst``, sign-off's partial run on final-4 in
 ``signoff_final.rst``, and the whole sign-off of final-4 in ``signoff_whole.rst``. The hand-off views of
-final-4 are recorded in ``views_handoff.rst``.
+final-4 are recorded in ``views_handoff.rst``, and its own checks in ``final_checks.rst``.
 
 The routed runs are recorded in ``route_first.rst``, and sign-off's checks on final-3 in
 ``signoff_timing_route3.rst``. From route-1 on, timing is at SS with the built
