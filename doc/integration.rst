@@ -39,7 +39,31 @@ Clocks
 register file and the core is an ordinary single-cycle path of 714 ps. The
 chip must deliver the two clocks to the block's pins from one source with
 their rising edges aligned, and the skew between them at the pins counts
-against those paths. The register port is timed against ``lite_clk``, so the
+against those paths. The final layout tolerates ``lite_clk`` arriving at its
+pin up to 73 ps later or up to 19 ps earlier than ``core_clk``, over SS and
+FF, on top of the SDC's uncertainty and derates.
+
+.. list-table:: Pin skew that the final layout tolerates between the two clocks
+   :header-rows: 1
+
+   * - ``lite_clk`` at its pin
+     - SS
+     - FF
+     - Limiting check
+   * - later than ``core_clk``
+     - 73 ps
+     - 120 ps
+     - register file to phase table setup at SS, phase table to register
+       file hold at FF
+   * - earlier than ``core_clk``
+     - 77 ps
+     - 19 ps
+     - register file to fit solver hold at both corners, into a register
+       behind a clock gate
+
+Each figure is the smaller of the two extractions in the worst-path record
+(``runs/worst_paths.rst``). The register port's own paths are timed against
+``lite_clk`` alone and are not moved by this skew. The register port is timed against ``lite_clk``, so the
 AXI4-Lite master must drive and sample it with ``lite_clk`` or a clock of the
 same phase, not with ``core_clk``. ``pix_clk`` crosses into the core only
 through the pixel FIFO's Gray pointers and the reset synchronizers.
@@ -202,12 +226,23 @@ Supply and pins
 
 The block is fed only through its M7 straps, which are its VDD and VSS pins.
 They run vertically over the whole core height, 0.544 um wide. A VDD strap
-stands every 17.28 um, the first 4.32 um east of the core's west edge, and a
-VSS strap stands midway between two VDD straps, 8.64 um east of each. The
-straps take about 7% of the M7 tracks, against a budget of 25%. The block's static IR drop target of 3%
-on each rail counts from these pins, so the chip's own drop up to the pins
-adds to it and must be budgeted apart. There is no geometry on M8, M9, V7 or
-V8, and the layer set-up is trimmed by ``flow/trim_platform.py``.
+stands every 17.28 um, the first 4.32 um east of the core's west edge (6.48 um
+from the die's origin), and a VSS strap stands midway between two VDD straps,
+8.64 um east of each, which makes 19 VDD and 18 VSS straps. The grid takes
+7.07% of the M7 tracks against a budget of 25%, 8.23% of M6 and 8.82% of M5
+against 15% (``make check-grid-tracks`` on the final layout of f864016).
+
+The block's static IR drop target of 3% on each rail counts from these pins,
+so the chip's own drop up to the pins comes on top of it and must be budgeted
+apart. The whole sign-off measured 1.23% on VDD and 1.53% on VSS from the M7
+pins at the workload's power (``runs/signoff_whole.rst``). There is no
+geometry on M8, M9, V7 or V8 (``make check-layers`` on the final DEF and GDS).
+The layer set-up is trimmed by ``flow/trim_platform.py``, which runs on its own
+on an installed ASAP7 platform::
+
+   flow/trim_platform.py $FLOW_HOME/platforms/asap7 asap7_m7
+
+and writes the seven-metal platform into the folder given last.
 
 .. list-table:: Pin edges
    :header-rows: 1
@@ -235,9 +270,10 @@ V8, and the layer set-up is trimmed by ``flow/trim_platform.py``.
      - M5
 
 ``flow/pins.tcl`` sets these edge regions from the placed SRAM columns, and
-the pin placer orders the pins within them. The order at the current outline
-is in the placed DEF. The physical chapter of the specification gives the
-outline and the strap pitch.
+the pin placer orders the pins within them. The pin order of the final
+layout, every pin with its edge, layer and position in order along each
+edge, is the hand-off file ``mcr_pins.txt``. The physical chapter of the
+specification gives the outline and the strap pitch.
 
 Scan
 ====
@@ -245,8 +281,18 @@ Scan
 The block has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``,
 enabled by ``scan_en``. The chains are stitched in the layout after global
 placement, so the placed, routed and final DEFs and netlists contain them,
-while the RTL ties the scan outputs low. The scan flip-flops have only an inverted output,
-so each chain inverts its data.
+while the RTL ties the scan outputs low. In the final layout the chains hold
+1,718 or 1,719 flops each, and nine lockup latches stand where a chain passes
+from one clock domain to the next (``make check-scan-chains`` on the final
+layout of f864016). The scan chapter of the specification gives the order
+file and the chains by domain.
+
+The scan flip-flops have only an inverted output and every flop inverts the
+serial data once, so a chain of odd length delivers its input inverted. The
+lockup latches do not invert. Shift runs at 200 MHz on all three clock pins
+with ``scan_en`` held at 1 and the three resets held inactive, and the shift
+mode is signed off at that rate. ``make check-scan-shift`` shifts a pattern
+through every chain of the final netlist in simulation.
 
 Hand-off views
 ==============
@@ -326,6 +372,17 @@ which the functional SDC has only the pixel to core clock crossing inside the
 block, so no port arc is affected. The area in the models is the cell area
 (53,420 um²), while the outline in the LEF is the die, 326.592 x 233.280 um.
 
-The SDC files set the port budgets through a procedure that the sign-off
-command installs, so a chip-level copy needs that procedure or the budgets
-written out.
+Timing through the SRAMs is an estimate in every view. The SRAM has a
+typical view only, so its delays and checks are those of TT at every corner,
+and the SDC takes a 10% derate on them, twice the cells' derate, in place of
+corner views.
+
+The SDC files in ``constraints/`` set the port budgets through a procedure
+that the sign-off command installs. The hand-off SDCs of each corner stand
+without it, with every port delay written out as a figure that includes the
+clock's arrival at the reference register at that corner. ``make views`` reads
+each back with the final layout and fails if its worst setup or hold slack
+differs from that of its source by more than 0.1 ps. Output paths lose 4 to
+8 ps against the source, because a written figure can't carry the credit for
+the clock path that the launching register shares with the reference
+register (``runs/views_handoff.rst``).
