@@ -1,5 +1,6 @@
 #!/bin/sh
-# hold ends of the final layout in both modes at FF and SS, and of the clock tree stage as its repair saw them
+# hold ends of the final layout in both modes at FF and SS, and of the clock tree stage as its repair timed
+# them, with its hold buffers and without
 # usage: tools/hold_ends.sh [build folder] [output folder], one laypnr session at a time on one thread
 set -e
 build=${1:-build/mcr}
@@ -24,6 +25,8 @@ done
 
 for corner in FF SS; do
   run tree_func_$corner MCR_ODB=$build/cts/mcr.odb MCR_SPEF=placement MCR_SCAN_EN=free \
+    MCR_SDC=constraints/mcr_func.sdc MCR_CORNER=$corner
+  run tree_bare_func_$corner MCR_ODB=$build/cts/mcr.odb MCR_SPEF=placement MCR_SCAN_EN=free MCR_HOLD=out \
     MCR_SDC=constraints/mcr_func.sdc MCR_CORNER=$corner
 done
 echo "hold ends written to $out"

@@ -1,6 +1,7 @@
 # laypnr -threads 1 -exit tools/hold_ends.tcl with MCR_PLATFORM, MCR_ODB, MCR_SDC, MCR_CORNER (SS, TT or FF),
-# MCR_OUT and MCR_SPEF set; MCR_SPEF=placement times the wires as the clock tree stage estimated them, and
-# MCR_SCAN_EN=free lifts the case analysis on scan_en as that stage's repair did
+# MCR_OUT and MCR_SPEF set; MCR_SPEF=placement times the wires as the clock tree stage estimated them,
+# MCR_SCAN_EN=free lifts the case analysis on scan_en as that stage's repair did, and MCR_HOLD=out takes the
+# hold buffers out first, in memory
 # clock arrivals at both ends of every scan link, flop data input and SRAM input, extracted wires
 set platform $::env(MCR_PLATFORM)
 set corner $::env(MCR_CORNER)
@@ -9,6 +10,16 @@ foreach library [glob $platform/lib/NLDM/asap7sc7p5t_*_LVT_${corner}_nldm_2*.lib
 }
 read_liberty $platform/lib/NLDM/fakeram_256x64.lib
 read_db $::env(MCR_ODB)
+if {[info exists ::env(MCR_HOLD)] && $::env(MCR_HOLD) eq "out"} {
+  set taken {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^hold\d+$} [$inst getName]]} {
+      lappend taken [$inst getName]
+    }
+  }
+  unset_dont_touch [get_cells $taken]
+  remove_buffers [get_cells $taken]
+}
 if {$::env(MCR_SPEF) ne "placement"} {
   read_spef $::env(MCR_SPEF)
 }
