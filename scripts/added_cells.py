@@ -553,21 +553,26 @@ def report_ends(final, classes, links, chains, scenes, threshold):
         print()
 
 
-def report_tree(links, tree, final_scene):
-    # the same scan links on the database that the clock tree stage left, timed as its repair timed them
+def report_tree(final, classes, links, tree, final_scene):
+    # the same ends on the database that the clock tree stage left, timed as its repair timed them, with the
+    # stage's hold buffers and with them taken out
     final_label, final_ends = final_scene
-    buffered = [f"{link['capture']}/SI" for link in links if link["holds"] and link["launch"] is not None]
-    for label, ends in tree:
-        present = [pin for pin in buffered if pin in ends]
-        slacks = sorted(ends[pin]["slack"] for pin in present)
-        passing = sum(1 for pin in present if ends[pin]["without"] >= 0)
+    groups = {"SI link": [f"{link['capture']}/SI" for link in links if link["holds"] and link["launch"] is not None],
+              "SRAM input": [f"{macro}/{pin}" for macro, pin, driver, holds, passed in sram_pins(final, classes) if holds]}
+    for group, pins in groups.items():
+        for label, ends in tree:
+            present = [pin for pin in pins if pin in ends]
+            slacks = sorted(ends[pin]["slack"] for pin in present)
+            quantiles = " ".join(f"{slacks[int(len(slacks) * share)]:.1f}" for share in (0.05, 0.25, 0.5, 0.75, 0.95))
+            print(f"{label}: buffered {group}s of the final layout {len(present)}, hold slack at 5/25/50/75/95 % "
+                  f"{quantiles} ps, under 3 ps {sum(1 for value in slacks if value < 3)}, "
+                  f"under 0 {sum(1 for value in slacks if value < 0)}")
+        slacks = sorted(final_ends[pin]["without"] for pin in pins if pin in final_ends)
         quantiles = " ".join(f"{slacks[int(len(slacks) * share)]:.1f}" for share in (0.05, 0.25, 0.5, 0.75, 0.95))
-        print(f"{label}: buffered SI links of the final layout {len(present)}, hold slack at 5/25/50/75/95 % "
-              f"{quantiles} ps, passing without their chain {passing}")
-    slacks = sorted(final_ends[pin]["slack"] for pin in buffered if pin in final_ends)
-    quantiles = " ".join(f"{slacks[int(len(slacks) * share)]:.1f}" for share in (0.05, 0.25, 0.5, 0.75, 0.95))
-    print(f"{final_label}, final layout: the same links, hold slack at 5/25/50/75/95 % {quantiles} ps")
-    print()
+        print(f"{final_label}, final layout, the same {group}s without their chains: hold slack at 5/25/50/75/95 % "
+              f"{quantiles} ps, under 3 ps {sum(1 for value in slacks if value < 3)}, "
+              f"under 0 {sum(1 for value in slacks if value < 0)}")
+        print()
 
 
 # picture
@@ -642,8 +647,9 @@ def main():
                      f"detailed route={build}/route/mcr.def", f"ECO={build}/eco/mcr.def"]
     options.ends = [] if options.no_ends else [f"{mode} {corner}={options.work}/ends_{mode}_{corner}.tsv"
                                                 for mode in ("shift", "func") for corner in ("FF", "SS")]
-    options.ends_tree = [] if options.no_ends else [f"clock tree stage, func {corner}={options.work}/ends_tree_func_{corner}.tsv"
-                                                     for corner in ("FF", "SS")]
+    options.ends_tree = [] if options.no_ends else [
+        f"clock tree stage{kind}, func {corner}={options.work}/ends_tree{bare}_func_{corner}.tsv"
+        for bare, kind in (("", ""), ("_bare", " without its hold buffers")) for corner in ("FF", "SS")]
 
     libraries = []
     for item in options.liberty:
@@ -783,7 +789,7 @@ def main():
             if not os.path.isfile(path):
                 sys.exit(f"missing input {path}")
             tree.append((label, read_ends(path)))
-        report_tree(links, tree, scenes[0])
+        report_tree(final, classes, links, tree, scenes[0])
 
     if options.picture:
         lef = f"{build}/platform/asap7/lef/fakeram_256x64.lef"
