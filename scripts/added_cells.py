@@ -409,7 +409,7 @@ def hold_endpoints(final, classes):
             else:
                 kinds.add(kind)
                 sink_units.add(unit_of(load))
-        order = sorted(kinds, key=lambda item: SINK_ORDER.index(item.replace(" through logic", "")))
+        order = sorted(kinds, key=lambda item: (SINK_ORDER.index(item.replace(" through logic", "")), item))
         label = order[0] if len(order) == 1 else ("mixed: " + ", ".join(order) if order else "no load")
         unit = sink_units.pop() if len(sink_units) == 1 else "several"
         members = [item for item in passed if classes.get(item) == "hold buffer"]
