@@ -4,18 +4,21 @@ Cells added by the layout, final-4
 
 The final layout of f864016 (RTL of 973a021) holds 151,907 cells where synthesis gave 113,021, so the
 layout adds 38,886 cells (34%). They were counted on the final netlist against the synthesized one,
-with the scripts of 604e282, on the layout files as built, without rebuilding anything::
+with the scripts of 8a5bb98, on the layout files as built, without rebuilding anything::
 
   tools/hold_ends.sh build/mcr build/added
+  tools/hold_repair_trials.sh build/mcr build/added
   python3 scripts/added_cells.py --links build/added/links.tsv --picture runs/added_cells_hold.png
 
-The first command times every scan input, flop data input and SRAM input of the final database with
-the extracted parasitics of ``build/mcr/checks/mcr.spef``, in both modes at FF and SS, one session at a
-time on one thread (about 5 minutes). It also times the database that the clock tree stage left
-(``build/mcr/cts/mcr.odb``) as that stage's repair timed it: functional constraints with ``scan_en``
-free and wires estimated from the placement. The second reads the synthesized and final netlists, the
-final DEF, the DEFs of the clock tree, global route, detailed route and ECO stages, the LVT FF Liberty
-files of the trimmed platform for pin directions, and the timer's figures (23 s).
+The first command times every scan input, flop data input and SRAM input of the final database with the
+extracted parasitics of ``build/mcr/checks/mcr.spef``, in both modes at FF and SS, one session at a time
+on one thread (about 5 minutes). It also times the database that the clock tree stage left
+(``build/mcr/cts/mcr.odb``) as that stage's repair timed it, functional constraints with ``scan_en`` free
+and wires estimated from the placement, with its hold buffers and without. The second runs the hold
+repairs of two stages again in memory (about 12 minutes, nothing written back). The third reads the
+synthesized and final netlists, the final DEF, the DEFs of the clock tree, global route, detailed route
+and ECO stages, the LVT FF Liberty files of the trimmed platform for pin directions, and the timer's
+figures (23 s).
 
 How the cells were classed
 ==========================
@@ -244,13 +247,14 @@ The plan kept room for about one a pin (3,300).
 
 At FF, in the functional mode, the SRAM clock pin comes a median of 10.2 ps after the clock of the
 wrapper register that drives the pin, after pessimism removal (-24.5 to +28.4 ps from 5% to 95% of the
-3,330 pins). The chain on a
-buffered pin gives 61.1 ps (30.9 to 89.6 ps, wires included), 19.4 ps a buffer. Without its chain a pin
-would miss by a median of 33.7 ps (53.2 to 10.3 ps), so every buffered pin needs a chain at FF. With it,
-hold is met by 28.4 ps (18.5 to 43.6 ps), where sign-off needs 0 with the 8 ps uncertainty of the SDC
-already counted. At SS 1,934 of the 2,917 pins need their chains. At the delay that its own chain gives
-a buffer, each pin needs 6,640 buffers in the worst scene, so 3,142 of the 9,782 (32%) are beyond what
-the library and the constraints ask.
+3,330 pins). The chain on a buffered pin gives 61.1 ps (30.9 to 89.6 ps, wires included), 19.4 ps a
+buffer. Without its chain a pin would miss by a median of 33.7 ps (53.2 to 10.3 ps) by an estimate that takes the
+whole path from the register as removable, wire included, which overstates the need. On the clock tree
+stage's database without its hold buffers, 2,272 of the 2,917 pins miss 0 at FF, by a median of 11.6 ps.
+With its chain a pin meets hold by 28.4 ps (18.5 to 43.6 ps), where sign-off needs 0 with the 8 ps
+uncertainty of the SDC already counted. At SS 1,934 of the 2,917 pins need their chains by the same
+estimate. At the delay that its own chain gives a buffer, the pins need at most 6,640 buffers in the worst
+scene, so at least 3,142 of the 9,782 (32%) are beyond what the library and the constraints ask.
 
 Scan links
 ==========
@@ -300,36 +304,107 @@ from 5% to 95% (median 24.2). At the chain's own delay a buffer, the worst scene
 Every buffered link but one joins flops on two different leaf nets of the clock tree, while 16,888 of the
 20,668 links without buffers join flops of one leaf net, whose clock skew is near 0. The stitching orders
 a chain by place (``flow/scan_stitch.tcl``), across the leaf clusters, and that gives the 6 to 23 ps of
-skew of the buffered links. That skew alone does not call for the buffers.
+skew of the buffered links. That skew alone calls for few of the buffers.
 
-The cause is in the repairs, not in the library:
+The 7 links from the lockup latches into ``u_fit`` carry 61 buffers. In shift they have about 2.5 ns of
+slack. The functional mode also times the SI pins, because the SDFH view's hold check on SI has an
+unconditional arc, and there the latch opens on the falling edge of ``lite_clk``, which coincides with a
+rising edge of ``core_clk``. Without their chains these links would miss by 79 to 92 ps in the
+functional mode at FF, a check with no function behind it while ``scan_en`` is 0. The 16 links from the
+scan input ports carry 155 buffers, which their input delay of 0 from the clock mean does need (they
+would miss by 22 to 120 ps in shift at FF without).
 
-- At the end of the clock tree stage, timed as its repair timed it, the same links already had 8.0 to
-  23.5 ps of hold slack at FF (median 13.0 ps) against the stage's margin of 3 ps, and 5,216 of the
-  6,819 would have passed without the chain that the stage gave them. At SS they had 26.2 to 65.1 ps,
-  so FF set the chains. The stage placed 74% of all hold buffers, on estimated wires.
-- The repairs buffer ends that already meet their margin. Global routing found 67 ends that failed
-  hold and added 3,934 buffers, 2,500 of them on scan links. The ECO found 28 and added 2,917, 2,510 of
-  them on scan links. The repair keeps slack in hand at ends that meet the margin unless told not to,
-  and the flow does not tell it (``tools/cts_repair.tcl``, the global route stage of the stock flow, and
-  ``tools/eco.tcl``).
+Why the repairs add so many
+===========================
+
+The clock tree stage's database was timed again as its repair timed it (functional constraints with
+``scan_en`` free, wires estimated from the placement), with its hold buffers and with them taken out.
+Without them, 2,336 of the 6,819 buffered scan links miss the stage's 3 ps margin at FF (1,411 miss 0),
+and 243 at SS. The final layout without its chains gives nearly the same, 2,087 under 3 ps and 1,050
+under 0 at FF, so the estimated wires did not mislead the stage much, and FF set the chains. Of the
+2,917 buffered SRAM inputs, 2,385 miss the margin there at FF.
+
+Each stage's hold repair was then run again on that stage's database without the hold buffers that the
+stage had added, in memory, at both corners as the stage ran it (``tools/hold_repair_trials.sh``). It
+reproduces the flow's counts. The trials change one setting at a time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage and setting
+     - Ends under 0 at the start
+     - Hold buffers inserted
+     - Their area (um², Liberty)
+     - Worst hold slack after (ps)
+   * - clock tree, as the flow runs it (margin 3)
+     - 4,979
+     - 19,516 (the flow: 19,602)
+     - 1,703
+     - +5.4
+   * - clock tree, margin 3, nothing kept in hand at ends that meet it
+     - 4,979
+     - 17,585
+     - 1,553
+     - +3.0
+   * - clock tree, margin 0, nothing kept in hand
+     - 4,979
+     - 16,378
+     - 1,449
+     - +0.1
+   * - clock tree, margin 3, the HB delay cells allowed
+     - 4,979
+     - 10,227
+     - 819
+     - +5.4
+   * - clock tree, margin 0, nothing kept in hand, HB cells allowed
+     - 4,979
+     - 7,497
+     - 650
+     - +0.3
+   * - global route, as the flow runs it (margin 3)
+     - 6
+     - 3,740 (the flow: 3,934)
+     - 289
+     - +7.2
+   * - global route, margin 3, nothing kept in hand
+     - 6
+     - 43
+     - 4
+     - +3.2
+   * - global route, margin 0, nothing kept in hand
+     - 6
+     - 12
+     - 1
+     - +0.5
+
+The causes, largest first:
+
+- The flow's list of cells not to use (``*xp*_ASAP7*`` in ``tools/flow.mk``, kept from the platform's
+  default) bars the HB delay cells, so every chain is built of BUFx2 and BUFx4. HB4xp67 gives 28.6 ps at
+  FF for the area of a BUFx4, which gives 15.5 ps (first table entries). With the HB cells the clock tree
+  stage inserts 10,227 cells in place of 19,516, at 48% of the area.
+- The repairs pad ends that already meet their margin. The repair keeps slack in hand at such ends
+  unless told not to, and the flow does not tell it (``tools/cts_repair.tcl``, the global route stage of
+  the stock flow, and ``tools/eco.tcl``). In the global route stage that is nearly all of its 3,934
+  buffers: the trial without it inserts 43. In the flow's own run of that stage the worst hold slack was
+  +6.7 ps with no end failing after 1,290 buffers, and 2,644 more followed. The ECO found 28 failing ends
+  and inserted 2,917 buffers, 2,510 of them on scan links; it was not run again. In the clock tree stage
+  the padding is 1,931 buffers.
 - The flow asks hold margins that sign-off does not: ``HOLD_SLACK_MARGIN = 3`` in
   ``flow/config_route.mk`` (the clock tree and global route repairs) and ``-hold_margin 5`` in
   ``tools/eco.tcl``. Sign-off asks for hold slack of 0 or more with the SDC's 8 ps uncertainty
-  (``signoff/mcr.limits.toml``, ``uncertainty_ns = [0.008, 0.020]`` on every clock). The margins are
-  3 and 5 ps, which is small beside the 16 to 38 ps that the links have now.
-- The lockup latches cost 61 buffers on 7 links into ``u_fit``. In shift those links have about 2.5 ns
-  of slack. The functional mode also times the SI pins, because the SDFH view's hold check on SI has an
-  unconditional arc, and there the latch opens on the falling edge of ``lite_clk``, which coincides with a
-  rising edge of ``core_clk``. Without their chains these links would miss by 79 to 92 ps in the
-  functional mode at FF, a check with no function behind it while ``scan_en`` is 0.
+  (``signoff/mcr.limits.toml``, ``uncertainty_ns = [0.008, 0.020]`` on every clock). In the clock tree
+  stage the 3 ps cost 1,207 buffers.
+- The scan order crosses clock-tree leaves on every buffered link, and the lockup latches and the
+  ``lite_clk`` tree (below) need real delay.
 
-The 16 links from the scan input ports carry 155 buffers, which their input delay of 0 from the clock
-mean does need (they would miss by 22 to 120 ps in shift at FF without).
-
-This is a fault of the flow. By the estimate below, 5,758 scan links carry 6,764 hold buffers that no
-mode or corner of sign-off needs, and at the chains' own delay a buffer about 8,578 of the 9,813 buffers
-on scan links and 3,142 of the 9,782 on SRAM inputs are beyond the need.
+This is a fault of the flow, in three settings. The repairs pad ends that already meet their margin:
+about 3,700 of the 3,934 hold buffers of the global route stage, 1,931 of the clock tree stage's and most
+of the 2,917 of the ECO. The margins of 3 and 5 ps are not asked by sign-off (1,207 buffers in the clock
+tree stage). The list of cells not to use bars the delay cells, which would have halved the clock tree
+stage's count. By the estimate above, 5,758 scan links carry 6,764 buffers that no mode or corner of
+sign-off needs, and at the chains' own delay a buffer about 8,578 of the 9,813 buffers on scan links and
+3,142 of the 9,782 on SRAM inputs are beyond the need.
 
 Flop D inputs
 =============
@@ -350,10 +425,7 @@ The setup repairs of placement, the clock tree stage and global routing inserted
 buffers and removed 3,554, 2,365 and 1,425, and rebuilt 1,643 and 1,808 cones of logic. What stands in the
 final layout is 9,151 setup repair buffers and inverters and 5,394 rebuilt gates, against 3,250 gates and
 1,995 buffers and inverters of the synthesized netlist that went. Among the setup repair buffers are
-384 HB1xp67 and 609 inverters of the xp sizes, which the flow's list of cells not to use names
-(``*xp*_ASAP7*`` in ``tools/flow.mk``). The same list keeps the delay cells HB2xp67 to HB4xp67 out of
-hold repair. HB4xp67 gives 28.6 ps at FF for the area of a BUFx4, which gives 15.5 ps (first table
-entries), so each hold chain could be about half as long.
+384 HB1xp67 and 609 inverters of the xp sizes, which the flow's list of cells not to use names.
 
 The ``scan_en`` tree (1,107 buffers and inverters) drives 27,503 SE pins of the scan flops and 211 of the
 clock gates. Synthesis leaves ``scan_en`` on the clock gates alone, and the tree is built by the repairs
@@ -367,14 +439,15 @@ What was not checked
 
 - The count of buffers beyond the need is an estimate. It takes each chain's own delay a buffer, and
   assumes that the wire stays and the pin loads do not change when a chain is shortened. It used the
-  project's extraction (``build/mcr/checks/mcr.spef``), not sign-off's own. No buffer was removed and
-  no layout was timed without them.
-- How the repair sizes the slack that it keeps in hand at ends that meet the margin was not measured,
-  nor how much of the clock tree stage's slack came from the setup repair that followed its hold repair.
-  The database before the stage's hold repair was not kept.
+  project's extraction (``build/mcr/checks/mcr.spef``), not sign-off's own. No buffer was removed from
+  the layout and no layout was timed without them.
+- The trials ran the hold repair alone. In the flow a setup repair follows it in each stage, and that
+  was not run, so the trials' setup figures, and what the HB cells would cost in setup at SS, are
+  unknown. The database before the clock tree stage's hold repair was not kept. The trials stand in for it
+  with that stage's database less its hold buffers, after the setup repair that followed.
+- The ECO's repair was not run again, and the trials did not time the shift mode.
 - The 4,846 buffers on chains that end through logic, and the 359 on chains that serve two classes,
   were classed by the ends that they reach but not timed one by one.
-- Why the repair used HB1xp67 and xp inverters despite the list, and whether hold repair would take the
-  HB cells if the list allowed them, were not checked.
+- Why setup repair used HB1xp67 and xp inverters despite the list was not checked.
 - The cause of the 120 doubled input buffers was not traced.
 - The SRAM figures rest on the macro's typical view, so they are estimates.
