@@ -17,6 +17,7 @@ estimate_parasitics -placement
 set_opt_config -close_reachable 1
 set_opt_config -area_per_period 10
 set_opt_config -copy_registers off
+source $::env(MCR_ROOT)/tools/hold_repair.tcl
 repair_timing_helper
 detailed_placement
 optimize_mirroring

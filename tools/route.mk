@@ -5,7 +5,8 @@ ORFS_LATE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	MCR_ROOT=$(ROOT) MCR_PLATFORM=$(PLATFORM_DIR) MCR_NETLIST=$(NETLIST) MCR_OUTLINE=$(OUTLINE) \
 	MCR_SDC=$(ROOT)/constraints/mcr_func.sdc \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)' SKIP_REPORT_METRICS=1 \
-	CTS_ARGS='$(CTS_ARGS)' POST_CTS_TCL=$(ROOT)/tools/cts_repair.tcl
+	CTS_ARGS='$(CTS_ARGS)' POST_CTS_TCL=$(ROOT)/tools/cts_repair.tcl \
+	PRE_GLOBAL_ROUTE_TCL=$(ROOT)/tools/hold_repair.tcl
 
 # The tree builder spends skew on timing unless it is bounded. 30 ps keeps the port registers within the
 # specification's window of the mean, and 60 ps of slew at SS stays under 60 at the typical corner.
@@ -15,7 +16,7 @@ CONGESTION_MAP = $(LAYPNR) -threads $(THREADS) -exit $(ROOT)/flow/congestion_map
 REPORT_STAGE = MCR_ROOT=$(ROOT) MCR_PLATFORM=$(PLATFORM_DIR) $(LAYPNR) -threads $(THREADS) -exit $(ROOT)/tools/report_stage.tcl
 
 LATE_SCRIPTS := flow/config.mk flow/config_route.mk flow/fastroute.tcl tools/route.mk tools/write_def.tcl tools/report_stage.tcl
-CTS_SCRIPTS := $(LATE_SCRIPTS) flow/cts.tcl flow/cts_sram.tcl flow/port_buffers.tcl tools/cts_repair.tcl
+CTS_SCRIPTS := $(LATE_SCRIPTS) flow/cts.tcl flow/cts_sram.tcl flow/port_buffers.tcl tools/cts_repair.tcl tools/hold_repair.tcl
 
 # clock tree and repair at both corners
 $(STAMPS)/cts.inputs: $(BUILD)/place/mcr.def FORCE
@@ -31,8 +32,8 @@ $(BUILD)/cts/mcr.def: $(STAMPS)/cts.inputs
 		> $(BUILD)/cts/report.log 2>&1
 	@cat $(BUILD)/cts/timing.rpt
 
-# global routing
-GRT_SCRIPTS := $(LATE_SCRIPTS)
+# global routing, its repair split by tools/hold_repair.tcl
+GRT_SCRIPTS := $(LATE_SCRIPTS) tools/hold_repair.tcl
 
 $(STAMPS)/grt.inputs: $(BUILD)/cts/mcr.def FORCE
 	@scripts/stamp.sh $@ $(THREADS) -- $(BUILD)/cts/mcr.def $(GRT_SCRIPTS)
