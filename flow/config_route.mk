@@ -4,7 +4,8 @@ include $(MCR_ROOT)/flow/config.mk
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export HOLD_SLACK_MARGIN = 3
+# hold to 0 here, because the SDC's 8 ps uncertainty is all the margin that sign-off asks
+export HOLD_SLACK_MARGIN = 0
 
 # clock tree
 export PRE_CTS_TCL = $(MCR_ROOT)/flow/cts.tcl
