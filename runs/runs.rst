@@ -186,6 +186,26 @@ that passes through it is an estimate. Area is the placed cell and macro area.
      - not measured
      - not measured
      - 54,379
+   * - hold-fix-1
+     - 973a021
+     - final with hold repair of missing ends only and the delay cells, ECO hold margin 2 ps; sign-off's
+       slack, electrical, corners and parasitics checks
+     - func +11.2 at SS
+     - 0
+     - -3.4 (FF), both modes, 7 ends
+     - 0 (25 edges over the adjusted capacity, free tracks left)
+     - 0
+     - 52,904
+   * - hold-fix-2
+     - 973a021
+     - hold-fix-1 with the ECO's hold margin at 10 ps (6c0c5dc, 7272629); the same four sign-off checks,
+       every item passed
+     - func +11.2 at SS
+     - 0
+     - +1.6 (FF), both modes
+     - 0 (25 edges over the adjusted capacity, free tracks left)
+     - 0
+     - not measured
 
 The records of the placement runs are in ``place_first_rtl.rst``, sign-off's partial run on final-4 in
 ``signoff_final.rst``, and the whole sign-off of final-4 in ``signoff_whole.rst``. The hand-off views of
@@ -199,3 +219,5 @@ The worst paths of final-4 and the pin skew between ``core_clk`` and ``lite_clk`
 recorded in ``worst_paths.rst``.
 
 The cells that the layout of final-4 adds to the synthesized netlist are counted in ``added_cells.rst``.
+
+The hold repair change and its two layouts are recorded in ``hold_fix.rst``.
