@@ -221,3 +221,6 @@ recorded in ``worst_paths.rst``.
 The cells that the layout of final-4 adds to the synthesized netlist are counted in ``added_cells.rst``.
 
 The hold repair change and its two layouts are recorded in ``hold_fix.rst``.
+
+The closure run of ``make signoff`` at e472617 is recorded in ``signoff_closure.rst``, and the time of one
+whole CI in ``ci_time.rst``.

@@ -1,0 +1,48 @@
+=====================
+Time of one whole CI
+=====================
+
+``.ci/run`` ran once in a clean clone of commit 3ed5ed7, with an empty ``HOME`` and a fresh build
+folder linked as ``build``::
+
+  HOME=EMPTY_FOLDER nice -n 10 bash .ci/run
+
+It passed in 4,488 s (74.8 minutes) against the limit of 180 minutes. ``make ci`` ran the sign-off
+group (lock, design, bench, coverage and mutants) on 9 threads beside the layout group (the flow to the
+GDS with its checks, the early constraint checks, the views and the equivalence proof) on 6, then the
+unit benches and the check self-tests.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - From
+     - To
+     - Minutes
+   * - layout through the final stage
+     - 19:44
+     - 20:13
+     - 29
+   * - early constraint checks, own checks, views and equivalence
+     - 20:13
+     - 20:44
+     - 31
+   * - sign-off group, beside the layout group (mutants 3,810 s)
+     - 19:44
+     - 20:48
+     - 64
+   * - unit benches
+     - 20:48
+     - 20:51
+     - 3
+   * - check self-tests, including the equivalence proof's bad case
+     - 20:51
+     - 20:59
+     - 8
+
+The sign-off group sets the length. The run was made at nice 10 beside a whole sign-off on 13 threads
+and, for its first half hour, a layout trial on 6, so the machine had about 28 runnable threads for 15
+cores for most of it; 74.8 minutes is therefore an upper bound for the same machine unloaded. The parts
+rehearsed one after another in series took about 110 minutes. Commit 3ed5ed7 differs from the head only
+in the hold repair settings and the records after it, which change the layout's content, not the steps
+that CI runs.
