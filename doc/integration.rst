@@ -6,7 +6,10 @@ Atikokan-MCR is one flat block in ASAP7 on a stack that stops at M7, with
 three clocks, three asynchronous resets, five bus interfaces and 16 scan
 chains. These notes give what the chip must provide around it. The ports and
 registers are specified in the interface description, and the floorplan,
-grid and pins in the physical chapter of the specification.
+grid and pins in the physical chapter of the specification. Measured figures
+here are those of the final layout of the frozen RTL built by the flow of
+f864016 (final-4). The head's flow builds a layout with fewer hold buffers,
+whose figures are to be measured again after its whole sign-off.
 
 Clocks
 ======
