@@ -80,3 +80,17 @@ built = "$build/views/mcr.lef"
 [[rebuilt]]
 committed = "views/mcr_*.lib"
 built = "$build/views/mcr_*.lib"
+
+# Faults special to this block, each a fault of the design review put back into a copy of the RTL, which a
+# top-level bench run must catch
+[[fault]]
+patch = "tests/faults/flat_patch_eligible.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/first_tile_unheld.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/first_tile_stale.patch"
+fails = "bench"
