@@ -37,6 +37,9 @@ OP_CONTEXT = 16
 OP_STREAM_RESET = 17
 OP_READ_STALLED = 18
 OP_JOB_BACKGROUND = 19
+OP_PHASE = 20
+OP_OFFER_WAITED = 21
+OP_OFFER_HELD_WRITE = 22
 
 
 class Case:
@@ -77,6 +80,10 @@ class Case:
     def start(self, phase):
         self.model.frame_start(self.settings, phase)
         self.op(OP_START, phase)
+
+    def phase(self, value):
+        """A new value on frame_phase without frame_start, which no frame takes."""
+        self.op(OP_PHASE, value)
 
     # frames
 
@@ -135,6 +142,10 @@ class Case:
 
     def no_job(self):
         self.op(OP_NOJOB, 200)
+
+    def offer_waited(self, window):
+        """An offer of the window waited at least one cycle to be taken since the last such check."""
+        self.op(OP_OFFER_WAITED, window)
 
     def fit(self, slot):
         self.model.fit_done(slot)
@@ -466,6 +477,95 @@ def case_early():
     return case
 
 
+def case_order():
+    """Window 5 completes before window 0 and both wait, then a tie of windows 2 and 5
+    ahead of window 0, then an offer that waits through held writes; every offer must stay
+    until it is taken."""
+    case = Case(8)
+    width, height = 96, 96
+    case.window(0, 4, 16, enable=1)
+    case.window(5, 8, 0, enable=1)
+    case.template(0, 40, 0)
+    case.template(5, 60, 0)
+    case.command(0x21)
+    case.start(phase=2)
+    case.stream(width, height, gap=1)
+    case.offer_waited(5)
+    case.frame_ends()
+    case.wait(100)
+    case.offer_waited(5)
+    case.jobs()
+    case.fit(0)
+    case.check(windows=(0, 5), templates=(0, 5))
+
+    # windows 2 and 5 end with the same beat, window 0 on the last row
+    case.window(2, 8, 0, enable=1)
+    case.template(2, 20, 40)
+    case.command(0x04)
+    case.start(phase=3)
+    case.stream(width, height, gap=1)
+    case.frame_ends()
+    case.wait(100)
+    case.offer_waited(2)
+    case.jobs(count=1)
+    case.wait(100)
+    case.offer_waited(5)
+    case.jobs()
+    case.fit(0)
+    case.check(windows=(0, 2, 5), templates=(0, 2, 5))
+
+    # window 0 is offered while windows 3 and 4 complete words of macro 12 with the same
+    # beats in frame rows 87 to 89, so held writes take the offer away and it must return
+    for k in (2, 5):
+        case.window(k, 8, 0, enable=0)
+    case.window(0, 8, 0, enable=1)
+    case.window(3, 8, 10, enable=1)
+    case.window(4, 8, 80, enable=1)
+    case.start(phase=4)
+    case.stream(width, 160, gap=1)
+    case.op(OP_OFFER_HELD_WRITE)
+    case.frame_ends()
+    case.jobs()
+    case.fit(0)
+    case.check(windows=(0, 3, 4), templates=())
+    return case
+
+
+def case_phase():
+    """frame_phase changes after frame_start and before the first filtered row; the frame
+    end reports the phase at frame_start, for a tracked frame and for one aborted before its
+    first row."""
+    case = Case(9)
+    width, height = 96, 96
+    case.window(0, 0, 0, enable=1)
+    case.template(0, 8, 8)
+    case.command(0x01)
+    case.start(phase=5)
+    case.phase(9)
+    case.stream(width, height, gap=1)
+    case.frame_ends()
+    case.jobs()
+    case.fit(0)
+
+    case.start(phase=6)
+    case.phase(11)
+    case.abort()
+    case.frame_ends()
+    case.no_job()
+
+    case.phase(0)
+    case.start(phase=15)
+    case.phase(1)
+    case.wait(50)
+    case.phase(2)
+    case.stream(width, height, gap=1)
+    case.frame_ends()
+    case.jobs()
+    case.fit(0)
+    case.check()
+    return case
+
+
 CASES = {
     "capture": case_capture,
     "abort": case_abort,
@@ -474,6 +574,8 @@ CASES = {
     "edges": case_edges,
     "reset": case_reset,
     "early": case_early,
+    "order": case_order,
+    "phase": case_phase,
 }
 
 

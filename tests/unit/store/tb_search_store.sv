@@ -159,6 +159,44 @@ module tb_search_store;
     end
   end
 
+  // job offers held until taken
+  // a held write withdraws the offer and shows at no port, so its flag is read inside the store
+  bit         offer_open = 1'b0;
+  logic [2:0] offer_window;
+  logic       offer_slot;
+  int         offer_waits [8];
+  int         offer_write_waits = 0;
+
+  initial begin
+    for (int k = 0; k < 8; k++) begin
+      offer_waits[k] = 0;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      offer_open <= 1'b0;
+    end else begin
+      if (offer_open && job_valid && (job_window != offer_window || job_slot != offer_slot)) begin
+        fail($sformatf("job offer of window %0d slot %0d changed to window %0d slot %0d before it was taken",
+                       offer_window, offer_slot, job_window, job_slot));
+      end
+      if (offer_open && !job_valid && !dut.write_pending) begin
+        fail($sformatf("job offer of window %0d withdrawn before it was taken", offer_window));
+        offer_open <= 1'b0;
+      end else if (offer_open && !job_valid) begin
+        offer_write_waits <= offer_write_waits + 1;
+      end else if (job_valid && !job_ready) begin
+        offer_open              <= 1'b1;
+        offer_window            <= job_window;
+        offer_slot              <= job_slot;
+        offer_waits[job_window] <= offer_waits[job_window] + 1;
+      end else if (job_valid && job_ready) begin
+        offer_open <= 1'b0;
+      end
+    end
+  end
+
   // row fetches: requests and in-order responses
   int reads_sent = 0;
   int reads_back = 0;
@@ -445,6 +483,21 @@ module tb_search_store;
           end
         end
         16: check_context(f[1], f[2], f[3], f[4], f[5], f[6], f[7]);
+        20: begin
+          frame_phase = 4'(f[1]);
+          @(negedge clk);
+        end
+        21: begin
+          if (offer_waits[f[1]] == 0) begin
+            fail($sformatf("no offer of window %0d waited to be taken", f[1]));
+          end
+          offer_waits[f[1]] = 0;
+        end
+        22: begin
+          if (offer_write_waits == 0) begin
+            fail("no job offer met a held write");
+          end
+        end
         default: begin
           fail($sformatf("bad operation %0d", f[0]));
           break;
