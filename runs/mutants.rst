@@ -125,7 +125,8 @@ untracked, and its frame end has no last line, so its phase reaches neither
 ``ovl_phase``, the phase table nor FIT_STATUS. Every frame whose phase can be
 seen at the ports therefore gets the same value with and without the mutant.
 
-No check was added, because none can tell the mutant at the ports. The
+No check at the ports can tell the mutant. The search store's unit bench has one that does, in the
+section on the store bench below. The
 mutant check could not prove this within its minute, because the proof needs
 the pre-filter's framing rules across two units.
 
@@ -163,3 +164,177 @@ warp run's read-beat count, and 9 and 108 survive as the sections above reason.
    PASS  mutants      2 of 2 items passed, 3035 s
            note: survivor 9 (all): rtl/mcr_store_jobs.sv:71
            note: survivor 108 (control): rtl/mcr_search_store.sv:381
+
+Survivors 9 and 108 in the search store bench
+=============================================
+
+Survivors 9 and 108 of the mutant check change no port behaviour of the
+block, as the sections above reason, so both got their test in the search
+store's unit bench (``tests/unit/store``), where the store's inputs are driven
+directly. The bench gained a check of the job offer, which runs in every case,
+and two cases, order and phase, made by the case generator
+(``tests/cases/store/generate.py``) into the build directory at each run. No
+other file was changed. The RTL, the top-level bench and the sign-off
+configuration are as they were.
+
+Checks
+------
+
+The search store chapter (Jobs) says that ready windows are offered on
+``job_*`` oldest first, that windows which become ready with the same beat
+are offered in window order, and that a job is offered only while no held
+write is pending. A window stays ready until its result, so a job that has
+been offered and not taken can only be offered again, and no window that
+becomes ready later can go ahead of it. The new check asserts that a job
+offered and not taken in one cycle is offered in the next cycle with the same
+window and slot, unless a held write is pending in that cycle. A held write
+shows at no port, so the check reads the store's own flag for it
+(``write_pending``). A withdrawn offer is reported once, and a changed window
+once. The order of the jobs is still checked against the model's job list, as
+before.
+
+The order case has three frames. In the first, window 5 ends on row 79 and
+window 0 on row 95 of a 96-row frame, so the offer of window 5 waits for 16
+rows, and then for 100 cycles more with window 0 waiting behind it. In the
+second, windows 2 and 5 end with the same beat and window 0 on the last row,
+so the order must be 2, 5, 0. In the third, window 0 is offered while windows
+3 and 4 complete words of macro 12 with the same beats in frame rows 87 to 89,
+so held writes take the offer away for 100 cycles and the same offer must come
+back. Two new operations guard the case against losing its point: one fails
+when no offer of a named window waited to be taken since the last such check,
+the other when no waiting offer met a held write.
+
+The same chapter (Frames and context slots) latches the frame's phase with
+``frame_start`` itself, and its End of frame section gives ``fe_phase`` as
+the frame's phase bin for tracked and untracked frames alike. A new operation
+drives ``frame_phase`` without ``frame_start``. The phase case changes it
+after the start and before the first filtered row of a tracked frame (5, then
+9), of a frame aborted before its first row (6, then 11), and of a frame with
+two changes and a change before its start (15, then 1 and 2). Every frame end
+must report the phase at its start.
+
+Results
+-------
+
+Each mutation was applied by hand to a copy of ``rtl/`` outside the
+repository, and the bench was built from that copy by a copy of ``run.sh``
+outside the repository that differs only in its RTL paths. The design as
+written was run with the bench's own script::
+
+  FLOW_HOME=/opt/orfs/flow STORE_BUILD=$WORK/clean nice -n 19 tests/unit/store/run.sh
+  FLOW_HOME=/opt/orfs/flow STORE_RTL=$WORK/mut9/rtl STORE_BUILD=$WORK/mut9/build nice -n 19 $WORK/run_mut.sh
+  FLOW_HOME=/opt/orfs/flow STORE_RTL=$WORK/mut108/rtl STORE_BUILD=$WORK/mut108/build nice -n 19 $WORK/run_mut.sh
+
+Here ``WORK`` is a build directory outside the repository. The bench is at commit 3b19e0d.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - Cases that pass
+     - Cases that fail
+     - Time, build included
+   * - as written
+     - all nine
+     - none
+     - 14.1 s
+   * - mutant 9
+     - capture, abort, overlap, edges, reset, early, phase
+     - order (118 errors), untracked (11 errors)
+     - 14.5 s
+   * - mutant 108
+     - the other eight
+     - phase (3 errors)
+     - 16.5 s
+   * - offers in index order
+     - abort, overlap, edges, reset, early, phase
+     - order, untracked, capture
+     - 31.2 s
+
+Before the change, both mutants passed all seven cases of the bench, in 11.7 s
+for the design as written. The new cases simulate in 0.080 s (order, 18 us)
+and 0.033 s (phase, 8 us), so the bench takes about the same time. The first
+lines of each failing new case:
+
+.. code-block:: text
+
+   mutant 9, order
+   FAIL 3317601: job offer of window 5 withdrawn before it was taken
+   FAIL 3319029: job offer of window 5 withdrawn before it was taken
+   BENCH FAIL .../cases/order: 118 errors
+
+   mutant 108, phase
+   FAIL 3324384: frame end phase 9 complete 01 tracked 1 slot 0, expected 5 01 1 0
+   FAIL 3363654: frame end phase 11 complete 00 tracked 0 slot 0, expected 6 00 0 0
+   FAIL 6855114: frame end phase 2 complete 01 tracked 1 slot 0, expected 15 01 1 0
+   BENCH FAIL .../cases/phase: 3 errors
+
+   offers in index order, order
+   FAIL 3317601: job offer of window 5 slot 0 changed to window 0 slot 0 before it was taken
+   FAIL 3396498: no offer of window 5 waited to be taken
+   FAIL 3397212: job window 0 slot 0, expected 5 slot 0
+
+Under mutant 9 the offer of window 5 drops in every other cycle, 1,428 ps
+apart, as the section on survivor 9 predicts, and the job order stays 5, 0,
+so only the new check fails. It also fails the untracked case, in which a
+window waits ahead of window 0 in the same way. The mutations applied were
+these:
+
+.. code-block:: diff
+
+   --- a/rtl/mcr_store_jobs.sv
+   +++ b/rtl/mcr_store_jobs.sv
+   @@ -74,6 +74,9 @@
+            end
+          end
+        end
+   +    if (!arrive[5]) begin
+   +      older[0][5] <= arrive[0] ? 1'b1 : ~older[0][5];
+   +    end
+      end
+
+   --- a/rtl/mcr_search_store.sv
+   +++ b/rtl/mcr_search_store.sv
+   @@ -378,11 +378,11 @@
+          // latched frame
+   +      latched_phase <= frame_phase;
+          if (start_take) begin
+            latched_valid    <= 1'b1;
+            latched_has_slot <= start_has_slot;
+            latched_slot     <= start_slot;
+   -        latched_phase    <= frame_phase;
+            latched_request  <= start_has_slot ? (pending | cmd_capture_template) : 8'b0;
+
+The index-order fault replaces both right-hand sides of the ordering update
+with ``(i < j)``. It was run only to see the window-change branch of the
+check fail once. Each guard operation was seen to fail once on a bad case
+made from the generator's own cases: the order case with a check of window 7,
+which is never offered, gave ``no offer of window 7 waited to be taken``, and
+the phase case with a held-write check gave ``no job offer met a held
+write``.
+
+Weaknesses and what was not run
+-------------------------------
+
+The Jobs section gives the offer as "ready windows are offered ... only while
+no held write is pending" and states no handshake rule in so many words. The
+check takes those sentences as the whole condition under which a waiting offer
+may lapse. The section on survivor 9 read them as leaving the cycle of an
+offer free. Its conclusion holds at the block's ports, because the
+correlation array keeps ``job_ready`` high while idle, but not at the store's
+own interface.
+
+The held-write exemption rests on a signal inside the store, so a fault that
+raised that flag without a held write would hide a withdrawal in the same
+cycle. Before the third frame of the order case was added, a probe found no
+cycle in any case in which a waiting offer met a held write. Held writes took
+8 to 300 cycles in the capture, abort, edges, reset and untracked cases, none
+with an offer waiting. The third frame now gives 100 such cycles. The delay
+from a window's last word to its first offer is not checked, because the
+chapter fixes none.
+
+The sign-off mutant check runs the top-level bench alone, so it will still
+list 9 and 108 as survivors. Neither it nor the top-level bench was run for
+this change. The mutation for 9 was written from the description in the
+section on survivor 9, not taken from the mutant check's own mutant, and is
+not shown to be the same. The search store chapter lists the nine cases.

@@ -387,9 +387,16 @@ job order and slots, the end reports and the untracked count. Its cases are:
 * reset: a core reset in mid-frame with every window held and both slots
   taken, then a frame that is tracked in slot 0 and captures everything;
 * early: a window answered near row 85 of a 160-row frame, while the stream
-  goes on, must still be in ``fe_complete`` at the frame end.
+  goes on, must still be in ``fe_complete`` at the frame end;
+* order: window 5 waiting ahead of window 0, windows 2 and 5 ready with the
+  same beat ahead of window 0, and an offer that waits through held writes;
+* phase: ``frame_phase`` changed after ``frame_start`` of a tracked frame and
+  of one aborted before its first row, each frame end reporting the phase at
+  its start.
 
-All seven pass. The first run showed a fault, fixed since, in which an
+In every case a job offer that is not taken must be offered again in the next
+cycle with the same window and slot, unless a held write is pending. All nine
+pass (commit 3b19e0d). The first run showed a fault, fixed since, in which an
 untracked frame wrote the templates of the slot's previous frame. The early
 case reported ``fe_complete`` 02 instead of 03 on the RTL before the scored
 bits were added to the end report.
