@@ -451,3 +451,74 @@ What was not checked
 - Why setup repair used HB1xp67 and xp inverters despite the list was not checked.
 - The cause of the 120 doubled input buffers was not traced.
 - The SRAM figures rest on the macro's typical view, so they are estimates.
+
+Release layout
+==============
+
+The same count was made on the layout that the flow of the hold repair change builds (``hold_fix.rst``),
+the release layout of 1bd7234, with the timer's figures left out::
+
+  python3 scripts/added_cells.py --build build/mcr --no-ends
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - final-4
+     - Release layout
+   * - hold buffers, ending at SRAM inputs
+     - 9,612
+     - 4,313
+   * - hold buffers, ending at scan inputs (SI)
+     - 9,572
+     - 5,212
+   * - hold buffers, ending at flop D inputs
+     - 2,006
+     - 432
+   * - hold buffers, ending at flop D inputs through logic
+     - 4,846
+     - 2,042
+   * - hold buffers, ending at output ports
+     - 23
+     - 2
+   * - hold buffers whose chain serves ends of two classes
+     - 359
+     - 40
+   * - setup repair buffers and inverters
+     - 9,151
+     - 8,584
+   * - logic rebuilt by setup repair
+     - 5,394
+     - 5,419
+   * - ``scan_en`` tree
+     - 1,107
+     - 1,107
+   * - clock trees, ``core_clk``, ``pix_clk`` and ``lite_clk``
+     - 1,191
+     - 1,191
+   * - port buffers, inputs, outputs and scan outputs
+     - 664
+     - 664
+   * - electrical repair (slew)
+     - 73
+     - 74
+   * - tie cells and scan lockup latches
+     - 135
+     - 135
+   * - **added**
+     - **44,133**
+     - **29,215**
+   * - synthesized cells no longer in the layout
+     - -5,247
+     - -5,184
+   * - **difference from the 113,021 synthesized cells**
+     - **38,886**
+     - **24,031**
+
+The hold buffers fall from 26,418 to 12,041. Of these 11,133 are HB delay cells (4,552 HB1xp67, 1,585
+HB2xp67, 1,648 HB3xp67 and 3,348 HB4xp67) and 908 are buffers, so one delay cell now stands where
+chains of BUFx2 and BUFx4 stood. The clock tree stage added 7,660 of them, global routing 722 and the
+ECO 3,659, of which 3,252 on scan inputs. Those are the ends that the ECO's 10 ps margin reached and
+the stages before it, with no margin, did not. On final-4 only 689 SI links had their capture more than
+20 ps after their launch, so many of the SI buffers that remain may serve the margin alone. The links
+were not timed one by one on this layout, and no buffer was removed.

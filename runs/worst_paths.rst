@@ -371,3 +371,118 @@ Not checked
   uncertainty already in the constraints, and a skew that differs between edges, were not studied.
 - The trial synthesis of the vertical step was a unit run in a build folder, not part of the script, and
   its netlist was not checked for equivalence. The difference form is equal by arithmetic modulo 2^22.
+
+Release layout
+==============
+
+The same sessions were run on the release layout of 1bd7234, the layout of the hold repair change, once
+with the project's extraction and once with the sign-off's extraction and worst endpoints from the
+release run's timing folder::
+
+  WORST_PATHS_SPEF=build/mcr/checks/mcr.spef tools/worst_paths.sh build/mcr build/worst/proj
+  WORST_PATHS_SPEF=build/signoff/parasitics/SS.spef tools/worst_paths.sh build/mcr build/worst/signoff build/signoff
+
+Setting ``WORST_PATHS_SPEF`` leaves out the placement trial, which was not run again. Slacks below are the
+sign-off's (``sta.tsv`` of the release run).
+
+.. list-table:: Ten worst setup endpoints, func at SS
+   :header-rows: 1
+
+   * - Endpoint
+     - Start
+     - Slack (ps)
+   * - ``u_prefilter.g_vertical[0].u_fir.prod2[21]``
+     - ``u_fir.pair2[0]``
+     - +11.2
+   * - ``u_warp.v_low_offset[22]``
+     - ``u_warp.v_low_sum[3]``
+     - +11.8
+   * - ``u_warp.tag[8]``, ``[4]``, ``[3]``, ``[9]``, ``[5]``, ``[7]``
+     - ``u_warp.last_tile[0]``
+     - +13.1 to +14.1
+   * - ``u_warp.v_low_offset[20]``
+     - ``u_warp.v_low_sum[3]``
+     - +14.7
+   * - ``u_warp.tag[2]``
+     - ``u_warp.last_tile[0]``
+     - +14.7
+
+The worst path is now a product of the pre-filter's vertical FIR, 19 cells and 625 ps of logic, most of
+them full adders and majority gates. Its launch flop is clocked 49 ps after its capture flop (307 against
+258 ps at SS), of which the pessimism removal gives back 16 ps. The interpolator's out_data paths of
+final-4 are no longer among the ten. The tile-control paths from ``last_tile`` follow, as before.
+
+.. list-table:: Five worst hold endpoints at FF, the same in both modes
+   :header-rows: 1
+
+   * - Endpoint
+     - Start
+     - Slack (ps)
+   * - ``u_warp.u_fill.queue[0][93]``
+     - ``m_axi_rdata[93]``
+     - +1.6
+   * - ``u_warp.u_buffers.g_buffer[0].g_bank[3]`` SRAM ``wd_in[24]``
+     - its ``wdata_q[24]``
+     - +5.3
+   * - ``u_warp.u_buffers.g_buffer[1].g_bank[3]`` SRAM ``wd_in[28]``, ``wd_in[24]``
+     - their ``wdata_q``
+     - +5.7, +5.8
+   * - ``u_search_store.u_memory.g_window[9]`` SRAM ``wd_in[54]``
+     - its ``wdata_q[54]``
+     - +6.1
+
+The worst hold end is an input port, timed against the SDC's minimum input delay, and the next four are
+SRAM write data from their own wrapper registers, which the macro's 50 ps hold binds. The scan hops of
+final-4 (+9.3 ps) are no longer among them.
+
+.. list-table:: Worst slack of each crossing check on the release layout (ps), project's extraction, with sign-off's in brackets
+   :header-rows: 1
+
+   * - Check
+     - SS
+     - FF
+     - Worst path (the corner that limits)
+   * - core to lite, setup
+     - +81.6 (+79.9)
+     - +355.2 (+346.5)
+     - to ``u_regs.read_data[14]`` and ``[15]`` (SS)
+   * - core to lite, hold
+     - +218.0 (+220.9)
+     - +121.3 (+126.4)
+     - ``u_fit.u_phase_table.reg_entry[103]`` to ``u_regs.read_data[15]`` (FF)
+   * - lite to core, setup
+     - +59.4 (+75.9)
+     - +367.5 (+366.2)
+     - ``u_regs.reg_phase_index[2]`` to ``u_fit.u_phase_table.reg_entry[54]`` (SS)
+   * - lite to core, hold
+     - +66.2 (+58.0)
+     - +16.7 (+9.1)
+     - ``u_regs.cfg_resp_scale_x[4]`` and ``[6]`` to ``u_fit.u_solver.operand_b[4]`` and ``[6]`` (FF)
+   * - lite to core, hold, scan lockup latch to SI
+     - +96.8 (+90.9)
+     - +33.7 (+26.9)
+     - to ``u_fit.u_solver.upper_half[16]`` SI
+
+.. list-table:: Largest pin skew of lite_clk against core_clk on the release layout (ps), project's extraction, with sign-off's in brackets
+   :header-rows: 1
+
+   * - Direction
+     - SS
+     - FF
+     - Over both corners and extractions
+   * - lite_clk late
+     - 59.4 (75.9), lite to core setup
+     - 121.3 (126.4), core to lite hold
+     - 59
+   * - lite_clk early
+     - 66.2 (58.0), lite to core hold
+     - 16.7 (9.1), lite to core hold
+     - 9
+
+The early limit fell from 19 to 9 ps. With the sign-off's extraction at FF, ``cfg_resp_scale_x[6]`` is
+clocked at 81.6 ps by the ``lite_clk`` tree, the flop and six gates take 124.8 ps from its clock pin to
+the D pin of ``operand_b[6]``, and that register is clocked at 188.7 ps behind the solver's operand clock
+gate, so with the 8 ps hold uncertainty 9.1 ps remain. final-4's repair padded ends that already met
+their margin (``added_cells.rst``), which is the likely cause of the difference. The paths of the two
+layouts were not compared one by one. The late limit fell from 73 to 59 ps, on the phase table's
+write path from ``reg_phase_index``.
