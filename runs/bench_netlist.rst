@@ -1,6 +1,6 @@
-==================================
+===================================
 Testbench run times on the netlists
-==================================
+===================================
 
 Sign-off's gate simulation check ran the bench on the synthesized netlist and on the final netlist of
 commit e1e1588 (``signoff run signoff/mcr.toml -j 6``, whole run, 6 runs side by side on 15 cores with

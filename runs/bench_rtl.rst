@@ -1,6 +1,6 @@
-=============================
+==============================
 Testbench run times on the RTL
-=============================
+==============================
 
 The twelve runs of the top-level testbench were run by sign-off's bench check
 (``signoff run signoff/mcr.toml --only design,bench -j 3``) on commit 2b51872,

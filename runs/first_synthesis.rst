@@ -1,6 +1,6 @@
-==========================================
+===========================================
 First synthesis and the choice of ``LANES``
-==========================================
+===========================================
 
 The whole RTL was synthesized at SS with the LVT cells, registers kept as
 written and stored upright, as the flow's synthesis script does, for each

@@ -1,6 +1,6 @@
-===========================================
+============================================
 First clock tree, route and GDS of the block
-===========================================
+============================================
 
 RTL revision 753637c synthesized to 113,021 cells (27,515 registers). The flow then ran on eight threads
 from the netlist through the new stages: scan stitching after global placement, the clock tree and its

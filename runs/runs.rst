@@ -206,6 +206,16 @@ that passes through it is an estimate. Area is the placed cell and macro area.
      - 0 (25 edges over the adjusted capacity, free tracks left)
      - 0
      - not measured
+   * - release
+     - 973a021
+     - ``make signoff`` with the release bars in a clean clone of 1bd7234: SIGNOFF PASS, 31 checks
+       passed, every own check passed
+     - func +11.2 at SS
+     - 0
+     - +1.6 (FF), both modes
+     - 0 (25 edges over the adjusted capacity, free tracks left)
+     - 0 (sign-off's DRC: no marker outside the 15 stock rules)
+     - 52,779 (21,178.1 cells, 31,600.8 SRAMs)
 
 The records of the placement runs are in ``place_first_rtl.rst``, sign-off's partial run on final-4 in
 ``signoff_final.rst``, and the whole sign-off of final-4 in ``signoff_whole.rst``. The hand-off views of
@@ -224,3 +234,6 @@ The hold repair change and its two layouts are recorded in ``hold_fix.rst``.
 
 The closure run of ``make signoff`` at e472617 is recorded in ``signoff_closure.rst``, and the time of one
 whole CI in ``ci_time.rst``.
+
+The release run, ``make signoff`` with the release bars at 1bd7234, which signed the block off, is
+recorded in ``release.rst``.
