@@ -146,10 +146,12 @@ expects each to fail with its verdict. It needs no make.
 Results
 =======
 
-The checks below ran on the final layout of f864016 (RTL of 973a021), with the files of ``make final``
-and the SPEF that the build writes for the port skew check (``runs/final_checks.rst``).
+The checks below ran in the release run (``runs/release.rst``), ``make signoff`` in a clean checkout of
+1bd7234, on the release layout of the frozen RTL (973a021) as that run built it, beside the sign-off.
+The four-state check of the final netlist with the kit's cell models is not a make target and ran apart,
+on the same netlist.
 
-.. list-table:: Results on the final layout of f864016
+.. list-table:: Results on the release layout
    :header-rows: 1
 
    * - Check
@@ -157,18 +159,18 @@ and the SPEF that the build writes for the port skew check (``runs/final_checks.
      - Result
    * - layers
      - final GDS and DEF
-     - pass, nothing on M8, M9, V7 or V8 in 169 GDS cells, 26 track statements, 13 vias, 452 pins, 2
-       special nets, 159,377 nets and 6 blockages
+     - pass, nothing on M8, M9, V7 or V8 in 173 GDS cells, 26 track statements, 13 vias, 452 pins, 2
+       special nets, 144,522 nets and 6 blockages
    * - grid tracks
      - final DEF
      - pass, M3 0.17%, M4 0.00%, M5 8.82%, M6 8.23%, M7 7.07%
    * - SLVT share
      - final netlist
-     - pass, no SLVT cell among 151,907 instances (151,862 LVT cells and 45 macros)
+     - pass, no SLVT cell among 137,052 instances (137,007 LVT cells and 45 macros)
    * - port register skew
      - final DEF and its SPEF, SS and FF
-     - pass, worst port register 15.0 ps from its clock's mean at SS and 12.8 ps at FF, both on
-       ``core_clk``. The ``core_clk`` tree reaches its 25,675 registers in 203.9 to 292.8 ps at SS.
+     - pass, worst port register 14.6 ps from its clock's mean at SS and 12.6 ps at FF, both on
+       ``core_clk``. The ``core_clk`` tree reaches its 25,675 registers in 202.0 to 292.9 ps at SS.
    * - reset, four-state
      - RTL of 973a021
      - pass, every control output known for 400 cycles after the resets

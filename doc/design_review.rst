@@ -19,8 +19,9 @@ runs of the top-level testbench that cover it (``+test=NAME``, listed in
 which every unit bench script passes. The store bench was run on revision
 2b51872. The twelve top-level runs pass on the frozen RTL (973a021) with
 ``LANES`` at 16, on the RTL and on the synthesized and final netlists, in the
-whole sign-off (``runs/signoff_whole.rst``). No top-level run is listed as a
-known failure.
+whole sign-off of final-4 (``runs/signoff_whole.rst``) and in the release run
+of 1bd7234 (``runs/release.rst``). No top-level run is listed as a known
+failure.
 
 .. list-table::
    :header-rows: 1
@@ -333,3 +334,31 @@ known failure.
      - workload: 256 fetch cycles a tile over 1,024 tiles at 140 cycles of
        latency.
      - passes
+
+Planted faults
+==============
+
+Three of the findings are also planted as faults for the sign-off's fault
+check (``[[fault]]`` in ``signoff/mcr.toml``, patches in ``tests/faults/``).
+Each patch puts the fault back into a copy of the RTL, and the check requires
+that the top-level bench, which passes on the clean copy, fails on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch
+     - Fault
+     - Run that fails
+   * - ``flat_patch_eligible``
+     - a flat template patch, whose variance is zero, is scored as eligible
+     - size, a register read of the fit's status
+   * - ``first_tile_unheld``
+     - a first-tile request is accepted while the frame's fit is pending (R7)
+     - track, the CRC of tile (0, 0)
+   * - ``first_tile_stale``
+     - a first-tile request keeps the previous frame's tile buffers and
+       fetches (R6)
+     - warp, the CRC of tile (0, 0)
+
+The fault check alone caught all three in 561 s at commit ef42eeb, and the
+release run's fault check caught them again in 206 s (``runs/release.rst``).

@@ -7,9 +7,8 @@ three clocks, three asynchronous resets, five bus interfaces and 16 scan
 chains. These notes give what the chip must provide around it. The ports and
 registers are specified in the interface description, and the floorplan,
 grid and pins in the physical chapter of the specification. Measured figures
-here are those of the final layout of the frozen RTL built by the flow of
-f864016 (final-4). The head's flow builds a layout with fewer hold buffers,
-whose figures are to be measured again after its whole sign-off.
+here are those of release 1.0, the final layout of the frozen RTL built by the
+flow of 1bd7234, and of its release run (``runs/release.rst``).
 
 Clocks
 ======
@@ -42,11 +41,11 @@ Clocks
 register file and the core is an ordinary single-cycle path of 714 ps. The
 chip must deliver the two clocks to the block's pins from one source with
 their rising edges aligned, and the skew between them at the pins counts
-against those paths. The final layout tolerates ``lite_clk`` arriving at its
-pin up to 73 ps later or up to 19 ps earlier than ``core_clk``, over SS and
+against those paths. The release layout tolerates ``lite_clk`` arriving at its
+pin up to 59 ps later or up to 9 ps earlier than ``core_clk``, over SS and
 FF, on top of the SDC's uncertainty and derates.
 
-.. list-table:: Pin skew that the final layout tolerates between the two clocks
+.. list-table:: Pin skew that the release layout tolerates between the two clocks
    :header-rows: 1
 
    * - ``lite_clk`` at its pin
@@ -54,13 +53,13 @@ FF, on top of the SDC's uncertainty and derates.
      - FF
      - Limiting check
    * - later than ``core_clk``
-     - 73 ps
-     - 120 ps
+     - 59 ps
+     - 121 ps
      - register file to phase table setup at SS, phase table to register
        file hold at FF
    * - earlier than ``core_clk``
-     - 77 ps
-     - 19 ps
+     - 58 ps
+     - 9 ps
      - register file to fit solver hold at both corners, into a register
        behind a clock gate
 
@@ -233,12 +232,12 @@ stands every 17.28 um, the first 4.32 um east of the core's west edge (6.48 um
 from the die's origin), and a VSS strap stands midway between two VDD straps,
 8.64 um east of each, which makes 19 VDD and 18 VSS straps. The grid takes
 7.07% of the M7 tracks against a budget of 25%, 8.23% of M6 and 8.82% of M5
-against 15% (``make check-grid-tracks`` on the final layout of f864016).
+against 15% (``make check-grid-tracks`` in the release run).
 
 The block's static IR drop target of 3% on each rail counts from these pins,
 so the chip's own drop up to the pins comes on top of it and must be budgeted
-apart. The whole sign-off measured 1.23% on VDD and 1.53% on VSS from the M7
-pins at the workload's power (``runs/signoff_whole.rst``). There is no
+apart. The release run measured 1.17% on VDD and 1.53% on VSS from the M7
+pins at the workload's power (``runs/release.rst``). There is no
 geometry on M8, M9, V7 or V8 (``make check-layers`` on the final DEF and GDS).
 The layer set-up is trimmed by ``flow/trim_platform.py``, which runs on its own
 on an installed ASAP7 platform::
@@ -287,7 +286,7 @@ placement, so the placed, routed and final DEFs and netlists contain them,
 while the RTL ties the scan outputs low. In the final layout the chains hold
 1,718 or 1,719 flops each, and nine lockup latches stand where a chain passes
 from one clock domain to the next (``make check-scan-chains`` on the final
-layout of f864016). The scan chapter of the specification gives the order
+layout in the release run). The scan chapter of the specification gives the order
 file and the chains by domain.
 
 The scan flip-flops have only an inverted output and every flop inverts the
@@ -369,11 +368,11 @@ corner's clock-to-output delays, which hides hold misses at the chip level.
 The models are written from the functional SDC without its
 ``set_driving_cell`` line, so that the chip's own drivers are not counted
 twice. They contain the port checks and arcs against the three clocks and
-the clock tree delays of each clock (``core_clk`` about 280 ps at SS). The
+the clock tree delays of each clock (``core_clk`` 274 ps on average at SS). The
 model writer leaves out path exceptions with ``-through`` or ``-to``, of
 which the functional SDC has only the pixel to core clock crossing inside the
 block, so no port arc is affected. The area in the models is the cell area
-(53,420 um²), while the outline in the LEF is the die, 326.592 x 233.280 um.
+(52,137 um², macros included), while the outline in the LEF is the die, 326.592 x 233.280 um.
 
 Timing through the SRAMs is an estimate in every view. The SRAM has a
 typical view only, so its delays and checks are those of TT at every corner,

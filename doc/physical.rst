@@ -7,6 +7,11 @@ standard cells in the channels between the columns and in a band along the south
 the west edge, where the pixel stream and the register port enter, to the east edge, where the overlay
 leaves, and the columns follow that order.
 
+The release layout of 1bd7234 is built by the same floorplan and placement steps as the final layout of
+f864016 (final-4), whose channel widths, pins and grid the tables below give. The two layouts part at
+the clock tree stage, where the hold repair change begins, and the release run measured the same grid
+shares and 452 pins (``runs/release.rst``).
+
 Technology
 ==========
 
@@ -47,8 +52,8 @@ every side for the pins.
      - 326.592 x 233.28 um = 76,187 um²
 
 The figures are those of ``outline.json`` in the build's floorplan folder. The synthesis report counts
-113,021 cells, which include the 45 macros. The whole sign-off (``runs/signoff_whole.rst``) measures the
-same core and die on the final layout.
+113,021 cells, which include the 45 macros. The whole sign-off (``runs/signoff_whole.rst``) and the release run
+(``runs/release.rst``) measure the same core and die on the final layout.
 
 The synthesis is half again the area that the plan foresaw (about 11,000 um²), and the outline grew
 with it. The design holds 27,515 flops (``make synth`` at 973a021), and each flop whose Q is read needs
@@ -214,9 +219,9 @@ The static drop follows from the pitches. Taking 0.33 A of logic current over 50
 at 0.7 V, the worst M6 segment between two M7 straps carries 1 mA over 17.28 um and drops 2.8 mV, an M5
 segment between two M6 straps 1.0 mV, and the rails between M5 straps 0.1 mV, about 4 mV or 0.6% with the
 vias. The SRAMs draw 2.1 mA each over their own area, less than the logic. This is an estimate. Sign-off's
-ir check measured the static drop on the final layout of f864016, fed at the 19 VDD and 18 VSS pin shapes
-on M7 with the workload's activity at TT (286.1 mW), at 1.23% (8.62 mV) on VDD and 1.53% (10.7 mV) on VSS
-(``runs/signoff_whole.rst``), two to two and a half times the estimate. The limit is 3% on each rail,
+ir check measured the static drop on the release layout, fed at the 19 VDD and 18 VSS pin shapes on M7
+with the workload's activity at TT (286.1 mW), at 1.17% (8.2 mV) on VDD and 1.53% (10.7 mV) on VSS
+(``runs/release.rst``), two to two and a half times the estimate. The limit is 3% on each rail,
 so the grid leaves room for about twice the measured power. The SRAMs enter that run at the
 specification's 1.5 mW each, so the measured drop is an estimate too.
 
@@ -295,9 +300,9 @@ Before the repair the stage sizes up every buffer above the leaves of a clock tr
 left as a BUFx2 or BUFx3, to BUFx12f, legalizes the placement and routes the nets that this moved again.
 Behind the routed wires such a buffer makes its branch late, and on a routed block of the same RTL built
 before this step existed, one of them put the AXI read port's registers 36.5 ps after the mean arrival of
-``core_clk`` at SS, against the 30 ps that the port registers are allowed. In the final layout of f864016
-the stage sized up twelve buffers, and the worst port register lies 15.0 ps from its clock's mean at SS
-and 12.8 ps at FF (``make check-port-skew``, ``runs/final_checks.rst``).
+``core_clk`` at SS, against the 30 ps that the port registers are allowed. In the release layout of 1bd7234
+the stage sized up twelve buffers, and the worst port register lies 14.6 ps from its clock's mean at SS
+and 12.6 ps at FF (``make check-port-skew`` in the release run, ``runs/release.rst``).
 
 Before the repair after the clock tree, ``flow/port_buffers.tcl`` puts a buffer on every signal input
 that still reaches a gate or a flop directly, such as the scan inputs, which are joined only when the

@@ -11,19 +11,17 @@ open or unchecked.
 Status
 ======
 
-Release 1.0 is not cut yet, and the block is not signed off. The closure run
-of ``make signoff`` with the release bars, in a clean checkout of commit
-e472617, passed every sign-off check that ended and every own check, but was
-stopped before gate simulation, power, IR drop and the record had ended,
-so it printed no verdict (``runs/signoff_closure.rst``). The count
-of the cells that the layout adds (``runs/added_cells.rst``) then found that
-the flow's hold repairs padded ends that already met their margin, asked
-margins that sign-off does not ask, and were barred from the delay cells. The
-head's flow removes that fault, and its layout of 137,052 cells in place of
-151,907 passes sign-off's slack, electrical, corners and parasitics checks
-(``runs/hold_fix.rst``). Release 1.0 is that layout once ``make signoff`` with
-the release bars has printed SIGNOFF PASS on it from a clean checkout of the
-release commit.
+Release 1.0 is cut at commit 1bd7234 and the block is signed off. ``make
+signoff`` with the release bars ran in a clean checkout of that commit, with an
+empty build folder, rebuilt the block from the committed files, passed every
+own check and printed::
+
+   SIGNOFF PASS mcr: 31 passed; not applicable: frozen, antenna, levels
+
+The run took 2 hours 22 minutes (``runs/release.rst``). Its layout is that of
+the hold repair change (``runs/hold_fix.rst``), with 137,052 cells where
+final-4 had 151,907. The release carries the frozen RTL of 973a021. Later
+commits change only documents, run records and the search store's unit bench.
 
 What is handed off
 ==================
@@ -81,21 +79,26 @@ nothing may be open.
      - e472617, the same layout
      - 26 checks passed and every own check; stopped before its verdict
      - ``runs/signoff_closure.rst``
+   * - record of the moved figures
+     - 1bd7234, the release layout
+     - placement and routing with ``--record``: cell area and wire length
+       written
+     - ``runs/release.rst``
    * - release, release bars
-     - the head's layout
-     - not run
-     - 
+     - 1bd7234, the release layout
+     - SIGNOFF PASS, 31 passed, every own check passed
+     - ``runs/release.rst``
 
 Exit criteria
 =============
 
 The requirements end the job with two criteria on the handed-off database.
 Sign-off in both modes at both corners on the trimmed stack with no target
-relaxed is the whole sign-off above. The second is the own checks of the
+relaxed is the release run above. The second is the own checks of the
 final GDS and DEF, which show no shape on M8, M9, V7 or V8, and the grid's
 share of the tracks on every layer from M3 to M7 within its budget.
 
-.. list-table:: Exit checks of the final layout of e472617 (closure run)
+.. list-table:: Exit checks of the release layout (release run)
    :header-rows: 1
 
    * - Check
@@ -120,25 +123,24 @@ Each of the two checks is seen to fail on its bad input in CI
 Open and unchecked
 ==================
 
-* The release run: a whole sign-off with the release bars on the head's
-  layout, which has not run. Gate simulation, power, IR drop, DRC, LVS and
-  the own checks other than layers, grid, SLVT and scan chains have not run
-  on that layout.
-* Hold at FF on the head's layout is +1.6 ps by the sign-off's extraction,
-  on an input port path that the ECO's own scenes did not show under its
-  margin.
-* Two mutants survive the bench, 9 and 108. Neither changes port behaviour
-  that the specification fixes (``runs/mutants.rst``).
+* Two mutants survive the top-level bench, 9 and 108. Neither changes port
+  behaviour that the specification fixes, and the search store's unit bench
+  catches both as applied by hand (``runs/mutants.rst``).
+* Hold at FF is +1.6 ps by the sign-off's extraction, on the ``m_axi_rdata``
+  input path into the warp fill queue, so the chip must keep the SDC's minimum
+  input delay on that port.
+* ``lite_clk`` may arrive at its pin at most 9 ps earlier than ``core_clk``
+  at FF, and at most 59 ps later at SS (integration notes, Clocks).
 * The SRAM has a typical view only, so timing through the macros is an
-  estimate at every corner, with a 10% derate in place of corner views.
+  estimate at every corner, with a 10% derate in place of corner views, and
+  power and IR drop are estimates too.
 * The Liberty models leave out exceptions written with ``-through`` or
   ``-to``. In the functional SDC that is only the pixel to core crossing
   inside the block, so no port arc is affected.
 * The hand-off SDCs are 4 to 8 ps pessimistic on output paths against their
   source, and they were not read by the sign-off command
   (``runs/views_handoff.rst``).
-* The sign-off's fault check has nothing to judge, because no fault special
-  to this block is planted for it. The design review's faults are caught by
-  bench runs, not by planted faults that the sign-off repeats.
-* The bench's twelve runs take 520 s on the RTL, against the 40 s that the
+* The sign-off's DRC deck ran on 159 of the die's 792 windows, and its rtl
+  check left 343 of 86,045 compare points to random cycles.
+* The bench's twelve runs take 278 s on the RTL, against the 40 s that the
   sign-off advises, so gate simulation sets the length of a whole run.

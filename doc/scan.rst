@@ -64,7 +64,9 @@ The stitching step writes ``scan_chains.rpt`` (lengths, domains, lockup latches 
 wire length at global placement) and ``scan_order.txt`` (one line a flop) into the flow's report folder.
 The table gives the chains of the final layout of f864016 (RTL of 973a021, 112,976 synthesized cells,
 27,503 scan flops), as the stitching step reported them and as the chain trace
-(``make check-scan-chains``) found them again in the final netlist (``runs/final_checks.rst``).
+(``make check-scan-chains``) found them again in the final netlist (``runs/final_checks.rst``). The
+release run's trace found the same lengths, domains and lockup latches in the release layout
+(``runs/release.rst``).
 
 .. list-table:: Chains of the final layout
    :header-rows: 1
@@ -141,7 +143,8 @@ with chain 5 cut at its 987th flop, the trace reported chain 5 broken after 986 
 chain, and the simulation failed chain 5 on every one of its 129 compared bits while the other 15 chains
 passed.
 
-On the final netlist of f864016 (RTL of 973a021, 151,862 cells with its clock trees, hold buffers and
-port buffers), the chain trace passed and the shift simulation passed on all 16 chains with no mismatch,
-129 bits compared on chains 0 to 14 and 130 on chain 15, in 1,847 shift cycles and 29 minutes of one core
-(``make check-scan-chains check-scan-shift``, ``runs/final_checks.rst``).
+On the final netlist of the release layout (RTL of 973a021, 137,007 cells with its clock trees, hold
+buffers and port buffers, and the 45 macros), the chain trace passed and the shift simulation passed on
+all 16 chains with no mismatch, 129 bits compared on chains 0 to 14 and 130 on chain 15, in 1,847 shift
+cycles and 14 minutes (``make check-scan-chains check-scan-shift`` in the release run,
+``runs/release.rst``). On final-4 the same check had passed in 29 minutes of one core.

@@ -12,9 +12,9 @@ chip.
 
 The block is implemented flat in ASAP7 on a seven-metal stack (M1 to M7) at
 1.40 GHz. It holds 45 single-port 256 x 64 SRAM macros (fakeram_256x64) and
-112,976 standard cells at synthesis (``runs/signoff_whole.rst``) and 151,862
-in the final layout with its clock trees, hold buffers and port buffers
-(``runs/final_checks.rst``). Its ports, registers and the outcome of
+112,976 standard cells at synthesis (``runs/signoff_whole.rst``) and 137,007
+in the release layout with its clock trees, hold buffers and port buffers
+(``runs/release.rst``). Its ports, registers and the outcome of
 colliding requests are given in the interface description. This document
 gives the function, the arithmetic and the implementation plan from which the
 RTL, the reference model and the testbench are written.
@@ -240,7 +240,7 @@ The top-level testbench's workload run (``+test=workload``) streams a 1024 x
 1024 frame whose eight windows end 56 and 8 rows above the last row, so four
 jobs start before the last line. On the frozen RTL (973a021) at the block's
 L = 16 it prints ``loop_ns`` 1,027,620 (1.028 ms) in the whole sign-off
-(``runs/signoff_whole.rst``), against 1.029 ms from the same derivation for
+(``runs/signoff_whole.rst``) and in the release run (``runs/release.rst``), against 1.029 ms from the same derivation for
 its windows. The same run at L = 48, built from a copy of the top level with
 the parameter changed, was last made on revision fde790d and printed no loop
 figure. Its first job ended before the frame did, the search store's end
