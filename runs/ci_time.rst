@@ -46,3 +46,15 @@ cores for most of it; 74.8 minutes is therefore an upper bound for the same mach
 rehearsed one after another in series took about 110 minutes. Commit 3ed5ed7 differs from the head only
 in the hold repair settings and the records after it, which change the layout's content, not the steps
 that CI runs.
+
+Release documents
+=================
+
+``.ci/run`` ran again in a clean clone of fab385b, the release documents on top of 1bd7234, with an
+empty ``HOME`` and a fresh build folder, on a machine that ran nothing else::
+
+  HOME=EMPTY_FOLDER bash .ci/run
+
+It passed in 1,501 s (25.0 minutes). The sign-off group passed lock, design, bench (100 s), coverage
+and mutants (1,098 s), the layout group passed the early checks and the equivalence proof, every unit
+bench passed with the search store's nine cases, and every own check failed on its bad input.
