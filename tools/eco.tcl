@@ -95,12 +95,13 @@ extract_parasitics -for_timing {*}$extraction
 report_scenes "After the trunk buffers"
 
 # repair with the delay cells
-# hold margin 10 ps, because this one extraction serves every corner and reads hold ends at FF up to 9.9 ps
-# above sign-off's own extraction, most on SRAM inputs. the delay cells are freed for hold repair, and the
-# command's setup repair can't be kept off them.
+# The hold margin is the 6 ps that the block keeps for chip timing, and 6 ps more, because this extraction
+# gives the nets about 12% more capacitance than sign-off's and so reads hold ends other than SRAM inputs up
+# to 5.3 ps better at FF. The delay cells are freed for hold repair, and the command's setup repair can't be
+# kept off them.
 set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_L]
 unset_dont_use $delay_cells
-repair_routed_timing -hold_margin 10 -extract_args $extraction \
+repair_routed_timing -hold_margin 12 -extract_args $extraction \
   -repair_args {-copy_registers off} -hold_args {-copy_registers off -hold_missed_only} \
   -route_args [list -output_drc $::env(MCR_REPORTS)/eco_drc.rpt -droute_end_iter 64]
 set_dont_use $delay_cells
