@@ -13,6 +13,15 @@ create_clock -name pix_clk -period 5710 [get_ports pix_clk]
 set_clock_uncertainty -setup 20 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# lite_clk against core_clk
+# The two clocks reach their pins through separate chip trees, and the block must tolerate 30 ps of skew
+# between the pins either way. The skew is added to the uncertainty of every path between them, so that
+# each corner times the whole window.
+set_clock_uncertainty -setup 50 -from [get_clocks lite_clk] -to [get_clocks core_clk]
+set_clock_uncertainty -setup 50 -from [get_clocks core_clk] -to [get_clocks lite_clk]
+set_clock_uncertainty -hold 38 -from [get_clocks lite_clk] -to [get_clocks core_clk]
+set_clock_uncertainty -hold 38 -from [get_clocks core_clk] -to [get_clocks lite_clk]
+
 # scan enable is 0 in this mode; shift is timed in its own mode
 set_case_analysis 0 [get_ports scan_en]
 

@@ -218,12 +218,13 @@ shares are a little lower (``runs/final_checks.rst``).
 The static drop follows from the pitches. Taking 0.33 A of logic current over 50,000 um² (6.6 uA/um²)
 at 0.7 V, the worst M6 segment between two M7 straps carries 1 mA over 17.28 um and drops 2.8 mV, an M5
 segment between two M6 straps 1.0 mV, and the rails between M5 straps 0.1 mV, about 4 mV or 0.6% with the
-vias. The SRAMs draw 2.1 mA each over their own area, less than the logic. This is an estimate. Sign-off's
+vias. The SRAMs draw about 7.7 mA each over their own area (5.4 mW, their Liberty power and the
+specification's 1.5 mW), less than the logic. This is an estimate. Sign-off's
 ir check measured the static drop on the release layout, fed at the 19 VDD and 18 VSS pin shapes on M7
 with the workload's activity at TT (286.1 mW), at 1.17% (8.2 mV) on VDD and 1.53% (10.7 mV) on VSS
 (``runs/release.rst``), two to two and a half times the estimate. The limit is 3% on each rail,
-so the grid leaves room for about twice the measured power. The SRAMs enter that run at the
-specification's 1.5 mW each, so the measured drop is an estimate too.
+so the grid leaves room for about twice the measured power. The SRAMs enter that run with their
+typical Liberty power and the specification's 1.5 mW each, so the measured drop is an estimate too.
 
 The M7 strap pitch of 17.28 um, VDD first at 4.32 um from the core's west edge, is the pitch published
 with the pin order.
@@ -232,30 +233,54 @@ Clocks
 ======
 
 The root of ``core_clk`` is its pin at the middle of the south edge, so that the tree reaches the south
-band and the channels by paths of similar length. The SRAMs' clock pins join the register tree, and the
-registers on each port are balanced to within 30 ps of the clock's mean arrival, from which the port
-budgets count. ``lite_clk`` enters on the west edge next to the register port and is timed together with
-``core_clk``. ``pix_clk`` enters on the west edge and clocks only the FIFO's write side and the input
-stage beside it.
+band and the channels by paths of similar length. The registers on each port are balanced to within 30 ps
+of the clock's mean arrival, from which the port budgets count. ``lite_clk`` enters on the west edge next
+to the register port and is timed together with ``core_clk``. ``pix_clk`` enters on the west edge and
+clocks only the FIFO's write side and the input stage beside it.
 
 The trees are built after placement by ``flow/cts.tcl`` and the router's tree builder, with clock wires
 estimated on M5 (about 19 ohm/um against the platform's default of 51) and the skew of every tree bounded
 to 30 ps, so that the builder does not spend skew on data paths. Branches behind clock gates are balanced
-against the ungated ones. The builder would give the SRAMs a tree of their own, clocked well ahead of the
-registers, so their clock pins are taken off before the build. Afterwards ``flow/cts_sram.tcl`` gives
-each SRAM a buffer beside its clock pin, driven from the net above the leaf buffer nearest to the pin, so
-that the macro sees about the leaf arrival and no leaf carries the macro's pin load.
+against the ungated ones. Three changes to the built trees follow, each to spare hold delay cells.
 
-After the tree the SDC is read again, because the port budgets count from the mean arrival of the built
-tree, and setup and hold are repaired at SS and FF together with a hold margin of 3 ps. ``scan_en`` is
-freed from its case analysis for this repair, so that hold on the scan shift paths is repaired too.
+SRAM clocks
+   The SRAM asks 50 ps of hold on every input at every corner, more than the clock to output of the
+   wrapper register that drives it, so at the registers' own arrival each of the 74 inputs of a macro
+   needs delay cells. The macros' clock pins are taken off before the tree is built, and
+   ``flow/cts_sram.tcl`` then gives each macro a buffer beside its clock pin on the net above the leaf
+   buffer nearest to it. ``flow/sram_clock_offset.tcl`` moves that buffer's input up the register tree,
+   net by net, until the macro's clock comes 45 ps ahead of its wrapper registers at FF, taking only nets
+   that already pass within 20 um of the clock pin, because a longer branch slows the rest of the tree.
+   The 45 ps cover the 50 ps hold and the 8 ps uncertainty less the register's clock to output, with the
+   ECO's hold margin on top. The write paths into the macro give up the same time in setup, against about
+   400 ps of slack at SS, and the read data gain it. The macro's 218 ps clock to output keeps its read
+   data clear of hold.
+
+``lite_clk`` delay
+   The register file's tree is small, so ``lite_clk`` reaches its registers about 130 ps (SS) before
+   ``core_clk`` reaches the core's, and every path from a setting into the core needs that much hold
+   delay. ``flow/lite_clock_delay.tcl`` puts one HB2xp67 delay cell between the pin and the tree's root,
+   which delays ``lite_clk`` by about 47 ps at SS and 25 ps at FF. The settings' paths to the phase table
+   and the pre-filter limit the delay, since they lose the same time in setup.
+
+Scan order
+   The chains are stitched by place before the tree exists (see Scan below), so consecutive flops often
+   sit on two leaf nets, whose skew costs hold delay on the link. ``flow/scan_restitch.tcl`` reorders each
+   chain's domain segments by leaf net once the tree stands, keeping each chain's flops, ports, lockup
+   latches and synchronizer pairs, so that a link crosses leaves only where a leaf's group ends.
+
+After these the SDC is read again, because the port budgets count from the mean arrival of the built
+tree, and setup and hold are repaired at SS and FF together. ``scan_en`` is freed from its case analysis
+for this repair, so that hold on the scan shift paths is repaired too.
 
 Constraints
 ===========
 
 ``constraints/mcr_func.sdc`` and ``constraints/mcr_shift.sdc`` are in ps and fF, arranged by clock and
 interface. In the functional mode ``lite_clk`` is a second clock from the same origin as ``core_clk``
-with twice its period, so paths between them are ordinary synchronous paths. Paths between ``pix_clk``
+with twice its period, so paths between them are ordinary synchronous paths. Their uncertainty carries
+30 ps more in each direction (50 ps for setup, 38 ps for hold), the pin skew that the chip may leave
+between the two clocks, so that every corner times the whole window. Paths between ``pix_clk``
 and ``core_clk`` are bounded to one core period with their clock latencies ignored, and have no hold
 check. The reset ports are bounded the same way, because each releases only through synchronizers.
 No function crosses from ``pix_clk`` to ``lite_clk``, but a scan chain can, through its lockup latch,

@@ -361,7 +361,7 @@ def classify(synth, final):
             kind = "scan lockup latch"
         elif re.match(r"scan_out_\d+_buffer$", name):
             kind = "port buffer, scan output"
-        elif name.startswith(("clkbuf_", "sram_clock_buffer_")):
+        elif name.startswith(("clkbuf_", "sram_clock_buffer_", "sram_clock_root")):
             kind = f"clock tree, {clock_of(final, name)}"
         elif re.match(r"(port_buffer|input)\d+$", name):
             kind = "port buffer, input"

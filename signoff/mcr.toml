@@ -19,6 +19,12 @@ gds = "$build/final/mcr.gds"
 [platform]
 lef = ["$build/platform/asap7/lef/asap7_tech_1x_201209.lef", "$build/platform/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef"]
 
+# Flat timing of a chip reads hold inside a block a few picoseconds worse than the block alone, so the block
+# keeps 6 ps of hold slack at every end, in both modes and at every corner
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.006
+
 [[mode]]
 name = "func"
 sdc = ["constraints/mcr_func.sdc"]
