@@ -1,9 +1,16 @@
-# after the clock tree: SRAM clocks, constraints again, repair at both corners
+# after the clock tree: SRAM clocks, scan order by leaf, lite_clk delay, constraints again, repair at both
+# corners
 source $::env(MCR_ROOT)/flow/cts_sram.tcl
+source $::env(MCR_ROOT)/flow/scan_restitch.tcl
+source $::env(MCR_ROOT)/flow/lite_clock_delay.tcl
+set ::clock_tree_built 1
+read_sdc $::env(MCR_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+source $::env(MCR_ROOT)/flow/sram_clock_offset.tcl
 
 # Port budgets count from the mean arrival at the registers, which the helper of the SDC takes from the
-# built tree, so the SDC is read again and the clocks are propagated.
-set ::clock_tree_built 1
+# built tree, so the SDC is read again once the SRAM clocks stand.
 read_sdc $::env(MCR_SDC)
 set_propagated_clock [all_clocks]
 

@@ -16,7 +16,7 @@ CONGESTION_MAP = $(LAYPNR) -threads $(THREADS) -exit $(ROOT)/flow/congestion_map
 REPORT_STAGE = MCR_ROOT=$(ROOT) MCR_PLATFORM=$(PLATFORM_DIR) $(LAYPNR) -threads $(THREADS) -exit $(ROOT)/tools/report_stage.tcl
 
 LATE_SCRIPTS := flow/config.mk flow/config_route.mk flow/fastroute.tcl tools/route.mk tools/write_def.tcl tools/report_stage.tcl
-CTS_SCRIPTS := $(LATE_SCRIPTS) flow/cts.tcl flow/cts_sram.tcl flow/port_buffers.tcl tools/cts_repair.tcl tools/hold_repair.tcl
+CTS_SCRIPTS := $(LATE_SCRIPTS) flow/cts.tcl flow/cts_sram.tcl flow/scan_restitch.tcl flow/lite_clock_delay.tcl flow/sram_clock_offset.tcl flow/port_buffers.tcl tools/cts_repair.tcl tools/hold_repair.tcl
 
 # clock tree and repair at both corners
 $(STAMPS)/cts.inputs: $(BUILD)/place/mcr.def FORCE
