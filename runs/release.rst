@@ -132,7 +132,8 @@ Figures
      - 1.101
    * - power of the workload at TT (mW)
      - 286.1
-     - 286.1 (242.9 SRAM, 26.6 sequential, 14.2 clock, 2.3 combinational, 6.0 leakage)
+     - 286.1 (242.9 SRAM, 26.6 sequential, 14.2 clock, 2.3 combinational; the 6.0 mW of leakage lies
+       within these groups)
    * - static drop, VDD and VSS
      - 1.23%, 1.53%
      - 1.17% (8.2 mV at ``clkbuf_0_core_clk``), 1.53% (10.7 mV at an SRAM of ``u_warp``)
@@ -159,8 +160,10 @@ Figures
      - 76,187
      - 76,187, goal at most 76,188
 
-The power is the workload run's (2.71 ms), 100% of 565,322 pins annotated, with the SRAMs at the
-specification's 1.5 mW each. The 14,855 cells that the layout lost are mostly hold buffers and
+The power is the workload run's (2.71 ms), 100% of 565,322 pins annotated. The SRAMs' 242.9 mW is
+their Liberty power, 175.4 mW (169.6 mW internal, almost all on the clock pin at 1.345 pJ an edge, 0.1 mW
+switching and 5.8 mW leakage), with the specification's 1.5 mW for each of the 45 macros, 67.5 mW, added
+on top, so each macro counts about 5.4 mW (``report.json`` and ``power/instances.tsv`` of the run). The 14,855 cells that the layout lost are mostly hold buffers and
 changed it by less than 0.1 mW.
 
 Own checks

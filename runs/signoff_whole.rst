@@ -111,7 +111,7 @@ on the final netlist, in the functional mode at TT, with 100% of 595,032 pins an
      - mW
    * - total
      - 286.1
-   * - SRAM macros, 1.5 mW each as the specification states
+   * - SRAM macros, their Liberty power (175.4 mW) and the specification's 1.5 mW each (67.5 mW)
      - 242.9
    * - sequential
      - 26.5
@@ -119,7 +119,7 @@ on the final netlist, in the functional mode at TT, with 100% of 595,032 pins an
      - 14.2
    * - combinational
      - 2.4
-   * - leakage
+   * - leakage, within the groups above
      - 6.0
 
 The activity comes from a run without cell delays, so glitch power is left out. Static IR drop, with
