@@ -216,6 +216,24 @@ that passes through it is an estimate. Area is the placed cell and macro area.
      - 0 (25 edges over the adjusted capacity, free tracks left)
      - 0 (sign-off's DRC: no marker outside the 15 stock rules)
      - 52,779 (21,178.1 cells, 31,600.8 SRAMs)
+   * - hold-cause-D
+     - 973a021
+     - final, sign-off's slack and electrical checks alone
+     - +0.5 at SS
+     - 0
+     - +7.4 (FF)
+     - not counted
+     - 0 router violations, sign-off's DRC not run
+     - not counted
+   * - hold-cause-G
+     - 973a021
+     - final, the flow of the head, sign-off's slack and electrical checks alone
+     - +5.1 at SS
+     - 0
+     - +4.3 (FF)
+     - not counted
+     - 0 router violations, sign-off's DRC not run
+     - not counted
 
 The records of the placement runs are in ``place_first_rtl.rst``, sign-off's partial run on final-4 in
 ``signoff_final.rst``, and the whole sign-off of final-4 in ``signoff_whole.rst``. The hand-off views of
@@ -237,3 +255,8 @@ whole CI in ``ci_time.rst``.
 
 The release run, ``make signoff`` with the release bars at 1bd7234, which signed the block off, is
 recorded in ``release.rst``.
+
+The trials that cut the causes of the hold buffers after release 1.0, D and G among them, are recorded
+in ``hold_causes.rst``, the scan reorder alone in ``scan_restitch.rst``, the flow's extraction against
+sign-off's in ``correlation.rst``, and the further DRC draws with the abutting SRAMs in
+``drc_windows.rst``.
