@@ -95,13 +95,16 @@ extract_parasitics -for_timing {*}$extraction
 report_scenes "After the trunk buffers"
 
 # repair with the delay cells
-# The hold margin is the 6 ps that the block keeps for chip timing, and 6 ps more, because this extraction
-# gives the nets about 12% more capacitance than sign-off's and so reads hold ends other than SRAM inputs up
-# to 5.3 ps better at FF. The delay cells are freed for hold repair, and the command's setup repair can't be
-# kept off them.
+# This extraction gives the nets about 12% more capacitance than sign-off's and reads hold up to 10 ps
+# better at FF, so the block's 6 ps of hold is not aimed at here: the hold pass that follows
+# (tools/eco_hold.tcl) pads the ends on sign-off's own extraction. This repair mends setup, the limits and
+# the ends that miss hold by far, such as the scan shift paths, and keeps 3 ps in hand, so that the pass
+# after it has few ends left to pad; on the head's layout it then added 526 cells (runs/hold_causes.rst,
+# trial H). The delay cells are freed for hold repair, and the command's setup repair can't be kept off
+# them.
 set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_L]
 unset_dont_use $delay_cells
-repair_routed_timing -hold_margin 12 -extract_args $extraction \
+repair_routed_timing -hold_margin 3 -extract_args $extraction \
   -repair_args {-copy_registers off} -hold_args {-copy_registers off -hold_missed_only} \
   -route_args [list -output_drc $::env(MCR_REPORTS)/eco_drc.rpt -droute_end_iter 64]
 set_dont_use $delay_cells

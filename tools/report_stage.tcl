@@ -1,5 +1,5 @@
 # timing of a saved stage at SS and FF in functional mode: laypnr -threads N -exit tools/report_stage.tcl
-# MCR_PARASITICS is placement or extraction.
+# MCR_PARASITICS is placement, extraction (laypnr's own) or the path of a SPEF file.
 set platform $::env(MCR_PLATFORM)
 define_corners slow fast
 foreach library [glob $platform/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_*.lib*] {
@@ -11,13 +11,19 @@ foreach library [glob $platform/lib/NLDM/asap7sc7p5t_*_LVT_FF_nldm_*.lib*] {
 read_liberty -corner slow $platform/lib/NLDM/fakeram_256x64.lib
 read_liberty -corner fast $platform/lib/NLDM/fakeram_256x64.lib
 read_db $::env(MCR_ODB)
+# A SPEF file is read ahead of the constraints: their port delays count from a register near the mean clock
+# arrival, which is chosen on the wires that the session has when the SDC is read.
+set parasitics $::env(MCR_PARASITICS)
+if {$parasitics ni {placement extraction}} {
+  read_spef $parasitics
+}
 set ::clock_tree_built 1
 read_sdc $::env(MCR_ROOT)/constraints/mcr_func.sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
-if {$::env(MCR_PARASITICS) eq "extraction"} {
+if {$parasitics eq "extraction"} {
   extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-} else {
+} elseif {$parasitics eq "placement"} {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 }

@@ -14,8 +14,13 @@ CTS_ARGS := -max_skew 30 -max_slew 60
 
 CONGESTION_MAP = $(LAYPNR) -threads $(THREADS) -exit $(ROOT)/flow/congestion_map.tcl
 REPORT_STAGE = MCR_ROOT=$(ROOT) MCR_PLATFORM=$(PLATFORM_DIR) $(LAYPNR) -threads $(THREADS) -exit $(ROOT)/tools/report_stage.tcl
+# laypnr's extraction gives the nets about 12% more capacitance than the one that sign-off runs, so the
+# routed layouts are extracted by OpenROAD, from their DEF, for the hold pass, the final report and the
+# own checks (tools/README.rst, Extraction and its margin)
+EXTRACT = MCR_PLATFORM=$(PLATFORM_DIR) openroad -no_splash -threads $(THREADS) -exit $(ROOT)/flow/extract.tcl
 
-LATE_SCRIPTS := flow/config.mk flow/config_route.mk flow/fastroute.tcl tools/route.mk tools/write_def.tcl tools/report_stage.tcl
+LATE_SCRIPTS := flow/config.mk flow/config_route.mk flow/fastroute.tcl flow/extract.tcl tools/route.mk tools/write_def.tcl \
+	tools/report_stage.tcl
 CTS_SCRIPTS := $(LATE_SCRIPTS) flow/cts.tcl flow/cts_sram.tcl flow/scan_restitch.tcl flow/lite_clock_delay.tcl flow/sram_clock_offset.tcl flow/port_buffers.tcl tools/cts_repair.tcl tools/hold_repair.tcl
 
 # clock tree and repair at both corners
@@ -71,16 +76,33 @@ $(BUILD)/eco/mcr.def: $(STAMPS)/eco.inputs
 		MCR_DONT_USE='$(FLOW_DONT_USE)' MCR_ODB=$(RESULTS)/5_2_route.odb MCR_ODB_OUT=$(ABS_BUILD)/eco/mcr.odb MCR_REPORTS=$(ABS_BUILD)/eco \
 		$(LAYPNR) -threads $(THREADS) -exit tools/eco.tcl > $(BUILD)/eco/eco.log 2>&1 || (tail -30 $(BUILD)/eco/eco.log; exit 1)
 	MCR_ODB=$(ABS_BUILD)/eco/mcr.odb MCR_DEF=$(ABS_BUILD)/eco/mcr.def $(WRITE_DEF) > $(BUILD)/eco/def.log 2>&1
+	MCR_DEF=$(ABS_BUILD)/eco/mcr.def MCR_SPEF=$(ABS_BUILD)/eco/mcr.spef $(EXTRACT) > $(BUILD)/eco/spef.log 2>&1 \
+		|| (tail -20 $(BUILD)/eco/spef.log; exit 1)
 	@grep -h "FLW-084" $(BUILD)/eco/eco.log
 
+# hold pass on sign-off's extraction of the ECO's layout
+# The SPEF is left out of the stamp, since its header carries the date; the DEF that it comes from is in.
+$(STAMPS)/eco_hold.inputs: $(BUILD)/eco/mcr.def FORCE
+	@scripts/stamp.sh $@ $(THREADS) -- $(BUILD)/eco/mcr.def $(LATE_SCRIPTS) tools/eco_hold.tcl constraints/mcr_shift.sdc
+
+$(BUILD)/eco_hold/mcr.def: $(STAMPS)/eco_hold.inputs
+	@mkdir -p $(@D)
+	MCR_PLATFORM=$(PLATFORM_DIR) MCR_SDC=$(ROOT)/constraints/mcr_func.sdc MCR_SHIFT_SDC=$(ROOT)/constraints/mcr_shift.sdc \
+		MCR_DONT_USE='$(FLOW_DONT_USE)' MCR_ODB=$(ABS_BUILD)/eco/mcr.odb MCR_SPEF=$(ABS_BUILD)/eco/mcr.spef \
+		MCR_ODB_OUT=$(ABS_BUILD)/eco_hold/mcr.odb MCR_REPORTS=$(ABS_BUILD)/eco_hold \
+		$(LAYPNR) -threads $(THREADS) -exit tools/eco_hold.tcl > $(BUILD)/eco_hold/eco_hold.log 2>&1 \
+		|| (tail -30 $(BUILD)/eco_hold/eco_hold.log; exit 1)
+	MCR_ODB=$(ABS_BUILD)/eco_hold/mcr.odb MCR_DEF=$(ABS_BUILD)/eco_hold/mcr.def $(WRITE_DEF) > $(BUILD)/eco_hold/def.log 2>&1
+	@grep -h "FLW-085" $(BUILD)/eco_hold/eco_hold.log
+
 # fill, supplies, final database, netlist and GDS
-$(STAMPS)/final.inputs: $(BUILD)/eco/mcr.def FORCE
-	@scripts/stamp.sh $@ $(THREADS) -- $(BUILD)/eco/mcr.def $(LATE_SCRIPTS) flow/finish.tcl tools/check_drc.tcl scripts/check_layers.py
+$(STAMPS)/final.inputs: $(BUILD)/eco_hold/mcr.def FORCE
+	@scripts/stamp.sh $@ $(THREADS) -- $(BUILD)/eco_hold/mcr.def $(LATE_SCRIPTS) flow/finish.tcl tools/check_drc.tcl scripts/check_layers.py
 
 $(BUILD)/final/mcr.def: $(STAMPS)/final.inputs
 	@mkdir -p $(@D)
 	rm -f $(RESULTS)/5_3_* $(RESULTS)/5_route* $(RESULTS)/6_*
-	MCR_ODB=$(ABS_BUILD)/eco/mcr.odb MCR_ODB_OUT=$(RESULTS)/5_route.odb MCR_PLATFORM=$(PLATFORM_DIR) \
+	MCR_ODB=$(ABS_BUILD)/eco_hold/mcr.odb MCR_ODB_OUT=$(RESULTS)/5_route.odb MCR_PLATFORM=$(PLATFORM_DIR) \
 		$(LAYPNR) -threads $(THREADS) -exit flow/finish.tcl > $(BUILD)/final/finish.log 2>&1 || (tail -30 $(BUILD)/final/finish.log; exit 1)
 	cp $(RESULTS)/5_1_grt.sdc $(RESULTS)/5_route.sdc
 	$(ORFS_LATE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds > $(BUILD)/final/flow.log 2>&1 || (tail -30 $(BUILD)/final/flow.log; exit 1)
@@ -88,7 +110,9 @@ $(BUILD)/final/mcr.def: $(STAMPS)/final.inputs
 	cp $(RESULTS)/6_final.def $(BUILD)/final/mcr.def
 	cp $(RESULTS)/6_final.v $(BUILD)/final/mcr.v
 	cp $(RESULTS)/6_final.gds $(BUILD)/final/mcr.gds
-	MCR_ODB=$(RESULTS)/6_final.odb MCR_REPORTS=$(ABS_BUILD)/final MCR_PARASITICS=extraction $(REPORT_STAGE) \
+	MCR_DEF=$(ABS_BUILD)/final/mcr.def MCR_SPEF=$(ABS_BUILD)/final/mcr.spef $(EXTRACT) > $(BUILD)/final/spef.log 2>&1 \
+		|| (tail -20 $(BUILD)/final/spef.log; exit 1)
+	MCR_ODB=$(RESULTS)/6_final.odb MCR_REPORTS=$(ABS_BUILD)/final MCR_PARASITICS=$(ABS_BUILD)/final/mcr.spef $(REPORT_STAGE) \
 		> $(BUILD)/final/report.log 2>&1
 	MCR_ODB=$(RESULTS)/6_final.odb MCR_DRC=$(ABS_BUILD)/final/drc.rpt $(LAYPNR) -threads $(THREADS) -exit tools/check_drc.tcl \
 		> $(BUILD)/final/drc.log 2>&1 || (tail -20 $(BUILD)/final/drc.log; exit 1)
@@ -98,8 +122,7 @@ $(BUILD)/final/mcr.def: $(STAMPS)/final.inputs
 	@cat $(BUILD)/final/layers.rpt
 	@cat $(BUILD)/final/timing.rpt
 
-# parasitics of the final layout for the own checks
+# parasitics of the final layout for the own checks and the views, those of the final report
 $(BUILD)/checks/mcr.spef: $(BUILD)/final/mcr.def
 	@mkdir -p $(@D)
-	MCR_PLATFORM=$(PLATFORM_DIR) MCR_ODB=$(ABS_BUILD)/final/mcr.odb MCR_SPEF=$(ABS_BUILD)/checks/mcr.spef \
-		$(LAYPNR) -threads $(THREADS) -exit tools/write_spef.tcl > $(BUILD)/checks/spef.log 2>&1 || (tail -20 $(BUILD)/checks/spef.log; exit 1)
+	cp $(BUILD)/final/mcr.spef $@
