@@ -252,7 +252,7 @@ SRAM clocks
    net by net, until the macro's clock comes 45 ps ahead of its wrapper registers at FF, taking only nets
    that already pass within 20 um of the clock pin, because a longer branch slows the rest of the tree.
    The 45 ps cover the 50 ps hold and the 8 ps uncertainty less the register's clock to output, with the
-   ECO's hold margin on top. The write paths into the macro give up the same time in setup, against about
+   block's 6 ps of hold margin on top. The write paths into the macro give up the same time in setup, against about
    400 ps of slack at SS, and the read data gain it. The macro's 218 ps clock to output keeps its read
    data clear of hold.
 
@@ -319,7 +319,17 @@ capacitance on the extracted wires in incremental rounds, each routed and extrac
 that makes things worse is taken back. Shift needs this stage, because it times the three clocks
 together: the pixel FIFO's word paths into the core domain and the scan inputs, which reach flops of
 every domain, need hold there, and the functional mode has no hold check on them. The stage prints the
-slack of the four scenes again at its end.
+slack of the four scenes again at its end. Its hold repair keeps only 3 ps in hand, because the router's
+own extraction gives the nets about 12% more capacitance than sign-off's and reads hold up to 10 ps
+better at FF (``runs/correlation.rst``).
+
+A hold pass follows (``tools/eco_hold.tcl``). OpenROAD extracts the ECO's layout from its DEF with the
+platform's rules and via resistances (``flow/extract.tcl``), as sign-off's own extraction does, and the
+pass reads that file for the same four scenes, pads every end that misses 7 ps of hold (the block's 6 ps
+and 1 ps for the short nets of the cells it adds, which the file lacks), and routes the changed nets
+again. The final report, the own checks and the hand-off views read OpenROAD's extraction of the final
+layout. Every session reads the SPEF ahead of the SDC, because the SDC's port delays count from the
+register nearest the mean clock arrival, which is chosen on the wires present when the SDC is read.
 
 Before the repair the stage sizes up every buffer above the leaves of a clock tree that the tree builder
 left as a BUFx2 or BUFx3, to BUFx12f, legalizes the placement and routes the nets that this moved again.

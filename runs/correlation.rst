@@ -259,3 +259,24 @@ written file without via resistance and were not made again. The shift mode was 
 inside the ECO extracts only selected nets exactly, and what this adds to the gap was not measured. Why the
 clock trunks remain 2 to 4 ps faster after the capacitance is scaled was not traced. Only this one layout
 was compared. The SRAM has a typical view only, so every figure through a macro is an estimate.
+
+Later: OpenROAD's extraction
+============================
+
+On the head's layout G (``hold_causes.rst``) the same extraction was run once more in each tool, in
+scratch sessions from the final DEF: the technology, cell and SRAM LEFs, the via resistances of 17.2,
+11.8 and 8.2 ohm, ``define_process_corner -ext_model_index 0`` and ``extract_parasitics`` with the
+platform's rules file. OpenROAD 26Q2 gave 174.5 pF over 134,111 nets, the router 195.5 pF over 134,122
+(11 more port nets). OpenROAD's file has the same body as sign-off's ``SS.spef`` of that layout byte for
+byte, so sign-off's extraction is OpenROAD's with these settings, and the excess above is the router's
+own. Net by net, the router's capacitance is 1.063 times OpenROAD's plus 0.075 fF (least squares), 25%
+more on nets under 1 fF and 5% more on nets over 10 fF. Reading the DEF in place of the database changed
+nothing in the router's total.
+
+The per-layer factors above were tried on G as well: the scaled rules gave 180.6 pF, still 3.5% over, so
+they do not carry over to another layout, as was feared.
+
+The flow now extracts the routed layouts with OpenROAD (``flow/extract.tcl``) for the hold pass after the
+ECO, the final report, the own checks and the views, and the ECO's margin is no longer a pad for the
+extraction (``hold_causes.rst``, trial H). On H, the flow's final report on that file reads setup +5.1 ps
+at SS, and sign-off's slack check +5.103 ps.

@@ -234,6 +234,16 @@ that passes through it is an estimate. Area is the placed cell and macro area.
      - not counted
      - 0 router violations, sign-off's DRC not run
      - not counted
+   * - hold-cause-H
+     - 973a021
+     - final, the flow of dc39517, sign-off's slack, electrical, placement and routing checks with
+       ``--record``
+     - +5.1 at SS
+     - 0
+     - +6.4 (TT)
+     - 0 (30 edges over the adjusted capacity, free tracks left)
+     - 0 router violations, sign-off's DRC not run
+     - 51,718 (20,116.8 cells, 31,600.8 SRAMs)
 
 The records of the placement runs are in ``place_first_rtl.rst``, sign-off's partial run on final-4 in
 ``signoff_final.rst``, and the whole sign-off of final-4 in ``signoff_whole.rst``. The hand-off views of
@@ -256,7 +266,7 @@ whole CI in ``ci_time.rst``.
 The release run, ``make signoff`` with the release bars at 1bd7234, which signed the block off, is
 recorded in ``release.rst``.
 
-The trials that cut the causes of the hold buffers after release 1.0, D and G among them, are recorded
-in ``hold_causes.rst``, the scan reorder alone in ``scan_restitch.rst``, the flow's extraction against
+The trials that cut the causes of the hold buffers after release 1.0, D, G and H among them, are
+recorded in ``hold_causes.rst``, the scan reorder alone in ``scan_restitch.rst``, the flow's extraction against
 sign-off's in ``correlation.rst``, and the further DRC draws with the abutting SRAMs in
 ``drc_windows.rst``.
