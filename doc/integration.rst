@@ -7,8 +7,9 @@ three clocks, three asynchronous resets, five bus interfaces and 16 scan
 chains. These notes give what the chip must provide around it. The ports and
 registers are specified in the interface description, and the floorplan,
 grid and pins in the physical chapter of the specification. Measured figures
-here are those of release 1.0, the final layout of the frozen RTL built by the
-flow of 1bd7234, and of its release run (``runs/release.rst``).
+here are those of release 1.1, the final layout of the frozen RTL built by the
+flow of 44682dd, and of its release run (``runs/release_1_1.rst``), unless a
+line names another run.
 
 Clocks
 ======
@@ -41,9 +42,11 @@ Clocks
 register file and the core is an ordinary single-cycle path of 714 ps. The
 chip must deliver the two clocks to the block's pins from one source with
 their rising edges aligned, and the skew between them at the pins counts
-against those paths. The release layout tolerates ``lite_clk`` arriving at its
-pin up to 59 ps later or up to 9 ps earlier than ``core_clk``, over SS and
-FF, on top of the SDC's uncertainty and derates.
+against those paths. The functional SDC adds 30 ps to the uncertainty of every
+path between the two clocks, each way (50 ps for setup and 38 ps for hold in
+place of 20 and 8), so sign-off times a pin skew of 30 ps either way at SS, TT
+and FF, and the release run passed it. Beyond that window, the layout tolerates
+the skew below, on top of the SDC's derates.
 
 .. list-table:: Pin skew that the release layout tolerates between the two clocks
    :header-rows: 1
@@ -53,18 +56,20 @@ FF, on top of the SDC's uncertainty and derates.
      - FF
      - Limiting check
    * - later than ``core_clk``
-     - 59 ps
-     - 121 ps
-     - register file to phase table setup at SS, phase table to register
-       file hold at FF
+     - 125 ps
+     - 118 ps
+     - register file to pre-filter setup at SS; the core reset's
+       synchronizer into the register file, removal at FF
    * - earlier than ``core_clk``
-     - 58 ps
-     - 9 ps
-     - register file to fit solver hold at both corners, into a register
-       behind a clock gate
+     - 82 ps
+     - 37 ps
+     - register file to pre-filter hold at SS, register file to the search
+       store's context window hold at FF
 
-Each figure is the smaller of the two extractions in the worst-path record
-(``runs/worst_paths.rst``). The register port's own paths are timed against
+Each figure is 30 ps plus the worst slack of the paths between the two clocks
+that the skew shortens, from ``tools/worst_paths.sh`` on the release layout
+with OpenROAD's extraction, which equals sign-off's. TT was not measured apart.
+The register port's own paths are timed against
 ``lite_clk`` alone and are not moved by this skew. The register port is timed against ``lite_clk``, so the
 AXI4-Lite master must drive and sample it with ``lite_clk`` or a clock of the
 same phase, not with ``core_clk``. ``pix_clk`` crosses into the core only
@@ -191,6 +196,12 @@ delays are 0. Every input is taken as driven by a BUFx4_ASAP7_75t_L and every
 output as loaded with 10 fF. The clock uncertainty is 20 ps for setup and
 8 ps for hold on every clock.
 
+Every end of the block keeps at least 6 ps of hold slack on top of that, in
+both modes at SS, TT and FF (+6.4 ps at worst, at TT, in the release run), as
+a goal that sign-off judges. Flat timing of a chip can read hold inside a
+block a few picoseconds worse than the block alone, and this margin is there
+for it.
+
 .. list-table::
    :header-rows: 1
 
@@ -231,13 +242,13 @@ They run vertically over the whole core height, 0.544 um wide. A VDD strap
 stands every 17.28 um, the first 4.32 um east of the core's west edge (6.48 um
 from the die's origin), and a VSS strap stands midway between two VDD straps,
 8.64 um east of each, which makes 19 VDD and 18 VSS straps. The grid takes
-7.07% of the M7 tracks against a budget of 25%, 8.23% of M6 and 8.82% of M5
+7.08% of the M7 tracks against a budget of 25%, 8.24% of M6 and 8.83% of M5
 against 15% (``make check-grid-tracks`` in the release run).
 
 The block's static IR drop target of 3% on each rail counts from these pins,
 so the chip's own drop up to the pins comes on top of it and must be budgeted
-apart. The release run measured 1.17% on VDD and 1.53% on VSS from the M7
-pins at the workload's power (``runs/release.rst``). There is no
+apart. The release run measured 1.35% on VDD and 1.53% on VSS from the M7
+pins at the workload's power (``runs/release_1_1.rst``). There is no
 geometry on M8, M9, V7 or V8 (``make check-layers`` on the final DEF and GDS).
 The layer set-up is trimmed by ``flow/trim_platform.py``, which runs on its own
 on an installed ASAP7 platform::
@@ -284,7 +295,7 @@ The block has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``,
 enabled by ``scan_en``. The chains are stitched in the layout after global
 placement, so the placed, routed and final DEFs and netlists contain them,
 while the RTL ties the scan outputs low. In the final layout the chains hold
-1,718 or 1,719 flops each, and nine lockup latches stand where a chain passes
+1,718 or 1,719 flops each, and ten lockup latches stand where a chain passes
 from one clock domain to the next (``make check-scan-chains`` on the final
 layout in the release run). The scan chapter of the specification gives the order
 file and the chains by domain.
@@ -368,11 +379,11 @@ corner's clock-to-output delays, which hides hold misses at the chip level.
 The models are written from the functional SDC without its
 ``set_driving_cell`` line, so that the chip's own drivers are not counted
 twice. They contain the port checks and arcs against the three clocks and
-the clock tree delays of each clock (``core_clk`` 274 ps on average at SS). The
+the clock tree delays of each clock (``core_clk`` 261 ps on average at SS). The
 model writer leaves out path exceptions with ``-through`` or ``-to``, of
 which the functional SDC has only the pixel to core clock crossing inside the
 block, so no port arc is affected. The area in the models is the cell area
-(52,137 um², macros included), while the outline in the LEF is the die, 326.592 x 233.280 um.
+(51,075 um², macros included), while the outline in the LEF is the die, 326.160 x 233.280 um.
 
 Timing through the SRAMs is an estimate in every view. The SRAM has a
 typical view only, so its delays and checks are those of TT at every corner,

@@ -1,4 +1,105 @@
+========
+Releases
+========
+
+Release 1.1
 ===========
+
+Release 1.1 carries the same frozen RTL (973a021) as 1.0, and a new layout of it, built by the flow of
+commit 44682dd. It gives chip integration more hold margin and a wider window of clock skew between
+``lite_clk`` and ``core_clk``, with a third of 1.0's hold buffers and 8% fewer cells. Nothing in it
+changes the function. Release 1.0 stays buildable from its tag, v1.0.
+
+Status
+------
+
+Release 1.1 is cut at commit 44682dd, tag v1.1, and the block is signed off. ``make signoff`` with the
+release bars ran in a fresh clone of that commit with an empty build folder, rebuilt the block, passed
+every own check and printed::
+
+   SIGNOFF PASS mcr: 31 passed; not applicable: frozen, antenna, levels
+
+The run took 2 hours 56 minutes (``runs/release_1_1.rst``). Its lock check compared the specification's
+limits and the testbench with the locked copies (3 of 3), and its goal check judged the hold goal of
++6 ps. Later commits change only documents and run records.
+
+What changed from 1.0, and why
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Why
+   * - the scan chains are reordered by clock leaf after the tree
+     - a scan link between two leaves carries their skew; 5,212 scan hold buffers in 1.0
+   * - each SRAM's clock is fed from higher in the register tree, up to 45 ps ahead of its wrapper
+       registers at FF, within 20 um of the macro
+     - the macro's 50 ps input hold was met by 4,313 delay cells in 1.0
+   * - one delay cell at the root of ``lite_clk``
+     - the register file's small tree came about 130 ps (SS) ahead of the core's
+   * - 30 ps of pin skew between ``lite_clk`` and ``core_clk`` in the functional SDC, each way
+     - 1.0 tolerated ``lite_clk`` only 9 ps early at FF; sign-off now times the window at every corner
+   * - the routed layouts are extracted by OpenROAD, as sign-off's extraction is, and a hold pass after
+       the ECO pads every end to 7 ps on that extraction; the ECO keeps 3 ps in place of 10
+     - the router's own extraction reads 12% more capacitance and hold up to 10 ps better than
+       sign-off, so 1.0's margin was partly a pad and partly short (``runs/correlation.rst``)
+   * - every SPEF is read ahead of the SDC
+     - the port delays count from a register chosen on the wires present when the SDC is read
+
+The trials behind these choices are in ``runs/hold_causes.rst``.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0
+     - Target
+     - 1.1 (release run of 44682dd)
+   * - worst hold slack, every end, ports included, func and shift, SS, TT and FF
+     - +1.6 ps
+     - at least +6 ps
+     - +6.4 ps, at TT, from ``hold_data[12]`` to ``u_sram.wdata_q[26]`` in a template bank of the
+       search store; met
+   * - ``lite_clk`` pin skew against ``core_clk`` that the layout tolerates, each way
+     - 59 ps late, 9 ps early
+     - at least 30 ps each way
+     - 30 ps each way timed by sign-off at SS, TT and FF; at SS and FF, 125 and 118 ps late, 82 and
+       37 ps early (integration notes, Clocks); met
+   * - hold buffers
+     - 12,041
+     - at most 4,000
+     - 3,558; met
+   * - cells, fill, decap and taps aside
+     - 137,052
+     - at most 130,000
+     - 126,492; met
+   * - func setup at SS
+     - +11.2 ps
+     - no negative slack
+     - +5.1 ps; met, 6.1 ps less than 1.0
+   * - power of the workload at TT
+     - 286.1 mW
+     - report
+     - 284.4 mW
+
+Open and unchecked
+------------------
+
+* The worst hold end is at TT, 0.43 ps above the goal. The flow repairs hold at SS and FF only.
+* The hold pass times the nets of the cells that it adds without wire until the final extraction.
+* The skew window beyond 30 ps was measured by the flow's timer on OpenROAD's extraction at SS and FF,
+  not by sign-off, and not at TT.
+* Setup at SS is +5.1 ps, against +11.2 ps in 1.0.
+* The DRC deck drew 159 of the die's 792 windows in the release run; the draw of every window is out of
+  reach (``runs/drc_windows.rst``). It counted its stock markers in 16 rules, one more than in 1.0,
+  which was not looked into.
+* Everything listed open for 1.0 below stands, except the two hold and skew items, which this release
+  closes.
+
 Release 1.0
 ===========
 
@@ -9,7 +110,7 @@ handed to chip integration, on which runs the hand-off rests, and what stays
 open or unchecked.
 
 Status
-======
+------
 
 Release 1.0 is cut at commit 1bd7234 and the block is signed off. ``make
 signoff`` with the release bars ran in a clean checkout of that commit, with an
@@ -24,7 +125,7 @@ final-4 had 151,907. The release carries the frozen RTL of 973a021. Later
 commits change only documents, run records and the search store's unit bench.
 
 What is handed off
-==================
+------------------
 
 ``make views`` writes the hand-off set into ``$BUILD/views`` from the final
 layout. The integration notes give each file with what it is for, and the
@@ -56,7 +157,7 @@ that the run's rebuild writes.
      - the layer-trimming script that builds the seven-metal platform
 
 Sign-off
-========
+--------
 
 The block's sign-off is the ``signoff`` command. ``make signoff`` builds the
 block from the committed files, writes the hand-off views, and runs every own
@@ -90,7 +191,7 @@ nothing may be open.
      - ``runs/release.rst``
 
 Exit criteria
-=============
+-------------
 
 The requirements end the job with two criteria on the handed-off database.
 Sign-off in both modes at both corners on the trimmed stack with no target
@@ -121,7 +222,7 @@ Each of the two checks is seen to fail on its bad input in CI
 (``tests/checks/run_selftest.sh``).
 
 Open and unchecked
-==================
+------------------
 
 * Two mutants survive the top-level bench, 9 and 108. Neither changes port
   behaviour that the specification fixes, and the search store's unit bench

@@ -245,6 +245,17 @@ that passes through it is an estimate. Area is the placed cell and macro area.
      - 0 router violations, sign-off's DRC not run
      - 51,718 (20,116.8 cells, 31,600.8 SRAMs)
 
+   * - release-1.1
+     - 973a021
+     - ``make signoff`` with the release bars in a fresh clone of 44682dd: SIGNOFF PASS, 31 checks
+       passed, every own check passed
+     - func +5.1 at SS
+     - 0
+     - +6.4 (TT), both modes
+     - 0 (30 edges over the adjusted capacity, free tracks left)
+     - 0 (sign-off's DRC: no marker outside the 16 stock rules)
+     - 51,718 (20,116.8 cells, 31,600.8 SRAMs)
+
 The records of the placement runs are in ``place_first_rtl.rst``, sign-off's partial run on final-4 in
 ``signoff_final.rst``, and the whole sign-off of final-4 in ``signoff_whole.rst``. The hand-off views of
 final-4 are recorded in ``views_handoff.rst``, and its own checks in ``final_checks.rst``.
@@ -264,7 +275,7 @@ The closure run of ``make signoff`` at e472617 is recorded in ``signoff_closure.
 whole CI in ``ci_time.rst``.
 
 The release run, ``make signoff`` with the release bars at 1bd7234, which signed the block off, is
-recorded in ``release.rst``.
+recorded in ``release.rst``, and that of release 1.1 in ``release_1_1.rst``.
 
 The trials that cut the causes of the hold buffers after release 1.0, D, G and H among them, are
 recorded in ``hold_causes.rst``, the scan reorder alone in ``scan_restitch.rst``, the flow's extraction against
