@@ -414,9 +414,10 @@ or at the frame's end when the frame is untracked. A first-tile request made
 after the frame's last beat therefore always waits for the fit of that frame.
 
 An accepted first-tile request latches the values that FRAME_SIZE,
-ROADMAP_BASE, ROADMAP_PHASE and ROADMAP_ROW hold in its acceptance cycle,
-and the phase bin and phase-table entry of the most recent frame whose last
-row has arrived, as they stand in that cycle. They hold until the next
+ROADMAP_BASE, ROADMAP_PHASE, ROADMAP_ROW and CTRL.blank_untracked hold in
+its acceptance cycle, and the phase bin and phase-table entry of the most
+recent frame whose last row has arrived, as they stand in that cycle,
+together with whether that frame was untracked. They hold until the next
 first-tile request. Acceptance also empties both tile buffers and cancels
 every fetch in flight, so the first tile of an overlay frame is always
 fetched. The first request after a core reset must be a first-tile request.
@@ -444,6 +445,35 @@ entry, range, region and read error counts. A STATUS bit cleared between
 two zero tiles is therefore set again by the next one. The warp engine
 chapter gives the range and the region rule.
 
+Blank of untracked overlays
+---------------------------
+
+The overlay of a frame that was not tracked is drawn from the phase-table
+entry as it stands, so the roadmap can sit off the vessels when that frame's
+motion differs from the stored one. With CTRL.blank_untracked set, such an
+overlay is sent as zeros. The field exists from release 1.2. In the
+release 1.1 layout bit 12 of CTRL reads 0 and ignores writes.
+
+The core keeps one untracked flag beside the phase bin of the overlay. Each
+frame end that sets that phase bin, which is the end of a frame whose last
+row has arrived, also sets the flag to 1 if the frame was untracked and to 0
+if it was tracked. Flag and phase bin therefore always describe the same
+frame. A frame cut before its last row, by a pixel reset or a framing error,
+is counted as untracked but sets neither, so it does not blank the overlay of
+the frame before it. Frames discarded while CTRL.enable is 0 end no frame
+and change neither, so the blank follows the frame whose phase the overlay
+uses, whatever CTRL.enable is. A core reset clears the flag. The flag is not
+taken from STATUS or UNTRACKED_COUNT.
+
+An accepted first-tile request latches CTRL.blank_untracked and the flag of
+its acceptance cycle. When both are 1, the latched entry is taken as empty:
+every tile until the next first-tile request is sent as zeros, without a
+fetch and without an event, with the same handshakes, ``m_ovl_tlast``, beat
+count and latency as for an empty entry. A write of the field after the
+acceptance, during the overlay, applies from the next first-tile request.
+With the field at 0 the block behaves exactly as release 1.1 at every port
+and register.
+
 Clocks and resets
 =================
 
@@ -468,16 +498,16 @@ logic behind it is in reset.
      - Kept
    * - ``lite_rst_n``
      - one ``lite_clk`` cycle (1.428 ns)
-     - every register of the register file to its default, any register
-       transfer in progress, which gets no response, and a write not yet
-       carried out
+     - every register of the register file to its default (CTRL.blank_untracked
+       too), any register transfer in progress, which gets no response, and a
+       write not yet carried out
      - STATUS, the counters, FIT_STATUS, RESULT_k, the phase table and
        every engine state, which live in the core domain
    * - ``core_rst_n``
      - two ``pix_clk`` plus three ``core_clk`` cycles (13.56 ns)
      - STATUS, UNTRACKED_COUNT, FRAME_COUNT, FIT_STATUS, the results, the
-       phase table, every engine state, both pixel FIFO pointers, commands
-       in flight to the core
+       phase table, the overlay's untracked flag, every engine state, both
+       pixel FIFO pointers, commands in flight to the core
      - the register file's read-write registers
    * - ``pix_rst_n``
      - two ``pix_clk`` plus three ``core_clk`` cycles (13.56 ns)
@@ -495,7 +525,9 @@ specification.
 Since the register file's defaults have CTRL.enable low, a lite reset alone
 disables the engine from the next start of frame. The frame in progress keeps
 the settings latched at its start, and the overlay frame in progress keeps
-its latched entry and settings. A core reset requires the memory system's
+its latched entry and settings, its latched blank included, until the next
+first-tile request. A pixel reset alone leaves the untracked flag and the
+latched blank as they are. A core reset requires the memory system's
 read channel to be reset with it, because bursts outstanding at the reset are
 forgotten by the block and their data must not arrive afterwards.
 
@@ -625,7 +657,8 @@ Register map
      - CTRL
      - RW
      - 0x00000000
-     - engine enable, update shift, respiratory shift enable
+     - engine enable, update shift, respiratory shift enable, blank of
+       untracked overlays
    * - 0x008
      - FRAME_SIZE
      - RW
@@ -736,6 +769,11 @@ Bits not listed read 0 and ignore writes.
      - 8
      - respiratory enable
      - the scaled diaphragm shift is added to the translation
+   * - CTRL
+     - 12
+     - blank_untracked
+     - an overlay frame whose phase comes from an untracked frame is sent
+       as zeros (release 1.2 on)
    * - FRAME_SIZE
      - 10:0
      - width W
@@ -912,7 +950,8 @@ Each setting is taken by the unit that uses it at a fixed point:
      - when a fit starts
    * - RESP_SCALE, DET_THRESHOLD
      - while a fit runs
-   * - FRAME_SIZE for the overlay, ROADMAP_BASE, ROADMAP_PHASE, ROADMAP_ROW
+   * - FRAME_SIZE for the overlay, ROADMAP_BASE, ROADMAP_PHASE, ROADMAP_ROW,
+       CTRL.blank_untracked
      - at each accepted first-tile request, for that overlay frame
 
 The settings that a fit reads are best changed between fits, for example

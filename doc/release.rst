@@ -2,6 +2,71 @@
 Releases
 ========
 
+Release 1.2 (plan)
+==================
+
+Release 1.2 adds one function and changes nothing at the pins. CTRL bit 12,
+``blank_untracked``, has the overlay of a frame whose phase comes from an
+untracked frame sent as zeros (the interface chapter, Blank of untracked
+overlays). The field reads 0 in the 1.1 layout, and with the field at 0 the
+block behaves as release 1.1, cycle for cycle.
+
+The RTL and the scripts of 1.1 stay frozen, so that ``make final`` still
+builds the 1.1 database byte for byte. The change is made as a block owner
+changes a handed-off block:
+
+- The RTL and testbench changes are patches in ``eco/blank_untracked/``,
+  which make applies to copies of ``rtl/``, ``tb/``, the reference model and
+  the bench's case generator in the build folder. ``rtl/``, ``tb/`` and the
+  1.1 cases are unchanged.
+- The new logic is three registers (CTRL bit 12 on ``lite_clk``, the
+  untracked flag in the fit unit and the latched blank bit in the warp
+  engine) and their gates. An ECO stage (``make eco``) adds them to
+  the routed database of 1.1 on free sites without moving or removing a
+  placed cell, joins each new register to a nearby clock leaf and to a scan
+  chain, routes the changed nets, extracts, repairs setup and hold on the
+  changed paths in both modes at SS, TT and FF, fills and writes the GDS.
+- The ECO has its own sign-off configuration, ``signoff/mcr_eco.toml``,
+  with the block's limits, the 6 ps hold goal and a frozen table whose
+  start is the 1.1 routed database. The ports, pins, pin order, outline and
+  placement are kept, so the LEF abstract stays that of 1.1.
+
+.. list-table:: Targets of release 1.2
+   :header-rows: 1
+
+   * - Target
+     - Bar
+   * - sign-off of the ECO configuration with the release bars
+     - SIGNOFF PASS, frozen judged
+   * - ports, pins, pin order, outline, placement
+     - kept, no cell moved or removed
+   * - cells added
+     - at most twice the estimate written before the first ECO run
+   * - hold, every end, both modes, SS, TT and FF
+     - at least +6 ps
+   * - setup of the func mode at SS
+     - no negative slack
+   * - scan
+     - every new register on a chain, the 16 chains within one register of
+       equal length, shift simulation passes
+   * - equivalence
+     - ECO netlist equal to the patched RTL
+   * - LEF abstract
+     - equal to release 1.1's
+   * - base layout
+     - ``make final`` builds the 1.1 database, its final DEF equal to the
+       one of the 1.1 release run
+
+Status of 1.2
+-------------
+
+Release 1.2 is not cut, and release 1.1 stays the signed-off release. The
+ECO, its own checks, its equivalence proof and runs of parts of its sign-off
+configuration have passed on the ECO layout of the head
+(``runs/eco_blank.rst``, ``runs/eco_bench.rst``); the release run of
+``make signoff SIGNOFF_FLAGS=--release`` in a clean checkout, which signs
+1.2 off, has not been made.
+
 Release 1.1
 ===========
 

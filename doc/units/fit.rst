@@ -57,10 +57,11 @@ Ports
    * - ``fit_done_valid``, ``fit_done_slot``
      - out
      - One-cycle pulse that frees a slot.
-   * - ``ovl_hold``, ``ovl_phase``
+   * - ``ovl_hold``, ``ovl_phase``, ``ovl_untracked``
      - out
-     - Overlay hold and the phase bin of the most recent frame (see Overlay
-       hold).
+     - Overlay hold, the phase bin of the most recent frame and whether that
+       frame was untracked (see Overlay hold). ``ovl_untracked`` exists from
+       release 1.2.
    * - ``pt_index``, ``pt_entry``
      - in, out
      - Warp read port. ``pt_entry`` is registered, one cycle after
@@ -286,6 +287,12 @@ line, so when ``ovl_hold`` falls it names the phase bin of the most recent
 frame whose last line arrived. After a core reset, and until the first such
 frame end, ``ovl_phase`` is 0 and ``ovl_hold`` is low, and the warp engine
 reads entry 0, which is invalid and gives zero tiles.
+
+From release 1.2, ``ovl_untracked`` is a register loaded on the same enable
+as ``ovl_phase``, with the inverse of ``fe_tracked``, and cleared by the core
+reset. It describes the frame that ``ovl_phase`` names in every cycle, also
+in the cycle in which a last line arrives and the hold has not yet risen. A
+frame end without a last line before it (a cut frame) changes neither.
 
 Requirements on neighbouring units
 ----------------------------------

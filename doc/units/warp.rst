@@ -44,10 +44,15 @@ Ports
      - in
      - 16
      - ROADMAP_ROW, latched by a first-tile request
-   * - ``ovl_hold``, ``ovl_phase``
+   * - ``ovl_hold``, ``ovl_phase``, ``ovl_untracked``
      - in
-     - 1, 4
-     - hold of first-tile requests, and the phase bin to latch
+     - 1, 4, 1
+     - hold of first-tile requests, the phase bin to latch, and whether the
+       frame of that phase bin was untracked (release 1.2 on)
+   * - ``cfg_blank_untracked``
+     - in
+     - 1
+     - CTRL.blank_untracked, latched by a first-tile request (release 1.2 on)
    * - ``pt_index``, ``pt_entry``
      - out, in
      - 4, 125
@@ -93,7 +98,12 @@ request is accepted (``s_req_valid`` and ``s_req_ready`` high):
 ``pt_index`` follows ``ovl_phase``. The accepted first-tile request latches
 the phase-table entry of the ``ovl_phase`` value of its acceptance cycle, the
 phase bin itself, W, H and the three roadmap registers. These hold until the
-next first-tile request. Acceptance also empties both tile buffers and cancels
+next first-tile request. From release 1.2 it also latches, in the same cycle
+as the settings, the blank bit, which is 1 when both ``cfg_blank_untracked``
+and ``ovl_untracked`` are 1. A latched blank bit forces the latched entry's
+valid bit low when the entry is taken one cycle later, so every tile of that
+overlay frame is a zero tile of an empty entry: no fetch and no event. The
+blank bit is cleared by the core reset. Acceptance also empties both tile buffers and cancels
 every fetch in flight, so the first tile of an overlay frame is always
 fetched. After a core reset no entry is latched, and tiles are zeros until the
 first first-tile request.
