@@ -1,6 +1,8 @@
 # hand-off views of the final layout by laypnr: abstract, timing models by corner, netlist, parasitics,
 # constraints and GDS
-VIEWS := $(BUILD)/views
+VIEW_LAYOUT ?= $(BUILD)
+VIEW_ABS := $(abspath $(VIEW_LAYOUT))
+VIEWS := $(VIEW_LAYOUT)/views
 VIEW_CORNERS := slow typical fast
 VIEW_SDC_CORNERS := slow typical fast
 
@@ -20,26 +22,26 @@ $(VIEWS)/mcr_model.sdc: constraints/mcr_func.sdc
 	@mkdir -p $(@D)
 	grep -v "set_driving_cell" $< > $@
 
-$(VIEWS)/mcr_%.lib: $(BUILD)/final/mcr.def $(BUILD)/checks/mcr.spef $(VIEWS)/mcr_model.sdc tools/write_views.tcl
-	MCR_PLATFORM=$(PLATFORM_DIR) MCR_ODB=$(ABS_BUILD)/final/mcr.odb MCR_SPEF=$(ABS_BUILD)/checks/mcr.spef \
-		MCR_SDC=$(ABS_BUILD)/views/mcr_model.sdc MCR_CORNER=$* MCR_LIB=$(abspath $@) \
+$(VIEWS)/mcr_%.lib: $(VIEW_LAYOUT)/final/mcr.def $(VIEW_LAYOUT)/checks/mcr.spef $(VIEWS)/mcr_model.sdc tools/write_views.tcl
+	MCR_PLATFORM=$(PLATFORM_DIR) MCR_ODB=$(VIEW_ABS)/final/mcr.odb MCR_SPEF=$(VIEW_ABS)/checks/mcr.spef \
+		MCR_SDC=$(VIEW_ABS)/views/mcr_model.sdc MCR_CORNER=$* MCR_LIB=$(abspath $@) \
 		$(LAYPNR) -threads $(THREADS) -exit tools/write_views.tcl > $(VIEWS)/model_$*.log 2>&1 \
 		|| (tail -20 $(VIEWS)/model_$*.log; exit 1)
 	sed -i '1s|.*|/* $(VIEW_HEADER) */|' $@
 	@grep -h "worst slack" $(VIEWS)/model_$*.log
 
-$(VIEWS)/mcr.lef: $(BUILD)/final/mcr.def tools/write_abstract.tcl
+$(VIEWS)/mcr.lef: $(VIEW_LAYOUT)/final/mcr.def tools/write_abstract.tcl
 	@mkdir -p $(@D)
-	MCR_ODB=$(ABS_BUILD)/final/mcr.odb MCR_LEF=$(abspath $@) \
+	MCR_ODB=$(VIEW_ABS)/final/mcr.odb MCR_LEF=$(abspath $@) \
 		$(LAYPNR) -threads $(THREADS) -exit tools/write_abstract.tcl > $(VIEWS)/abstract.log 2>&1 \
 		|| (tail -20 $(VIEWS)/abstract.log; exit 1)
 	sed -i '1s|.*|# $(VIEW_HEADER)|' $@
 
-$(VIEWS)/mcr.v $(VIEWS)/mcr.gds $(VIEWS)/mcr.odb $(VIEWS)/mcr.def: $(VIEWS)/mcr.%: $(BUILD)/final/mcr.def
+$(VIEWS)/mcr.v $(VIEWS)/mcr.gds $(VIEWS)/mcr.odb $(VIEWS)/mcr.def: $(VIEWS)/mcr.%: $(VIEW_LAYOUT)/final/mcr.def
 	@mkdir -p $(@D)
-	cp $(BUILD)/final/mcr.$* $@
+	cp $(VIEW_LAYOUT)/final/mcr.$* $@
 
-$(VIEWS)/mcr.spef: $(BUILD)/checks/mcr.spef
+$(VIEWS)/mcr.spef: $(VIEW_LAYOUT)/checks/mcr.spef
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -51,15 +53,15 @@ $(VIEWS)/trim_platform.py: flow/trim_platform.py
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS)/mcr_pins.txt: $(BUILD)/final/mcr.def scripts/pin_order.py scripts/check_common.py
+$(VIEWS)/mcr_pins.txt: $(VIEW_LAYOUT)/final/mcr.def scripts/pin_order.py scripts/check_common.py
 	@mkdir -p $(@D)
-	python3 scripts/pin_order.py --def $(BUILD)/final/mcr.def \
+	python3 scripts/pin_order.py --def $(VIEW_LAYOUT)/final/mcr.def \
 		--tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --output $@
 
 # Each mode's SDC with its port delays written out at one corner, both modes in one laypnr session a corner
 # (tools/port_sdc.sh). The session reads each written SDC back and fails if its slack differs from the
 # source's, and a failed session leaves no SDC behind.
-$(VIEWS)/mcr_func_%.sdc $(VIEWS)/mcr_shift_%.sdc: $(BUILD)/final/mcr.def $(BUILD)/checks/mcr.spef \
+$(VIEWS)/mcr_func_%.sdc $(VIEWS)/mcr_shift_%.sdc: $(VIEW_LAYOUT)/final/mcr.def $(VIEW_LAYOUT)/checks/mcr.spef \
 		constraints/mcr_func.sdc constraints/mcr_shift.sdc tools/write_port_sdc.tcl tools/port_sdc.sh
-	LAYPNR=$(LAYPNR) tools/port_sdc.sh $(PLATFORM_DIR) $(ABS_BUILD)/final/mcr.odb $(ABS_BUILD)/checks/mcr.spef $* \
+	LAYPNR=$(LAYPNR) tools/port_sdc.sh $(PLATFORM_DIR) $(VIEW_ABS)/final/mcr.odb $(VIEW_ABS)/checks/mcr.spef $* \
 		$(ROOT)/constraints $(abspath $(VIEWS)) $(THREADS) func shift

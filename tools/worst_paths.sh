@@ -9,7 +9,8 @@ build=$(realpath "${1:-build/mcr}")
 out=$(realpath -m "${2:-build/worst_paths}")
 signoff=${3:-}
 
-export MCR_PLATFORM=$build/platform/asap7
+# an ECO's build folder has no platform of its own: WORST_PATHS_PLATFORM names the base's
+export MCR_PLATFORM=$(realpath "${WORST_PATHS_PLATFORM:-$build/platform/asap7}")
 export MCR_ODB=$build/final/mcr.odb
 # WORST_PATHS_SPEF can name another extraction of the same layout, such as the one of a sign-off run
 export MCR_SPEF=${WORST_PATHS_SPEF:-$build/checks/mcr.spef}
@@ -26,8 +27,8 @@ signoff_ends() {
     | sort -g | awk -F'\t' -v side="$3" '!seen[$2]++ { print side "\t" $2 }' | head -n "$4"
 }
 
-# setup at SS and hold at FF in both modes, the crossings in func at both corners
-for session in func:slow func:fast shift:fast; do
+# setup at SS and hold at FF in both modes, the crossings in func at every corner
+for session in func:slow func:typical func:fast shift:fast; do
   export MCR_MODE=${session%:*}
   export MCR_CORNER=${session#*:}
   export MCR_OUT=$out/${MCR_MODE}_$MCR_CORNER
@@ -35,7 +36,7 @@ for session in func:slow func:fast shift:fast; do
   export MCR_ENDPOINTS=$MCR_OUT/endpoints.txt
   rm -f "$MCR_ENDPOINTS"
   if [ -n "$signoff" ]; then
-    signoff_corner=$(case $MCR_CORNER in slow) echo SS ;; fast) echo FF ;; esac)
+    signoff_corner=$(case $MCR_CORNER in slow) echo SS ;; typical) echo TT ;; fast) echo FF ;; esac)
     if [ "$session" = func:slow ]; then
       signoff_ends func SS max 10 > "$MCR_ENDPOINTS"
     else

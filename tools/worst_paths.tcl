@@ -1,5 +1,5 @@
 # laypnr -threads 1 -exit tools/worst_paths.tcl from the checkout, with MCR_PLATFORM, MCR_ODB, MCR_SPEF,
-# MCR_MODE (func, shift), MCR_CORNER (slow, fast) and MCR_OUT set
+# MCR_MODE (func, shift), MCR_CORNER (slow, typical, fast) and MCR_OUT set
 set mode $::env(MCR_MODE)
 set out $::env(MCR_OUT)
 file mkdir $out
