@@ -11,7 +11,7 @@ EARLY_OUT ?= build/signoff-early
 
 RTL_FILES := $(RTL_DIR)/mcr_pkg.sv $(filter-out $(RTL_DIR)/mcr_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
 
-.PHONY: all platform synth floorplan place cts grt route eco final early check-floorplan check-floorplan-case checks signoff picture route-pictures clean FORCE
+.PHONY: all platform synth floorplan place cts grt route route-eco final eco early check-floorplan check-floorplan-case checks signoff picture route-pictures clean FORCE
 all: place
 
 # the seven-metal platform
@@ -28,6 +28,8 @@ $(STAMPS)/platform.done: $(STAMPS)/platform.inputs
 include tools/flow.mk
 include tools/route.mk
 include tools/views.mk
+include tools/eco_src.mk
+include tools/eco_blank.mk
 
 synth: $(BUILD)/synth/mcr.v
 floorplan: $(BUILD)/floorplan/mcr.def
@@ -35,8 +37,11 @@ place: $(BUILD)/place/mcr.def
 cts: $(BUILD)/cts/mcr.def
 grt: $(BUILD)/grt/mcr.def
 route: $(BUILD)/route/mcr.def
-eco: $(BUILD)/eco/mcr.def
+route-eco: $(BUILD)/eco/mcr.def
 final: $(BUILD)/final/mcr.def
+
+# release 1.2, the blank of untracked overlays as an ECO on the final layout of release 1.1
+eco: $(ECO_BUILD)/final/mcr.def
 
 early: $(BUILD)/place/mcr.def
 	signoff run signoff/mcr.toml -j $(THREADS) --early $(BUILD)/place/mcr.def --out $(EARLY_OUT)
@@ -46,16 +51,22 @@ early: $(BUILD)/place/mcr.def
 equiv: final
 	tools/equiv.sh --synth-netlist $(BUILD)/synth/mcr.v $(BUILD)/final/mcr.v $(BUILD)/equiv $(PLATFORM_DIR) $(THREADS) $(RTL_FILES)
 
-check-floorplan: $(BUILD)/place/mcr.def
-	python3 scripts/check_floorplan.py --def $(BUILD)/place/mcr.def --outline $(BUILD)/floorplan/outline.json \
+check-floorplan: $(FLOORPLAN_DEF)
+	python3 scripts/check_floorplan.py --def $(FLOORPLAN_DEF) --outline $(BUILD)/floorplan/outline.json \
 		--config flow/config.mk --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
-		--macro-lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef --reports $(BUILD)/place
+		--macro-lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef --reports $(FLOORPLAN_REPORTS)
 
 check-floorplan-case:
 	scripts/check_floorplan_case.sh
 
-# the project's own checks on the final layout, then the whole sign-off
-CHECKS := $(BUILD)/checks
+# The project's own checks on a final layout, then the whole sign-off. The checks read the layout of release
+# 1.1 by default, and the ECO's with the settings of checks-eco.
+LAYOUT ?= $(BUILD)
+CHECKS ?= $(LAYOUT)/checks
+SCAN_ORDER ?= $(BUILD)/orfs/reports/asap7/mcr/base/scan_order.txt
+FLOORPLAN_DEF ?= $(BUILD)/place/mcr.def
+FLOORPLAN_REPORTS ?= $(BUILD)/place
+DESIGN_JSON ?= design.json
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_THREADS ?= 13
@@ -67,44 +78,73 @@ SIGNOFF_CHECKS ?= checks
 .PHONY: check-layers check-grid-tracks check-slvt check-port-skew check-fourstate check-scan-chains check-scan-shift
 checks: check-floorplan check-layers check-grid-tracks check-slvt check-port-skew check-fourstate check-scan-chains check-scan-shift
 
-check-layers: $(BUILD)/final/mcr.def
-	python3 scripts/check_layers.py --def $(BUILD)/final/mcr.def --gds $(BUILD)/final/mcr.gds \
+check-layers: $(LAYOUT)/final/mcr.def
+	python3 scripts/check_layers.py --def $(LAYOUT)/final/mcr.def --gds $(LAYOUT)/final/mcr.gds \
 		--tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt
 
-check-grid-tracks: $(BUILD)/final/mcr.def
-	python3 scripts/check_grid_tracks.py --def $(BUILD)/final/mcr.def --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+check-grid-tracks: $(LAYOUT)/final/mcr.def
+	python3 scripts/check_grid_tracks.py --def $(LAYOUT)/final/mcr.def --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 
-check-slvt: $(BUILD)/final/mcr.def
-	python3 scripts/check_slvt.py --netlist $(BUILD)/final/mcr.v
+check-slvt: $(LAYOUT)/final/mcr.def
+	python3 scripts/check_slvt.py --netlist $(LAYOUT)/final/mcr.v
 
-check-port-skew: $(BUILD)/final/mcr.def $(CHECKS)/mcr.spef
-	python3 scripts/check_port_skew.py --layout $(BUILD)/final/mcr.def --sdc constraints/mcr_func.sdc \
+check-port-skew: $(LAYOUT)/final/mcr.def $(CHECKS)/mcr.spef
+	python3 scripts/check_port_skew.py --layout $(LAYOUT)/final/mcr.def --sdc constraints/mcr_func.sdc \
 		--lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 		--lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef --threads $(THREADS) --work $(CHECKS)/port_skew \
 		--corner slow $(CHECKS)/mcr.spef $(LIB_DIR)/*_LVT_SS_*.lib* $(LIB_DIR)/fakeram_256x64.lib \
 		--corner fast $(CHECKS)/mcr.spef $(LIB_DIR)/*_LVT_FF_*.lib* $(LIB_DIR)/fakeram_256x64.lib
 
-check-fourstate:
+check-fourstate: $(if $(filter-out design.json,$(DESIGN_JSON)),eco-src)
 	python3 scripts/check_reset_fourstate.py --work $(CHECKS)/fourstate \
-		$$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+		$$(python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
 
-check-scan-chains: $(BUILD)/final/mcr.def
-	python3 scripts/check_scan_chains.py --netlist $(BUILD)/final/mcr.v
+check-scan-chains: $(LAYOUT)/final/mcr.def
+	python3 scripts/check_scan_chains.py --netlist $(LAYOUT)/final/mcr.v
 
-check-scan-shift: $(BUILD)/final/mcr.def
-	python3 scripts/scan_shift_sim.py --netlist $(BUILD)/final/mcr.v --order $(BUILD)/orfs/reports/asap7/mcr/base/scan_order.txt \
+check-scan-shift: $(LAYOUT)/final/mcr.def
+	python3 scripts/scan_shift_sim.py --netlist $(LAYOUT)/final/mcr.v --order $(SCAN_ORDER) \
 		--work $(abspath $(CHECKS))/scan_shift
 
+# The ECO's own checks, and the base layout held to the final DEF that the release run of 1.1 signed off. The
+# ECO keeps the placement, so the floorplan check reads the slack reports of the base's placement.
+ECO_CHECK_SETTINGS = LAYOUT=$(ECO_BUILD) CHECKS=$(ECO_BUILD)/checks SCAN_ORDER=$(ECO_BUILD)/final/scan_order.txt \
+	FLOORPLAN_DEF=$(ECO_BUILD)/final/mcr.def DESIGN_JSON=$(ECO_DIR)/design.json
+
+.PHONY: checks-eco views-eco check-base-def signoff-base
+checks-eco: check-base-def
+	$(MAKE) -k checks $(ECO_CHECK_SETTINGS)
+
+check-base-def: $(BUILD)/final/mcr.def
+	sha256sum -c eco/base_def.sha256
+
+views-eco:
+	$(MAKE) views VIEW_LAYOUT=$(ECO_BUILD)
+
+$(ECO_BUILD)/checks/mcr.spef: $(ECO_BUILD)/final/mcr.def
+	@mkdir -p $(@D)
+	cp $(ECO_BUILD)/final/mcr.spef $@
+
 # The hand-off views are written first, since the sign-off compares the committed ones with them. Then the own
-# checks run beside the whole sign-off, their output in $(CHECKS)/checks.log, and the target fails if either
-# failed.
-signoff: views
-	@mkdir -p $(CHECKS)
+# checks run beside the whole sign-off, their output in checks.log beside the sign-off's folder, and the target
+# fails if either failed. Without settings it signs off the ECO of release 1.2, and signoff-base the layout of
+# release 1.1 on its own configuration.
+SIGNOFF_CONFIG ?= signoff/mcr_eco.toml
+SIGNOFF_VIEWS ?= views-eco
+SIGNOFF_PREPARE ?= eco-src eco-synth
+SIGNOFF_CHECKS ?= checks-eco
+
+signoff-base:
+	$(MAKE) signoff SIGNOFF_CONFIG=signoff/mcr.toml SIGNOFF_VIEWS=views SIGNOFF_PREPARE= SIGNOFF_CHECKS=checks \
+		SIGNOFF_OUT=build/signoff-base
+
+signoff: $(SIGNOFF_VIEWS) $(SIGNOFF_PREPARE)
+	@mkdir -p $(dir $(SIGNOFF_OUT))
 	@status=0; \
-		( $(MAKE) -k $(SIGNOFF_CHECKS) > $(CHECKS)/checks.log 2>&1 ) & checks=$$!; \
-		$(SIGNOFF) run signoff/mcr.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
-		if wait $$checks; then cat $(CHECKS)/checks.log; echo "own checks: all passed"; \
-		else cat $(CHECKS)/checks.log; echo "own checks: FAILED"; status=1; fi; \
+		( $(MAKE) -k $(SIGNOFF_CHECKS) > $(SIGNOFF_OUT).checks.log 2>&1 ) & checks=$$!; \
+		$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
+		if wait $$checks; then cat $(SIGNOFF_OUT).checks.log; echo "own checks: all passed"; \
+		else cat $(SIGNOFF_OUT).checks.log; echo "own checks: FAILED"; status=1; fi; \
 		exit $$status
 
 picture: $(BUILD)/place/mcr.def
@@ -123,29 +163,44 @@ route-pictures: $(BUILD)/final/mcr.def
 clean:
 	rm -rf $(BUILD)
 
-# continuous integration: sign-off's design, bench, coverage and mutant checks, unit benches, the layout through
-# routing with the own checks except the shift simulation, the hand-off views, and the equivalence of the final
-# netlist with the RTL
+# continuous integration: sign-off's design, bench, coverage and mutant checks of the block and of the ECO on
+# its patched copies, unit benches, the layout through routing with the own checks except the shift simulation,
+# the ECO on that layout with the same checks, the hand-off views of both, and the equivalence of each final
+# netlist with its RTL
 CI_OUT ?= build/signoff-ci
-CI_THREADS ?= 9
+CI_ECO_OUT ?= build/signoff-ci-eco
+CI_THREADS ?= 6
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_LOG := build/ci-signoff.log
+CI_ECO_LOG := build/ci-signoff-eco.log
 
-# The sign-off group runs on CI_THREADS beside the layout on THREADS, its output held back until the layout is
-# done so the two logs stay readable. Each part that fails fails the target.
-.PHONY: ci ci-signoff ci-units ci-layout ci-checks
+# The two sign-off groups run on CI_THREADS each and the unit benches beside the layout on THREADS, and the
+# checks' self-tests, which read the base layout and its equivalence proof, beside the ECO. Their output is
+# held back until the layouts are done so the logs stay readable. Each part that fails fails the target.
+CI_UNITS_LOG := build/ci-units.log
+CI_SELFTEST_LOG := build/ci-checks.log
+
+.PHONY: ci ci-signoff ci-signoff-eco ci-units ci-layout ci-layout-eco ci-checks
 ci:
 	@mkdir -p $(dir $(CI_LOG))
 	@status=0; \
 		( $(MAKE) ci-signoff > $(CI_LOG) 2>&1 ) & group=$$!; \
+		( $(MAKE) ci-signoff-eco > $(CI_ECO_LOG) 2>&1 ) & eco_group=$$!; \
+		( $(MAKE) ci-units > $(CI_UNITS_LOG) 2>&1 ) & units=$$!; \
 		$(MAKE) ci-layout equiv || { echo "ci: layout or equivalence FAILED"; status=1; }; \
+		( $(MAKE) ci-checks > $(CI_SELFTEST_LOG) 2>&1 ) & selftest=$$!; \
+		$(MAKE) ci-layout-eco eco-equiv || { echo "ci: ECO layout or equivalence FAILED"; status=1; }; \
+		if wait $$units; then cat $(CI_UNITS_LOG); else cat $(CI_UNITS_LOG); echo "ci: unit benches FAILED"; status=1; fi; \
+		if wait $$selftest; then cat $(CI_SELFTEST_LOG); else cat $(CI_SELFTEST_LOG); echo "ci: own check self-tests FAILED"; status=1; fi; \
 		if wait $$group; then cat $(CI_LOG); else cat $(CI_LOG); echo "ci: sign-off group FAILED"; status=1; fi; \
-		$(MAKE) ci-units || { echo "ci: unit benches FAILED"; status=1; }; \
-		$(MAKE) ci-checks || { echo "ci: own check self-tests FAILED"; status=1; }; \
+		if wait $$eco_group; then cat $(CI_ECO_LOG); else cat $(CI_ECO_LOG); echo "ci: ECO sign-off group FAILED"; status=1; fi; \
 		exit $$status
 
 ci-signoff:
 	signoff run signoff/mcr.toml --only $(CI_CHECKS) -j $(CI_THREADS) --out $(CI_OUT)
+
+ci-signoff-eco: eco-src
+	signoff run signoff/mcr_eco.toml --only $(CI_CHECKS) -j $(CI_THREADS) --out $(CI_ECO_OUT)
 
 ci-units:
 	tests/unit/run_all.sh
@@ -154,6 +209,13 @@ ci-layout: final check-floorplan early check-layers check-grid-tracks check-slvt
 	python3 scripts/check_slack.py $(BUILD)/place/wns.rpt --key place_setup
 	python3 scripts/check_route.py --timing $(BUILD)/final/timing.rpt \
 		--drc $(BUILD)/final/drc.rpt
+
+# The ECO keeps the pins and the outline, so its abstract must equal the one of the base layout.
+ci-layout-eco: eco check-base-def views-eco
+	$(MAKE) -k check-floorplan check-layers check-grid-tracks check-slvt check-port-skew check-scan-chains $(ECO_CHECK_SETTINGS)
+	cmp $(BUILD)/views/mcr.lef $(ECO_BUILD)/views/mcr.lef
+	python3 scripts/check_route.py --timing $(ECO_BUILD)/final/timing.rpt \
+		--drc $(ECO_BUILD)/final/drc.rpt
 
 ci-checks: check-floorplan-case check-fourstate
 	tests/checks/run_selftest.sh

@@ -5,7 +5,8 @@ import re
 import sys
 
 parser = argparse.ArgumentParser()
-parser.add_argument("--timing", required=True, help="stage timing report with slow and fast rows")
+parser.add_argument("--timing", required=True,
+                    help="stage timing report with slow and fast rows, or rows of each mode and corner")
 parser.add_argument("--drc", required=True, help="router DRC report of the last detailed route")
 parser.add_argument("--pending", default="signoff/pending")
 args = parser.parse_args()
@@ -21,9 +22,11 @@ def listed(key):
 failures = []
 opens = []
 
-# slack at both corners
-row = re.compile(r"(slow|fast)\s+setup WNS\s+(-?[0-9.]+) ps\s+TNS\s+(-?[0-9.]+) ps\s+"
+# slack at every corner, of the functional mode or of each mode that the report names
+row = re.compile(r"(?:(func|shift)\s+)?(slow|typical|fast)\s+setup WNS\s+(-?[0-9.]+) ps\s+TNS\s+(-?[0-9.]+) ps\s+"
                  r"hold WNS\s+(-?[0-9.]+) ps\s+hold TNS\s+(-?[0-9.]+) ps")
+# the ECO report's lines on the clock leaves of its new registers
+leaf = re.compile(r"\S+ on \S+: clock arrival -?[0-9.]+ ps, leaf from .* from the mean")
 try:
     lines = open(args.timing).read().splitlines()
 except OSError as error:
@@ -32,11 +35,15 @@ corners = {}
 for line in lines:
     if not line.strip() or line.startswith("cells "):
         continue
+    if leaf.fullmatch(line.strip()):
+        continue
     match = row.fullmatch(line.strip())
     if not match:
         sys.exit(f"route: FAIL (unparsed line in {args.timing}: {line!r})")
-    corners[match.group(1)] = (float(match.group(2)), float(match.group(4)))
-if set(corners) != {"slow", "fast"}:
+    mode = match.group(1) or "func"
+    corner = match.group(2) if mode == "func" else f"{mode}_{match.group(2)}"
+    corners[corner] = (float(match.group(3)), float(match.group(5)))
+if not {"slow", "fast"} <= set(corners):
     sys.exit(f"route: FAIL ({args.timing} lacks the slow or fast row)")
 for corner, (setup, hold) in corners.items():
     for kind, slack in (("setup", setup), ("hold", hold)):

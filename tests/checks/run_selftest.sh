@@ -65,6 +65,10 @@ expect_failure slack_unparsed "^FAIL place_setup: unparsed line" \
 expect_failure route_timing "^route: FAIL (route_setup_slow -12.0 ps; route_hold_fast -1.5 ps" \
   python3 scripts/check_route.py --timing "$cases/route_timing_bad.rpt" --drc /dev/null --pending /dev/null
 
+# an ECO's report, rows of both modes at every corner, with one shift setup made negative
+expect_failure route_timing_modes "^route: FAIL (route_setup_shift_fast -3.0 ps" \
+  python3 scripts/check_route.py --timing "$cases/route_timing_modes_bad.rpt" --drc /dev/null --pending /dev/null
+
 expect_failure route_drc "^route: FAIL (route_drc 1 markers" \
   python3 scripts/check_route.py --timing "$cases/route_timing_bad.rpt" --drc "$cases/route_drc_bad.rpt" --pending tests/cases/checks/route_pending_timing
 
