@@ -99,6 +99,14 @@ signoff`` builds the block if needed, runs every own check, then the whole sign-
 failed. CI runs all of them but the shift simulation, which took 29 minutes of one core on the final
 netlist (``runs/final_checks.rst``).
 
+The same targets judge the ECO layout of release 1.2 with the settings that ``make checks-eco`` gives
+them: the ECO's final DEF, netlist, SPEF and scan order file, its final DEF in place of the placed one
+for the floorplan check, and its own ``design.json`` for the four-state check, which then reads the
+patched RTL. ``checks-eco`` also checks the base layout's final DEF against the digest of the DEF that
+the release run of 1.1 signed off (``eco/base_def.sha256``). ``make signoff`` runs ``checks-eco`` beside
+the sign-off of the ECO's configuration, and ``make signoff-base`` runs ``checks`` beside the sign-off
+of the 1.1 layout on its own configuration.
+
 By hand, from the repository root, with ``PLATFORM`` the trimmed platform copy of the build and ``BUILD``
 the build folder::
 

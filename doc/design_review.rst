@@ -335,11 +335,87 @@ failure.
        latency.
      - passes
 
+Review of the release 1.2 change
+================================
+
+The plan of release 1.2 (the blank of untracked overlays, made as an ECO on
+the 1.1 layout) was read with the requirements and the released specification
+and RTL, and the reader worked its cases at resets, aborts and mode changes.
+Four faults were shown (E1 to E4), and the plan was changed for each. The
+reader found no fault in the claim that the field at 0 keeps the behaviour of
+1.1, nor in the new ``lite_clk`` to ``core_clk`` path. The top-level runs
+named below are those of the patched bench (``eco/blank_untracked/``), and
+the runs that show each row passing are listed in ``runs/eco_bench.rst`` and
+``runs/eco_blank.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 24 6 22 30 14
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - State
+   * - E1
+     - ``ovl_phase`` moves only at a frame end with its last row pending. A
+       flag set by any untracked report and cleared at the last row blanks
+       a fitted frame's overlay after a frame cut in its third line by a
+       pixel reset, and draws a stale entry for a first-tile request
+       accepted in the cycle in which the next last row arrives. A flag
+       taken from UNTRACKED_COUNT stops at 65,535.
+     - high
+     - The flag is one register loaded on the enable of ``ovl_phase`` with
+       the inverse of ``fe_tracked``, and cleared by the core reset.
+     - untracked: a first-tile request offered in the cycle in which the
+       overlay hold rises after the next last row. resets: a frame cut by a
+       pixel reset in its third line after a fitted frame, whose overlay is
+       drawn. The planted fault ``blank_flag_every_end``.
+     - passes
+   * - E2
+     - With the field at 1, an untracked frame and then CTRL.enable cleared,
+       no frame end reaches the fit, so every overlay stays blank while
+       tracking is off, against the plan's sentence that such frames are
+       never blanked.
+     - medium
+     - The rule is restated: the blank follows the frame whose phase the
+       overlay uses, whatever CTRL.enable is.
+     - untracked: enable cleared after an untracked frame, a frame sent
+       while disabled, then enable set again and a tracked frame drawn.
+     - passes
+   * - E3
+     - The locked bench reads CTRL back as 0x171 after writing all ones, so
+       the patched RTL (0x1171) fails it. The expected tiles come from the
+       model and the case generator, which the first plan left unpatched.
+       The bench already has twelve runs.
+     - medium
+     - The bench, the model and the case generator are patched together in
+       the build folder, ``rtl/``, ``tb/`` and the 1.1 cases unchanged. The
+       bench patch is written from the specification, apart from the RTL
+       patch, and the new cases go into the untracked and resets runs.
+     - regs with the mask 0x1171, and the ECO configuration's bench,
+       coverage and mutant checks on the patched copies.
+     - passes
+   * - E4
+     - Chains hold 1,719 flip-flops but chain 15 (1,718), and only chains 0
+       to 6 carry ``lite_clk`` segments. One new register on any of chains
+       0 to 14 gives 1,720 against 1,718, two on one chain give 1,721, and a
+       ``lite_clk`` register among ``core_clk`` ones adds two domain changes
+       without a lockup latch.
+     - low
+     - The ``lite_clk`` register goes inside a ``lite_clk`` segment of
+       chains 0 to 6, no chain takes more than one new register, and the
+       lengths stay within one. Hold in the shift mode is repaired too.
+     - The chain trace and the shift simulation on the ECO netlist.
+     - passes
+
 Planted faults
 ==============
 
 Three of the findings are also planted as faults for the sign-off's fault
-check (``[[fault]]`` in ``signoff/mcr.toml``, patches in ``tests/faults/``).
+check (``[[fault]]`` in ``signoff/mcr.toml``, patches in ``tests/faults/``),
+and the ECO's configuration plants them and E1 in its patched copies.
 Each patch puts the fault back into a copy of the RTL, and the check requires
 that the top-level bench, which passes on the clean copy, fails on it.
 
@@ -359,6 +435,11 @@ that the top-level bench, which passes on the clean copy, fails on it.
      - a first-tile request keeps the previous frame's tile buffers and
        fetches (R6)
      - warp, the CRC of tile (0, 0)
+   * - ``blank_flag_every_end``
+     - the overlay's untracked flag follows every frame end, cut frames
+       too (E1), planted in the ECO's patched copies by
+       ``signoff/mcr_eco.toml``
+     - resets, the CRC of tile (0, 0) after a frame cut in its third line
 
 The fault check alone caught all three in 561 s at commit ef42eeb, and the
 release run's fault check caught them again in 206 s (``runs/release.rst``).

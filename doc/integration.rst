@@ -11,6 +11,28 @@ here are those of release 1.1, the final layout of the frozen RTL built by the
 flow of 44682dd, and of its release run (``runs/release_1_1.rst``), unless a
 line names another run.
 
+Release 1.2
+===========
+
+Release 1.2 is an ECO on the routed layout of 1.1 that adds CTRL bit 12,
+``blank_untracked`` (the interface description, Blank of untracked overlays).
+Nothing changes at the pins: the ports, pin shapes, pin order, outline and
+the placement of every 1.1 cell are kept, and the LEF abstract equals the
+one of 1.1 byte for byte. The ECO adds 21 cells, three registers with their
+gates and two hold buffers (``runs/eco_blank.rst``).
+
+The timing models in ``views/`` are written again from the ECO layout. Their
+tables differ from those of 1.1 by at most 0.003 ps, and a chip timed with
+the 1.1 models needs no change of budget, though the new models are the ones
+to sign off with.
+
+For software the field reads 0 after a register reset, and with it at 0 the
+block behaves exactly as release 1.1. Set to 1, the overlay of a frame whose
+phase bin comes from an untracked frame is sent as zeros, from the next
+first-tile request on. Drivers written for 1.1 that write CTRL with bit 12 at
+0 need no change. The 1.1 layout reads the bit as 0 and ignores writes, so
+software can tell the releases apart by writing the bit and reading it back.
+
 Clocks
 ======
 
@@ -48,27 +70,37 @@ place of 20 and 8), so sign-off times a pin skew of 30 ps either way at SS, TT
 and FF, and the release run passed it. Beyond that window, the layout tolerates
 the skew below, on top of the SDC's derates.
 
-.. list-table:: Pin skew that the release layout tolerates between the two clocks
+.. list-table:: Pin skew that the layout of release 1.2 tolerates between the two clocks
    :header-rows: 1
 
    * - ``lite_clk`` at its pin
      - SS
+     - TT
      - FF
      - Limiting check
    * - later than ``core_clk``
      - 125 ps
-     - 118 ps
-     - register file to pre-filter setup at SS; the core reset's
-       synchronizer into the register file, removal at FF
+     - 105 ps
+     - 79 ps
+     - register file to the pre-filter's line clock gate, setup at SS;
+       a fit result into the register file's read data, hold at TT and FF
    * - earlier than ``core_clk``
      - 82 ps
+     - 56 ps
      - 37 ps
-     - register file to pre-filter hold at SS, register file to the search
-       store's context window hold at FF
+     - register file to the search store's context window, hold at every
+       corner
 
 Each figure is 30 ps plus the worst slack of the paths between the two clocks
-that the skew shortens, from ``tools/worst_paths.sh`` on the release layout
-with OpenROAD's extraction, which equals sign-off's. TT was not measured apart.
+that the skew shortens: for ``lite_clk`` late the setup of paths from the
+register file into the core and the hold of paths from the core into the
+register file, and for ``lite_clk`` early the other two. The slacks come from
+``tools/worst_paths.sh`` on the ECO layout with OpenROAD's extraction, which
+equals sign-off's (``runs/eco_blank.rst``). The 1.1 layout gives the same
+figures at SS and FF within 0.1 ps. These notes gave 118 ps late at FF for
+1.1, read from the removal of the core reset's synchronizer into the register
+file (88.6 ps of slack). The hold of ``u_regs.read_data[1]`` from a fit result
+has less, 48.7 ps on 1.1 and on 1.2, so the figure is 79 ps on both.
 The register port's own paths are timed against
 ``lite_clk`` alone and are not moved by this skew. The register port is timed against ``lite_clk``, so the
 AXI4-Lite master must drive and sample it with ``lite_clk`` or a clock of the
@@ -294,10 +326,11 @@ Scan
 The block has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``,
 enabled by ``scan_en``. The chains are stitched in the layout after global
 placement, so the placed, routed and final DEFs and netlists contain them,
-while the RTL ties the scan outputs low. In the final layout the chains hold
-1,718 or 1,719 flops each, and ten lockup latches stand where a chain passes
-from one clock domain to the next (``make check-scan-chains`` on the final
-layout in the release run). The scan chapter of the specification gives the order
+while the RTL ties the scan outputs low. In the layout of release 1.2 the
+chains hold 1,719 or 1,720 flops each (1,718 or 1,719 in 1.1), and ten lockup
+latches stand where a chain passes from one clock domain to the next (the
+chain trace of ``make checks-eco``). The ECO's scan order file replaces the
+one of 1.1. The scan chapter of the specification gives the order
 file and the chains by domain.
 
 The scan flip-flops have only an inverted output and every flop inverts the

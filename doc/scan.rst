@@ -107,6 +107,18 @@ them, across the western half of the block, which is why chains 2 to 6 start wit
 flops. In the final netlist the ``scan_en`` tree has 1,108 buffers and inverters in 18 levels, with at
 most 65 loads a net, for 27,714 SE pins (the scan flops and the 211 clock gates).
 
+Chains of release 1.2
+~~~~~~~~~~~~~~~~~~~~~
+
+The ECO of release 1.2 adds three scan flip-flops to the chains of the 1.1 layout without restitching
+them. ``u_regs.cfg_blank_untracked`` goes between ``u_regs.cfg_resp_enable`` and
+``u_regs.cfg_window_y[9]``, inside the ``lite_clk`` segment of chain 5, so no clock change and no lockup
+latch is added. ``u_fit.ovl_untracked`` goes on chain 9 and ``u_warp.blank`` on chain 15. Chains 5 and 9
+then hold 1,720 flops and the other fourteen 1,719, 27,506 in all, with the ten lockup latches of 1.1
+(``make checks-eco``, ``runs/eco_blank.rst``). In the 1.1 layout, whose chains the flow reorders by clock
+leaf, the ``lite_clk`` segments lie on chains 1 to 8, not on the chains of the table above. The ECO's
+own order file is ``build/mcr_eco/final/scan_order.txt``.
+
 Shift check
 ~~~~~~~~~~~
 

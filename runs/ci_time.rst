@@ -58,3 +58,16 @@ empty ``HOME`` and a fresh build folder, on a machine that ran nothing else::
 It passed in 1,501 s (25.0 minutes). The sign-off group passed lock, design, bench (100 s), coverage
 and mutants (1,098 s), the layout group passed the early checks and the equivalence proof, every unit
 bench passed with the search store's nine cases, and every own check failed on its bad input.
+
+Release 1.2
+===========
+
+``.ci/run`` ran in a clean clone of 2b5ab96 with an empty ``HOME`` and a fresh build folder, from 17:59
+to 19:19 (80 minutes), at nice 10 beside a partial sign-off of the ECO configuration on 8 threads and a
+record run. Both sign-off groups passed lock, design, bench, coverage and mutants (mutants 2,208 s for
+the block and 2,286 s for the ECO on 6 threads each), the layout group, the ECO stage, its own checks,
+the abstract comparison, the unit benches and every self-test passed, and the run failed at the ECO's
+route gate, whose parser did not know the ECO report's rows of both modes. After that fix (the next
+commit), ``make ci-layout-eco eco-equiv`` passed in the same clone. A whole CI of the head was not
+run again, so its length is not known; the two mutant checks of about 37 minutes each under that load
+set it, and the target of about 30 minutes was not shown to be met.

@@ -414,3 +414,190 @@ Not checked
 - The windows' places are read from the shapes in each window's file, since the report does not list
   them.
 - LVS and the routing check were not run again. The routing result is the release run's.
+
+GATE.S.1 on the release 1.1 layout
+==================================
+
+The release run of 1.1 (44682dd) listed 77,294 stock markers in 16 rules, where the release run of 1.0
+(1bd7234) listed 73,413 in 15. Counted by rule in the ``drc/violations.txt`` of each run, the new rule is
+GATE.S.1, with 33 markers, and every other rule of the 1.1 list is also in the 1.0 list. Both runs used the
+same deck file, and its line for the rule equals the one in the platform's ``asap7.lydrc``::
+
+  gate.space(100.nm, projection).polygons.not(fin).without_bbox_width(34.nm).sized(0,10.nm).output("GATE.S.1", "GATE.S.1 : Exact horizontal GATE pitch : 54nm")
+
+The rule marks each band between facing GATE edges that are less than 100 nm apart, except bands exactly
+34 nm wide, which is the space at the 54 nm pitch. The fins are cut out of the band and the rest is grown
+by 10 nm up and down, so a band across one row gives 11 markers.
+
+The 33 markers are three such bands in ``ROW_60`` (y 18.360 to 18.630 um). That row is the last one below
+the keep-out of ``g_window[24]``, the window SRAM in the south band (at x 235.040, y 19.968 um), so no row
+lies above it and the gate ends are bare. At each band a middle gate ends 0.5 to 1.5 nm lower than its two
+neighbours, because the kit's cells end their gates at different heights. Measured from the cell's base,
+most logic cells run them to 0.2755 um, fillers and decaps to 0.275 um, and AO332x1 and OA332x1 end the
+edge gate at their origin at 0.2735 um. Past the short end the two outer gates face each other 88 nm
+apart, and the check reports the whole band between them, although every gate stands on the 54 nm pitch.
+Where the row above holds cells, their gates continue each column and hide the step. No metal takes part,
+and none of the cells is a hold buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band x (um)
+     - y (um)
+     - Cells west, middle and east
+     - Bare edge
+     - Window
+     - 1.1 list
+   * - 242.551 to 242.639
+     - 18.340 to 18.645
+     - ``_158967_`` (AO332x1, FN), its short edge gate, ``rebuffer12960`` (INVx8)
+     - keep-out of ``g_window[24]``
+     - (24, 1)
+     - 11
+   * - 250.651 to 250.739
+     - 18.340 to 18.646
+     - ``_158971_`` (AO21x1), FILLERxp5, ``_158977_`` (AO21x1)
+     - keep-out of ``g_window[24]``
+     - (25, 1)
+     - 11
+   * - 251.029 to 251.117
+     - 18.340 to 18.646
+     - ``_158977_`` (AO21x1), FILLERxp5, ``rebuffer6692`` (BUFx12f)
+     - keep-out of ``g_window[24]``
+     - (25, 1)
+     - 11
+   * - 193.681 to 193.769
+     - 60.730 to 61.035
+     - ``_190063_`` (OA332x1, S), its short edge gate, FILLERxp5
+     - keep-out of ``g_window[19]``
+     - (19, 6)
+     - not drawn
+   * - 41.779 to 41.867
+     - 230.830 to 231.135
+     - ``_132926_`` (AO332x1, S), its short edge gate, ``_174625_`` (INVxp33)
+     - north core edge
+     - (4, 23)
+     - not drawn
+
+The cells are those of the final DEF of a build of the 1.1 layout from the project's checkout. Its DEF
+equals the release run's byte for byte, and its GDS differs only in 704 bytes of the date fields of the
+library and cell headers. The windows are counted on the 1.1 grid, whose columns are 9.884 um wide. The
+rule was also run alone with KLayout's Python module, written from the deck's line. On the clip of window
+(25, 1) it gives the same 28 markers as that window's marker database. With the two filler gates of that
+clip raised by 0.5 nm, or with a row of gates added above it, the 22 markers of row 60 go. Run flat on the
+whole final GDS, it finds the five bands above on the 1.1 layout and no marker on the 1.0 layout (about
+690 s each on one thread).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0
+     - 1.1
+   * - stock rules in the release run's list
+     - 15
+     - 16
+   * - GATE.S.1 markers in that list
+     - 0
+     - 33
+   * - GATE.S.1 markers in the window databases, margins included
+     - 507
+     - 567
+   * - GATE.S.1 markers of the rule alone on the whole layout
+     - 0
+     - 55
+
+The 33 of the list are exactly the GATE.S.1 markers of the window databases that lie inside their own
+window. The other 534 markers of 1.1, and all 507 of 1.0, lie in the 0.6 um margins, where the windows
+cut the gates. The whole layouts hold only 55 and 0, so those margin markers come from the cut.
+
+The 1.0 release run drew windows (24, 1) and (25, 1) as well, and found nothing, because the 1.0 layout
+has no such band. There, row 60 below ``g_window[24]`` held mostly decaps and fillers, which end their
+gates level. In 1.1 the placement differs, since the netlist, the outline and the clock tree and hold
+stages all changed, and logic cells now stand in the last rows beside the keep-outs. Which change put each
+cell there was not traced. Sign-off does not judge the rule, and the layout was not changed.
+
+Not checked:
+
+- The two bands at (19, 6) and (4, 23) were never drawn by sign-off, and only the rule's own run above
+  found them.
+- The other 15 stock rules were not run on the whole layout.
+- The design rule manual was not read on whether a step of 0.5 to 1.5 nm at a bare gate end breaks the
+  pitch rule. The step comes from the kit's own cells.
+
+Abutting SRAMs on the release 1.1 layout
+========================================
+
+The 1.1 layout was read from the same build as above. The router's rule check of that final layout
+(``final/drc.log``) reports 0 violations and gives the same warning as on 1.0, that 16 pairs of abutting
+macros have pins or obstructions that meet or come close, first ``g_line[4]`` and ``g_window[0]``. The
+release run's own ``final/drc.log`` has the same lines. The warning comes from this check alone. The
+detailed routing log of the route stage ends at 0 violations, the ECO and hold ECO logs end their routing
+at 0, their rule reports are empty, and none of these logs mentions abutting macros.
+
+The warning names only the first pair, so the pairs were read from the macro placement of the 1.1 final
+DEF as SRAMs whose east edge meets the west edge of another over the same height. There are exactly 16,
+the same pairs at the same edges as on 1.0. The west SRAM of each pair is placed N, with its pins on its
+west edge, and the east SRAM FN, with its pins on its east edge. From north to south the four pairs of a
+line stand at y 189.120 to 231.120, 146.832 to 188.832, 104.544 to 146.544 and 62.256 to 104.256 um. The
+line buffers are ``u_prefilter.g_line[n].u_buffer.u_macro`` and the store SRAMs
+``u_search_store.u_memory.g_window[n].u_bank.u_sram.u_macro`` and ``...g_template[n]...``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge x (um)
+     - West SRAMs, north to south
+     - East SRAMs, north to south
+     - Windows on the edge
+     - Drawn by the 1.1 release run
+   * - 75.872
+     - ``g_line[4]`` to ``g_line[7]``
+     - ``g_window[0]`` to ``g_window[3]``
+     - column 7, rows 6 to 23
+     - none
+   * - 128.928
+     - ``g_window[4]`` to ``g_window[7]``
+     - ``g_window[8]`` to ``g_window[11]``
+     - column 13, rows 6 to 23
+     - (13, 6) on ``g_window[7]`` and ``g_window[11]``, and (12, 18), with the edge of ``g_window[5]`` and
+       ``g_window[9]`` 0.44 um outside it, in its margin
+   * - 181.984
+     - ``g_window[12]`` to ``g_window[15]``
+     - ``g_window[16]`` to ``g_window[19]``
+     - column 18, rows 6 to 23
+     - none
+   * - 235.040
+     - ``g_window[20]`` to ``g_window[23]``
+     - ``g_template[0]`` to ``g_template[3]``
+     - column 23, rows 6 to 23
+     - none
+
+The set is unchanged although the outline moved. The synthesized netlist of 1.1 is smaller (112,683 cells
+and 17,072.159 um², against 112,976 and 17,122.008 um², in the outline figures of the two builds), and the
+outline script sets the core width in steps of 0.432 um, so the core went from 322.272 to 321.840 um. The
+macro placement script shares the spare width out in the same steps. The pre-filter and template channels
+each lost 0.43 um (20.48 to 20.05 and 18.32 to 17.89 um) and the west strip gained 0.43 um (19.79 to
+20.22 um). The west line buffer column therefore moved 0.432 um east (21.952 to 22.384 um) and both tile
+buffer columns 0.432 um west (270.080 to 269.648 and 307.712 to 307.280 um). The other 33 SRAMs, among them
+all 32 of the pairs, kept their places. The script stands the columns of two groups back to back with no
+channel, so the four lines of pairs remain wherever the channel widths fall.
+
+Of the 16 edges, the 1.1 release run drew the lowest 5.8 um of one (window (13, 6), y 62.256 to
+68.040 um) and held a second in a window's margin. These are the places that the 1.0 release run drew on
+the edges, since 143 of the 159 windows fell on the same places of the grid in both runs. In window
+(13, 6) the M4 supply pins of the two SRAMs end at x 128.880 and 128.976 um, 0.096 um apart, as on 1.0.
+Within 0.5 um of the 16 edges the 1.1 list holds 13 markers, 12 in V4.M5.AUX.2 and one in V5.M6.AUX.2,
+all at x 128.425 to 128.449 um and y 175.668 to 184.140 um. They lie on the strap vias over
+``g_window[5]``, 0.48 um west of its edge with ``g_window[9]``. The 1.0 list holds the same 13 and one more
+V5.M6.AUX.2 marker in window (13, 6). The marker databases of both windows hold no marker in M1 to M4 near
+an edge, margins included.
+
+The finding for 1.0 therefore stands on 1.1. The same shapes meet at the same 16 edges, and the warning is
+harmless for this layout. The deck has seen less of the edges than in the three runs on 1.0.
+
+Not checked:
+
+- 14 of the 16 edges were never drawn on 1.1, and no run with another seed was made on the 1.1 layout.
+- The SRAMs have no layout in the GDS, so only their LEF pins were checked, as on 1.0.
+- Why the 1.1 netlist synthesized 293 cells fewer from the frozen RTL was not traced.

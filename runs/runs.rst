@@ -255,6 +255,15 @@ that passes through it is an estimate. Area is the placed cell and macro area.
      - 0 (30 edges over the adjusted capacity, free tracks left)
      - 0 (sign-off's DRC: no marker outside the 16 stock rules)
      - 51,718 (20,116.8 cells, 31,600.8 SRAMs)
+   * - eco-1.2
+     - 973a021 with the release 1.2 patch
+     - ECO on the final layout of 1.1, filled, GDS
+     - +5.1 (SS)
+     - 0
+     - +6.4 (TT), both modes
+     - incremental, 72 nets rerouted
+     - 0 (router); sign-off's DRC not yet run
+     - 21 cells added to 1.1's
 
 The records of the placement runs are in ``place_first_rtl.rst``, sign-off's partial run on final-4 in
 ``signoff_final.rst``, and the whole sign-off of final-4 in ``signoff_whole.rst``. The hand-off views of
@@ -280,4 +289,8 @@ recorded in ``release.rst``, and that of release 1.1 in ``release_1_1.rst``.
 The trials that cut the causes of the hold buffers after release 1.0, D, G and H among them, are
 recorded in ``hold_causes.rst``, the scan reorder alone in ``scan_restitch.rst``, the flow's extraction against
 sign-off's in ``correlation.rst``, and the further DRC draws with the abutting SRAMs in
+``drc_windows.rst``.
+
+The ECO of release 1.2 and its checks are recorded in ``eco_blank.rst``, its bench, model and cases in
+``eco_bench.rst``, and the GATE.S.1 markers and the abutting SRAMs of the 1.1 layout in
 ``drc_windows.rst``.

@@ -16,3 +16,20 @@ mcr,setup_slack_ns,0.005103
 mcr,synth_cells,112976
 mcr,timed_endpoints,117188
 mcr,wire_length_um,1.14205e+06
+mcr_eco,bench_bursts_per_tile,33
+mcr_eco,bench_fetch_beats_per_tile,101
+mcr_eco,bench_fetch_cycles_per_tile,256
+mcr_eco,bench_loop_ns,1.02762e+06
+mcr_eco,cell_area_um2,20119.4
+mcr_eco,core_area_um2,73688.5
+mcr_eco,die_area_um2,76086.6
+mcr_eco,excepted_endpoints,326
+mcr_eco,exceptions,16
+mcr_eco,hold_slack_ns,0.006434
+mcr_eco,max_delays_ns,0.714
+mcr_eco,period_ns,0.714
+mcr_eco,power_mw,284.417
+mcr_eco,setup_slack_ns,0.005107
+mcr_eco,synth_cells,113417
+mcr_eco,timed_endpoints,117202
+mcr_eco,wire_length_um,1.14304e+06
