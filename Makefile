@@ -73,7 +73,6 @@ SIGNOFF_THREADS ?= 13
 # --release for the release bars, under which nothing may be open
 SIGNOFF_FLAGS ?=
 SIGNOFF ?= signoff
-SIGNOFF_CHECKS ?= checks
 
 .PHONY: check-layers check-grid-tracks check-slvt check-port-skew check-fourstate check-scan-chains check-scan-shift
 checks: check-floorplan check-layers check-grid-tracks check-slvt check-port-skew check-fourstate check-scan-chains check-scan-shift
