@@ -11,7 +11,7 @@ EARLY_OUT ?= build/signoff-early
 
 RTL_FILES := $(RTL_DIR)/mcr_pkg.sv $(filter-out $(RTL_DIR)/mcr_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
 
-.PHONY: all platform synth floorplan place cts grt route route-eco final eco early check-floorplan check-floorplan-case checks signoff picture route-pictures clean FORCE
+.PHONY: all platform synth floorplan place cts grt route route-eco final eco early check-floorplan check-floorplan-case checks signoff picture route-pictures eco-pictures clean FORCE
 all: place
 
 # the seven-metal platform
@@ -158,6 +158,32 @@ route-pictures: $(BUILD)/final/mcr.def
 	MCR_ODB=$(abspath $(BUILD))/grt/mcr.odb MCR_MAP=$(abspath $(BUILD))/grt/congestion.map \
 		$(CONGESTION_MAP) > $(BUILD)/grt/congestion_map.log
 	python3 scripts/congestion_picture.py $(BUILD)/grt/congestion.map runs/mcr_congestion.png
+
+# Pictures of the ECO layout: the whole block, and four windows of 12 x 9 um around the new cells, drawn
+# without nets, with the new cells outlined in red (scripts/mark_cells.py), side by side in the order of
+# ECO_WINDOWS, left to right and top to bottom.
+ECO_WINDOWS := regs:89:27:101:36 read:62:22:74:31 fit:165:31:177:40 warp:226:26:238:35
+ECO_PICTURES := $(ECO_BUILD)/final/pictures
+ECO_NEW_CELLS := --prefix eco_blank_ --prefix u_regs.cfg_blank_untracked --prefix u_fit.ovl_untracked --prefix u_warp.blank
+
+eco-pictures: $(ECO_BUILD)/final/mcr.def scripts/mark_cells.py flow/picture.tcl
+	@mkdir -p $(ECO_PICTURES)
+	QT_QPA_PLATFORM=offscreen MCR_PLATFORM=$(PLATFORM_DIR) MCR_DEF=$(abspath $(ECO_BUILD))/final/mcr.def \
+		MCR_IMAGE=$(abspath $(ECO_PICTURES))/mcr.png openroad -threads $(THREADS) -exit flow/picture.tcl \
+		> $(ECO_PICTURES)/picture.log
+	convert $(ECO_PICTURES)/mcr.png -resize 900x -colors 64 PNG8:runs/mcr_eco_routed.png
+	QT_QPA_PLATFORM=offscreen MCR_PLATFORM=$(PLATFORM_DIR) MCR_DEF=$(abspath $(ECO_BUILD))/final/mcr.def \
+		MCR_IMAGE=$(abspath $(ECO_PICTURES))/window.png MCR_WINDOWS='$(foreach w,$(ECO_WINDOWS),{$(subst :, ,$(w))})' \
+		openroad -threads $(THREADS) -exit flow/picture.tcl > $(ECO_PICTURES)/windows.log
+	for window in $(ECO_WINDOWS); do \
+		set -- $$(echo $$window | tr ':' ' '); \
+		python3 scripts/mark_cells.py --def $(ECO_BUILD)/final/mcr.def \
+			--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(ECO_NEW_CELLS) --window $$2 $$3 $$4 $$5 \
+			$(ECO_PICTURES)/window_$$1.png $(ECO_PICTURES)/marked_$$1.png || exit 1; \
+	done
+	convert \( $(ECO_PICTURES)/marked_regs.png $(ECO_PICTURES)/marked_read.png -bordercolor white -border 6 +append \) \
+		\( $(ECO_PICTURES)/marked_fit.png $(ECO_PICTURES)/marked_warp.png -bordercolor white -border 6 +append \) \
+		-append -colors 64 PNG8:runs/mcr_eco_cells.png
 
 clean:
 	rm -rf $(BUILD)
