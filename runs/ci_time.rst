@@ -69,5 +69,14 @@ the block and 2,286 s for the ECO on 6 threads each), the layout group, the ECO 
 the abstract comparison, the unit benches and every self-test passed, and the run failed at the ECO's
 route gate, whose parser did not know the ECO report's rows of both modes. After that fix (the next
 commit), ``make ci-layout-eco eco-equiv`` passed in the same clone. A whole CI of the head was not
-run again, so its length is not known; the two mutant checks of about 37 minutes each under that load
-set it, and the target of about 30 minutes was not shown to be met.
+run again then.
+
+``.ci/run`` then ran in a clean clone of 72e144d, the commit of the 1.2 release run, with an empty
+``HOME`` and a fresh build folder, at nice 10 beside that release run (the flow on 6 threads, then the
+sign-off on 13 and the own checks on 6). It passed in 2,194 s (36.6 minutes, 20:50:50 to 21:27:24 UTC).
+Both sign-off groups passed lock, design, bench, coverage and mutants (mutants 1,434 s for the block and
+1,479 s for the ECO on 6 threads each), the layout group, the ECO stage, the ECO's own checks, the
+abstract comparison, both equivalence proofs, the unit benches and every self-test passed. The target
+of about 30 minutes was met only in the unloaded run of 1.0's documents; this run shared the machine
+with the release run, so 36.6 minutes is an upper bound for it, and the unloaded length of the head's
+CI was not measured.

@@ -231,8 +231,11 @@ runs passed.
 
 The sign-off mutant check of the ECO configuration drew 51 mutants over the
 whole design, none of them in the new logic, and passed with the survivors 9
-and 108 of release 1.1. That run read the 1.1 scripts as above. The new logic
-is covered by the hand mutants of the previous section only.
+and 108 of release 1.1. That run read the 1.1 scripts as above. It ran again,
+on the patched cases, in the CI rehearsal of 72e144d (``ci_time.rst``, Release
+1.2): bench 17 of 17, coverage 7 of 7 with 1,481 points, mutants 2 of 2 with
+the same survivors 9 and 108 and again no mutant in the new logic. The new
+logic is covered by the hand mutants of the previous section only.
 
 Not checked
 ===========
