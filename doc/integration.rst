@@ -14,14 +14,18 @@ line names another run.
 Release 1.2
 ===========
 
-Release 1.2 is an ECO on the routed layout of 1.1 that adds CTRL bit 12,
-``blank_untracked`` (the interface description, Blank of untracked overlays).
+Release 1.2, commit 72e144d, is an ECO on the routed layout of 1.1 that adds
+CTRL bit 12, ``blank_untracked`` (the interface description, Blank of
+untracked overlays). Its release run printed SIGNOFF PASS on the ECO
+configuration, with the frozen check passing (``runs/release_1_2.rst``).
 Nothing changes at the pins: the ports, pin shapes, pin order, outline and
 the placement of every 1.1 cell are kept, and the LEF abstract equals the
 one of 1.1 byte for byte. The ECO adds 21 cells, three registers with their
 gates and two hold buffers (``runs/eco_blank.rst``).
 
-The timing models in ``views/`` are written again from the ECO layout. Their
+The timing models in ``views/`` are written again from the ECO layout, one
+corner a session, and the release run wrote them again and found them equal
+to the committed ones (sign-off's rebuilt check, 4 of 4). Their
 tables differ from those of 1.1 by at most 0.003 ps, and a chip timed with
 the 1.1 models needs no change of budget, though the new models are the ones
 to sign off with.
@@ -229,7 +233,8 @@ output as loaded with 10 fF. The clock uncertainty is 20 ps for setup and
 8 ps for hold on every clock.
 
 Every end of the block keeps at least 6 ps of hold slack on top of that, in
-both modes at SS, TT and FF (+6.4 ps at worst, at TT, in the release run), as
+both modes at SS, TT and FF (+6.434 ps at worst, at FF, at an SRAM input, in
+the release runs of 1.1 and 1.2), as
 a goal that sign-off judges. Flat timing of a chip can read hold inside a
 block a few picoseconds worse than the block alone, and this margin is there
 for it.

@@ -2,8 +2,8 @@
 Releases
 ========
 
-Release 1.2 (plan)
-==================
+Release 1.2
+===========
 
 Release 1.2 adds one function and changes nothing at the pins. CTRL bit 12,
 ``blank_untracked``, has the overlay of a frame whose phase comes from an
@@ -31,41 +31,157 @@ changes a handed-off block:
   start is the 1.1 routed database. The ports, pins, pin order, outline and
   placement are kept, so the LEF abstract stays that of 1.1.
 
-.. list-table:: Targets of release 1.2
+Status
+------
+
+Release 1.2 is cut at commit 72e144d, and the block is signed off on the
+ECO configuration. ``make signoff SIGNOFF_FLAGS=--release`` ran in a fresh
+clone of that commit with an empty build folder of its own
+(``runs/release_1_2.rst``). It built the 1.1 layout from the committed
+files, held its final DEF to the one that the 1.1 release run signed off
+(equal byte for byte), made the ECO on it, wrote the hand-off views from the
+ECO database, passed every own check on the ECO layout beside the sign-off,
+and the sign-off ended with::
+
+   SIGNOFF PASS mcr_eco: 32 passed; not applicable: antenna, levels
+
+The run took 2 hours 29 minutes, from 20:50 to 23:19 UTC on 24 December
+2026. Its frozen check judged the ECO against the 1.1 routed database and
+passed (5 of 5), its goal check judged the four goals of the ECO and the
+block's two (6 of 6), and its fault check caught the fault planted in the
+new flag (4 of 4). Later commits change only documents, run records and the
+target that draws the ECO's pictures.
+
+The 1.1 layout's own sign-off (``make signoff-base``) ran beside it in
+another clone of the same commit; its result is in ``runs/release_1_2.rst``.
+
+What changed, and why
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Why
+   * - CTRL bit 12, ``blank_untracked``, read-write, reset 0, on ``lite_clk``
+     - software can have the overlay of a frame whose phase comes from an
+       untracked frame sent as zeros, since that overlay can sit off the
+       vessels
+   * - the fit unit's ``ovl_untracked`` flop, loaded with the inverse of
+       ``fe_tracked`` on the enable of ``ovl_phase`` and cleared by the core
+       reset
+     - flag and phase always describe the same frame (design review, E1)
+   * - the warp engine latches field and flag at an accepted first-tile
+       request and takes the entry as empty while both are 1
+     - the blank changes no handshake, beat count or latency: an empty entry
+       already sends zeros without a fetch or an event
+   * - the change is an ECO on the routed database of 1.1, with its own
+       sign-off configuration and a frozen table
+     - the block is handed off: its pins, abstract and placement stay, and
+       ``make final`` still builds the 1.1 database
+   * - the bench, the reference model and the case generator are patched with
+       the RTL, and the bench reads the patched cases from a folder that the
+       ECO's ``design.json`` names
+     - the model must know the field (E3), and the 1.1 bench read its cases
+       from a fixed folder, so sign-off ran the 1.1 cases
+
+Targets
+-------
+
+Figures are from the release run of 72e144d unless named otherwise.
+
+.. list-table::
    :header-rows: 1
 
    * - Target
      - Bar
-   * - sign-off of the ECO configuration with the release bars
-     - SIGNOFF PASS, frozen judged
-   * - ports, pins, pin order, outline, placement
-     - kept, no cell moved or removed
+     - 1.2 (release run of 72e144d)
+   * - sign-off of ``signoff/mcr_eco.toml`` with ``--release``
+     - SIGNOFF PASS, with frozen passing
+     - SIGNOFF PASS, 32 passed, frozen 5 of 5; met
+   * - frozen
+     - ports, pins, pin order, outline and placement kept; ``cells_moved``
+       0, ``cells_removed`` 0
+     - 0 changes in each of the five; ``cells_moved`` 0, ``cells_removed``
+       0, ``cells_resized`` 0, ``nets_rerouted`` 72; met
    * - cells added
-     - at most twice the estimate written before the first ECO run
+     - at most 250, twice the estimate of 125 written before the first ECO
+       run (``runs/eco_blank.rst``)
+     - 21: three scan flops, 16 gates, two hold buffers; met
    * - hold, every end, both modes, SS, TT and FF
-     - at least +6 ps
-   * - setup of the func mode at SS
+     - at least +6 ps (goal)
+     - +6.434 ps at FF, from ``u_prefilter.g_line[0].u_buffer.wdata_q[45]``
+       to the line buffer SRAM's ``wd_in[45]``, in both modes; +8.776 ps at
+       TT and +9.086 ps at SS; met
+   * - func setup at SS
      - no negative slack
+     - +5.107 ps, ``u_warp.u_interp.bottom[37]`` to ``out_data[31]``; met
    * - scan
-     - every new register on a chain, the 16 chains within one register of
-       equal length, shift simulation passes
+     - every new flop on a chain, 16 chains within one flop, shift
+       simulation passes
+     - the three new flops on chains 5, 9 and 15; chains of 1,719 and 1,720
+       flops, 27,506 flops, 10 lockup latches; the shift simulation of the
+       16 chains passed; met
    * - equivalence
      - ECO netlist equal to the patched RTL
+     - equivalent by the project's proof (``make eco-equiv``, in the CI
+       rehearsal of 72e144d); sign-off's equiv 6 of 6 and rtl 7 of 7 on the
+       patched copies, where rtl rests 340 of 86,053 compare points on
+       20,000 random cycles rather than a proof; met
    * - LEF abstract
      - equal to release 1.1's
+     - ``views/mcr.lef`` unchanged since 1.1, and equal to the one that the
+       run wrote from the ECO database (rebuilt 4 of 4); met
    * - base layout
      - ``make final`` builds the 1.1 database, its final DEF equal to the
        one of the 1.1 release run
+     - equal (``sha256sum -c eco/base_def.sha256`` in the run's own checks);
+       met
+   * - every locked limit
+     - as for 1.1
+     - IR drop 1.35% on VDD and 1.53% on VSS (at most 3%), grid passed 7 of
+       7, no layer above M7, SLVT 0%, bench loop 1.03 ms (at most 2 ms),
+       die 76,087 um2 (at most 76,188); met
 
-Status of 1.2
--------------
+Other figures of the run: 126,513 cells without fill, decap and taps
+(126,492 in 1.1), cell area 20,119 um2, wire 1.143 m, power of the workload
+at TT 284.4 mW, the same as 1.1 to the tenth, port register skew 22.3 ps
+against 30.
 
-Release 1.2 is not cut, and release 1.1 stays the signed-off release. The
-ECO, its own checks, its equivalence proof and runs of parts of its sign-off
-configuration have passed on the ECO layout of the head
-(``runs/eco_blank.rst``, ``runs/eco_bench.rst``); the release run of
-``make signoff SIGNOFF_FLAGS=--release`` in a clean checkout, which signs
-1.2 off, has not been made.
+Correction of the 1.1 record
+----------------------------
+
+The notes of 1.1 placed the worst hold end at TT, at
+``hold_data[12]`` to ``u_sram.wdata_q[26]`` in a template bank, with
++6.4 ps. The slack check's reports of this run and of the base's sign-off
+beside it show that the end named is TT's worst, at +8.8 ps, and that the
+figure of +6.434 ps is FF's, at the prefilter line buffer SRAM's
+``wd_in[45]``, in both layouts. The hold goal of 1.1 is met all the same,
+since the figure is the one that the goal judged; only its place was wrong.
+The pin skew of 118 ps late at FF given for 1.1 was also wrong: it is 79 ps
+(integration notes, Clocks).
+
+Not run or open
+---------------
+
+* The ECO's hold pass looks at SS, TT and FF with a 7 ps margin on the
+  flow's extraction, which reads the worst FF end, at an SRAM input, 0.7 ps
+  better than sign-off does, by at least 0.7 ps (the flow's worst FF hold
+  is 7.1 ps, sign-off's 6.434 ps). The cause was not
+  traced. The end is one of 1.1 that the ECO does not touch.
+* The new logic has no mutant in sign-off's draw (51 mutants, survivors 9
+  and 108 of 1.1); the hand mutants of the new lines are in
+  ``runs/eco_bench.rst``.
+* A core reset during a blanked overlay frame was not run.
+* The scan trace shows ``lite_clk`` segments on chains 1 to 8, where the
+  design review's case E4 gives chains 0 to 6. The new ``lite_clk`` flop is
+  on chain 5, which lies in both.
+* Sign-off's DRC drew 159 of the die's 792 windows, as for 1.1; 77,321
+  markers lay in the 16 stock rules, which it does not judge.
+* The whole CI of 72e144d passed in 36.6 minutes beside the release run; its
+  unloaded length was not measured (``runs/ci_time.rst``).
+* Everything listed open for 1.1 below stands, except the item on the TT
+  skew window, which the integration notes now give at SS, TT and FF.
 
 Release 1.1
 ===========
@@ -132,7 +248,7 @@ Targets
    * - ``lite_clk`` pin skew against ``core_clk`` that the layout tolerates, each way
      - 59 ps late, 9 ps early
      - at least 30 ps each way
-     - 30 ps each way timed by sign-off at SS, TT and FF; at SS and FF, 125 and 118 ps late, 82 and
+     - 30 ps each way timed by sign-off at SS, TT and FF; at SS and FF, 125 and 118 (corrected to 79 in the 1.2 note) ps late, 82 and
        37 ps early (integration notes, Clocks); met
    * - hold buffers
      - 12,041
@@ -155,6 +271,7 @@ Open and unchecked
 ------------------
 
 * The worst hold end is at TT, 0.43 ps above the goal. The flow repairs hold at SS and FF only.
+  (Corrected in the 1.2 note: the end of +6.434 ps is at FF, at an SRAM input.)
 * The hold pass times the nets of the cells that it adds without wire until the final extraction.
 * The skew window beyond 30 ps was measured by the flow's timer on OpenROAD's extraction at SS and FF,
   not by sign-off, and not at TT.

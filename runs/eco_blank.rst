@@ -256,20 +256,24 @@ The frozen check counts 21 added cells, the three registers, 16 gates and two ho
 the fill. The estimate of 125 counted 75 fill cells and 32 hold buffers, so the figure is a sixth of
 it and well under the bar of 250.
 
-Sign-off's hold figure of the ECO layout is +6.434 ps, the same as 1.1's, at the same TT end
-(``u_search_store.u_memory.g_template[1].u_bank.hold_data[12]`` to ``u_sram.wdata_q[26]``), which the
-ECO does not touch. The ECO's hold pass looks at TT with a margin of 7 ps, but the flow's TT timing reads
-that end 2.4 ps better than sign-off's (8.8 ps is the flow's worst TT hold in the final report), so the
-pass does not see it. At FF the two agree within 0.1 ps. The cause of the difference at TT was not
-traced; sign-off reads the RVT libraries besides the LVT ones and its own copy of the sequential
-library, where the flow reads the LVT libraries only.
+Sign-off's hold figure of the ECO layout is +6.434 ps, the same as 1.1's. This record first placed it
+at TT, at ``u_search_store.u_memory.g_template[1].u_bank.hold_data[12]`` to ``u_sram.wdata_q[26]``, as
+the notes of 1.1 did, and took the flow's 8.8 ps there for a difference of 2.4 ps. The slack check's
+items of the release run (``release_1_2.rst``) show otherwise: that end is TT's worst, at +8.776 ps, which
+the flow's 8.8 ps matches, and the figure of +6.434 ps is FF's, at
+``u_prefilter.g_line[0].u_buffer.wdata_q[45]`` to its SRAM's ``wd_in[45]``, an end of 1.1 that the ECO
+does not touch. The flow's worst FF hold is 7.1 ps, so its extraction reads that SRAM input at least
+0.7 ps better than sign-off, and the ECO's hold pass, with its margin of 7 ps, does not see it. The
+cause was not traced; sign-off reads the RVT libraries besides the LVT ones and its own copy of the
+sequential library, where the flow reads the LVT libraries only.
 
 A run of the ECO configuration's remaining checks (``signoff run signoff/mcr_eco.toml --only
 gatesim,equiv,rtl,structure,crossings,frozen,macros,grid,antenna,ir,drc,lvs,corners,parasitics,slack,clocks,rebuilt,levels,goals
 -j 8``) had passed rebuilt 4 of 4, structure 7 of 7, grid 7 of 7, macros 7 of 7, frozen 5 of 5,
 parasitics 3 of 3, corners 11 of 11, slack 48 of 48, crossings 6 of 6, LVS 7 of 7, clocks 22 of 22,
 equiv 6 of 6 and IR 2 of 2, with antenna not applicable, when this record was written. Its gatesim,
-rtl, DRC, levels and goals checks had not finished, and their outcome is not known here.
+rtl, DRC, levels and goals checks had not finished when it was stopped; the release run
+(``release_1_2.rst``) ran them all, and they passed.
 
 Skew window
 -----------

@@ -274,7 +274,9 @@ Sign-off's slack, electrical, placement and routing checks ran on H with ``--rec
    period_ns=0.714 setup_slack_ns=0.005103 hold_slack_ns=0.006434
 
 The worst hold end is at TT, from ``hold_data[12]`` to ``u_sram.wdata_q[26]`` in bank 1 of the search
-store's templates, +6.434 ps. The flow repairs at SS and FF only, so no pass aimed at TT, and this end is
+store's templates, +6.434 ps. (Correction from the release run of 1.2, ``release_1_2.rst``, and the base's
+sign-off beside it: the figure of +6.434 ps is FF's, at the line buffer SRAM input
+``u_prefilter.g_line[0].u_buffer.u_macro/wd_in[45]``; the end named here is TT's worst, at +8.776 ps.) The flow repairs at SS and FF only, so no pass aimed at TT, and this end is
 0.43 ps above the goal. The two ``m_axi_rlast`` ends are no longer the worst. ``make views checks`` passed
 on H: port skew 22.3 ps against 30, 16 scan chains with 10 lockups, and the shift simulation of all 16
 chains with no mismatch.

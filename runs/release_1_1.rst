@@ -101,7 +101,8 @@ Figures
      - +5.1 ps
    * - worst hold slack, both modes, SS, TT and FF
      - +1.6 ps at FF
-     - +6.4 ps at TT (goal +6 ps met, ``goals`` 3 of 3)
+     - +6.4 ps at TT (goal +6 ps met, ``goals`` 3 of 3); corrected by the release run of 1.2: the
+       figure is FF's, at an SRAM input, and TT's worst is +8.8 ps (``release_1_2.rst``)
    * - cells, fill, decap and taps aside
      - 137,052
      - 126,492

@@ -240,7 +240,7 @@ that passes through it is an estimate. Area is the placed cell and macro area.
        ``--record``
      - +5.1 at SS
      - 0
-     - +6.4 (TT)
+     - +6.4 (FF; first read as TT)
      - 0 (30 edges over the adjusted capacity, free tracks left)
      - 0 router violations, sign-off's DRC not run
      - 51,718 (20,116.8 cells, 31,600.8 SRAMs)
@@ -251,7 +251,7 @@ that passes through it is an estimate. Area is the placed cell and macro area.
        passed, every own check passed
      - func +5.1 at SS
      - 0
-     - +6.4 (TT), both modes
+     - +6.4 (FF; first read as TT), both modes
      - 0 (30 edges over the adjusted capacity, free tracks left)
      - 0 (sign-off's DRC: no marker outside the 16 stock rules)
      - 51,718 (20,116.8 cells, 31,600.8 SRAMs)
@@ -260,10 +260,21 @@ that passes through it is an estimate. Area is the placed cell and macro area.
      - ECO on the final layout of 1.1, filled, GDS
      - +5.1 (SS)
      - 0
-     - +6.4 (TT), both modes
+     - +6.4 (FF; first read as TT), both modes
      - incremental, 72 nets rerouted
-     - 0 (router); sign-off's DRC not yet run
+     - 0 (router); sign-off's DRC in release-1.2
      - 21 cells added to 1.1's
+   * - release-1.2
+     - 973a021 with the release 1.2 patch
+     - ``make signoff`` with the release bars in a fresh clone of 72e144d: the 1.1 layout rebuilt
+       (DEF equal to 1.1's release run), the ECO, SIGNOFF PASS on ``mcr_eco``, 32 checks passed with
+       frozen, every own check passed
+     - func +5.107 at SS
+     - 0
+     - +6.434 (FF), both modes
+     - incremental, 72 nets rerouted
+     - 0 (sign-off's DRC: no marker outside the 16 stock rules)
+     - 51,720 (20,119 cells, 31,600.8 SRAMs)
 
 The records of the placement runs are in ``place_first_rtl.rst``, sign-off's partial run on final-4 in
 ``signoff_final.rst``, and the whole sign-off of final-4 in ``signoff_whole.rst``. The hand-off views of
@@ -293,4 +304,5 @@ sign-off's in ``correlation.rst``, and the further DRC draws with the abutting S
 
 The ECO of release 1.2 and its checks are recorded in ``eco_blank.rst``, its bench, model and cases in
 ``eco_bench.rst``, and the GATE.S.1 markers and the abutting SRAMs of the 1.1 layout in
-``drc_windows.rst``.
+``drc_windows.rst``. The release run of 1.2, with the base's sign-off beside it, is recorded in
+``release_1_2.rst``, and its layout pictures are ``mcr_eco_routed.png`` and ``mcr_eco_cells.png``.
