@@ -346,7 +346,10 @@ reader found no fault in the claim that the field at 0 keeps the behaviour of
 1.1, nor in the new ``lite_clk`` to ``core_clk`` path. The top-level runs
 named below are those of the patched bench (``eco/blank_untracked/``), and
 the runs that show each row passing are listed in ``runs/eco_bench.rst`` and
-``runs/eco_blank.rst``.
+``runs/eco_blank.rst``. The release run of 1.2 (``runs/release_1_2.rst``) ran
+all of them again under sign-off: bench 17 of 17, gate simulation 24 of 24,
+faults 4 of 4, and the chain trace and shift simulation of the ECO netlist
+passed.
 
 .. list-table::
    :header-rows: 1
@@ -442,4 +445,7 @@ that the top-level bench, which passes on the clean copy, fails on it.
      - resets, the CRC of tile (0, 0) after a frame cut in its third line
 
 The fault check alone caught all three in 561 s at commit ef42eeb, and the
-release run's fault check caught them again in 206 s (``runs/release.rst``).
+release run's fault check caught them again in 206 s (``runs/release.rst``). In the release run of 1.2, the ECO configuration's fault check caught all
+four in 248 s: ``first_tile_unheld`` by track, ``blank_flag_every_end`` by
+resets, ``flat_patch_eligible`` by size and ``first_tile_stale`` by untracked
+(``runs/release_1_2.rst``).
