@@ -25,10 +25,48 @@ gates and two hold buffers (``runs/eco_blank.rst``).
 
 The timing models in ``views/`` are written again from the ECO layout, one
 corner a session, and the release run wrote them again and found them equal
-to the committed ones (sign-off's rebuilt check, 4 of 4). Their
-tables differ from those of 1.1 by at most 0.003 ps, and a chip timed with
-the 1.1 models needs no change of budget, though the new models are the ones
-to sign off with.
+to the committed ones (sign-off's rebuilt check, 4 of 4). They are the models
+to time the chip with: they differ from those of 1.1 in these places, by a
+comparison of each table of the two model sets at each corner.
+
+.. list-table:: Timing models of release 1.2 against those of 1.1
+   :header-rows: 1
+
+   * - Arcs
+     - SS
+     - TT
+     - FF
+   * - minimum period of ``lite_clk``
+     - 993 ps (941 ps in 1.1)
+     - 698 ps (662 ps)
+     - 532 ps (506 ps)
+   * - clock-to-output of the AXI-Lite slave's outputs
+       (``s_axil_rvalid``, ``s_axil_bvalid``, ``s_axil_rdata``), greatest
+       change of a table entry
+     - later by up to 19.1 ps
+     - up to 20.2 ps
+     - up to 24.6 ps
+   * - clock-to-output of every other output
+     - within 0.14 ps
+     - within 0.12 ps
+     - within 1.13 ps
+   * - setup and hold of the inputs, greatest change of a table entry
+     - 2.6 ps
+     - 1.9 ps
+     - 1.5 ps
+   * - clock tree paths and pulse widths
+     - within 0.04 ps
+     - within 0.03 ps
+     - within 0.03 ps
+
+The minimum period of ``lite_clk`` stays under its period of 1,428 ps, and
+the block's own timing of these paths passed sign-off (setup, output setup
+and output hold at SS, TT and FF). Which of the new paths sets the longer
+``lite_clk`` period and the later AXI-Lite outputs was not traced. A chip
+timed with the 1.1 models must be timed again with these at the AXI-Lite
+slave's outputs. The models' tables keep their sizes but one, the SS
+clock-to-output of ``s_axil_rdata[26]``, whose second table has 15 entries in
+place of 20.
 
 For software the field reads 0 after a register reset, and with it at 0 the
 block behaves exactly as release 1.1. Set to 1, the overlay of a frame whose

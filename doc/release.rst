@@ -53,7 +53,11 @@ new flag (4 of 4). Later commits change only documents, run records and the
 target that draws the ECO's pictures.
 
 The 1.1 layout's own sign-off (``make signoff-base``) ran beside it in
-another clone of the same commit; its result is in ``runs/release_1_2.rst``.
+another clone of the same commit and was stopped after 2 h 17 min with 23
+checks passed and one failed, rebuilt, which compares the committed views,
+now those of 1.2, with the models of the 1.1 layout and so cannot pass on the
+head. Release 1.1's sign-off stands at its own commit, 44682dd, whose layout
+the release run rebuilt byte for byte (``runs/release_1_2.rst``).
 
 What changed, and why
 ---------------------
@@ -180,6 +184,13 @@ Not run or open
   markers lay in the 16 stock rules, which it does not judge.
 * The whole CI of 72e144d passed in 36.6 minutes beside the release run; its
   unloaded length was not measured (``runs/ci_time.rst``).
+* ``make signoff-base`` on the head fails rebuilt, since ``views/`` hold the
+  models of 1.2; it was also stopped before its routing, DRC, mutant, gate
+  simulation, goal, fault and record checks ended.
+* The 1.2 timing models differ from 1.1's more than first recorded: the
+  ``lite_clk`` minimum period is up to 53 ps longer and the AXI-Lite
+  outputs up to 25 ps later in some table entries (integration notes). Which
+  new path causes it was not traced.
 * Everything listed open for 1.1 below stands, except the item on the TT
   skew window, which the integration notes now give at SS, TT and FF.
 

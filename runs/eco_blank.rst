@@ -247,7 +247,10 @@ run above.
    * - LEF abstract written from the ECO layout (``make views-eco``)
      - equal byte for byte to the one of the 1.1 layout and to ``views/mcr.lef``
    * - corner models written from the ECO layout
-     - table entries within 0.003 ps of 1.1's
+     - first recorded as within 0.003 ps of 1.1's, which was wrong: a comparison of each table with
+       the models that make wrote from the 1.1 layout in the CI rehearsal of 72e144d gives a longer
+       ``lite_clk`` minimum period (by 53, 36 and 26 ps at SS, TT and FF) and later AXI-Lite outputs
+       (up to 25 ps in some entries); the base's sign-off found the difference (``release_1_2.rst``)
    * - sign-off's fault check, ``--only faults``
      - 4 of 4, the E1 fault ``blank_flag_every_end`` caught by the resets run (after the bench took the
        ECO's cases, ``runs/eco_bench.rst``)

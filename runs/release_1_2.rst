@@ -166,3 +166,56 @@ and top to bottom: CTRL bit 12 and its write logic in the register file, the rea
 unit's flag, and the warp engine's blank bit beside the SRAM columns. The two hold buffers that the
 repair step added carry the repair's own names and are not outlined.
 
+Sign-off of the 1.1 layout beside it
+====================================
+
+``make signoff-base SIGNOFF_FLAGS=--release SIGNOFF_THREADS=6`` ran on the 1.1 layout of 72e144d in the
+clone of the CI rehearsal, whose build had just made that layout (its final DEF passed ``sha256sum -c
+eco/base_def.sha256`` too). It started at 21:52 UTC beside the release run and was stopped at 00:09 UTC,
+after 2 h 17 min, to leave the machine to an unloaded CI run; routing, DRC, mutants, gate simulation,
+goals, faults and record had not finished, and no verdict was printed. Its own checks on the 1.1 layout
+all passed (layers, grid tracks, SLVT 0% of 126,492, port skew 22.3 ps, four-state reset, 16 chains with
+27,503 flops and 10 lockups, shift simulation). Of sign-off's checks, these had ended:
+
+.. code-block:: text
+
+   signoff 1.6d: mcr (block, asap7); logs in build/signoff-base
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 0 s
+   FAIL  rebuilt      1 of 4 items passed, 1 s
+           fail views/mcr_fast.lib: 1 entries differ from build/mcr/views/mcr_fast.lib: (its groups)
+           fail views/mcr_slow.lib: 50 entries differ from build/mcr/views/mcr_slow.lib: lu_table_templa ...
+           fail views/mcr_typical.lib: 1 entries differ from build/mcr/views/mcr_typical.lib: (its groups)
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 32 s
+   PASS  placement    4 of 4 items passed, 52 s
+   PASS  structure    7 of 7 items passed, 59 s
+   PASS  design       14 of 14 items passed, 85 s
+   PASS  grid         7 of 7 items passed, 139 s
+   PASS  crossings    6 of 6 items passed, 217 s
+   PASS  lvs          7 of 7 items passed, 499 s
+   PASS  electrical   13 of 13 items passed, 838 s
+   PASS  parasitics   3 of 3 items passed, 842 s
+   PASS  corners      11 of 11 items passed, 845 s
+   PASS  slack        48 of 48 items passed, 846 s
+   PASS  coverage     7 of 7 items passed, 881 s
+   PASS  equiv        6 of 6 items passed, 881 s
+   PASS  exceptions   3 of 3 items passed, 1934 s
+   PASS  constrained  19 of 19 items passed, 1936 s
+   PASS  clocks       22 of 22 items passed, 1936 s
+   PASS  sdc          22 of 22 items passed, 1936 s
+   PASS  rtl          7 of 7 items passed, 2326 s
+   PASS  bench        17 of 17 items passed, 2622 s
+   PASS  macros       7 of 7 items passed, 3276 s
+   PASS  power        5 of 5 items passed, 4579 s
+   PASS  ir           2 of 2 items passed, 6256 s
+
+The rebuilt check fails on the head, and it must: the 1.1 configuration compares the committed
+``views/`` with the models written from the 1.1 layout, and ``views/`` now hold the models of 1.2. The
+LEF, unchanged, passes. The models that make wrote from the 1.1 layout here equal, table for table, those
+committed at 44682dd, so release 1.1's views and verdict stand at its commit. The failure showed that the
+1.2 models differ from 1.1's by more than the 0.003 ps first recorded (``eco_blank.rst``): a comparison of
+each table gives the longer ``lite_clk`` minimum period and the later AXI-Lite outputs that the
+integration notes now list. The base's slack reports give the same worst hold ends as the release run:
++6.4 ps at FF at ``u_prefilter.g_line[0].u_buffer.u_macro``, and +8.7 ps at TT.
+
