@@ -78,5 +78,41 @@ Both sign-off groups passed lock, design, bench, coverage and mutants (mutants 1
 1,479 s for the ECO on 6 threads each), the layout group, the ECO stage, the ECO's own checks, the
 abstract comparison, both equivalence proofs, the unit benches and every self-test passed. The target
 of about 30 minutes was met only in the unloaded run of 1.0's documents; this run shared the machine
-with the release run, so 36.6 minutes is an upper bound for it, and the unloaded length of the head's
-CI was not measured.
+with the release run.
+
+Two more whole runs of ``.ci/run`` were made in clean clones of e62d307 (the 1.2 notes on top of
+72e144d, with the same CI), each with an empty ``HOME`` and a fresh build folder. The first, from 23:21:52
+to 00:08:58 UTC, shared the machine with the 1.1 layout's sign-off on 6 threads and passed in 47.1
+minutes. The second, from 00:09:38 to 00:46:16 UTC, ran on a machine that ran nothing else and passed in
+36.6 minutes (2,198 s). Both sign-off groups passed lock, design, bench, coverage and mutants (mutants
+1,488 s for the block and 1,460 s for the ECO), and every other part passed. The times of its build
+files give the path that sets the length:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part, unloaded run
+     - From
+     - To
+     - Minutes
+   * - synthesis to the final layout of 1.1
+     - 00:09:38
+     - 00:22:54
+     - 13.3
+   * - own checks of that layout (port skew 8.4 of it, beside the mutant checks), views, equivalence
+     - 00:22:54
+     - 00:33:22
+     - 10.5
+   * - the ECO, its final stage, views, own checks and equivalence
+     - 00:33:22
+     - 00:46:16
+     - 12.9
+   * - both sign-off groups, beside the parts above
+     - 00:09:38
+     - 00:34:28
+     - 24.8
+
+The layout path is serial and sets the length: 36.6 minutes against the target of about 30, which is not
+met. The ECO needs only the final layout of 1.1, so starting it beside that layout's own checks would
+take about 10 minutes off. That was not done: the two makes would then write the same stage stamps at
+once, and the stamp script writes through one fixed temporary name.
