@@ -199,24 +199,33 @@ CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_LOG := build/ci-signoff.log
 CI_ECO_LOG := build/ci-signoff-eco.log
 
-# The two sign-off groups run on CI_THREADS each and the unit benches beside the layout on THREADS, and the
-# checks' self-tests, which read the base layout and its equivalence proof, beside the ECO. Their output is
-# held back until the layouts are done so the logs stay readable. Each part that fails fails the target.
+# The two sign-off groups run on CI_THREADS each and the unit benches beside the layout on THREADS. Once the
+# final layout of 1.1 is built, its own checks, views and equivalence proof, then the checks' self-tests,
+# which read that layout and its proof, run beside the ECO on it. Their output is held back until the layouts
+# are done so the logs stay readable. Each part that fails, or leaves no exit status, fails the target.
 CI_UNITS_LOG := build/ci-units.log
+CI_LAYOUT_LOG := build/ci-layout.log
 CI_SELFTEST_LOG := build/ci-checks.log
 
 .PHONY: ci ci-signoff ci-signoff-eco ci-units ci-layout ci-layout-eco ci-checks
 ci:
 	@mkdir -p $(dir $(CI_LOG))
+	@rm -f $(CI_LAYOUT_LOG).rc $(CI_SELFTEST_LOG).rc
 	@status=0; \
 		( $(MAKE) ci-signoff > $(CI_LOG) 2>&1 ) & group=$$!; \
 		( $(MAKE) ci-signoff-eco > $(CI_ECO_LOG) 2>&1 ) & eco_group=$$!; \
 		( $(MAKE) ci-units > $(CI_UNITS_LOG) 2>&1 ) & units=$$!; \
-		$(MAKE) ci-layout equiv || { echo "ci: layout or equivalence FAILED"; status=1; }; \
-		( $(MAKE) ci-checks > $(CI_SELFTEST_LOG) 2>&1 ) & selftest=$$!; \
-		$(MAKE) ci-layout-eco eco-equiv || { echo "ci: ECO layout or equivalence FAILED"; status=1; }; \
+		if $(MAKE) final; then \
+			( $(MAKE) ci-layout equiv > $(CI_LAYOUT_LOG) 2>&1; echo $$? > $(CI_LAYOUT_LOG).rc; \
+			  $(MAKE) ci-checks > $(CI_SELFTEST_LOG) 2>&1; echo $$? > $(CI_SELFTEST_LOG).rc ) & base=$$!; \
+			$(MAKE) ci-layout-eco eco-equiv || { echo "ci: ECO layout or equivalence FAILED"; status=1; }; \
+			wait $$base; \
+			cat $(CI_LAYOUT_LOG); \
+			[ "$$(cat $(CI_LAYOUT_LOG).rc 2>/dev/null)" = 0 ] || { echo "ci: layout or equivalence FAILED"; status=1; }; \
+			cat $(CI_SELFTEST_LOG); \
+			[ "$$(cat $(CI_SELFTEST_LOG).rc 2>/dev/null)" = 0 ] || { echo "ci: own check self-tests FAILED"; status=1; }; \
+		else echo "ci: final layout FAILED; its checks, the ECO and the self-tests were not run"; status=1; fi; \
 		if wait $$units; then cat $(CI_UNITS_LOG); else cat $(CI_UNITS_LOG); echo "ci: unit benches FAILED"; status=1; fi; \
-		if wait $$selftest; then cat $(CI_SELFTEST_LOG); else cat $(CI_SELFTEST_LOG); echo "ci: own check self-tests FAILED"; status=1; fi; \
 		if wait $$group; then cat $(CI_LOG); else cat $(CI_LOG); echo "ci: sign-off group FAILED"; status=1; fi; \
 		if wait $$eco_group; then cat $(CI_ECO_LOG); else cat $(CI_ECO_LOG); echo "ci: ECO sign-off group FAILED"; status=1; fi; \
 		exit $$status
