@@ -182,9 +182,8 @@ Not run or open
   on chain 5, which lies in both.
 * Sign-off's DRC drew 159 of the die's 792 windows, as for 1.1; 77,321
   markers lay in the 16 stock rules, which it does not judge.
-* The whole CI passed in 36.6 minutes on an idle machine (e62d307), over
-  the target of about 30: the 1.1 layout, its own checks and the ECO run in
-  series (``runs/ci_time.rst``).
+* The whole CI passed in 32.2 minutes on an idle machine (386eca4), a
+  little over the target of about 30 (``runs/ci_time.rst``).
 * ``make signoff-base`` on the head fails rebuilt, since ``views/`` hold the
   models of 1.2; it was also stopped before its routing, DRC, mutant, gate
   simulation, goal, fault and record checks ended.

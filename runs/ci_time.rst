@@ -112,7 +112,17 @@ files give the path that sets the length:
      - 00:34:28
      - 24.8
 
-The layout path is serial and sets the length: 36.6 minutes against the target of about 30, which is not
-met. The ECO needs only the final layout of 1.1, so starting it beside that layout's own checks would
-take about 10 minutes off. That was not done: the two makes would then write the same stage stamps at
-once, and the stamp script writes through one fixed temporary name.
+The layout path was serial and set the length: 36.6 minutes against the target of about 30. The ECO
+needs only the final layout of 1.1, so CI now starts it beside that layout's own checks, views and
+proof, and runs the self-tests after those (386eca4). The stamp script now writes through a temporary
+file named by its process, since the two makes check the same stage stamps at once.
+
+``.ci/run`` of 386eca4 in a clean clone with an empty ``HOME`` and a fresh build folder, on a machine
+that ran nothing else, passed in 32.2 minutes (00:53:10 to 01:25:20 UTC): both sign-off groups (mutants
+1,765 s and 1,667 s, longer than before, as the layout now runs two makes beside them), both layouts,
+their own checks, views and equivalence proofs, the unit benches and every self-test. The target of
+about 30 minutes is nearly met; the mutant checks now set the length.
+
+The new CI recipe was also run with stand-in targets, each made to fail in turn (the final layout, its
+checks, the self-tests, the ECO): each failure failed ``make ci`` with exit 2 and named the part, and
+with none failing it passed.
