@@ -46,6 +46,24 @@ eco: $(ECO_BUILD)/final/mcr.def
 early: $(BUILD)/place/mcr.def
 	signoff run signoff/mcr.toml -j $(THREADS) --early $(BUILD)/place/mcr.def --out $(EARLY_OUT)
 
+# The testbench's files stand as written, and changes made after them are patches in tests/bench that apply,
+# in the order listed, to a copy in the build folder, which the sign-off configuration names.
+BENCH_SRC := build/bench
+BENCH_PATCHES := tests/bench/blank_untracked.patch
+
+.PHONY: bench-src
+bench-src: $(BENCH_SRC)/stamps/src.done
+
+$(BENCH_SRC)/stamps/src.inputs: FORCE
+	@scripts/stamp.sh $@ -- $(sort $(wildcard tb/*.sv)) $(BENCH_PATCHES)
+
+$(BENCH_SRC)/stamps/src.done: $(BENCH_SRC)/stamps/src.inputs
+	rm -rf $(BENCH_SRC)/tb
+	cp -r tb $(BENCH_SRC)/tb
+	for patch in $(BENCH_PATCHES); do patch -s -p1 -d $(BENCH_SRC) < $$patch || exit 1; done
+	if find $(BENCH_SRC)/tb -name '*.orig' -o -name '*.rej' | grep -q .; then echo "bench-src: a patch did not apply cleanly"; exit 1; fi
+	touch $@
+
 # equivalence of the final netlist with the RTL
 .PHONY: equiv
 equiv: final

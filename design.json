@@ -81,9 +81,9 @@
   "bench": {
     "top": "mcr_tb",
     "files": [
-      "tb/mcr_tb_pkg.sv",
-      "tb/mcr_tb_memory.sv",
-      "tb/mcr_tb.sv"
+      "build/bench/tb/mcr_tb_pkg.sv",
+      "build/bench/tb/mcr_tb_memory.sv",
+      "build/bench/tb/mcr_tb.sv"
     ],
     "inc": [],
     "data": [

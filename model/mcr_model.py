@@ -61,9 +61,11 @@ STATUS_READ_ERROR = 5
 STATUS_FIFO_OVERRUN = 6
 STATUS_PEAK_EDGE = 7
 
+CTRL_BLANK_UNTRACKED = 12
+
 # read-write registers: reset value and writable bits
 WRITABLE = {
-    CTRL: (0, 0x00000171),
+    CTRL: (0, 0x00001171),
     FRAME_SIZE: (0x04000400, 0x07FF07FF),
     RESP_SCALE: (0, 0xFFFFFFFF),
     DET_THRESHOLD: (0, 0xFFFFFFFF),
@@ -141,6 +143,7 @@ class Engine:
         self.ended = {}
         self.overlay = None
         self.overlay_phase = 0
+        self.overlay_untracked = 0
         self.busy_until_ns = 0.0
         self.pending_jobs = []
 
@@ -222,7 +225,6 @@ class Engine:
         beats = height * (width // 4) + (height - 1) * line_gap
         end_ns = self.time_ns + beats * PIX_NS
         self.last_line_ns = end_ns
-        self.overlay_phase = phase
         if not self.registers[CTRL] & 1:
             self.time_ns = end_ns
             return None
@@ -230,6 +232,8 @@ class Engine:
         self.store.frame_start(self.settings(), phase)
         before = len(self.store.frame_ends)
         self.store.frame(filtered)
+        self.overlay_phase = phase
+        self.overlay_untracked = int(not self.store.frame_ends[-1]["tracked"])
         row_ns = (width // 4 + line_gap) * PIX_NS
         for end in self.store.frame_ends[before:]:
             self.frames += 1
@@ -348,6 +352,9 @@ class Engine:
             self.settle()
             size = self.registers[FRAME_SIZE]
             entry = self.table.entries[self.overlay_phase].pack()
+            # a blanked overlay frame takes the entry as empty
+            if (self.registers[CTRL] >> CTRL_BLANK_UNTRACKED) & 1 and self.overlay_untracked:
+                entry &= ~(1 << (warp.ENTRY_WIDTH - 1))
             self.overlay = warp.Frame(entry, size & 0x7FF, (size >> 16) & 0x7FF,
                                       self.registers[ROADMAP_BASE], self.registers[ROADMAP_PHASE],
                                       self.registers[ROADMAP_ROW], self.overlay_phase,

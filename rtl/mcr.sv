@@ -114,6 +114,7 @@ module mcr
   logic                  cfg_enable;
   logic [2:0]            cfg_update_shift;
   logic                  cfg_resp_enable;
+  logic                  cfg_blank_untracked;
   logic [10:0]           cfg_width;
   logic [10:0]           cfg_height;
   logic [15:0]           cfg_resp_scale_x;
@@ -220,6 +221,7 @@ module mcr
   // fit unit to warp engine
   logic                   ovl_hold;
   logic [3:0]             ovl_phase;
+  logic                   ovl_untracked;
   logic [3:0]             pt_index;
   logic [ENTRY_WIDTH-1:0] pt_entry;
 
@@ -391,6 +393,7 @@ module mcr
     .fit_done_slot     (fit_done_slot),
     .ovl_hold          (ovl_hold),
     .ovl_phase         (ovl_phase),
+    .ovl_untracked     (ovl_untracked),
     .pt_index          (pt_index),
     .pt_entry          (pt_entry),
     .reg_phase_index   (reg_phase_index),
@@ -413,6 +416,8 @@ module mcr
     .cfg_roadmap_row_stride   (cfg_roadmap_row_stride),
     .ovl_hold                 (ovl_hold),
     .ovl_phase                (ovl_phase),
+    .ovl_untracked            (ovl_untracked),
+    .cfg_blank_untracked      (cfg_blank_untracked),
     .pt_index                 (pt_index),
     .pt_entry                 (pt_entry),
     .m_axi_araddr             (m_axi_araddr),
@@ -490,6 +495,7 @@ module mcr
     .cfg_enable               (cfg_enable),
     .cfg_update_shift         (cfg_update_shift),
     .cfg_resp_enable          (cfg_resp_enable),
+    .cfg_blank_untracked      (cfg_blank_untracked),
     .cfg_width                (cfg_width),
     .cfg_height               (cfg_height),
     .cfg_resp_scale_x         (cfg_resp_scale_x),

@@ -39,6 +39,7 @@ module mcr_fit
   // phase table
   output logic                   ovl_hold,
   output logic [3:0]             ovl_phase,
+  output logic                   ovl_untracked,
   input  logic [3:0]             pt_index,
   output logic [ENTRY_WIDTH-1:0] pt_entry,
   input  logic [3:0]             reg_phase_index,
@@ -136,8 +137,10 @@ module mcr_fit
   always_ff @(posedge clk) begin
     if (rst) begin
       ovl_phase <= '0;
+      ovl_untracked <= 1'b0;
     end else if (fe_valid && had_last) begin
       ovl_phase <= fe_phase;
+      ovl_untracked <= ~fe_tracked;
     end
   end
 

@@ -31,6 +31,7 @@ module mcr_regs
   output logic                   cfg_enable,
   output logic [2:0]             cfg_update_shift,
   output logic                   cfg_resp_enable,
+  output logic                   cfg_blank_untracked,
   output logic [10:0]            cfg_width,
   output logic [10:0]            cfg_height,
   output logic [15:0]            cfg_resp_scale_x,
@@ -188,7 +189,7 @@ module mcr_regs
   logic [7:0][31:0] window_cfg_word;
   logic [7:0][31:0] template_pos_word;
 
-  assign ctrl_word        = {23'd0, cfg_resp_enable, 1'b0, cfg_update_shift, 3'd0, cfg_enable};
+  assign ctrl_word        = {19'd0, cfg_blank_untracked, 3'd0, cfg_resp_enable, 1'b0, cfg_update_shift, 3'd0, cfg_enable};
   assign frame_size_word  = {5'd0, cfg_height, 5'd0, cfg_width};
   assign resp_scale_word  = {cfg_resp_scale_y, cfg_resp_scale_x};
   assign roadmap_row_word = {16'd0, cfg_roadmap_row_stride};
@@ -237,6 +238,7 @@ module mcr_regs
       cfg_enable           <= 1'b0;
       cfg_update_shift     <= 3'd0;
       cfg_resp_enable      <= 1'b0;
+      cfg_blank_untracked  <= 1'b0;
       cfg_width            <= 11'd1024;
       cfg_height           <= 11'd1024;
       cfg_resp_scale_x     <= 16'd0;
@@ -250,6 +252,7 @@ module mcr_regs
         cfg_enable       <= ctrl_next[0];
         cfg_update_shift <= ctrl_next[6:4];
         cfg_resp_enable  <= ctrl_next[8];
+        cfg_blank_untracked <= ctrl_next[12];
       end
       if (write_frame_size) begin
         cfg_width  <= frame_size_next[10:0];

@@ -11,6 +11,8 @@ module mcr_warp
   input  logic [15:0]            cfg_roadmap_row_stride,
   input  logic                   ovl_hold,
   input  logic [3:0]             ovl_phase,
+  input  logic                   ovl_untracked,
+  input  logic                   cfg_blank_untracked,
   output logic [3:0]             pt_index,
   input  logic [ENTRY_WIDTH-1:0] pt_entry,
   output logic [31:0]            m_axi_araddr,
@@ -102,6 +104,7 @@ module mcr_warp
   logic                latch_end;
   logic [3:0]          phase_q;
   logic                entry_valid;
+  logic                blank;
   logic signed [17:0]  coef_a;
   logic signed [17:0]  coef_b;
   logic signed [25:0]  coef_c;
@@ -152,7 +155,7 @@ module mcr_warp
       entry_valid <= 1'b0;
       range_bad   <= 1'b0;
     end else if (latch_start) begin
-      entry_valid <= pt_entry[ENTRY_WIDTH-1];
+      entry_valid <= pt_entry[ENTRY_WIDTH-1] & ~blank;
       range_bad   <= 1'b0;
     end else if (latch_step == 3'd1) begin
       range_bad   <= entry_valid & ((coef_a > 18'sd27306) | (coef_a < -18'sd27306) | (coef_d > 18'sd5461) | (coef_d < -18'sd5461));
@@ -180,6 +183,15 @@ module mcr_warp
       first_seen <= 1'b0;
     end else begin
       first_seen <= s_req_valid & s_req_first;
+    end
+  end
+
+  // an untracked frame's overlay, blanked on request, reads as an empty entry
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      blank <= 1'b0;
+    end else if (ready_q & first_seen) begin
+      blank <= cfg_blank_untracked & ovl_untracked;
     end
   end
 
