@@ -92,8 +92,15 @@ SIGNOFF_THREADS ?= 13
 SIGNOFF_FLAGS ?=
 SIGNOFF ?= signoff
 
-.PHONY: check-layers check-grid-tracks check-slvt check-port-skew check-fourstate check-scan-chains check-scan-shift
-checks: check-floorplan check-layers check-grid-tracks check-slvt check-port-skew check-fourstate check-scan-chains check-scan-shift
+.PHONY: check-layers check-grid-tracks check-slvt check-port-skew check-fourstate check-scan-chains check-scan-shift \
+	check-reset-reach
+checks: check-floorplan check-layers check-grid-tracks check-slvt check-port-skew check-fourstate check-scan-chains check-scan-shift \
+	check-reset-reach
+
+# every reset's assertion reaches, through logic, only state that the same reset clears
+check-reset-reach: $(BUILD)/synth/mcr.v
+	python3 scripts/check_reset_reach.py --netlist $(BUILD)/synth/mcr.v --liberty '$(LIB_DIR)/asap7sc7p5t_*_LVT_SS_nldm_*.lib*' \
+		--liberty $(LIB_DIR)/fakeram_256x64.lib --reset core_rst_n --reset pix_rst_n --reset lite_rst_n
 
 check-layers: $(LAYOUT)/final/mcr.def
 	python3 scripts/check_layers.py --def $(LAYOUT)/final/mcr.def --gds $(LAYOUT)/final/mcr.gds \

@@ -75,39 +75,47 @@ module mcr
 
   // resets
   logic core_rst;
-  logic pix_rst;
   logic lite_rst;
   logic pix_rst_core;
-  logic core_rst_pix;
+  logic core_rst_port;
+  logic lite_rst_port;
+  logic pix_rst_port;
+  logic pix_rst_core_port;
+  logic core_rst_pix_port;
 
   mcr_reset_sync u_core_reset (
-    .clk    (core_clk),
-    .arst_n (core_rst_n),
-    .rst    (core_rst)
+    .clk      (core_clk),
+    .arst_n   (core_rst_n),
+    .rst      (core_rst),
+    .rst_port (core_rst_port)
   );
 
   mcr_reset_sync u_pix_reset (
-    .clk    (pix_clk),
-    .arst_n (pix_rst_n),
-    .rst    (pix_rst)
+    .clk      (pix_clk),
+    .arst_n   (pix_rst_n),
+    .rst      (),
+    .rst_port (pix_rst_port)
   );
 
   mcr_reset_sync u_lite_reset (
-    .clk    (lite_clk),
-    .arst_n (lite_rst_n),
-    .rst    (lite_rst)
+    .clk      (lite_clk),
+    .arst_n   (lite_rst_n),
+    .rst      (lite_rst),
+    .rst_port (lite_rst_port)
   );
 
   mcr_reset_sync u_pix_reset_core (
-    .clk    (core_clk),
-    .arst_n (pix_rst_n),
-    .rst    (pix_rst_core)
+    .clk      (core_clk),
+    .arst_n   (pix_rst_n),
+    .rst      (pix_rst_core),
+    .rst_port (pix_rst_core_port)
   );
 
   mcr_reset_sync u_core_reset_pix (
-    .clk    (pix_clk),
-    .arst_n (core_rst_n),
-    .rst    (core_rst_pix)
+    .clk      (pix_clk),
+    .arst_n   (core_rst_n),
+    .rst      (),
+    .rst_port (core_rst_pix_port)
   );
 
   // configuration from the register file
@@ -228,11 +236,12 @@ module mcr
   mcr_pixel_input u_pixel_input (
     .pix_clk          (pix_clk),
     .scan_en          (scan_en),
-    .pix_rst          (pix_rst),
-    .core_rst_pix     (core_rst_pix),
+    .pix_rst          (pix_rst_port),
+    .core_rst_pix     (core_rst_pix_port),
     .core_clk         (core_clk),
-    .core_rst         (core_rst),
-    .pix_rst_core     (pix_rst_core),
+    .core_rst         (core_rst_port),
+    .pix_rst_core     (pix_rst_core_port),
+    .pix_abort        (pix_rst_core),
     .s_pix_tdata      (s_pix_tdata),
     .s_pix_tuser      (s_pix_tuser),
     .s_pix_tlast      (s_pix_tlast),
@@ -408,6 +417,7 @@ module mcr
   mcr_warp u_warp (
     .clk                      (core_clk),
     .rst                      (core_rst),
+    .port_rst                 (core_rst_port),
     .scan_en                  (scan_en),
     .cfg_width                (cfg_width),
     .cfg_height               (cfg_height),
@@ -471,8 +481,10 @@ module mcr
   mcr_regs u_regs (
     .lite_clk                 (lite_clk),
     .lite_rst                 (lite_rst),
+    .lite_rst_port            (lite_rst_port),
     .core_clk                 (core_clk),
     .core_rst                 (core_rst),
+    .core_rst_n               (core_rst_n),
     .s_axil_awaddr            (s_axil_awaddr),
     .s_axil_awprot            (s_axil_awprot),
     .s_axil_awvalid           (s_axil_awvalid),

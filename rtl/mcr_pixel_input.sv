@@ -6,6 +6,7 @@ module mcr_pixel_input (
   input  logic        core_clk,
   input  logic        core_rst,
   input  logic        pix_rst_core,
+  input  logic        pix_abort,
 
   input  logic [63:0] s_pix_tdata,
   input  logic [4:0]  s_pix_tuser,
@@ -22,7 +23,8 @@ module mcr_pixel_input (
   output logic        evt_fifo_overrun
 );
 
-  // either reset clears both ends of the fifo
+  // Either reset clears both ends of the fifo as soon as its input falls, so both
+  // ends are clear before either leaves reset. Every flop of the fifo is cleared.
   logic wr_rst;
   logic rd_rst;
 
@@ -100,7 +102,9 @@ module mcr_pixel_input (
   assign px_sof   = rd_word[64];
   assign px_phase = rd_word[68:65];
   assign px_eol   = rd_word[69];
-  assign px_abort = pix_rst_core;
+  // the pre-filter keeps state across a pixel reset, so it takes the abort from a
+  // core_clk register
+  assign px_abort = pix_abort;
 
   // lost beats, as a pulse in the core domain
   logic overrun_core;

@@ -3,8 +3,10 @@ module mcr_regs
 (
   input  logic                   lite_clk,
   input  logic                   lite_rst,
+  input  logic                   lite_rst_port,
   input  logic                   core_clk,
   input  logic                   core_rst,
+  input  logic                   core_rst_n,
 
   // register port
   input  logic [11:0]            s_axil_awaddr,
@@ -71,22 +73,16 @@ module mcr_regs
   localparam int VALID_BIT = A_LSB + LINEAR_WIDTH;
 
   // core reset in the lite domain
-  // The core reset gets a reset synchronizer of its own on lite_clk. It
-  // blocks the port at once when it asserts and releases it on a lite edge,
-  // and no core_clk path reaches the port outputs.
-  logic core_running;
+  // The port takes a core reset through a register on lite_clk, so the handshakes,
+  // the held address and data and the read-write registers all see one edge.
   logic core_rst_lite;
-  logic port_blocked;
-
-  assign core_running = ~core_rst;
 
   mcr_reset_sync u_core_reset_lite (
-    .clk    (lite_clk),
-    .arst_n (core_running),
-    .rst    (core_rst_lite)
+    .clk      (lite_clk),
+    .arst_n   (core_rst_n),
+    .rst      (core_rst_lite),
+    .rst_port ()
   );
-
-  assign port_blocked = lite_rst | core_rst_lite;
 
   // write address and data
   logic        aw_held;
@@ -97,14 +93,25 @@ module mcr_regs
   logic        bvalid;
   logic        write_go;
 
-  assign s_axil_awready = ~aw_held & ~port_blocked;
-  assign s_axil_wready  = ~w_held & ~port_blocked;
-  assign write_go       = aw_held & w_held & ~bvalid & ~port_blocked;
+  logic        aw_ready;
+  logic        w_ready;
+  logic        aw_take;
+  logic        w_take;
+
+  // A lite reset stops the handshakes at the port at once. The logic takes it one
+  // edge later, when it clears everything that such a handshake could have changed.
+  assign aw_ready       = ~aw_held & ~core_rst_lite;
+  assign w_ready        = ~w_held & ~core_rst_lite;
+  assign aw_take        = s_axil_awvalid & aw_ready;
+  assign w_take         = s_axil_wvalid & w_ready;
+  assign s_axil_awready = aw_ready & ~lite_rst_port;
+  assign s_axil_wready  = w_ready & ~lite_rst_port;
+  assign write_go       = aw_held & w_held & ~bvalid & ~core_rst_lite;
 
   always_ff @(posedge lite_clk) begin
     if (lite_rst) begin
       aw_held <= 1'b0;
-    end else if (s_axil_awvalid && s_axil_awready) begin
+    end else if (aw_take) begin
       aw_held <= 1'b1;
     end else if (write_go) begin
       aw_held <= 1'b0;
@@ -112,7 +119,7 @@ module mcr_regs
   end
 
   always_ff @(posedge lite_clk) begin
-    if (s_axil_awvalid && s_axil_awready) begin
+    if (aw_take) begin
       write_address <= s_axil_awaddr[11:2];
     end
   end
@@ -120,7 +127,7 @@ module mcr_regs
   always_ff @(posedge lite_clk) begin
     if (lite_rst) begin
       w_held <= 1'b0;
-    end else if (s_axil_wvalid && s_axil_wready) begin
+    end else if (w_take) begin
       w_held <= 1'b1;
     end else if (write_go) begin
       w_held <= 1'b0;
@@ -128,7 +135,7 @@ module mcr_regs
   end
 
   always_ff @(posedge lite_clk) begin
-    if (s_axil_wvalid && s_axil_wready) begin
+    if (w_take) begin
       write_data   <= s_axil_wdata;
       write_strobe <= s_axil_wstrb;
     end
@@ -145,7 +152,7 @@ module mcr_regs
     end
   end
 
-  assign s_axil_bvalid = bvalid & ~lite_rst;
+  assign s_axil_bvalid = bvalid & ~lite_rst_port;
   assign s_axil_bresp  = 2'b00;
 
   // byte lanes
@@ -337,13 +344,18 @@ module mcr_regs
   logic        rvalid;
   logic        read_go;
 
-  assign s_axil_arready = ~ar_held & ~rvalid & ~port_blocked;
-  assign read_go        = ar_held & ~port_blocked;
+  logic        ar_ready;
+  logic        ar_take;
+
+  assign ar_ready       = ~ar_held & ~rvalid & ~core_rst_lite;
+  assign ar_take        = s_axil_arvalid & ar_ready;
+  assign s_axil_arready = ar_ready & ~lite_rst_port;
+  assign read_go        = ar_held & ~core_rst_lite;
 
   always_ff @(posedge lite_clk) begin
     if (lite_rst) begin
       ar_held <= 1'b0;
-    end else if (s_axil_arvalid && s_axil_arready) begin
+    end else if (ar_take) begin
       ar_held <= 1'b1;
     end else if (read_go) begin
       ar_held <= 1'b0;
@@ -353,7 +365,7 @@ module mcr_regs
   // The phase index leaves with the address so that the fit unit's
   // registered entry is ready one core cycle before the read data is taken.
   always_ff @(posedge lite_clk) begin
-    if (s_axil_arvalid && s_axil_arready) begin
+    if (ar_take) begin
       read_address <= s_axil_araddr[11:2];
     end
   end
@@ -361,7 +373,7 @@ module mcr_regs
   always_ff @(posedge lite_clk) begin
     if (lite_rst) begin
       reg_phase_index <= 4'd0;
-    end else if (s_axil_arvalid && s_axil_arready) begin
+    end else if (ar_take) begin
       reg_phase_index <= {s_axil_araddr[9], s_axil_araddr[7:5]};
     end
   end
@@ -448,7 +460,7 @@ module mcr_regs
     end
   end
 
-  assign s_axil_rvalid = rvalid & ~lite_rst;
+  assign s_axil_rvalid = rvalid & ~lite_rst_port;
   assign s_axil_rdata  = read_data;
   assign s_axil_rresp  = 2'b00;
 

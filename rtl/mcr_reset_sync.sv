@@ -1,10 +1,11 @@
 module mcr_reset_sync (
   input  logic clk,
   input  logic arst_n,
-  output logic rst
+  output logic rst,
+  output logic rst_port
 );
 
-  // asserted at once, released after two clock edges
+  // release after two clock edges
   logic [1:0] stage_n;
 
   always_ff @(posedge clk or negedge arst_n) begin
@@ -15,6 +16,21 @@ module mcr_reset_sync (
     end
   end
 
-  assign rst = ~stage_n[1];
+  // The logic takes the assertion through a register of its own clock, so state
+  // that the reset keeps never sees the asynchronous edge. The register is the
+  // second stage of the release, beside stage_n[1], and a copy of it with few
+  // loads keeps the port outputs off the reset's tree.
+  logic rst_q;
+  logic port_q;
+
+  always_ff @(posedge clk) begin
+    rst_q  <= ~stage_n[0];
+    port_q <= ~stage_n[0];
+  end
+
+  assign rst = rst_q;
+
+  // port handshakes stop at once and resume no earlier than the logic
+  assign rst_port = ~stage_n[1] | port_q;
 
 endmodule

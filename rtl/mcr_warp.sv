@@ -3,6 +3,7 @@ module mcr_warp
 (
   input  logic                   clk,
   input  logic                   rst,
+  input  logic                   port_rst,
   input  logic                   scan_en,
   input  logic [10:0]            cfg_width,
   input  logic [10:0]            cfg_height,
@@ -65,8 +66,9 @@ module mcr_warp
   logic       step_quiet;
   logic       step_near_end;
 
-  assign s_req_ready  = ready_q & ~rst;
-  assign request_fire = s_req_valid & s_req_ready;
+  // in a reset the port stops at once and the logic one edge later
+  assign s_req_ready  = ready_q & ~port_rst;
+  assign request_fire = s_req_valid & ready_q;
 
   assign step_quiet    = ~step_active & ~step_load;
   assign step_near_end = step_quiet | (step_active & ((step_beat >= 8'd254) | ((step_beat == 8'd253) & step_issue)));
@@ -590,6 +592,7 @@ module mcr_warp
   mcr_warp_fetch u_fetch (
     .clk               (clk),
     .rst               (rst),
+    .port_rst          (port_rst),
     .cancel            (cancel),
     .start             (fetch_start),
     .rows_any          (job_rows_any[fetch_use]),
@@ -627,6 +630,7 @@ module mcr_warp
   mcr_warp_fill u_fill (
     .clk               (clk),
     .rst               (rst),
+    .port_rst          (port_rst),
     .cancel            (cancel),
     .beats_outstanding (beats_outstanding),
     .start             (fill_start),
@@ -766,6 +770,7 @@ module mcr_warp
   mcr_warp_output u_output (
     .clk          (clk),
     .rst          (rst),
+    .port_rst     (port_rst),
     .in_valid     (pixel_valid),
     .in_last      (pixel_last),
     .in_data      (pixel_data),

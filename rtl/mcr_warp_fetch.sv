@@ -1,6 +1,7 @@
 module mcr_warp_fetch (
   input  logic         clk,
   input  logic         rst,
+  input  logic         port_rst,
   input  logic         cancel,
   input  logic         start,
   input  logic         rows_any,
@@ -103,7 +104,7 @@ module mcr_warp_fetch (
 
   assign m_axi_arsize  = 3'd4;
   assign m_axi_arburst = 2'b01;
-  assign m_axi_arvalid = ar_pending & ~rst;
+  assign m_axi_arvalid = ar_pending & ~port_rst;
 
   // bursts and beats not yet returned
   always_ff @(posedge clk) begin

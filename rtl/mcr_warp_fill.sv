@@ -1,6 +1,7 @@
 module mcr_warp_fill (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  port_rst,
   input  logic                  cancel,
   input  logic [8:0]            beats_outstanding,
   input  logic                  start,
@@ -38,8 +39,9 @@ module mcr_warp_fill (
   logic          pop;
   logic [1:0]    count_next;
 
-  assign m_axi_rready = rready_q & ~rst;
-  assign r_beat       = m_axi_rvalid & m_axi_rready;
+  // in a reset the port stops at once and the logic one edge later
+  assign m_axi_rready = rready_q & ~port_rst;
+  assign r_beat       = m_axi_rvalid & rready_q;
   assign push         = r_beat & (drain == '0) & ~cancel;
   assign count_next   = count + 2'(push) - 2'(pop);
 

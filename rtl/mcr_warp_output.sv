@@ -1,6 +1,7 @@
 module mcr_warp_output (
   input  logic         clk,
   input  logic         rst,
+  input  logic         port_rst,
   input  logic         in_valid,
   input  logic         in_last,
   input  logic [31:0]  in_data,
@@ -22,8 +23,9 @@ module mcr_warp_output (
   logic          queue_push;
   logic          queue_pop;
 
-  assign m_ovl_tvalid = tvalid_q & ~rst;
-  assign pop          = m_ovl_tvalid & m_ovl_tready;
+  // in a reset the port stops at once and the logic one edge later
+  assign m_ovl_tvalid = tvalid_q & ~port_rst;
+  assign pop          = tvalid_q & m_ovl_tready;
   assign load         = ~tvalid_q | pop;
   assign from_queue   = (count != 4'd0);
   assign queue_pop    = load & from_queue;

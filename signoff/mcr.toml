@@ -75,7 +75,7 @@ reason = "a FIFO word is read only after the synchronized write pointer covers i
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "pix_rst_n", "lite_rst_n"]
-reason = "each reset asserts asynchronously and is released through a two-flop synchronizer in every domain that it clears"
+reason = "each reset asserts asynchronously in its synchronizers and at the port handshakes, reaches the logic through a register on the clock of each domain that it clears, and is released through a two-flop synchronizer there"
 
 # The hand-off views committed in views/, written again by make views from the final layout before each
 # whole run reads them
@@ -100,3 +100,19 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/first_tile_stale.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/faults/blank_flag_every_end.patch"
+fails = "bench"
+
+# The reset faults are found in the synthesized netlist by the own reset reach check. The platform is made
+# again in the copy, since large built files need not be copied into it.
+[[fault]]
+patch = "tests/faults/regs_async_core_reset.patch"
+command = "rm -f build/mcr/stamps/platform.done && make check-reset-reach"
+says = "not forced by the reset"
+
+[[fault]]
+patch = "tests/faults/prefilter_async_abort.patch"
+command = "rm -f build/mcr/stamps/platform.done && make check-reset-reach"
+says = "not forced by the reset"

@@ -56,6 +56,10 @@ expect_failure port_skew "^port_skew: FAIL (worst port register [3-9][0-9]\.[0-9
 expect_failure reset_fourstate "^reset_fourstate: FAIL (1 of 10 control outputs unknown" \
   python3 scripts/check_reset_fourstate.py "$cases/fourstate_bad_mcr.sv" --work "$work/fourstate"
 
+expect_failure reset_reach "^reset reach: FAIL (core_rst_n: 1 synchronizer flops, 2 sequential cells reached, 1 not cleared" \
+  python3 scripts/check_reset_reach.py --netlist "$cases/reset_reach_bad.v" \
+  --liberty "$kit/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_*.lib*" --reset core_rst_n
+
 expect_failure slack_negative "^FAIL place_setup: worst slack -12.5 and no row" \
   python3 scripts/check_slack.py "$cases/slack_negative.rpt" --key place_setup --pending /dev/null
 
