@@ -45,6 +45,12 @@ output.
        after the resets are released, no control output may be unknown or floating.
      - no unknown cycle
      - ``scripts/check_reset_fourstate.py``
+   * - reset reach
+     - In the synthesized netlist, every sequential input that a reset's asynchronous assertion reaches
+       through combinational cells, from the outputs of the flip-flops that the reset clears
+       asynchronously. Each such input must be one that the same reset clears.
+     - none outside
+     - ``scripts/check_reset_reach.py``
 
 The floorplan and scan settings are held by ``scripts/check_floorplan.py``.
 
@@ -88,24 +94,34 @@ last signals of every port: ``s_axil_awready``, ``s_axil_wready``, ``s_axil_bval
 run-time copy of the kit's, changed to write whole words, and the clock gate cell is the small model in
 ``tests/checks/icg_model.sv``. Any assertion that fails during the run also fails the check.
 
+Reset reach
+===========
+
+A reset's asynchronous edge may arrive at any point of a clock cycle. State that the reset clears can
+take it at that edge or the next, but state that the reset keeps must not see the edge through logic,
+since each of its loads would decide alone at the next clock edge. The script reads the synthesized
+netlist and the Liberty files of its cells, and groups the flip-flops with an asynchronous clear or preset
+by the reset port that drives that pin, directly or through logic and other such flip-flops. From the
+outputs of each group it walks forward through combinational cells to the first sequential inputs. Each
+data input reached is evaluated in three-valued logic with the reset port low, the group's flip-flops in
+their asserted state and every other signal unknown: an input that comes out 0 or 1 belongs to state that
+the reset clears, and one that comes out unknown fails the check. A clock pin, a scan pin, an
+asynchronous pin of another reset or a macro input on the walk fails it too. A flip-flop that the reset
+clears but whose input the walk reached may hold a wrong value for one cycle, so its outputs are followed
+once more into other clock domains, where a sequential input that the same reset does not clear also
+fails. Inside one domain the walk stops there, and a clock gate's enable counts as a data input.
+
 Commands
 ========
 
 ``make checks`` runs every check below on the final layout of the build, one make target each
 (``check-floorplan``, ``check-layers``, ``check-grid-tracks``, ``check-slvt``, ``check-port-skew``,
-``check-fourstate``, ``check-scan-chains`` and ``check-scan-shift``), so that ``make -k checks`` reports
+``check-fourstate``, ``check-scan-chains``, ``check-scan-shift`` and ``check-reset-reach``, the last on
+the synthesized netlist), so that ``make -k checks`` reports
 them all. The port skew check reads a SPEF of the final layout that the build writes for it. ``make
 signoff`` builds the block if needed, runs every own check, then the whole sign-off, and fails if either
 failed. CI runs all of them but the shift simulation, which took 29 minutes of one core on the final
 netlist (``runs/final_checks.rst``).
-
-The same targets judge the ECO layout of release 1.2 with the settings that ``make checks-eco`` gives
-them: the ECO's final DEF, netlist, SPEF and scan order file, its final DEF in place of the placed one
-for the floorplan check, and its own ``design.json`` for the four-state check, which then reads the
-patched RTL. ``checks-eco`` also checks the base layout's final DEF against the digest of the DEF that
-the release run of 1.1 signed off (``eco/base_def.sha256``). ``make signoff`` runs ``checks-eco`` beside
-the sign-off of the ECO's configuration, and ``make signoff-base`` runs ``checks`` beside the sign-off
-of the 1.1 layout on its own configuration.
 
 By hand, from the repository root, with ``PLATFORM`` the trimmed platform copy of the build and ``BUILD``
 the build folder::
@@ -120,6 +136,8 @@ the build folder::
         --corner slow $BUILD/final/mcr_slow.spef $PLATFORM/lib/NLDM/*_LVT_SS_*.lib* $PLATFORM/lib/NLDM/fakeram_256x64.lib \
         --corner fast $BUILD/final/mcr_fast.spef $PLATFORM/lib/NLDM/*_LVT_FF_*.lib* $PLATFORM/lib/NLDM/fakeram_256x64.lib
     scripts/check_reset_fourstate.py $(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+    scripts/check_reset_reach.py --netlist $BUILD/synth/mcr.v --liberty "$PLATFORM/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_*.lib*" \
+        --liberty $PLATFORM/lib/NLDM/fakeram_256x64.lib --reset core_rst_n --reset pix_rst_n --reset lite_rst_n
 
 For a netlist, ``--kit-cells L`` replaces the clock gate model by a run-time copy of the kit's cell
 models, which the kit ships for RVT only, renamed to the netlist's LVT cells.
@@ -150,6 +168,10 @@ expects each to fail with its verdict. It needs no make.
    * - reset, four-state
      - ``fourstate_bad_mcr.sv``, an ``mcr`` whose ``s_req_ready`` comes from a register without reset
      - 1 of 10 outputs unknown
+   * - reset reach
+     - ``reset_reach_bad.v``, a core reset synchronizer whose output enables a register that the reset
+       keeps, beside one that it clears
+     - 1 not cleared
 
 Results
 =======

@@ -156,10 +156,17 @@ Resets
 ======
 
 ``core_rst_n``, ``pix_rst_n`` and ``lite_rst_n`` are active low and
-asynchronous. Each asserts its domain's reset at once and is released through
-a two-flop synchronizer in each domain that it clears. Any reset may be
-applied alone or together with the others, in any order, and no port
-accepts a transfer while the logic behind it is in reset.
+asynchronous. Each clears the first stage of its synchronizers at once, puts
+the logic of each domain that it clears in reset at that clock's first rising
+edge, and is released through a two-flop synchronizer there. The handshakes
+of the roadmap read port, the overlay stream and the tile requests stop as
+soon as ``core_rst_n`` falls, and those of the register port as soon as
+``lite_rst_n`` falls. The register port takes a core reset at the first
+``lite_clk`` rising edge after ``core_rst_n`` falls: a handshake can still
+complete at that edge, none completes later, and a transfer it holds is
+carried out after the release (the interface description, Register port after
+a reset). Any reset may be applied alone or together with the others, in any
+order, and no port accepts a transfer while the logic behind it is in reset.
 
 .. list-table:: Minimum low time of each reset
    :header-rows: 1
@@ -258,7 +265,11 @@ the earliest one cycle after the request is seen. A request for a tile held
 in a buffer gives its first beat 9 cycles after acceptance, within the
 compositor's limit of 10. A first-tile request waits for the fit of the
 frame whose last row has arrived most recently. Requested in raster order
-with ``m_ovl_tready`` high, tiles follow one every 256 cycles.
+with ``m_ovl_tready`` high, the tiles of an overlay frame follow one every 256
+cycles from the second on. The second tile's fetch starts only when the first
+tile starts to be sent, so at 140 cycles of memory latency its first beat
+follows the first tile's by 318 cycles near the identity and by up to 404 for
+the regions that keep the rate (specification, Overlay rate).
 
 Port budgets
 ============

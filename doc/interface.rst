@@ -429,8 +429,13 @@ While one buffer serves a tile, the other is filled with a tile that follows
 in raster order. A request for a tile held in a buffer gives its first beat
 (``m_ovl_tvalid`` high) 9 ``core_clk`` cycles after its acceptance when the
 display has taken every earlier beat, within the limit of 10. Requested in
-raster order with the display never stalling, tiles follow one every 256
-cycles. A tile that is not held or being filled (a miss) cancels every fetch
+raster order with the display never stalling, the tiles of an overlay frame
+are sent back to back from the second on, the first beat of each later tile
+256 cycles after that of the tile before. The second tile is fetched only once
+the first starts to be sent, so at 140 cycles of memory latency its first beat
+follows the first tile's by 318 cycles near the identity and by at most 404
+cycles for the regions that keep that rate (warp engine chapter, Sustained
+rate). A tile that is not held or being filled (a miss) cancels every fetch
 and is fetched on its own, about 350 cycles for a region of 34 rows of three
 beats at 140 cycles of memory latency.
 
@@ -455,15 +460,15 @@ overlay is sent as zeros. The field exists from release 1.2. In the
 release 1.1 layout bit 12 of CTRL reads 0 and ignores writes.
 
 The core keeps one untracked flag beside the phase bin of the overlay. Each
-frame end that sets that phase bin, which is the end of a frame whose last
-row has arrived, also sets the flag to 1 if the frame was untracked and to 0
-if it was tracked. Flag and phase bin therefore always describe the same
-frame. A frame cut before its last row, by a pixel reset or a framing error,
-is counted as untracked but sets neither, so it does not blank the overlay of
-the frame before it. Frames discarded while CTRL.enable is 0 end no frame
-and change neither, so the blank follows the frame whose phase the overlay
-uses, whatever CTRL.enable is. A core reset clears the flag. The flag is not
-taken from STATUS or UNTRACKED_COUNT.
+frame end that sets that phase bin, which is the end of a frame whose last row
+has arrived, also sets the flag to 1 if the frame was untracked and to 0 if it
+was tracked. Flag and phase bin therefore always describe the same frame. A
+frame cut before its last row, by a pixel reset or a framing error, sets
+neither, so it does not blank the overlay of the frame before it. Frames
+discarded while CTRL.enable is 0 end no frame and change neither, so the blank
+follows the frame whose phase the overlay uses, whatever CTRL.enable is. A
+core reset clears the flag. The flag is not taken from STATUS or
+UNTRACKED_COUNT.
 
 An accepted first-tile request latches CTRL.blank_untracked and the flag of
 its acceptance cycle. When both are 1, the latched entry is taken as empty:
@@ -483,11 +488,15 @@ synchronous path. ``pix_clk`` is asynchronous to both. In the ``shift`` mode
 the three clocks run at 200 MHz from the tester, ``scan_en`` is 1 and the
 resets are held inactive.
 
-Each reset port asserts its domain's reset at once and releases it through a
-two-flop synchronizer on that domain's clock, two rising edges after the port
-rises. The pixel and core resets also reach the other side of the pixel FIFO
-through a synchronizer of their own. No port accepts a transfer while the
-logic behind it is in reset.
+Each reset port asserts its domain's reset at the first rising edge of that
+domain's clock after the port falls, and releases it through a two-flop
+synchronizer on that clock, two rising edges after the port rises. The pixel
+and core resets also reach the other side of the pixel FIFO through a
+synchronizer of their own, and the core reset reaches the register port
+through one on ``lite_clk``. No port accepts a transfer while the logic behind
+it is in reset: the handshakes of the roadmap read port, the overlay stream,
+the tile requests and, in a lite reset, the register port stop as soon as the
+reset port falls (Reset seen at the ports).
 
 .. list-table:: Effect of each reset
    :header-rows: 1
@@ -512,7 +521,9 @@ logic behind it is in reset.
    * - ``pix_rst_n``
      - two ``pix_clk`` plus three ``core_clk`` cycles (13.56 ns)
      - both pixel FIFO pointers and the FIFO contents. The frame in capture
-       is aborted as in Pixel stream above: windows it completed are still
+       is aborted as in Pixel stream above, by the pre-filter at the second
+       ``core_clk`` rising edge after ``pix_rst_n`` falls: windows it
+       completed are still
        scored, and a frame aborted before its first filtered row is
        untracked.
      - registers, the phase table, the scoring and fits of earlier frames
@@ -541,10 +552,12 @@ Reset seen at the ports
      - While the reset is asserted
      - After the reset ends
    * - register port, lite or core reset
-     - ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are low.
-       No write or read response starts. In a lite reset ``s_axil_bvalid``
-       and ``s_axil_rvalid`` are low at once. In a core reset alone a
-       response already valid stays valid until it is taken.
+     - ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are low,
+       in a lite reset at once and in a core reset from the first
+       ``lite_clk`` rising edge after ``core_rst_n`` falls (below). No write
+       or read response starts. In a lite reset ``s_axil_bvalid`` and
+       ``s_axil_rvalid`` are low at once. In a core reset alone a response
+       already valid stays valid until it is taken.
      - see the next section
    * - pixel stream, pixel or core reset
      - beats are discarded
@@ -569,17 +582,24 @@ rising edge and the port is ready from that edge, so a transfer presented in
 the first cycle after the reset is accepted at the third ``lite_clk`` rising
 edge after ``lite_rst_n`` rises.
 
-After ``core_rst_n`` rises, the core reset ends at the second ``core_clk``
-rising edge. The register file holds its own copy of the core reset, which
-asserts with it at once and is released through two flip-flops on
-``lite_clk``. The port is therefore ready from the second ``lite_clk`` rising
-edge after the core reset ends and accepts from the third. The ready outputs
-change only at ``lite_clk`` rising edges, except that the assertion of either
+The register file takes the core reset through a synchronizer of its own on
+``lite_clk``, which ``core_rst_n`` clears at once and whose register the
+port's handshakes, held transfers and read-write registers all read. The port
+therefore takes the core reset at the first ``lite_clk`` rising edge after
+``core_rst_n`` falls. A handshake can still complete at that edge, and none
+completes from the next edge on. Where the fall lies within the register's
+setup time before that first edge, the port takes the reset one edge later.
+The readies change only at ``lite_clk`` rising edges, except that a lite
 reset drops them at once.
 
-An address or data accepted before a core reset, and not yet carried out, is
-carried out with its response in the first ``lite_clk`` cycle in which the
-port is no longer blocked. A lite reset discards it.
+After ``core_rst_n`` rises, the core reset ends at the second ``core_clk``
+rising edge, and the register port is ready from the second ``lite_clk``
+rising edge and accepts from the third.
+
+An address or data accepted before the port takes a core reset, and not yet
+carried out, is carried out at the third ``lite_clk`` rising edge after
+``core_rst_n`` rises, where ``s_axil_bvalid`` or ``s_axil_rvalid`` rises. A
+lite reset discards it.
 
 Register port
 =============
@@ -785,8 +805,9 @@ Bits not listed read 0 and ignore writes.
    * - COMMAND
      - 7:0
      - capture
-     - a 1 in bit k captures template k from the first frame that starts
-       after the write
+     - a 1 in bit k captures template k in the first frame announced one
+       ``core_clk`` cycle or more after the ``lite_clk`` edge at which
+       ``s_axil_bvalid`` of the write rises (see the table of settings)
    * - STATUS
      - 0
      - untracked
@@ -943,7 +964,11 @@ Each setting is taken by the unit that uses it at a fixed point:
    * - CTRL.enable, FRAME_SIZE for the search
      - at each start of frame taken by the pre-filter, for that frame
    * - WINDOW_k_POS, WINDOW_k_CFG, TEMPLATE_k_POS
-     - at each start of frame, held for that frame until its fit is done
+     - in the cycle after each frame is announced, held for that frame
+       until its fit is done
+   * - COMMAND (capture)
+     - a command whose ``s_axil_bvalid`` rises one ``core_clk`` cycle or
+       more before a frame is announced counts for that frame
    * - CTRL update shift
      - during the phase-table update, a few cycles before a fit ends
    * - CTRL respiratory enable
@@ -953,6 +978,18 @@ Each setting is taken by the unit that uses it at a fixed point:
    * - FRAME_SIZE for the overlay, ROADMAP_BASE, ROADMAP_PHASE, ROADMAP_ROW,
        CTRL.blank_untracked
      - at each accepted first-tile request, for that overlay frame
+
+A frame is announced by the pre-filter once its start-of-frame beat has been
+taken and the frame before has left the filter. The announcement comes at the
+later of two points. The first is at most one ``pix_clk`` cycle plus six
+``core_clk`` cycles after the ``pix_clk`` edge that takes the start-of-frame
+beat. The second applies when the frame follows the one before closely,
+because the last four rows of that frame are flushed first. It is at most
+8/7 (W + 4) + 30 ``core_clk`` cycles after the edge that takes the last beat
+of the frame before, W being that frame's width, so about 1,205 cycles after a
+frame 1,024 wide (1,188 in the pre-filter unit bench). A window or template
+setting written, or a capture command sent, between the start-of-frame beat
+and the announcement therefore applies to the new frame.
 
 The settings that a fit reads are best changed between fits, for example
 after FIT_STATUS or FRAME_COUNT has changed, because a write during a fit can
@@ -995,14 +1032,17 @@ Collisions and ordering
    * - A setting written during a frame
      - It takes effect at the point given in the table of settings above. A
        frame being scored keeps the window and template settings of its own
-       start, so they may be changed for the next frame at any time.
-   * - Two capture commands for one template before the next start of frame
+       announcement, so they may be changed for the next frame at any time.
+   * - Two capture commands for one template before the next announcement
+       of a frame
      - One capture.
    * - A capture command against the start of frame that follows it
-     - A command that reaches the core in the cycle of ``frame_start`` or
-       earlier counts for that frame. It stays pending for a later tracked
-       frame when the frame is untracked, when window k is still held by an
-       earlier frame, or when an abort cuts the capture short.
+     - A command whose ``s_axil_bvalid`` rises one ``core_clk`` cycle or
+       more before the frame is announced counts for that frame, even when
+       it was written after the frame's start-of-frame beat. It stays
+       pending for a later tracked frame
+       when the frame is untracked, when window k is still held by an earlier
+       frame, or when an abort cuts the capture short.
    * - A tile request during a prefetch
      - A request for a tile held in a buffer is served at once, and one for
        the tile being filled waits for that fill. Any other request is a
@@ -1057,8 +1097,9 @@ reset, that an overlay beat stays unchanged until it is taken, that
 ``m_ovl_tvalid`` stays high within a tile, that ``m_ovl_tlast`` marks beat
 255, and that every burst is INCR, aligned, within 4 KB and one of at most
 32 outstanding. The warp runs also check that a buffered tile's first beat
-comes within 10 cycles of acceptance, and the workload that raster tiles follow
-one every 256 cycles from the third tile on, with no display cycle left idle.
+comes within 10 cycles of acceptance, and the workload that no display cycle
+is left idle from the end of the second raster tile to the last, so that the
+tiles from the second on follow one every 256 cycles.
 The track and size runs read RESULT_k in the middle of each scoring job to
 check the job order, for windows completed in different rows, for two
 windows completed with the same beat, and for a window that completes after a

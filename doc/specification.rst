@@ -105,7 +105,16 @@ asserts asynchronously and releases through a two-flop synchronizer in its
 own domain. Every other flip-flop resets synchronously, because the ASAP7 scan
 flip-flops have no asynchronous reset. The pixel and core resets also reach
 the other domain of the pixel FIFO through a synchronizer of their own, so
-both ends of the FIFO clear together.
+both ends of the FIFO clear together, and the core reset reaches the register
+port through one on ``lite_clk``.
+
+The first stage of each synchronizer clears as soon as its reset input falls.
+The logic of the domain takes the reset from a register on the domain's clock
+that samples that stage, so it is in reset from the first rising edge after
+the input falls, and state that a reset keeps never sees the asynchronous
+edge. Only the pixel FIFO, whose every flip-flop the pixel and core resets
+clear, and the port handshakes that a reset stops at once see the input
+directly (Reset seen at the ports, in the interface description).
 
 No port accepts a transfer while the logic behind it is in reset. The table
 below gives what each reset does when it is applied alone, and its minimum
@@ -126,7 +135,9 @@ description (Clocks and resets).
    * - ``pix_rst_n``
      - two ``pix_clk`` plus three ``core_clk`` cycles, 13.56 ns
      - Both pixel FIFO pointers are cleared and its contents dropped. The
-       frame in capture is aborted. Windows that it completed before the
+       frame in capture is aborted: the pre-filter takes the abort at the
+       second ``core_clk`` rising edge after ``pix_rst_n`` falls. Windows
+       that it completed before the
        abort are still scored and fitted, and a frame aborted before its
        first filtered row is untracked. A flush of the frame before goes on.
        Beats are then discarded until a start of frame.
@@ -138,9 +149,10 @@ description (Clocks and resets).
        template sums, the correlation job, the fit and the phase table, the
        warp engine's latched entry, buffers and reads in flight, STATUS, the
        counters, FIT_STATUS and RESULT_k. Commands on their way to the core
-       are lost. The register port is blocked until two ``lite_clk`` edges
-       after the core reset ends. The memory system's read channel must be
-       reset with it.
+       are lost. The register port accepts no transfer from the second
+       ``lite_clk`` rising edge after ``core_rst_n`` falls to the second
+       after it rises. The memory system's read channel must be reset with
+       it.
      - read-write registers, SRAM contents (templates must be captured
        again before they are used)
    * - ``lite_rst_n``
@@ -217,12 +229,16 @@ then one beat a cycle.
        pipeline, about (warp chapter, Read pipeline and latency)
      - 350
      - 350
-   * - 1,024 tiles at 256 cycles each
-     - 262,144
-     - 262,144
+   * - second tile, from the first tile's first beat to its own, near the
+       identity (warp chapter, Sustained rate)
+     - 318
+     - 318
+   * - 1,023 tiles from the second on at 256 cycles each
+     - 261,888
+     - 261,888
    * - total
-     - 1,548,164
-     - 713,092
+     - 1,548,226
+     - 713,154
    * - loop time
      - 1.105 ms
      - 0.509 ms
@@ -264,16 +280,22 @@ Overlay rate
 ============
 
 With tile requests in raster order, the display never stalling and the
-memory latency above, the warp engine sends one tile of 32 x 32 pixels every
-256 ``core_clk`` cycles, four pixels a cycle or 5.6 Gpixel/s. A full overlay
-of a 1024 x 1024 frame then takes 262,144 cycles (187 us) after its first
-tile.
-The rate was measured at 256.0 cycles a tile, with no idle display cycle, by
-the warp unit bench (``tests/unit/warp/run.sh``, cases identity_row and the
-rotations up to 10 degrees), and at 256 cycles a tile over the 1,024 tiles of
-the workload run in the whole sign-off. It holds while a tile's region needs
-at most 54 rows of three beats or 40 rows of four beats, because its fill
-must end within the 256 cycles of the tile before. A larger region, a tile requested
+memory latency above, the warp engine sends the tiles of 32 x 32 pixels of an
+overlay frame from the second on back to back, one every 256 ``core_clk``
+cycles, four pixels a cycle or 5.6 Gpixel/s. The second tile's first beat
+follows the first tile's by 164 cycles plus the fill of its region, 318
+cycles near the identity and at most 404 for the regions that keep the rate
+(warp chapter, Sustained rate). A full overlay of a 1024 x 1024 frame
+therefore takes 1,023 x 256 = 261,888 cycles from the second tile's first
+beat, and 262,206 cycles (187 us) from the first tile's first beat near the
+identity.
+The rate was measured at 256.0 cycles a tile from the second tile on, with no
+idle display cycle, by the warp unit bench (``tests/unit/warp/run.sh``, cases
+identity_row and the rotations up to 10 degrees), and with no idle display
+cycle from the end of the second tile to the last of the 1,024 tiles of the
+workload run in the whole sign-off. It holds while a tile's region needs at
+most 52 rows of three beats or 40 rows of four beats, because its fill must
+end within the 256 cycles of the tile before. A larger region, a tile requested
 out of raster order, a stalled display or a slower memory lowers the rate.
 Derived from the tile region, a tile near the identity reads 33 or 34
 bursts of three 16-byte beats, about 1.6 KB, so the read port carries about

@@ -149,8 +149,10 @@ integer, halves away from zero.
     Sx to Sv are formed again as r·S + q. The factor 4 converts quarter
     pixels to pixels.
 11. Respiratory shift, when CTRL[8] is set: 16·dy·RESP_SCALE_x is added to c
-    and 16·dy·RESP_SCALE_y to f. Then c and f are saturated to 26 bits
-    signed.
+    and 16·dy·RESP_SCALE_y to f.
+12. Saturation of every fit, with CTRL[8] set or clear: c and f are
+    saturated to 26 bits signed. An offset can leave that range without the
+    shift, for example with a = 8 and points near x = 440.
 
 The fit is exact for points that an affine maps exactly: four points on
 whole pixels mapped by a = 1, b = 0.25, c = 12, d = −0.125, e = 0.75 and

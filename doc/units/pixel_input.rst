@@ -46,8 +46,9 @@ Ports
    * - ``px_abort``
      - out
      - ``core_clk``
-     - High while the pixel reset is seen in the core domain
-       (``pix_rst_core``).
+     - High from the first ``core_clk`` rising edge after ``pix_rst_n``
+       falls until the pixel reset's release in the core domain, from the
+       register of ``pix_rst_core``. The FIFO's own resets act at once.
    * - ``evt_fifo_overrun``
      - out
      - ``core_clk``

@@ -9,7 +9,8 @@ port into one of two tile buffers, and reads four bilinear neighbourhoods a
 cycle from the buffer to send four 8-bit overlay pixels a cycle on a 32-bit
 AXI4-Stream. While one buffer serves a tile, the other is filled with a tile
 that follows in raster order, so a compositor that requests tiles in raster
-order receives one tile every 256 cycles with no pause.
+order receives them one every 256 cycles with no pause from the second tile
+of an overlay frame on.
 
 The unit is ``mcr_warp`` with the submodules ``mcr_warp_setup`` (tile region
 and fetch plan), ``mcr_warp_fetch`` (read addresses), ``mcr_warp_fill`` (read
@@ -153,14 +154,17 @@ without a fetch and pulses ``evt_warp_region``. Because uo is aligned to a
 16-byte beat, every tile fits when abs(a) + abs(b) <= 47/31 (about 1.52)
 and abs(d) + abs(e) <= 2, and wider spans fit at some alignments only. The
 buffer holds beats = ((u_last - uo) >> 4) + 1 beats (at most four) of rows =
-v_last - vo + 1 rows rounded up to an even count (at most 64).
+v_last - vo + 1 rows rounded up to an even count (at most 64). When that count
+is odd, the row v_last + 1 that rounds it up is fetched too, if it lies
+inside 0 to H - 1.
 
 A read response with RRESP[1] set (SLVERR or DECERR) on any beat of a tile's
-fetch marks the tile. It is sent as zeros and pulses ``evt_read_error`` when
-it is sent. Responses to fetches that were cancelled are discarded with their
-status. An invalid entry gives zero tiles and no event. The events pulse once
-for each zero tile sent, in the cycle after the tile starts, in this order of
-precedence: invalid entry (no event), range, region, read error.
+fetch, the row v_last + 1 included, marks the tile. It is sent as zeros and
+pulses ``evt_read_error`` when it is sent. Responses to fetches that were
+cancelled are discarded with their status. An invalid entry gives zero tiles
+and no event. The events pulse once for each zero tile sent, in the cycle
+after the tile starts, in this order of precedence: invalid entry (no event),
+range, region, read error.
 
 Tile buffers
 ------------
@@ -212,8 +216,9 @@ byte address of the first fetched segment. The row stride multiply takes one
 bit a cycle.
 
 ``mcr_warp_fetch`` sends one INCR burst of 16-byte beats (ARSIZE 4,
-ARBURST 01, ARLEN = beats - 1) for the fetched beats of each row, in row
-order, split in two where the segment crosses a 4 KB boundary. ARADDR,
+ARBURST 01, ARLEN = beats - 1) for the fetched beats of each of the rows vo to
+vo + rows - 1, the row v_last + 1 of an odd count included, in row order,
+split in two where the segment crosses a 4 KB boundary. ARADDR,
 ARLEN and ARVALID are registers, and a burst is loaded only into an empty
 address register, so a burst leaves at most every other cycle and ARREADY
 drives a single register. At most 32 bursts are outstanding, counted
@@ -330,17 +335,33 @@ Sustained rate
 --------------
 
 With requests in raster order, the display never stalling and 140 cycles of
-memory latency, the engine sends one tile every 256 cycles, four pixels a
-cycle, with no idle cycle from the second tile of a frame on. The buffer of
+memory latency, the engine sends the tiles of a frame from the second on back
+to back, four pixels a cycle: the first beat of each tile after the second
+follows the first beat of the tile before by exactly 256 cycles. The buffer of
 tile T becomes free when its last beat is read. The fill of tile T + 2 then
 starts on data already waiting, and must end within the 256 cycles of tile
-T + 1, so the rate holds while 3 x beats x rows / 2 + 1 stays under about 250
-cycles: 34 rows of three beats (the identity) take 154 cycles, and rows up
-to 54 at three beats or 40 at four beats keep the rate. A 10-degree rotation
-is the largest case measured. Beyond that the
-display waits for the fill at each tile. The first 32 bursts cover at least
+T + 1, so the rate holds while the fill, 3 x beats x rows / 2 + 1 cycles,
+stays within about 241 cycles. 34 rows of three beats (the identity) take 154
+cycles, and rows up to 52 at three beats or 40 at four beats keep the rate.
+Beyond that the display waits for the fill, for example two cycles at every
+other tile with 54 rows of three beats. The first 32 bursts cover at least
 144 cycles of fill, so the 33rd burst, sent when the first completes, returns
 in time.
+
+The second tile of a frame comes later. Its job is created only when the first
+tile is loaded into the stepper, because the prefetch rules need a last tile
+L, so its first address leaves 14 cycles after the first tile's first beat.
+Its first beat follows the first tile's by 164 cycles plus its fill, one cycle
+less at four beats: 318 cycles for 34 rows of three beats (the identity), 392
+at a 10-degree rotation (38 rows of four beats) and at most 404 for the
+regions that keep the rate (40 rows of four beats). Rows and beats outside the
+roadmap are filled without waiting for data, so a tile on the roadmap's edge
+comes sooner.
+
+These intervals were measured with the unit bench, recording the first beat of
+every tile, on the cases identity_row and rotate_10 and, outside the
+repository, on regions of 48 to 54 rows of three beats and 36 to 42 rows of
+four beats, each at eight start fractions.
 
 Reset
 -----
@@ -406,10 +427,10 @@ cases.
      - random transforms, frame sizes, strides, bases, error ranges, holds,
        tile orders, waits and display stalls over several frames
 
-Every case passes on the RTL. The rate cases measure 256.0 cycles a tile
-with no idle display cycle, and the buffered tiles reach the port in 9
-cycles. The stress generator was also run over 520 seeds outside the
-repository, and over the first 200 of them again on the final RTL, all
+Every case passes on the RTL. The rate cases measure 256.0 cycles a tile from
+the second tile on with no idle display cycle, and the buffered tiles reach
+the port in 9 cycles. The stress generator was also run over 520 seeds outside
+the repository, and over the first 200 of them again on the final RTL, all
 passing after the two faults it found (a settings latch one cycle late and a
 negative buffer origin taken as positive) were fixed. The seeds that found
 them are kept as cases.
