@@ -44,7 +44,7 @@ early: $(BUILD)/place/mcr.def
 # The testbench's files stand as written, and changes made after them are patches in tests/bench that apply,
 # in the order listed, to a copy in the build folder, which the sign-off configuration names.
 BENCH_SRC := build/bench
-BENCH_PATCHES := tests/bench/blank_untracked.patch
+BENCH_PATCHES := tests/bench/blank_untracked.patch tests/bench/cut_capture.patch
 
 .PHONY: bench-src
 bench-src: $(BENCH_SRC)/stamps/src.done

@@ -103,6 +103,7 @@
       "+test=midframe",
       "+test=scale",
       "+test=overlap",
+      "+test=cut_capture",
       "+test=workload"
     ]
   },

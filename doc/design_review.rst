@@ -413,14 +413,78 @@ passed.
      - The chain trace and the shift simulation on the ECO netlist.
      - passes
 
+Faults found in release 1.2
+===========================
+
+Three faults of the released RTL were shown with concrete cases after
+release 1.2 (F1 to F3). Each is mended in the RTL of release 1.3, which is a
+new layout, and has a test that fails on the RTL of 1.2. F2 and F3 are races
+between a reset's asynchronous edge and a clock edge, which a zero-delay
+simulation orders and cannot show, so their test is the reset reach check on
+the synthesized netlist (Own checks, Reset reach), which lists the register
+port's state and the pre-filter's on the netlist of 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 24 6 22 30 14
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - State
+   * - F1
+     - A start of frame inside a tracked frame cuts its template capture. The
+       templates that the cut frame did not finish return to pending only
+       when its end passes the store's pipeline, after the next frame has
+       latched its commands, so they skip that frame and window 7's job runs
+       against the half-written template (RESULT_7 0x0009CCEE, not
+       0x0009C8EC, with the template at (73, 60) and the cut in row 70).
+     - high
+     - Work handed back at a frame's end, or by a dropped or untracked
+       latched frame, joins the request of the frame that is already
+       latched, or that latches in the same cycle, and stays pending only
+       when there is none.
+     - cut_capture, and the store unit bench. The planted fault
+       ``cut_capture_pending``.
+     - passes
+   * - F2
+     - ``core_rst_n`` reached the register port's handshakes, held address
+       and data, response and read-write registers through logic, so a fall
+       close to a ``lite_clk`` edge could lose a write, pair one write's
+       address with another's data, carry a write out twice or write part of
+       a register. The lite reset reached the command pulse that the core
+       takes in the same way.
+     - high
+     - Every reset reaches the logic through a register on its domain's
+       clock. The register port takes the core reset from its own
+       synchronizer's register, and gates its outputs with the lite reset at
+       once but keeps it out of its handshake logic.
+     - Reset reach check (register file state listed on 1.2), regs unit
+       bench. The planted fault ``regs_async_core_reset``.
+     - passes
+   * - F3
+     - ``pix_rst_n`` reached the pre-filter's row, buffer and flush state
+       through ``px_abort`` as logic, so a fall close to a ``core_clk`` edge
+       could leave the row buffer pointer unreturned and let a frame's lines
+       overwrite the buffers that the previous frame's flush still reads.
+     - high
+     - The pre-filter takes the abort from the pixel reset's register on
+       ``core_clk``. The pixel FIFO, all of whose flops the resets clear,
+       keeps the asynchronous copies.
+     - Reset reach check (pre-filter state listed on 1.2), pre-filter unit
+       bench. The planted fault ``prefilter_async_abort``.
+     - passes
+
 Planted faults
 ==============
 
-Three of the findings are also planted as faults for the sign-off's fault
-check (``[[fault]]`` in ``signoff/mcr.toml``, patches in ``tests/faults/``),
-and the ECO's configuration plants them and E1 in its patched copies.
+Seven of the findings are also planted as faults for the sign-off's fault
+check (``[[fault]]`` in ``signoff/mcr.toml``, patches in ``tests/faults/``).
 Each patch puts the fault back into a copy of the RTL, and the check requires
-that the top-level bench, which passes on the clean copy, fails on it.
+that a run which passes on the clean copy fails on it: the top-level bench,
+or for F2 and F3 the reset reach check on the synthesized netlist.
 
 .. list-table::
    :header-rows: 1
@@ -440,9 +504,20 @@ that the top-level bench, which passes on the clean copy, fails on it.
      - warp, the CRC of tile (0, 0)
    * - ``blank_flag_every_end``
      - the overlay's untracked flag follows every frame end, cut frames
-       too (E1), planted in the ECO's patched copies by
-       ``signoff/mcr_eco.toml``
+       too (E1)
      - resets, the CRC of tile (0, 0) after a frame cut in its third line
+   * - ``cut_capture_pending``
+     - work that a cut or dropped frame hands back goes to pending after
+       the next frame has latched its request (F1)
+     - cut_capture, RESULT_7 after the first cut
+   * - ``regs_async_core_reset``
+     - the register port's handshakes and registers read the core reset's
+       asynchronous copy (F2)
+     - ``make check-reset-reach``, the register file's state not cleared
+   * - ``prefilter_async_abort``
+     - the pre-filter and the pixel FIFO's read side read the pixel reset's
+       asynchronous copy (F3)
+     - ``make check-reset-reach``, the pre-filter's state not cleared
 
 The fault check alone caught all three in 561 s at commit ef42eeb, and the
 release run's fault check caught them again in 206 s (``runs/release.rst``). In the release run of 1.2, the ECO configuration's fault check caught all

@@ -6,6 +6,7 @@ Run from the repository root: python3 model/make_cases.py [NAME...]
 import math
 import os
 import sys
+from copy import deepcopy
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
@@ -153,8 +154,11 @@ class Script:
         self.engine.markers = list(markers)
 
     def frame(self, phase, transform=IDENTITY, background=False, loop_start=False, line_gap=0, gap_before=0,
-              model=True, rows=None):
-        """rows: send only the first rows of the frame, which the next start of frame aborts."""
+              model=True, rows=None, stop_beat=None, copy=None):
+        """rows: send only the first rows of the frame, which the next start of frame aborts.
+        stop_beat: send only the beats before this one, likewise.
+        copy: (x, y, to_x, to_y, width, height), a block of the frame shown again at (to_x, to_y).
+        """
         size = self.engine.registers[m.FRAME_SIZE]
         width = size & 0x7FF
         height = (size >> 16) & 0x7FF
@@ -163,14 +167,20 @@ class Script:
             flags |= rows << 16
             height = rows
             model = False
-        self.op(OP_FRAME, 12, width, height if rows is None else (size >> 16) & 0x7FF, phase, flags,
-                *transform, line_gap, gap_before)
+        words = [width, height if rows is None else (size >> 16) & 0x7FF, phase, flags, *transform, line_gap, gap_before]
+        if stop_beat is not None or copy is not None:
+            words += [stop_beat or 0, *(copy or (0,) * 6)]
+        if stop_beat is not None:
+            model = False
+        self.op(OP_FRAME, len(words), *words)
         start = self.clock_ns + gap_before * m.PIX_NS
         if model:
-            self.engine.frame(width, height, phase, transform, start_ns=start, line_gap=line_gap)
+            self.engine.frame(width, height, phase, transform, start_ns=start, line_gap=line_gap, copy=copy)
         else:
             self.engine.time_ns = start
         beats = height * (width // 4) + (height - 1) * line_gap
+        if stop_beat is not None:
+            beats = stop_beat
         self.clock_ns = start + beats * m.PIX_NS + m.PIX_NS
         self.frames += 1
         return width, height
@@ -1143,6 +1153,55 @@ def case_overlap():
     s.save()
 
 
+def case_cut_capture():
+    s = Script("cut_capture", 4000)
+    setup(s)
+    shift = translation(0.75, -0.5)
+    template = (73, 60)
+    window = (4, 28)
+
+    # A start of frame right after beat 17 of input row 70 cuts frame A before template 7's rows
+    # 60 to 91 are filtered. B, which that start of frame begins, must capture the template from
+    # its own rows and score window 7 against it. Rows 56 to 95, columns 69 to 108 of B (the
+    # template and the filter's margin) are shown again with the template's corner at (23, 38),
+    # five pixels left of and fourteen above the centre of window 7's search. The other cuts
+    # fall before the template's rows, in its first rows and in its middle, and the last one
+    # before input row 95, which gives its last filtered row.
+    for note, row in enumerate((70, 10, 40, 63, 66, 80, 94), start=1):
+        s.note(note)
+        s.write(m.TEMPLATE_BASE + 4 * 7, (template[1] << 16) | template[0])
+        s.write(m.WINDOW_BASE + 8 * 7 + 4, 0)
+        s.write(m.COMMAND, 0x80)
+        stop = row * (SMALL // 4) + 18
+        s.frame(1, IDENTITY, background=True, stop_beat=stop)
+        s.engine.abort_frame(IDENTITY, stop, phase=1)
+        if s.engine.store.pending != 0x80:
+            raise SystemExit(f"cut_capture: the cut in row {row} leaves template 7 captured")
+        s.delay(400)
+        s.write(m.WINDOW_BASE + 8 * 7, (window[1] << 16) | window[0])
+        s.write(m.WINDOW_BASE + 8 * 7 + 4, 1 | (9 << 8))
+        s.frame(2, shift, copy=(69, 56, 19, 34, 40, 40))
+        s.check_frame(2, [7])
+        if s.engine.results[7] != 0x0009C8EC:
+            raise SystemExit(f"cut_capture: model gives RESULT_7 {s.engine.results[7]:08x}")
+
+    # the command gives one capture only: C, with template 7 moved, scores window 7 against
+    # B's template, shown in C with its corner at (8, 62)
+    s.note(8)
+    s.write(m.TEMPLATE_BASE + 4 * 7, (90 << 16) | 10)
+    copied = (69, 56, 4, 58, 40, 40)
+    again = deepcopy(s.engine)
+    again.store.capture_command(0x80)
+    again.frame(SMALL, SMALL, 3, shift, start_ns=s.clock_ns, copy=copied)
+    again.settle()
+    s.frame(3, shift, copy=copied)
+    s.check_frame(3, [7])
+    if again.results[7] == s.engine.results[7]:
+        raise SystemExit("cut_capture: a second capture of template 7 would not change RESULT_7")
+    expect_displacement(s, 7, -80, 40)
+    s.save()
+
+
 CASES = {
     "track": case_track,
     "warp": case_warp,
@@ -1155,6 +1214,7 @@ CASES = {
     "scale": case_scale,
     "overlap": case_overlap,
     "workload": case_workload,
+    "cut_capture": case_cut_capture,
 }
 
 

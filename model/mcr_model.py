@@ -83,12 +83,14 @@ def triangle(s, period):
     return np.abs(np.mod(s, period) - period // 2)
 
 
-def scene(width, height, transform, markers):
+def scene(width, height, transform, markers, copy=None):
     """Live frame of 16-bit pixels.
 
     transform (m00, m01, m10, m11, t0, t1) maps a frame pixel to its scene
     position with 12 fraction bits; the scene is sampled at that position in
     quarter pixels. markers are (x, y, radius, gain) in quarter pixels.
+    copy (x, y, to_x, to_y, width, height) shows the block at (x, y) of the
+    frame also at (to_x, to_y).
     """
     m00, m01, m10, m11, t0, t1 = transform
     x = np.arange(width, dtype=np.int64)[None, :]
@@ -102,7 +104,11 @@ def scene(width, height, transform, markers):
         d2 = (sx - mx) ** 2 + (sy - my) ** 2
         r2 = radius * radius
         value = value - np.where(d2 < r2, (gain * (r2 - d2)) >> 6, 0)
-    return np.clip(value, 0, 65535)
+    value = np.clip(value, 0, 65535)
+    if copy is not None:
+        x0, y0, to_x, to_y, w, h = copy
+        value[to_y:to_y + h, to_x:to_x + w] = value[y0:y0 + h, x0:x0 + w].copy()
+    return value
 
 
 def unpack_block(words, size):
@@ -213,7 +219,7 @@ class Engine:
 
     # frames
 
-    def frame(self, width, height, phase, transform, start_ns=None, line_gap=0):
+    def frame(self, width, height, phase, transform, start_ns=None, line_gap=0, copy=None):
         """One whole frame on the pixel port; start_ns is when its first beat arrives."""
         if start_ns is not None:
             self.time_ns = start_ns
@@ -221,7 +227,7 @@ class Engine:
         size = self.registers[FRAME_SIZE]
         width = size & 0x7FF
         height = (size >> 16) & 0x7FF
-        pixels = scene(width, height, transform, self.markers)
+        pixels = scene(width, height, transform, self.markers, copy)
         beats = height * (width // 4) + (height - 1) * line_gap
         end_ns = self.time_ns + beats * PIX_NS
         self.last_line_ns = end_ns

@@ -128,11 +128,13 @@ class SearchStore:
 
     # filtered rows of one frame
 
-    def frame(self, pixels, stop=None, start_during=None):
+    def frame(self, pixels, stop=None, start_during=None, start_at_abort=None):
         """Stream a filtered frame (H x W uint8) from its first beat.
 
         stop: number of beats delivered before an abort (None: the whole frame, then end of frame).
         start_during: (settings, phase) of a start of frame that arrives while this frame is captured.
+        start_at_abort: (settings, phase) of a start of frame in the cycle in which the abort
+        drops the frame that start_during latched.
         """
         height, width = pixels.shape
         total = height * width // 4
@@ -153,19 +155,31 @@ class SearchStore:
                 self._end(self.capturing, pixels, delivered)
                 self.capturing = None
         else:
-            self.abort(pixels, delivered)
+            self.abort(pixels, delivered, start_at_abort)
 
-    def abort(self, pixels=None, delivered=0):
+    def abort(self, pixels=None, delivered=0, start=None):
+        """start: (settings, phase) of a frame that starts while the latched frame is dropped. It
+        takes a slot before the dropped frame's slot is freed."""
+        dropped = self.latched
+        self.latched = None
+        if start is not None:
+            self.frame_start(*start)
+        if dropped is not None and dropped.slot is not None:
+            self.slot_state[dropped.slot] = FREE
+            self._give_back(dropped.request)
         if self.capturing is not None:
             self._end(self.capturing, pixels, delivered)
             self.capturing = None
-        if self.latched is not None:
-            frame = self.latched
-            self.latched = None
-            if frame.slot is not None:
-                self.slot_state[frame.slot] = FREE
-                self.pending |= frame.request
-            self._frame_end(frame, 0)
+        if dropped is not None:
+            self._frame_end(dropped, 0)
+
+    def _give_back(self, mask):
+        """Template commands of a cut capture or a dropped frame go to the frame latched with a
+        slot, whose start may come before the end that returns them, or else stay pending."""
+        if self.latched is not None and self.latched.slot is not None:
+            self.latched.request |= mask
+        else:
+            self.pending |= mask
 
     def _begin(self, frame, width, height):
         if frame.slot is None:
@@ -242,7 +256,7 @@ class SearchStore:
                 last = self._last_position(ctx.template_x[k], ctx.template_y[k], TEMPLATE_SIZE, width)
                 template_done = last < delivered
                 if not template_done:
-                    self.pending |= 1 << k
+                    self._give_back(1 << k)
             if not frame.window_capture >> k & 1:
                 continue
             last = self._last_position(ctx.window_x[k], ctx.window_y[k], WINDOW_SIZE, width)

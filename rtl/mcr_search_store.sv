@@ -303,7 +303,10 @@ module mcr_search_store (
   // frame records
   logic [7:0] result_clear;
   logic [7:0] end_clear;
+  logic [7:0] refused;
   logic [7:0] returned;
+  logic       start_takes_work;
+  logic       latched_takes_work;
   logic [7:0] pending_next;
   logic [7:0] busy_next;
   logic [7:0] complete_next;
@@ -316,21 +319,31 @@ module mcr_search_store (
   assign result_clear = res_valid ? (8'd1 << res_window) : 8'd0;
   assign end_clear    = (end_take & end_tracked) ? end_left : 8'd0;
 
+  // Templates that an abort cut short and the request of a dropped frame go to the frame that is
+  // latched with a slot, or that latches with one in this cycle, because its frame_start may
+  // precede the end of the aborted frame by a few cycles. They stay pending only when there is
+  // no such frame, so each command still gives one capture.
+  assign start_takes_work   = start_take & start_has_slot;
+  assign latched_takes_work = latched_valid & latched_has_slot & ~head_sof & ~head_abort;
+
   always_comb begin
-    returned = '0;
+    refused = '0;
     if (sof_take) begin
-      returned = sof_tracked ? (latched_request & busy) : latched_request;
+      refused = sof_tracked ? (latched_request & busy) : latched_request;
     end
+    returned = '0;
     if (drop_take) begin
-      returned = returned | latched_request;
+      returned = latched_request;
     end
     if (end_take & end_tracked) begin
       returned = returned | end_template_left;
     end
-    if (start_take & start_has_slot) begin
-      pending_next = returned;
+    if (start_takes_work) begin
+      pending_next = refused;
+    end else if (latched_takes_work) begin
+      pending_next = pending | cmd_capture_template | refused;
     end else begin
-      pending_next = pending | cmd_capture_template | returned;
+      pending_next = pending | cmd_capture_template | refused | returned;
     end
   end
 
@@ -383,9 +396,11 @@ module mcr_search_store (
         latched_has_slot <= start_has_slot;
         latched_slot     <= start_slot;
         latched_phase    <= frame_phase;
-        latched_request  <= start_has_slot ? (pending | cmd_capture_template) : 8'b0;
+        latched_request  <= start_has_slot ? (pending | cmd_capture_template | returned) : 8'b0;
       end else if (sof_take | drop_take) begin
         latched_valid <= 1'b0;
+      end else if (latched_takes_work) begin
+        latched_request <= latched_request | returned;
       end
 
       // frame in the first stage

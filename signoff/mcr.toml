@@ -105,6 +105,10 @@ fails = "bench"
 patch = "tests/faults/blank_flag_every_end.patch"
 fails = "bench"
 
+[[fault]]
+patch = "tests/faults/cut_capture_pending.patch"
+fails = "bench"
+
 # The reset faults are found in the synthesized netlist by the own reset reach check. The platform is made
 # again in the copy, since large built files need not be copied into it.
 [[fault]]

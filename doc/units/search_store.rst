@@ -222,7 +222,8 @@ commands are latched with ``frame_start`` itself. A slot stays taken until the
 fit unit gives ``fit_done_valid`` for it after its frame's ``fe_valid``, so a
 later frame's settings never reach an earlier frame's scoring or fit. A
 ``fit_done_valid`` for a slot whose frame has not ended is ignored. A
-frame that finds no free slot is untracked.
+frame that finds no free slot is untracked. The slot of a frame that an abort
+drops is free from the second cycle after ``flt_abort``.
 
 At the frame's first filtered beat the store decides whether it is tracked.
 A frame is untracked when it has no slot or when an enabled window of it is
@@ -244,7 +245,12 @@ template. The frame latches the commands pending at its ``frame_start``,
 including one in the same cycle. At the first beat, template k is captured
 unless window k is held by an earlier frame, in which case the command stays
 pending for a later frame. Two commands before one frame give one capture. A
-template capture that an abort cuts short is pending again.
+template capture that an abort cuts short is pending again from the cycle of
+``flt_abort``, and so are the commands of a frame that the abort drops. A
+frame whose ``frame_start`` comes in any later cycle therefore takes them,
+although the abort leaves the pipeline three cycles after ``flt_abort``. A
+``frame_start`` in the cycle of ``flt_abort`` starts a frame that this abort
+drops.
 
 Jobs
 ----
@@ -392,14 +398,18 @@ job order and slots, the end reports and the untracked count. Its cases are:
   same beat ahead of window 0, and an offer that waits through held writes;
 * phase: ``frame_phase`` changed after ``frame_start`` of a tracked frame and
   of one aborted before its first row, each frame end reporting the phase at
-  its start.
+  its start;
+* handover: a template capture cut short in its rows and a ``frame_start`` 0
+  to 4 cycles after ``flt_abort``, then the frame after the one that captures
+  the template, which must not capture it again, and a ``frame_start`` in the
+  cycle after an abort that drops a latched frame, which takes that frame's
+  command and the other slot.
 
 In every case a job offer that is not taken must be offered again in the next
-cycle with the same window and slot, unless a held write is pending. All nine
-pass (commit 3b19e0d). The first run showed a fault, fixed since, in which an
+cycle with the same window and slot, unless a held write is pending. All eleven
+pass on the RTL of release 1.3. The first run showed a fault, fixed since, in which an
 untracked frame wrote the templates of the slot's previous frame. The early
 case reported ``fe_complete`` 02 instead of 03 on the RTL before the scored
 bits were added to the end report.
 Not covered by a test: two frames whose ends reach the store within two
-cycles, a ``frame_start`` in the cycle of an abort, and a reset at its minimum
-length in every cycle of a frame.
+cycles, and a reset at its minimum length in every cycle of a frame.

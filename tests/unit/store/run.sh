@@ -11,7 +11,22 @@ sed 's/mem\[addr_in\] <= (wd_in) | (mem\[addr_in\]);/mem[addr_in] <= wd_in;/' \
   "$FLOW_HOME/platforms/asap7/verilog/fakeram_256x64.v" > "$build/fakeram_256x64.v"
 grep -q 'mem\[addr_in\] <= wd_in;' "$build/fakeram_256x64.v"
 
-python3 "$root/tests/cases/store/generate.py" "$build/cases" "$@" > "$build/cases.txt"
+# cases named handover* come from the bench's own generator
+cases=""
+handover=""
+for name in "$@"; do
+  case "$name" in
+    handover*) handover="$handover $name" ;;
+    *) cases="$cases $name" ;;
+  esac
+done
+: > "$build/cases.txt"
+if [ $# -eq 0 ] || [ -n "$cases" ]; then
+  python3 "$root/tests/cases/store/generate.py" "$build/cases" $cases >> "$build/cases.txt"
+fi
+if [ $# -eq 0 ] || [ -n "$handover" ]; then
+  python3 "$root/tests/unit/store/handover.py" "$build/cases" $handover >> "$build/cases.txt"
+fi
 
 verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
   --top-module tb_search_store -Mdir "$build/obj" -o tb_search_store \

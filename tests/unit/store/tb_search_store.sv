@@ -261,10 +261,11 @@ module tb_search_store;
     read_busy = 1'b0;
   endtask
 
-  // filtered frame, gap idle cycles between beats
+  // filtered frame, gap idle cycles between beats; a frame cut by an abort may be followed by
+  // a frame_start after_abort cycles after flt_abort (0: with it, negative: none)
   task automatic stream(input int width, input int height, input int offset, input int gap,
                         input int stop, input int start_beat, input int start_phase,
-                        input bit reset_at_stop);
+                        input bit reset_at_stop, input int after_abort = -1, input int after_phase = 0);
     int beats;
     int n;
     beats = width / 4 * height;
@@ -298,8 +299,20 @@ module tb_search_store;
       rst = 1'b0;
     end else if (stop < beats) begin
       flt_abort = 1'b1;
+      if (after_abort == 0) begin
+        frame_start = 1'b1;
+        frame_phase = 4'(after_phase);
+      end
       @(negedge clk);
-      flt_abort = 1'b0;
+      flt_abort   = 1'b0;
+      frame_start = 1'b0;
+      if (after_abort > 0) begin
+        repeat (after_abort - 1) @(negedge clk);
+        frame_start = 1'b1;
+        frame_phase = 4'(after_phase);
+        @(negedge clk);
+        frame_start = 1'b0;
+      end
     end
     repeat (8) @(negedge clk);
   endtask
@@ -429,6 +442,7 @@ module tb_search_store;
         end
         6: stream(f[1], f[2], f[3], f[4], f[5], f[6], f[7], 1'b0);
         17: stream(f[1], f[2], f[3], f[4], f[5], 32'hFFFFFFFF, 0, 1'b1);
+        23: stream(f[1], f[2], f[3], f[4], f[5], f[6], f[7][3:0], 1'b0, f[7] >> 8, f[7][7:4]);
         7: answer_job(f[1], f[2], f[3], f[4], f[5], f[6]);
         8: check_frame_end(f[1], f[2], f[3], f[4]);
         9: begin
