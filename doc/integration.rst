@@ -158,7 +158,8 @@ Resets
 ``core_rst_n``, ``pix_rst_n`` and ``lite_rst_n`` are active low and
 asynchronous. Each clears the first stage of its synchronizers at once, puts
 the logic of each domain that it clears in reset at that clock's first rising
-edge, and is released through a two-flop synchronizer there. The handshakes
+edge, and is released through a two-flop synchronizer and one more register
+there, at the third rising edge after it rises. The handshakes
 of the roadmap read port, the overlay stream and the tile requests stop as
 soon as ``core_rst_n`` falls, and those of the register port as soon as
 ``lite_rst_n`` falls. The register port takes a core reset at the first

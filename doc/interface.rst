@@ -490,7 +490,9 @@ resets are held inactive.
 
 Each reset port asserts its domain's reset at the first rising edge of that
 domain's clock after the port falls, and releases it through a two-flop
-synchronizer on that clock, two rising edges after the port rises. The pixel
+synchronizer and one more register on that clock, three rising edges after
+the port rises. The pixel FIFO is cleared at once and released two rising
+edges after the port rises. The pixel
 and core resets also reach the other side of the pixel FIFO through a
 synchronizer of their own, and the core reset reaches the register port
 through one on ``lite_clk``. No port accepts a transfer while the logic behind
@@ -508,8 +510,8 @@ reset port falls (Reset seen at the ports).
    * - ``lite_rst_n``
      - one ``lite_clk`` cycle (1.428 ns)
      - every register of the register file to its default (CTRL.blank_untracked
-       too), any register transfer in progress, which gets no response, and a
-       write not yet carried out
+       too), any register transfer in progress, which gets no response, and
+       an address or data not yet held with its pair
      - STATUS, the counters, FIT_STATUS, RESULT_k, the phase table and
        every engine state, which live in the core domain
    * - ``core_rst_n``
@@ -554,10 +556,12 @@ Reset seen at the ports
    * - register port, lite or core reset
      - ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are low,
        in a lite reset at once and in a core reset from the first
-       ``lite_clk`` rising edge after ``core_rst_n`` falls (below). No write
-       or read response starts. In a lite reset ``s_axil_bvalid`` and
-       ``s_axil_rvalid`` are low at once. In a core reset alone a response
-       already valid stays valid until it is taken.
+       ``lite_clk`` rising edge after ``core_rst_n`` falls (below). In a
+       lite reset ``s_axil_bvalid`` and ``s_axil_rvalid`` are low at once
+       and no response is shown. In a core reset alone a transfer held at
+       the fall can still be carried out, with its response, at the first
+       ``lite_clk`` rising edge after it, no response starts later, and a
+       response already valid stays valid until it is taken.
      - see the next section
    * - pixel stream, pixel or core reset
      - beats are discarded
@@ -577,9 +581,9 @@ Reset seen at the ports
 Register port after a reset
 ---------------------------
 
-After ``lite_rst_n`` rises, the lite reset ends at the second ``lite_clk``
+After ``lite_rst_n`` rises, the lite reset ends at the third ``lite_clk``
 rising edge and the port is ready from that edge, so a transfer presented in
-the first cycle after the reset is accepted at the third ``lite_clk`` rising
+the first cycle after the reset is accepted at the fourth ``lite_clk`` rising
 edge after ``lite_rst_n`` rises.
 
 The register file takes the core reset through a synchronizer of its own on
@@ -592,14 +596,22 @@ setup time before that first edge, the port takes the reset one edge later.
 The readies change only at ``lite_clk`` rising edges, except that a lite
 reset drops them at once.
 
-After ``core_rst_n`` rises, the core reset ends at the second ``core_clk``
-rising edge, and the register port is ready from the second ``lite_clk``
-rising edge and accepts from the third.
+After ``core_rst_n`` rises, the core logic leaves reset at the third
+``core_clk`` rising edge, and the register port is ready from the third
+``lite_clk`` rising edge and accepts from the fourth.
 
 An address or data accepted before the port takes a core reset, and not yet
-carried out, is carried out at the third ``lite_clk`` rising edge after
-``core_rst_n`` rises, where ``s_axil_bvalid`` or ``s_axil_rvalid`` rises. A
-lite reset discards it.
+carried out, is carried out at the fourth ``lite_clk`` rising edge after
+``core_rst_n`` rises, where ``s_axil_bvalid`` or ``s_axil_rvalid`` rises.
+
+A lite reset takes no handshake from the moment ``lite_rst_n`` falls, and
+clears the held address and data at the first ``lite_clk`` rising edge after
+it, so it discards an address or data whose pair is not yet held. A write
+whose address and data are both held at that edge, with no response waiting,
+is carried out whole at it: its command or STATUS clear reaches the core, the
+reset then returns its register to the default, and its response is never
+shown. A read held at that edge is carried out the same way without a
+response.
 
 Register port
 =============
@@ -654,8 +666,9 @@ A write to COMMAND or STATUS makes a pulse of one ``lite_clk`` cycle for each
 set bit in the register file. The core turns each such pulse into a pulse of
 exactly one ``core_clk`` cycle (``cmd_capture_template``, ``status_clear``).
 A pulse is made only by a completed write, so no reset can create a command.
-A core reset during the pulse loses the command, and a lite reset before the
-write is carried out loses the write.
+A core reset during the pulse loses the command. A lite reset loses a write
+whose address or data was not yet held when it fell, and carries out one whose
+address and data were both held (Register port after a reset).
 
 Register map
 ============
@@ -1087,7 +1100,8 @@ pulses, each reset alone and together at its minimum length with an odd number
 of commands before it, each reset in each of the eight ``core_clk`` cycles
 that follow a command's acceptance, the first access after each reset, and
 resets at random times in the middle of random traffic. Throughout the run it
-asserts that no handshake completes and no response starts in either reset.
+asserts, edge by edge, the handshakes and responses that each reset allows
+(Register port after a reset).
 
 The top-level testbench (``tb/``) drives every port of the block from its own
 register, pixel, memory and display models, and compares each register read

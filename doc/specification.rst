@@ -110,9 +110,9 @@ port through one on ``lite_clk``.
 
 The first stage of each synchronizer clears as soon as its reset input falls.
 The logic of the domain takes the reset from a register on the domain's clock
-that samples that stage, so it is in reset from the first rising edge after
-the input falls, and state that a reset keeps never sees the asynchronous
-edge. Only the pixel FIFO, whose every flip-flop the pixel and core resets
+behind the synchronizer, so it is in reset from the first rising edge after
+the input falls until the third after it rises, and state that a reset keeps
+never sees the asynchronous edge. Only the pixel FIFO, whose every flip-flop the pixel and core resets
 clear, and the port handshakes that a reset stops at once see the input
 directly (Reset seen at the ports, in the interface description).
 
@@ -150,7 +150,7 @@ description (Clocks and resets).
        warp engine's latched entry, buffers and reads in flight, STATUS, the
        counters, FIT_STATUS and RESULT_k. Commands on their way to the core
        are lost. The register port accepts no transfer from the second
-       ``lite_clk`` rising edge after ``core_rst_n`` falls to the second
+       ``lite_clk`` rising edge after ``core_rst_n`` falls to the third
        after it rises. The memory system's read channel must be reset with
        it.
      - read-write registers, SRAM contents (templates must be captured

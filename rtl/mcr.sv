@@ -79,43 +79,49 @@ module mcr
   logic pix_rst_core;
   logic core_rst_port;
   logic lite_rst_port;
-  logic pix_rst_port;
-  logic pix_rst_core_port;
-  logic core_rst_pix_port;
+  logic core_rst_async;
+  logic pix_rst_async;
+  logic pix_rst_core_async;
+  logic core_rst_pix_async;
 
   mcr_reset_sync u_core_reset (
-    .clk      (core_clk),
-    .arst_n   (core_rst_n),
-    .rst      (core_rst),
-    .rst_port (core_rst_port)
+    .clk       (core_clk),
+    .arst_n    (core_rst_n),
+    .rst       (core_rst),
+    .rst_port  (core_rst_port),
+    .rst_async (core_rst_async)
   );
 
   mcr_reset_sync u_pix_reset (
-    .clk      (pix_clk),
-    .arst_n   (pix_rst_n),
-    .rst      (),
-    .rst_port (pix_rst_port)
+    .clk       (pix_clk),
+    .arst_n    (pix_rst_n),
+    .rst       (),
+    .rst_port  (),
+    .rst_async (pix_rst_async)
   );
 
   mcr_reset_sync u_lite_reset (
-    .clk      (lite_clk),
-    .arst_n   (lite_rst_n),
-    .rst      (lite_rst),
-    .rst_port (lite_rst_port)
+    .clk       (lite_clk),
+    .arst_n    (lite_rst_n),
+    .rst       (lite_rst),
+    .rst_port  (lite_rst_port),
+    .rst_async ()
   );
 
   mcr_reset_sync u_pix_reset_core (
-    .clk      (core_clk),
-    .arst_n   (pix_rst_n),
-    .rst      (pix_rst_core),
-    .rst_port (pix_rst_core_port)
+    .clk       (core_clk),
+    .arst_n    (pix_rst_n),
+    .rst       (pix_rst_core),
+    .rst_port  (),
+    .rst_async (pix_rst_core_async)
   );
 
   mcr_reset_sync u_core_reset_pix (
-    .clk      (pix_clk),
-    .arst_n   (core_rst_n),
-    .rst      (),
-    .rst_port (core_rst_pix_port)
+    .clk       (pix_clk),
+    .arst_n    (core_rst_n),
+    .rst       (),
+    .rst_port  (),
+    .rst_async (core_rst_pix_async)
   );
 
   // configuration from the register file
@@ -236,11 +242,11 @@ module mcr
   mcr_pixel_input u_pixel_input (
     .pix_clk          (pix_clk),
     .scan_en          (scan_en),
-    .pix_rst          (pix_rst_port),
-    .core_rst_pix     (core_rst_pix_port),
+    .pix_rst          (pix_rst_async),
+    .core_rst_pix     (core_rst_pix_async),
     .core_clk         (core_clk),
-    .core_rst         (core_rst_port),
-    .pix_rst_core     (pix_rst_core_port),
+    .core_rst         (core_rst_async),
+    .pix_rst_core     (pix_rst_core_async),
     .pix_abort        (pix_rst_core),
     .s_pix_tdata      (s_pix_tdata),
     .s_pix_tuser      (s_pix_tuser),

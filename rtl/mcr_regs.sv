@@ -78,10 +78,11 @@ module mcr_regs
   logic core_rst_lite;
 
   mcr_reset_sync u_core_reset_lite (
-    .clk      (lite_clk),
-    .arst_n   (core_rst_n),
-    .rst      (core_rst_lite),
-    .rst_port ()
+    .clk       (lite_clk),
+    .arst_n    (core_rst_n),
+    .rst       (core_rst_lite),
+    .rst_port  (),
+    .rst_async ()
   );
 
   // write address and data
@@ -93,23 +94,25 @@ module mcr_regs
   logic        bvalid;
   logic        write_go;
 
-  logic        aw_ready;
-  logic        w_ready;
+  logic        aw_open;
+  logic        w_open;
   logic        aw_take;
   logic        w_take;
 
-  // A lite reset stops the handshakes at the port at once. The logic takes it one
-  // edge later, when it clears everything that such a handshake could have changed.
-  assign aw_ready       = ~aw_held & ~core_rst_lite;
-  assign w_ready        = ~w_held & ~core_rst_lite;
-  assign aw_take        = s_axil_awvalid & aw_ready;
-  assign w_take         = s_axil_wvalid & w_ready;
-  assign s_axil_awready = aw_ready & ~lite_rst_port;
-  assign s_axil_wready  = w_ready & ~lite_rst_port;
+  // A lite reset stops the handshakes at the port at once and clears the held
+  // flags with them, so the port and the logic agree on every handshake. The
+  // write itself and its command pulse see only the held flags, so a write held
+  // at the reset is carried out or dropped whole.
+  assign aw_open        = ~aw_held & ~core_rst_lite;
+  assign w_open         = ~w_held & ~core_rst_lite;
+  assign s_axil_awready = aw_open & ~lite_rst_port;
+  assign s_axil_wready  = w_open & ~lite_rst_port;
+  assign aw_take        = s_axil_awvalid & s_axil_awready;
+  assign w_take         = s_axil_wvalid & s_axil_wready;
   assign write_go       = aw_held & w_held & ~bvalid & ~core_rst_lite;
 
   always_ff @(posedge lite_clk) begin
-    if (lite_rst) begin
+    if (lite_rst_port) begin
       aw_held <= 1'b0;
     end else if (aw_take) begin
       aw_held <= 1'b1;
@@ -118,14 +121,15 @@ module mcr_regs
     end
   end
 
+  // address and data are taken whenever the flag is open, and mean something once it is held
   always_ff @(posedge lite_clk) begin
-    if (aw_take) begin
+    if (s_axil_awvalid & aw_open) begin
       write_address <= s_axil_awaddr[11:2];
     end
   end
 
   always_ff @(posedge lite_clk) begin
-    if (lite_rst) begin
+    if (lite_rst_port) begin
       w_held <= 1'b0;
     end else if (w_take) begin
       w_held <= 1'b1;
@@ -135,7 +139,7 @@ module mcr_regs
   end
 
   always_ff @(posedge lite_clk) begin
-    if (w_take) begin
+    if (s_axil_wvalid & w_open) begin
       write_data   <= s_axil_wdata;
       write_strobe <= s_axil_wstrb;
     end
@@ -344,16 +348,16 @@ module mcr_regs
   logic        rvalid;
   logic        read_go;
 
-  logic        ar_ready;
+  logic        ar_open;
   logic        ar_take;
 
-  assign ar_ready       = ~ar_held & ~rvalid & ~core_rst_lite;
-  assign ar_take        = s_axil_arvalid & ar_ready;
-  assign s_axil_arready = ar_ready & ~lite_rst_port;
+  assign ar_open        = ~ar_held & ~rvalid & ~core_rst_lite;
+  assign s_axil_arready = ar_open & ~lite_rst_port;
+  assign ar_take        = s_axil_arvalid & s_axil_arready;
   assign read_go        = ar_held & ~core_rst_lite;
 
   always_ff @(posedge lite_clk) begin
-    if (lite_rst) begin
+    if (lite_rst_port) begin
       ar_held <= 1'b0;
     end else if (ar_take) begin
       ar_held <= 1'b1;
@@ -365,7 +369,7 @@ module mcr_regs
   // The phase index leaves with the address so that the fit unit's
   // registered entry is ready one core cycle before the read data is taken.
   always_ff @(posedge lite_clk) begin
-    if (ar_take) begin
+    if (s_axil_arvalid & ar_open) begin
       read_address <= s_axil_araddr[11:2];
     end
   end
@@ -373,7 +377,7 @@ module mcr_regs
   always_ff @(posedge lite_clk) begin
     if (lite_rst) begin
       reg_phase_index <= 4'd0;
-    end else if (ar_take) begin
+    end else if (s_axil_arvalid & ar_open) begin
       reg_phase_index <= {s_axil_araddr[9], s_axil_araddr[7:5]};
     end
   end

@@ -2,7 +2,8 @@ module mcr_reset_sync (
   input  logic clk,
   input  logic arst_n,
   output logic rst,
-  output logic rst_port
+  output logic rst_port,
+  output logic rst_async
 );
 
   // release after two clock edges
@@ -17,20 +18,23 @@ module mcr_reset_sync (
   end
 
   // The logic takes the assertion through a register of its own clock, so state
-  // that the reset keeps never sees the asynchronous edge. The register is the
-  // second stage of the release, beside stage_n[1], and a copy of it with few
-  // loads keeps the port outputs off the reset's tree.
+  // that the reset keeps never sees the asynchronous edge. It is released one
+  // edge after the synchronizer. A copy of the register with few loads keeps the
+  // port outputs off the reset's tree.
   logic rst_q;
   logic port_q;
 
   always_ff @(posedge clk) begin
-    rst_q  <= ~stage_n[0];
-    port_q <= ~stage_n[0];
+    rst_q  <= ~stage_n[1];
+    port_q <= ~stage_n[1];
   end
 
   assign rst = rst_q;
 
-  // port handshakes stop at once and resume no earlier than the logic
+  // port handshakes stop at once and resume with the logic
   assign rst_port = ~stage_n[1] | port_q;
+
+  // for logic that the reset clears entirely
+  assign rst_async = ~stage_n[1];
 
 endmodule

@@ -47,8 +47,9 @@ Ports
      - out
      - ``core_clk``
      - High from the first ``core_clk`` rising edge after ``pix_rst_n``
-       falls until the pixel reset's release in the core domain, from the
-       register of ``pix_rst_core``. The FIFO's own resets act at once.
+       falls to the third after it rises, from the register of the pixel
+       reset's synchronizer on ``core_clk``. The FIFO's own resets act at
+       once and release at the second edge.
    * - ``evt_fifo_overrun``
      - out
      - ``core_clk``
@@ -119,8 +120,9 @@ dropped. While the read side is in reset ``px_valid`` is low.
      - Effect in this unit
      - Effect in the pre-filter
    * - ``pix_rst_n`` alone
-     - FIFO emptied, beats discarded, ``px_abort`` high while
-       ``pix_rst_core`` is high
+     - FIFO emptied, beats discarded, ``px_abort`` high from the first
+       ``core_clk`` rising edge after ``pix_rst_n`` falls to the third after
+       it rises
      - The frame being captured is aborted (see the pre-filter chapter). A
        flush of the frame before goes on.
    * - ``core_rst_n`` alone

@@ -368,10 +368,14 @@ Reset
 
 A core reset clears the engine: no entry is latched, both buffers are empty,
 every job and queue is cleared, and outstanding read data is forgotten, so the
-memory system's read channel must be reset with the core. While ``rst`` is
-high, ``s_req_ready``, ``m_axi_rready``, ``m_axi_arvalid`` and
-``m_ovl_tvalid`` are low, gated by ``rst`` after their registers, so no
-transfer completes even in the cycle in which the reset asserts. The first
+memory system's read channel must be reset with the core. While ``port_rst``
+is high, ``s_req_ready``, ``m_axi_rready``, ``m_axi_arvalid`` and
+``m_ovl_tvalid`` are low, gated after their registers. ``port_rst`` rises as
+soon as ``core_rst_n`` falls, so no transfer completes even in the cycle in
+which the reset asserts, and falls with ``rst``. The logic takes the reset
+one edge later, from ``rst``, and uses the ungated handshakes, so a request,
+read beat or overlay beat that it takes in that cycle, and the port did not
+show, is cleared with the rest at the next edge. The first
 request after reset must be a first-tile request for a non-zero overlay.
 
 Verification

@@ -33,14 +33,16 @@ module tb_prefilter;
 
   // resets as the top makes them
   logic core_rst;
-  logic pix_rst;
+  logic core_rst_async;
+  logic pix_rst_async;
   logic pix_rst_core;
-  logic core_rst_pix;
+  logic pix_rst_core_async;
+  logic core_rst_pix_async;
 
-  mcr_reset_sync u_core_reset (.clk (core_clk), .arst_n (core_rst_n), .rst (core_rst));
-  mcr_reset_sync u_pix_reset (.clk (pix_clk), .arst_n (pix_rst_n), .rst (pix_rst));
-  mcr_reset_sync u_pix_reset_core (.clk (core_clk), .arst_n (pix_rst_n), .rst (pix_rst_core));
-  mcr_reset_sync u_core_reset_pix (.clk (pix_clk), .arst_n (core_rst_n), .rst (core_rst_pix));
+  mcr_reset_sync u_core_reset (.clk (core_clk), .arst_n (core_rst_n), .rst (core_rst), .rst_port (), .rst_async (core_rst_async));
+  mcr_reset_sync u_pix_reset (.clk (pix_clk), .arst_n (pix_rst_n), .rst (), .rst_port (), .rst_async (pix_rst_async));
+  mcr_reset_sync u_pix_reset_core (.clk (core_clk), .arst_n (pix_rst_n), .rst (pix_rst_core), .rst_port (), .rst_async (pix_rst_core_async));
+  mcr_reset_sync u_core_reset_pix (.clk (pix_clk), .arst_n (core_rst_n), .rst (), .rst_port (), .rst_async (core_rst_pix_async));
 
   logic        px_valid;
   logic        px_ready;
@@ -66,11 +68,12 @@ module tb_prefilter;
   mcr_pixel_input u_pixel_input (
     .pix_clk          (pix_clk),
     .scan_en          (1'b0),
-    .pix_rst          (pix_rst),
-    .core_rst_pix     (core_rst_pix),
+    .pix_rst          (pix_rst_async),
+    .core_rst_pix     (core_rst_pix_async),
     .core_clk         (core_clk),
-    .core_rst         (core_rst),
-    .pix_rst_core     (pix_rst_core),
+    .core_rst         (core_rst_async),
+    .pix_rst_core     (pix_rst_core_async),
+    .pix_abort        (pix_rst_core),
     .s_pix_tdata      (s_pix_tdata),
     .s_pix_tuser      (s_pix_tuser),
     .s_pix_tlast      (s_pix_tlast),
@@ -181,6 +184,7 @@ module tb_prefilter;
     end
     $display("%s: %0d beats, %0d frames, %0d errors", case_name, beats, starts, errors);
     $display("%s: %0d cycles with a flush beside input, %0d cycles gated by the flush", case_name, overlap, gated);
+    $display("%s: %0d pixel resets cut an announced frame, flt_abort checked at the second edge", case_name, aborts_checked);
     if (errors == 0) begin
       $display("PASS %s", case_name);
     end else begin
@@ -220,14 +224,17 @@ module tb_prefilter;
   endtask
 
   logic core_rst_seen = 1'b0;
+  logic started = 1'b0;
 
+  // the outputs count from the first edge that the core logic spends in reset
   always @(posedge core_clk) begin
     if (core_rst && !core_rst_seen && next != 0) begin
       skip_to(4'd2);
     end
     core_rst_seen <= core_rst;
+    if (core_rst === 1'b1) started <= 1'b1;
 
-    if (!core_rst) begin
+    if (started && !core_rst) begin
       if (frame_start) starts++;
       if (frame_last_line) last_lines++;
       if (evt_fifo_overrun) overruns++;
@@ -272,7 +279,7 @@ module tb_prefilter;
   logic announced = 1'b0;
 
   always @(posedge core_clk) begin
-    if (core_rst) begin
+    if (core_rst || !started) begin
       announced <= 1'b0;
       since_start <= 0;
     end else begin
@@ -295,6 +302,84 @@ module tb_prefilter;
     end
   end
 
+  // The pre-filter takes a pixel reset at the second core_clk edge after
+  // pix_rst_n falls. px_abort is a register, high from the first core_clk edge
+  // after the fall to the third after the rise. A frame announced and in
+  // capture at the second edge gets flt_abort from that edge, and none comes
+  // from the first, unless a framing error or the core reset acts there.
+  bit   pix_low_since = 1'b1;
+  bit   pix_low_before = 1'b1;
+  bit   core_low_since = 1'b1;
+  bit   core_cut = 1'b0;
+  logic abort_expected = 1'b1;
+  int   edges_after_fall = 99;
+  longint rise_on_edge_at = -1;
+  int   aborts_checked = 0;
+  bit   fall_on_edge = 1'b0;
+
+  // A change in the same time step as a core_clk edge may be taken at that
+  // edge or the next, so px_abort may take either value at the one edge where
+  // this shows, the edge of the change after a fall and two edges after it
+  // after a rise.
+  function automatic bit on_core_edge();
+    return (($time - 357) % 714) == 0;
+  endfunction
+
+  always @(negedge pix_rst_n) begin
+    pix_low_since = 1'b1;
+    fall_on_edge = on_core_edge();
+    edges_after_fall = fall_on_edge ? 99 : 0;
+    #1;
+    if (started && !fall_on_edge && px_abort !== abort_expected) begin
+      $display("ERROR %s: px_abort changed with the pixel reset input at %0t ps, before a core_clk edge", case_name, $time);
+      errors++;
+    end
+  end
+
+  always @(posedge pix_rst_n) begin
+    if (on_core_edge()) rise_on_edge_at = $time;
+  end
+
+  always @(negedge core_rst_n) begin
+    core_low_since = 1'b1;
+  end
+
+  always @(posedge core_clk) begin
+    bit framing;
+    bit open_frame;
+    bit low_now;
+    framing    = u_prefilter.framing_error;
+    open_frame = u_prefilter.in_active && !u_prefilter.start_waiting;
+    low_now    = pix_low_since || !pix_rst_n;
+    abort_expected <= low_now || pix_low_before;
+    pix_low_before = low_now;
+    pix_low_since  = !pix_rst_n;
+    if (edges_after_fall < 99) edges_after_fall++;
+    if (edges_after_fall == 1) core_cut = core_low_since || !core_rst_n;
+    core_low_since = !core_rst_n;
+    #1;
+    if (fall_on_edge || $time == rise_on_edge_at + 2 * 714 + 1) begin
+      abort_expected = px_abort;
+      fall_on_edge   = 1'b0;
+    end
+    if (started && px_abort !== abort_expected) begin
+      $display("ERROR %s: px_abort %b, expected %b from pix_rst_n at %0t ps", case_name, px_abort, abort_expected, $time);
+      errors++;
+    end
+    if (started && edges_after_fall == 1 && flt_abort && !framing) begin
+      $display("ERROR %s: flt_abort at the first core_clk edge after pix_rst_n fell", case_name);
+      errors++;
+    end
+    if (started && edges_after_fall == 2) begin
+      if (flt_abort !== (open_frame && !core_cut)) begin
+        $display("ERROR %s: flt_abort %b at the second core_clk edge after pix_rst_n fell, expected %b",
+                 case_name, flt_abort, open_frame && !core_cut);
+        errors++;
+      end
+      if (open_frame && !core_cut) aborts_checked++;
+    end
+  end
+
   // port rules, from the first clock edge in reset on
   logic core_rst_held = 1'b0;
   logic fifo_rst_held = 1'b0;
@@ -303,12 +388,13 @@ module tb_prefilter;
 
   always @(posedge core_clk) begin
     core_rst_held <= core_rst;
-    fifo_rst_held <= core_rst || pix_rst_core;
+    fifo_rst_held <= core_rst_async || pix_rst_core_async;
     if (core_rst_held && core_rst) reset_seen <= 1'b1;
   end
 
+  // the read side offers nothing after an edge at which its reset was asserted
   always @(posedge core_clk) begin
-    if (fifo_rst_held && (core_rst || pix_rst_core) && px_valid) begin
+    if (fifo_rst_held && px_valid) begin
       $display("ERROR: pixel fifo offers a beat in reset");
       errors++;
     end

@@ -50,17 +50,22 @@ module mcr_regs_tb;
   logic lite_rst_n;
   logic core_rst;
   logic lite_rst;
+  logic lite_rst_port;
 
   mcr_reset_sync u_core_reset (
-    .clk    (core_clk),
-    .arst_n (core_rst_n),
-    .rst    (core_rst)
+    .clk       (core_clk),
+    .arst_n    (core_rst_n),
+    .rst       (core_rst),
+    .rst_port  (),
+    .rst_async ()
   );
 
   mcr_reset_sync u_lite_reset (
-    .clk    (lite_clk),
-    .arst_n (lite_rst_n),
-    .rst    (lite_rst)
+    .clk       (lite_clk),
+    .arst_n    (lite_rst_n),
+    .rst       (lite_rst),
+    .rst_port  (lite_rst_port),
+    .rst_async ()
   );
 
   // register port
@@ -86,6 +91,7 @@ module mcr_regs_tb;
   logic                   cfg_enable;
   logic [2:0]             cfg_update_shift;
   logic                   cfg_resp_enable;
+  logic                   cfg_blank_untracked;
   logic [10:0]            cfg_width;
   logic [10:0]            cfg_height;
   logic [15:0]            cfg_resp_scale_x;
@@ -143,8 +149,10 @@ module mcr_regs_tb;
   mcr_regs u_regs (
     .lite_clk                 (lite_clk),
     .lite_rst                 (lite_rst),
+    .lite_rst_port            (lite_rst_port),
     .core_clk                 (core_clk),
     .core_rst                 (core_rst),
+    .core_rst_n               (core_rst_n),
     .s_axil_awaddr            (awaddr),
     .s_axil_awprot            (3'd0),
     .s_axil_awvalid           (awvalid),
@@ -167,6 +175,7 @@ module mcr_regs_tb;
     .cfg_enable               (cfg_enable),
     .cfg_update_shift         (cfg_update_shift),
     .cfg_resp_enable          (cfg_resp_enable),
+    .cfg_blank_untracked      (cfg_blank_untracked),
     .cfg_width                (cfg_width),
     .cfg_height               (cfg_height),
     .cfg_resp_scale_x         (cfg_resp_scale_x),
@@ -257,7 +266,8 @@ module mcr_regs_tb;
     end
   end
 
-  // handshakes seen at each lite edge
+  // handshakes seen at each lite edge, numbered
+  int   lite_edge = 0;
   logic hs_aw;
   logic hs_w;
   logic hs_b;
@@ -266,11 +276,9 @@ module mcr_regs_tb;
   logic [1:0]  seen_bresp;
   logic [1:0]  seen_rresp;
   logic [31:0] seen_rdata;
-  logic port_allowed;
-  logic core_rst_last;
-  logic core_rst_before_last;
 
   always @(posedge lite_clk) begin
+    lite_edge  <= lite_edge + 1;
     hs_aw      <= awvalid & awready;
     hs_w       <= wvalid & wready;
     hs_b       <= bvalid & bready;
@@ -281,50 +289,90 @@ module mcr_regs_tb;
     seen_rdata <= rdata;
   end
 
-  // The port may accept at a lite edge when the lite reset is low and the
-  // core reset was low at this edge and at the two before.
-  always @(posedge lite_clk) begin
-    port_allowed         <= !lite_rst && !core_rst && !core_rst_last && !core_rst_before_last;
-    core_rst_last        <= core_rst;
-    core_rst_before_last <= core_rst_last;
+  // reference of the port, taken from the reset inputs alone
+  // After lite_rst_n rises the port is ready from the third lite edge and
+  // accepts from the fourth. After core_rst_n falls it may still accept at the
+  // first lite edge and not from the second, and after core_rst_n rises it is
+  // ready from the third lite edge and accepts from the fourth.
+  int   lite_edges_high = 0;
+  bit   core_low_since = 1'b1;
+  bit   core_low_before = 1'b1;
+  logic core_closed = 1'b1;
+  logic lite_open;
+  logic core_open;
+  logic port_open;
+  logic port_allowed = 1'b0;
+
+  assign lite_open = lite_rst_n && lite_edges_high >= 3;
+  assign core_open = !core_closed;
+  assign port_open = lite_open && core_open;
+
+  always @(negedge lite_rst_n) begin
+    lite_edges_high = 0;
   end
 
-  // port rules in reset
-  logic in_reset;
-  logic was_in_reset;
+  always @(negedge core_rst_n) begin
+    core_low_since = 1'b1;
+  end
+
+  // port rules, sampled before each lite edge
   logic bvalid_before;
   logic rvalid_before;
   logic bready_before;
   logic rready_before;
   logic [31:0] rdata_before;
 
-  assign in_reset = !lite_rst_n || lite_rst || !core_rst_n || core_rst;
-
   always @(posedge lite_clk) begin
-    if (in_reset && ((awvalid && awready) || (wvalid && wready) || (arvalid && arready))) begin
-      fail("a handshake completed in reset");
+    bit core_low_now;
+    if (!port_open && ((awvalid && awready) || (wvalid && wready) || (arvalid && arready))) begin
+      fail("a handshake completed while the port was closed");
     end
-    if (checking && !lite_rst && bvalid && !bvalid_before && was_in_reset) begin
-      fail("a write response started in reset");
+    if (checking && bvalid && !bvalid_before && !port_allowed) begin
+      fail("a write response started while the port was closed");
     end
-    if (checking && !lite_rst && rvalid && !rvalid_before && was_in_reset) begin
-      fail("a read response started in reset");
+    if (checking && rvalid && !rvalid_before && !port_allowed) begin
+      fail("a read response started while the port was closed");
     end
-    if (checking && !lite_rst && bvalid_before && !bready_before && !bvalid) begin
+    if (checking && lite_open && bvalid_before && !bready_before && !bvalid) begin
       fail("bvalid fell without a handshake");
     end
-    if (checking && !lite_rst && rvalid_before && !rready_before && (!rvalid || rdata !== rdata_before)) begin
+    if (checking && lite_open && rvalid_before && !rready_before && (!rvalid || rdata !== rdata_before)) begin
       fail("rvalid fell or rdata changed without a handshake");
     end
-    if (checking && lite_rst && (bvalid || rvalid)) begin
+    if (checking && !lite_open && (bvalid || rvalid)) begin
       fail("a response is valid in the lite reset");
     end
-    was_in_reset  <= in_reset;
+    port_allowed    <= port_open;
+    lite_edges_high <= !lite_rst_n ? 0 : (lite_edges_high < 3) ? lite_edges_high + 1 : 3;
+    core_low_now    = core_low_since || !core_rst_n;
+    core_closed     <= core_low_now || core_low_before;
+    core_low_before = core_low_now;
+    core_low_since  = !core_rst_n;
     bvalid_before <= bvalid;
     rvalid_before <= rvalid;
     bready_before <= bready;
     rready_before <= rready;
     rdata_before  <= rdata;
+  end
+
+  // Between lite edges the port closes at once on a lite reset, and a core
+  // reset has closed the readies from the first lite edge after its fall.
+  task automatic check_port_closed();
+    if (checking && !lite_open && (awready || wready || arready || bvalid || rvalid)) begin
+      fail("the port is open in the lite reset");
+    end
+    if (checking && !core_open && (awready || wready || arready)) begin
+      fail("a ready is high in the core reset");
+    end
+  endtask
+
+  always @(negedge core_clk) begin
+    check_port_closed();
+  end
+
+  always @(negedge lite_rst_n) begin
+    #1;
+    check_port_closed();
   end
 
   // commands issued and pulses seen
@@ -422,7 +470,7 @@ module mcr_regs_tb;
       default_value[w] = '0;
     end
     map_word(REG_ID, KIND_ID, 32'h0, ID_VALUE);
-    map_word(REG_CTRL, KIND_RW, 32'h0000_0171, 32'h0);
+    map_word(REG_CTRL, KIND_RW, 32'h0000_1171, 32'h0);
     map_word(REG_FRAME_SIZE, KIND_RW, 32'h07FF_07FF, 32'h0400_0400);
     map_word(REG_COMMAND, KIND_COMMAND, 32'h0, 32'h0);
     map_word(REG_STATUS, KIND_STATUS, 32'h0, 32'h0);
@@ -637,7 +685,7 @@ module mcr_regs_tb;
 
   task automatic check_configuration();
     logic [31:0] expected_fields;
-    expected_fields = {23'd0, cfg_resp_enable, 1'b0, cfg_update_shift, 3'd0, cfg_enable};
+    expected_fields = {19'd0, cfg_blank_untracked, 3'd0, cfg_resp_enable, 1'b0, cfg_update_shift, 3'd0, cfg_enable};
     if (expected_fields !== shadow[REG_CTRL[11:2]]) fail("CTRL outputs");
     if ({5'd0, cfg_height, 5'd0, cfg_width} !== shadow[REG_FRAME_SIZE[11:2]]) fail("FRAME_SIZE outputs");
     if ({cfg_resp_scale_y, cfg_resp_scale_x} !== shadow[REG_RESP_SCALE[11:2]]) fail("RESP_SCALE outputs");
@@ -678,6 +726,30 @@ module mcr_regs_tb;
     core_rst_n = 1'b1;
     lite_rst_n = 1'b1;
   endtask
+
+  // Reset edges are kept 3 ps or more away from every core_clk rising edge,
+  // so that no synchronizer flop sees its input change with its clock.
+  function automatic bit off_edge(input longint at);
+    int phase;
+    phase = int'((at - CORE_HALF) % CORE_PERIOD);
+    return phase >= 3 && phase <= CORE_PERIOD - 3;
+  endfunction
+
+  function automatic int delay_off_edges(input int length_ps);
+    int delay;
+    do begin
+      delay = $urandom_range(0, LITE_PERIOD - 1);
+    end while (!off_edge($time + delay) || !off_edge($time + delay + length_ps));
+    return delay;
+  endfunction
+
+  function automatic int length_off_edge(input int minimum_ps);
+    int extra;
+    do begin
+      extra = $urandom_range(0, LITE_PERIOD - 1);
+    end while (!off_edge($time + minimum_ps + extra));
+    return minimum_ps + extra;
+  endfunction
 
   // tests
   task automatic test_reset_values();
@@ -934,7 +1006,7 @@ module mcr_regs_tb;
     untracked_before = untracked_count;
 
     // reset from a random phase of both clocks
-    #($urandom_range(0, LITE_PERIOD - 1));
+    #(delay_off_edges(core ? CORE_RESET_MIN : LITE_RESET_MIN));
     apply_reset(core, lite, core ? CORE_RESET_MIN : LITE_RESET_MIN);
     settle();
     settle();
@@ -952,17 +1024,19 @@ module mcr_regs_tb;
     check_all_words();
   endtask
 
-  // An access waiting at the port when a reset ends is taken at the first
-  // edge that the specification allows.
+  // An access presented when a reset input rises is taken at the fourth lite
+  // edge after the rise, for either reset.
   task automatic test_first_access(input bit core, input bit lite);
     int expected_edge;
     int taken_edge;
+    int length;
     $display("test first access after reset: core %0d lite %0d", core, lite);
     settle();
-    #($urandom_range(0, LITE_PERIOD - 1));
+    length = core ? CORE_RESET_MIN : LITE_RESET_MIN;
+    #(delay_off_edges(length));
     if (core) core_rst_n = 1'b0;
     if (lite) lite_rst_n = 1'b0;
-    #(core ? CORE_RESET_MIN : LITE_RESET_MIN);
+    #(length);
     core_rst_n = 1'b1;
     lite_rst_n = 1'b1;
 
@@ -977,12 +1051,12 @@ module mcr_regs_tb;
     arvalid = 1'b1;
     rready  = 1'b1;
 
-    expected_edge = -1;
+    expected_edge = 3;
     taken_edge    = -1;
     for (int cycle = 0; cycle < 100 && taken_edge < 0; cycle++) begin
       tick();
-      if (expected_edge < 0 && port_allowed) begin
-        expected_edge = cycle;
+      if (port_allowed != (cycle >= expected_edge)) begin
+        fail($sformatf("port reference open %0d at lite edge %0d after the rise", port_allowed, cycle));
       end
       if (hs_aw) begin
         taken_edge = cycle;
@@ -992,9 +1066,7 @@ module mcr_regs_tb;
     awvalid = 1'b0;
     wvalid  = 1'b0;
     arvalid = 1'b0;
-    if (expected_edge < 0) begin
-      fail($sformatf("first access taken at lite edge %0d, before the port was allowed to accept", taken_edge));
-    end else if (taken_edge != expected_edge) begin
+    if (taken_edge != expected_edge) begin
       fail($sformatf("first access taken at lite edge %0d, expected %0d", taken_edge, expected_edge));
     end
     while (!hs_b) tick();
@@ -1057,6 +1129,13 @@ module mcr_regs_tb;
           fail($sformatf("command delivered in part after a reset at offset %0d", offset));
         end
       end
+
+      // Both handshakes are complete before the reset falls, so the write is
+      // carried out at the next lite edge at the latest, and a lite reset alone
+      // leaves its command whole.
+      if (lite && !core && delivered != 1) begin
+        fail($sformatf("a lite reset %0d core cycles after the handshake lost the command of a held write", offset));
+      end
       $display("  reset %0d core cycles after the handshake: %0d delivered", offset, delivered);
       for (int b = 0; b < 16; b++) begin
         issued[b] = pulses[b];
@@ -1066,6 +1145,414 @@ module mcr_regs_tb;
       end
     end
     check_configuration();
+  endtask
+
+  // port events by lite edge, for the reset tests below
+  bit watch = 0;
+  int aw_edges [$];
+  int w_edges [$];
+  int ar_edges [$];
+  int b_edges [$];
+  int r_edges [$];
+  logic [31:0] r_values [$];
+  int b_taken;
+  int r_taken;
+  int no_edges [$];
+
+  // a response is listed at the edge after which its valid rose
+  always @(posedge lite_clk) begin
+    if (watch) begin
+      if (awvalid && awready) aw_edges.push_back(lite_edge + 1);
+      if (wvalid && wready) w_edges.push_back(lite_edge + 1);
+      if (arvalid && arready) ar_edges.push_back(lite_edge + 1);
+      if (bvalid && !bvalid_before) b_edges.push_back(lite_edge);
+      if (rvalid && !rvalid_before) begin
+        r_edges.push_back(lite_edge);
+        r_values.push_back(rdata);
+      end
+      if (bvalid && bready) b_taken++;
+      if (rvalid && rready) r_taken++;
+    end
+  end
+
+  task automatic watch_start();
+    aw_edges.delete();
+    w_edges.delete();
+    ar_edges.delete();
+    b_edges.delete();
+    r_edges.delete();
+    r_values.delete();
+    b_taken = 0;
+    r_taken = 0;
+    watch   = 1;
+  endtask
+
+  function automatic string edge_list(input int edges [$]);
+    string text;
+    text = "{";
+    foreach (edges[i]) begin
+      text = {text, (i == 0) ? "" : " ", $sformatf("%0d", edges[i])};
+    end
+    return {text, "}"};
+  endfunction
+
+  task automatic expect_edges(input string what, input int edges [$], input int expected [$]);
+    if (edges != expected) begin
+      fail($sformatf("%s at lite edges %s, expected %s", what, edge_list(edges), edge_list(expected)));
+    end
+  endtask
+
+  task automatic randomize_registers();
+    for (int w = 0; w < WORDS; w++) begin
+      if (kind[w] == KIND_RW) begin
+        write_word(12'(4 * w), $urandom);
+      end
+    end
+    check_configuration();
+  endtask
+
+  task automatic count_pulses(output int counts [16]);
+    for (int b = 0; b < 16; b++) begin
+      counts[b] = pulses[b];
+    end
+  endtask
+
+  // Pulses since the counts given, against the set bits of a COMMAND or
+  // STATUS write that was carried out the number of times given.
+  task automatic expect_pulses(input int counted [16], input logic [11:0] address, input logic [7:0] bits, input int times);
+    for (int b = 0; b < 16; b++) begin
+      int expected;
+      expected = 0;
+      if (address == REG_COMMAND && b < 8) expected = times * int'(bits[b]);
+      if (address == REG_STATUS && b >= 8) expected = times * int'(bits[b - 8]);
+      if (pulses[b] - counted[b] != expected) begin
+        fail($sformatf("command bit %0d: %0d pulses, expected %0d", b, pulses[b] - counted[b], expected));
+      end
+    end
+    for (int b = 0; b < 16; b++) begin
+      issued[b] = pulses[b];
+    end
+  endtask
+
+  // where a write or read stands when a reset input falls
+  localparam int PRESENTED_AT_FALL    = 0;
+  localparam int ADDRESS_TAKEN_BEFORE = 1;
+  localparam int TAKEN_BEFORE         = 2;
+  localparam int CARRIED_OUT_BEFORE   = 3;
+  localparam int RESPONSE_WAITING     = 4;
+  localparam int PRESENTED_AFTER_FALL = 5;
+  localparam int HELD_BEHIND_RESPONSE = 6;
+
+  function automatic string variant_name(input int variant);
+    case (variant)
+      PRESENTED_AT_FALL:    return "presented at the fall";
+      ADDRESS_TAKEN_BEFORE: return "address taken before the fall";
+      TAKEN_BEFORE:         return "taken just before the fall";
+      CARRIED_OUT_BEFORE:   return "carried out just before the fall";
+      RESPONSE_WAITING:     return "response waiting at the fall";
+      HELD_BEHIND_RESPONSE: return "held behind a waiting response at the fall";
+      default:              return "presented after the fall";
+    endcase
+  endfunction
+
+  // A core reset falls just after a lite edge with a write at the port: taken
+  // at the edge before the fall, presented at the fall, or presented one lite
+  // cycle after it. A handshake may complete at the first lite edge after the
+  // fall and none from the second, the write is carried out once with one
+  // response, and the read-write registers keep their values.
+  task automatic test_core_reset_write(input int variant, input logic [11:0] address);
+    logic [31:0] data;
+    int pulses_before [16];
+    int fall_edge;
+    int rise_edge;
+    int length;
+    int take_edge;
+    int response_edge;
+    $display("test core reset with a write at the port: %s, address %03h", variant_name(variant), address);
+    randomize_registers();
+    data = $urandom | 32'h1;
+    awaddr = address;
+    wdata  = data;
+    wstrb  = 4'hF;
+    bready = 1'b1;
+    rise_edge = -1;
+    tick();
+    watch_start();
+    count_pulses(pulses_before);
+
+    if (variant == TAKEN_BEFORE) begin
+      awvalid = 1'b1;
+      wvalid  = 1'b1;
+      tick();
+      awvalid = 1'b0;
+      wvalid  = 1'b0;
+    end
+    fall_edge  = lite_edge;
+    core_rst_n = 1'b0;
+    if (variant == PRESENTED_AT_FALL) begin
+      awvalid = 1'b1;
+      wvalid  = 1'b1;
+    end
+    length = length_off_edge(CORE_RESET_MIN);
+
+    fork
+      begin
+        #(length);
+        core_rst_n = 1'b1;
+        rise_edge  = lite_edge;
+      end
+      begin
+        while (rise_edge < 0 || lite_edge < rise_edge + 8) begin
+          tick();
+          if (hs_aw) awvalid = 1'b0;
+          if (hs_w) wvalid = 1'b0;
+          if (variant == PRESENTED_AFTER_FALL && lite_edge == fall_edge + 1) begin
+            awvalid = 1'b1;
+            wvalid  = 1'b1;
+          end
+        end
+      end
+    join
+    watch = 0;
+    awvalid = 1'b0;
+    wvalid  = 1'b0;
+
+    case (variant)
+      TAKEN_BEFORE: begin
+        take_edge     = fall_edge;
+        response_edge = fall_edge + 1;
+      end
+      PRESENTED_AT_FALL: begin
+        take_edge     = fall_edge + 1;
+        response_edge = rise_edge + 4;
+      end
+      default: begin
+        take_edge     = rise_edge + 4;
+        response_edge = rise_edge + 5;
+      end
+    endcase
+    expect_edges("write address taken", aw_edges, {take_edge});
+    expect_edges("write data taken", w_edges, {take_edge});
+    expect_edges("bvalid rose", b_edges, {response_edge});
+    if (b_taken != 1) fail($sformatf("%0d write responses, expected 1", b_taken));
+    if (seen_bresp != 2'b00) fail("write response not OKAY");
+
+    // A write carried out at the first lite edge after the fall reaches
+    // the core in reset, which drops its command.
+    expect_pulses(pulses_before, address, data[7:0], (variant == TAKEN_BEFORE) ? 0 : 1);
+    if (kind[address[11:2]] == KIND_RW) begin
+      shadow[address[11:2]] = data & writable[address[11:2]];
+    end
+    settle();
+    check_configuration();
+    for (int w = 0; w < WORDS; w++) begin
+      if (kind[w] == KIND_RW) begin
+        expect_word(12'(4 * w), shadow[w]);
+      end
+    end
+  endtask
+
+  // The same with a read. A read carried out after the reset returns the
+  // state after it, so STATUS reads 0.
+  task automatic test_core_reset_read(input int variant, input logic [11:0] address);
+    logic [31:0] expected;
+    int fall_edge;
+    int rise_edge;
+    int length;
+    int take_edge;
+    int response_edge;
+    $display("test core reset with a read at the port: %s, address %03h", variant_name(variant), address);
+    randomize_registers();
+    pulse_events(8'h96);
+    settle();
+    expected = (address == REG_STATUS) ? 32'h0 : shadow[address[11:2]];
+    araddr = address;
+    rready = 1'b1;
+    rise_edge = -1;
+    tick();
+    watch_start();
+
+    if (variant == TAKEN_BEFORE) begin
+      arvalid = 1'b1;
+      tick();
+      arvalid = 1'b0;
+    end
+    fall_edge  = lite_edge;
+    core_rst_n = 1'b0;
+    if (variant == PRESENTED_AT_FALL) begin
+      arvalid = 1'b1;
+    end
+    length = length_off_edge(CORE_RESET_MIN);
+
+    fork
+      begin
+        #(length);
+        core_rst_n = 1'b1;
+        rise_edge  = lite_edge;
+      end
+      begin
+        while (rise_edge < 0 || lite_edge < rise_edge + 8) begin
+          tick();
+          if (hs_ar) arvalid = 1'b0;
+          if (variant == PRESENTED_AFTER_FALL && lite_edge == fall_edge + 1) begin
+            arvalid = 1'b1;
+          end
+        end
+      end
+    join
+    watch = 0;
+    arvalid = 1'b0;
+
+    case (variant)
+      TAKEN_BEFORE: begin
+        take_edge     = fall_edge;
+        response_edge = fall_edge + 1;
+      end
+      PRESENTED_AT_FALL: begin
+        take_edge     = fall_edge + 1;
+        response_edge = rise_edge + 4;
+      end
+      default: begin
+        take_edge     = rise_edge + 4;
+        response_edge = rise_edge + 5;
+      end
+    endcase
+    expect_edges("read address taken", ar_edges, {take_edge});
+    expect_edges("rvalid rose", r_edges, {response_edge});
+    if (r_taken != 1) fail($sformatf("%0d read responses, expected 1", r_taken));
+    if (r_values.size() == 1 && r_values[0] !== expected) begin
+      fail($sformatf("read %03h across a core reset gave %08h, expected %08h", address, r_values[0], expected));
+    end
+    settle();
+    check_configuration();
+    check_all_words();
+  endtask
+
+  // A lite reset falls during a write: with the write presented, with only
+  // its address taken, just after its handshakes, just after it is carried
+  // out, with its response waiting, or held behind the waiting response of a
+  // write before it. A write is presented at the fall and held until the reset
+  // input rises. From the fall on the port makes no handshake and shows no
+  // response, the registers return to their defaults, and a write whose
+  // handshakes are both complete at the fall is carried out at the next lite
+  // edge and sends its command, unless a response is waiting.
+  task automatic test_lite_reset_write(input int variant, input logic [11:0] address);
+    logic [31:0] data;
+    logic [STATUS_BITS-1:0] status_before;
+    int pulses_before [16];
+    int fall_edge;
+    int rise_edge;
+    int length;
+    int take_edge;
+    bit carried_out;
+    $display("test lite reset during a write: %s, address %03h", variant_name(variant), address);
+    randomize_registers();
+    pulse_events(8'hFF);
+    settle();
+    status_before = status;
+    data = (address == REG_CTRL) ? 32'h0000_1171 : 32'($urandom_range(1, 255));
+    awaddr = address;
+    wdata  = data;
+    wstrb  = 4'hF;
+    bready = 1'b0;
+    rise_edge = -1;
+    tick();
+    watch_start();
+    count_pulses(pulses_before);
+
+    // a write to a read-write word first, whose response is left waiting
+    if (variant == HELD_BEHIND_RESPONSE) begin
+      awaddr  = REG_DET_THRESHOLD;
+      wdata   = $urandom;
+      awvalid = 1'b1;
+      wvalid  = 1'b1;
+      tick();
+      awvalid = 1'b0;
+      wvalid  = 1'b0;
+      tick();
+      awaddr = address;
+      wdata  = data;
+    end
+
+    // handshakes at the next edge unless the write is presented at the fall
+    take_edge = lite_edge + 1;
+    if (variant != PRESENTED_AT_FALL) begin
+      awvalid = 1'b1;
+      wvalid  = (variant != ADDRESS_TAKEN_BEFORE);
+      tick();
+      awvalid = 1'b0;
+      wvalid  = 1'b0;
+    end
+    if (variant == CARRIED_OUT_BEFORE || variant == RESPONSE_WAITING) begin
+      tick();
+    end
+    if (variant == RESPONSE_WAITING) begin
+      tick();
+    end
+    fall_edge  = lite_edge;
+    lite_rst_n = 1'b0;
+    awvalid    = (variant != ADDRESS_TAKEN_BEFORE);
+    wvalid     = 1'b1;
+    bready     = 1'b1;
+    length = length_off_edge(LITE_RESET_MIN);
+
+    fork
+      begin
+        #(length);
+        lite_rst_n = 1'b1;
+        awvalid    = 1'b0;
+        wvalid     = 1'b0;
+        rise_edge  = lite_edge;
+      end
+      begin
+        while (rise_edge < 0 || lite_edge < rise_edge + 8) begin
+          tick();
+        end
+      end
+    join
+    watch = 0;
+
+    case (variant)
+      PRESENTED_AT_FALL: begin
+        expect_edges("write address taken", aw_edges, no_edges);
+        expect_edges("write data taken", w_edges, no_edges);
+      end
+      ADDRESS_TAKEN_BEFORE: begin
+        expect_edges("write address taken", aw_edges, {take_edge});
+        expect_edges("write data taken", w_edges, no_edges);
+      end
+      HELD_BEHIND_RESPONSE: begin
+        expect_edges("write address taken", aw_edges, {take_edge - 2, take_edge});
+        expect_edges("write data taken", w_edges, {take_edge - 2, take_edge});
+      end
+      default: begin
+        expect_edges("write address taken", aw_edges, {take_edge});
+        expect_edges("write data taken", w_edges, {take_edge});
+      end
+    endcase
+
+    // a response is seen only when it waited a whole lite cycle before the fall
+    if (variant == RESPONSE_WAITING) begin
+      expect_edges("bvalid rose", b_edges, {take_edge + 1});
+    end else if (variant == HELD_BEHIND_RESPONSE) begin
+      expect_edges("bvalid rose", b_edges, {take_edge - 1});
+    end else begin
+      expect_edges("bvalid rose", b_edges, no_edges);
+    end
+    if (b_taken != 0) fail($sformatf("%0d write responses across a lite reset, expected none", b_taken));
+
+    carried_out = (variant == TAKEN_BEFORE || variant == CARRIED_OUT_BEFORE || variant == RESPONSE_WAITING);
+    expect_pulses(pulses_before, address, data[7:0], carried_out ? 1 : 0);
+    if (address == REG_STATUS && carried_out) begin
+      if (status !== (status_before & ~data[STATUS_BITS-1:0])) fail("STATUS not cleared by a write carried out before a lite reset");
+    end else if (status !== status_before) begin
+      fail($sformatf("STATUS %02h after a lite reset, expected %02h", status, status_before));
+    end
+    reset_shadow();
+    check_configuration();
+    check_all_words();
+    write_word(REG_STATUS, 32'h0000_00FF);
+    settle();
   endtask
 
   // traffic with resets at random times
@@ -1110,10 +1597,15 @@ module mcr_regs_tb;
         for (int r = 0; r < 60 && storm_on; r++) begin
           int choice;
           int length;
-          #($urandom_range(50000, 600000));
+          int wait_ps;
           choice = $urandom_range(0, 2);
-          length = ($urandom_range(0, 3) == 0) ? $urandom_range(0, 20000) : 0;
-          apply_reset(choice != 1, choice != 0, (choice != 1 ? CORE_RESET_MIN : LITE_RESET_MIN) + length);
+          length = (choice != 1 ? CORE_RESET_MIN : LITE_RESET_MIN)
+                 + (($urandom_range(0, 3) == 0) ? $urandom_range(0, 20000) : 0);
+          do begin
+            wait_ps = $urandom_range(50000, 600000);
+          end while (!off_edge($time + wait_ps) || !off_edge($time + wait_ps + length));
+          #(wait_ps);
+          apply_reset(choice != 1, choice != 0, length);
         end
       end
       begin
@@ -1141,6 +1633,10 @@ module mcr_regs_tb;
     check_configuration();
     check_all_words();
   endtask
+
+  int core_variants [3] = '{TAKEN_BEFORE, PRESENTED_AT_FALL, PRESENTED_AFTER_FALL};
+  int lite_variants [6] = '{PRESENTED_AT_FALL, ADDRESS_TAKEN_BEFORE, TAKEN_BEFORE, CARRIED_OUT_BEFORE,
+                            RESPONSE_WAITING, HELD_BEHIND_RESPONSE};
 
   // watchdog
   initial begin
@@ -1210,6 +1706,17 @@ module mcr_regs_tb;
     test_reset_in_transfer(1, 0);
     test_reset_in_transfer(0, 1);
     test_reset_in_transfer(1, 1);
+    foreach (core_variants[i]) begin
+      test_core_reset_write(core_variants[i], REG_COMMAND);
+      test_core_reset_write(core_variants[i], REG_DET_THRESHOLD);
+      test_core_reset_read(core_variants[i], REG_DET_THRESHOLD);
+      if (core_variants[i] != TAKEN_BEFORE) test_core_reset_read(core_variants[i], REG_STATUS);
+    end
+    foreach (lite_variants[i]) begin
+      test_lite_reset_write(lite_variants[i], REG_COMMAND);
+      test_lite_reset_write(lite_variants[i], REG_STATUS);
+      test_lite_reset_write(lite_variants[i], REG_CTRL);
+    end
     test_mid_traffic();
     test_commands();
 

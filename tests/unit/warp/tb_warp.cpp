@@ -151,12 +151,17 @@ int main(int argc, char** argv) {
   uint64_t rate_start = 0, rate_end = 0;
   int rate_gaps = 0;
   bool in_reset = true;
+  bool reset_falling = false;
   int reset_left = 8;
   bool reset_done = false;
+  int closed_before_logic = 0;
   int max_latency = 0;
 
   top->clk = 0;
   top->rst = 1;
+  top->port_rst = 1;
+  top->ovl_untracked = 0;
+  top->cfg_blank_untracked = 0;
   top->s_req_valid = 0;
   top->m_axi_arready = 1;
   top->m_axi_rvalid = 0;
@@ -166,7 +171,13 @@ int main(int argc, char** argv) {
   const uint64_t limit = 4000000;
   while (cycle < limit) {
     // reset sequencing
+    // The reset input falls in the cycle before the logic's reset, which closes
+    // the ports at once while the logic still runs to the next edge.
     if (!in_reset && !reset_done && reset_tile >= 0 && next_output == (size_t)reset_tile && output_beat >= (size_t)reset_beat) {
+      reset_falling = true;
+      reset_done = true;
+    } else if (reset_falling) {
+      reset_falling = false;
       in_reset = true;
       reset_left = reset_cycles;
       reset_done = true;
@@ -184,6 +195,7 @@ int main(int argc, char** argv) {
       if (next_request < tiles.size()) tiles[next_request].first = 1;
     }
     top->rst = in_reset ? 1 : 0;
+    top->port_rst = (in_reset || reset_falling) ? 1 : 0;
     if (in_reset && --reset_left <= 0) in_reset = false;
 
     // requests
@@ -235,8 +247,9 @@ int main(int argc, char** argv) {
     top->eval();
 
     // ports in reset
-    if (top->rst) {
+    if (top->port_rst) {
       CHECK(!top->s_req_ready && !top->m_axi_rready && !top->m_axi_arvalid && !top->m_ovl_tvalid, "a port is open in reset");
+      if (!top->rst) closed_before_logic++;
     }
 
     // sample handshakes before the edge
@@ -328,6 +341,7 @@ int main(int argc, char** argv) {
   }
 
   CHECK(next_output >= tiles.size(), "only %zu of %zu tiles arrived", next_output, tiles.size());
+  CHECK(reset_tile < 0 || closed_before_logic == 1, "%d cycles with the ports closed before the logic's reset, expected 1", closed_before_logic);
   CHECK(outstanding_limit_seen <= 32, "%d bursts outstanding", outstanding_limit_seen);
   for (size_t i = 0; i < tiles.size() && reset_tile < 0; i++) {
     CHECK(tiles[i].seen == tiles[i].events, "tile %zu (%d, %d) events %d expected %d", i, tiles[i].x, tiles[i].y, tiles[i].seen,
