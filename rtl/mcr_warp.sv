@@ -197,10 +197,17 @@ module mcr_warp
     end
   end
 
+  // the tile counts are latched with the frame size, which keeps the adders off
+  // the path from the last tile to a new job's tag
+  logic [5:0] tile_columns;
+  logic [5:0] tile_rows;
+
   always_ff @(posedge clk) begin
     if (ready_q & first_seen) begin
       width        <= cfg_width;
       height       <= cfg_height;
+      tile_columns <= 6'((12'(cfg_width) + 12'd31) >> 5);
+      tile_rows    <= 6'((12'(cfg_height) + 12'd31) >> 5);
       base         <= cfg_roadmap_base;
       phase_stride <= cfg_roadmap_phase_stride;
       row_stride   <= cfg_roadmap_row_stride;
@@ -324,13 +331,8 @@ module mcr_warp
   logic                have_last;
   logic [9:0]          last_tile;
   logic                last_buffer;
-  logic [5:0]          tile_columns;
-  logic [5:0]          tile_rows;
   logic [9:0]          next_tile;
   logic [9:0]          after_next_tile;
-
-  assign tile_columns = 6'((12'(width) + 12'd31) >> 5);
-  assign tile_rows    = 6'((12'(height) + 12'd31) >> 5);
 
   function automatic logic [9:0] successor(input logic [9:0] tile, input logic [5:0] columns, input logic [5:0] rows);
     logic [5:0] x_next;
