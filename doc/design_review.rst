@@ -344,9 +344,10 @@ and RTL, and the reader worked its cases at resets, aborts and mode changes.
 Four faults were shown (E1 to E4), and the plan was changed for each. The
 reader found no fault in the claim that the field at 0 keeps the behaviour of
 1.1, nor in the new ``lite_clk`` to ``core_clk`` path. The top-level runs
-named below are those of the patched bench (``eco/blank_untracked/``), and
-the runs that show each row passing are listed in ``runs/eco_bench.rst`` and
-``runs/eco_blank.rst``. The release run of 1.2 (``runs/release_1_2.rst``) ran
+named below are those of the bench with its 1.2 patch
+(``tests/bench/blank_untracked.patch``), and the runs that show each row
+passing on the ECO of 1.2 are listed in ``runs/eco_bench.rst`` and
+``runs/eco_blank.rst``. Since release 1.3 the change is part of ``rtl/``. The release run of 1.2 (``runs/release_1_2.rst``) ran
 all of them again under sign-off: bench 17 of 17, gate simulation 24 of 24,
 faults 4 of 4, and the chain trace and shift simulation of the ECO netlist
 passed.
@@ -393,8 +394,8 @@ passed.
        model and the case generator, which the first plan left unpatched.
        The bench already has twelve runs.
      - medium
-     - The bench, the model and the case generator are patched together in
-       the build folder, ``rtl/``, ``tb/`` and the 1.1 cases unchanged. The
+     - The bench is patched in a copy in the build folder, ``tb/``
+       unchanged, and the model and the case generator with the RTL. The
        bench patch is written from the specification, apart from the RTL
        patch, and the new cases go into the untracked and resets runs.
      - regs with the mask 0x1171, and the ECO configuration's bench,

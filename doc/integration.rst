@@ -6,74 +6,43 @@ Atikokan-MCR is one flat block in ASAP7 on a stack that stops at M7, with
 three clocks, three asynchronous resets, five bus interfaces and 16 scan
 chains. These notes give what the chip must provide around it. The ports and
 registers are specified in the interface description, and the floorplan,
-grid and pins in the physical chapter of the specification. Measured figures
-here are those of release 1.1, the final layout of the frozen RTL built by the
-flow of 44682dd, and of its release run (``runs/release_1_1.rst``), unless a
-line names another run.
+grid and pins in the physical chapter of the specification. The section
+below, the pin skew table, the scan chains and the hand-off views are those of
+release 1.3 and its layout. Other measured figures are those of release 1.1,
+the final layout built by the flow of 44682dd, and of its release run
+(``runs/release_1_1.rst``), unless a line names another run.
 
-Release 1.2
+Release 1.3
 ===========
 
-Release 1.2, commit 72e144d, is an ECO on the routed layout of 1.1 that adds
-CTRL bit 12, ``blank_untracked`` (the interface description, Blank of
-untracked overlays). Its release run printed SIGNOFF PASS on the ECO
-configuration, with the frozen check passing (``runs/release_1_2.rst``).
-Nothing changes at the pins: the ports, pin shapes, pin order, outline and
-the placement of every 1.1 cell are kept, and the LEF abstract equals the
-one of 1.1 byte for byte. The ECO adds 21 cells, three registers with their
-gates and two hold buffers (``runs/eco_blank.rst``).
+Release 1.3 is a new layout of the RTL of release 1.2 with three faults
+mended (the design review, F1 to F3; the release notes). It adds no function
+and no register field, so software written for 1.2 needs no change. What the
+chip sees changes in these places:
 
-The timing models in ``views/`` are written again from the ECO layout, one
-corner a session, and the release run wrote them again and found them equal
-to the committed ones (sign-off's rebuilt check, 4 of 4). They are the models
-to time the chip with: they differ from those of 1.1 in these places, by a
-comparison of each table of the two model sets at each corner.
-
-.. list-table:: Timing models of release 1.2 against those of 1.1
-   :header-rows: 1
-
-   * - Arcs
-     - SS
-     - TT
-     - FF
-   * - minimum period of ``lite_clk``
-     - 993 ps (941 ps in 1.1)
-     - 698 ps (662 ps)
-     - 532 ps (506 ps)
-   * - clock-to-output of the AXI-Lite slave's outputs
-       (``s_axil_rvalid``, ``s_axil_bvalid``, ``s_axil_rdata``), greatest
-       change of a table entry
-     - later by up to 19.1 ps
-     - up to 20.2 ps
-     - up to 24.6 ps
-   * - clock-to-output of every other output
-     - within 0.14 ps
-     - within 0.12 ps
-     - within 1.13 ps
-   * - setup and hold of the inputs, greatest change of a table entry
-     - 2.6 ps
-     - 1.9 ps
-     - 1.5 ps
-   * - clock tree paths and pulse widths
-     - within 0.04 ps
-     - within 0.03 ps
-     - within 0.03 ps
-
-The minimum period of ``lite_clk`` stays under its period of 1,428 ps, and
-the block's own timing of these paths passed sign-off (setup, output setup
-and output hold at SS, TT and FF). Which of the new paths sets the longer
-``lite_clk`` period and the later AXI-Lite outputs was not traced. A chip
-timed with the 1.1 models must be timed again with these at the AXI-Lite
-slave's outputs. The models' tables keep their sizes but one, the SS
-clock-to-output of ``s_axil_rdata[26]``, whose second table has 15 entries in
-place of 20.
-
-For software the field reads 0 after a register reset, and with it at 0 the
-block behaves exactly as release 1.1. Set to 1, the overlay of a frame whose
-phase bin comes from an untracked frame is sent as zeros, from the next
-first-tile request on. Drivers written for 1.1 that write CTRL with bit 12 at
-0 need no change. The 1.1 layout reads the bit as 0 and ignores writes, so
-software can tell the releases apart by writing the bit and reading it back.
+- The reset timing at the ports. The register port takes a core reset at the
+  first ``lite_clk`` rising edge after ``core_rst_n`` falls, so a handshake
+  can still complete at that edge and none completes later. A lite reset
+  stops the register port's handshakes at once, and a write whose address and
+  data are both held when ``lite_rst_n`` falls is carried out whole at the
+  next edge. After every reset the logic and the port handshakes are released
+  one edge later than in 1.2, at the third rising edge of the clock after the
+  reset input rises, so the register port accepts from the fourth
+  ``lite_clk`` rising edge. The pixel port's timing after a reset and the
+  minimum reset lengths are unchanged (the interface description, Clocks and
+  resets).
+- The abstract. The outline, the pin edges of each interface, the pin layers
+  and the supply straps are those of 1.2, but the I/O placer places each pin
+  along its edge for the new netlist, so pin positions differ from 1.2's. The
+  chip's routing to the block is redone with ``views/mcr.lef`` and
+  ``mcr_pins.txt``.
+- The timing models. They are written from the new layout, one corner a
+  session, and the chip is timed again with them. Against 1.2's, the minimum
+  period of ``lite_clk`` is 129 ps longer at SS, still under its period of
+  1,428 ps, clock-to-output arcs of the AXI-Lite slave move by up to 189 ps at
+  SS (``s_axil_rvalid``), and input setup arcs by up to 128 ps
+  (``s_axil_araddr[6]``), mostly with the moved pins. Sign-off timed every
+  port against its budget on this layout.
 
 Clocks
 ======
@@ -112,7 +81,7 @@ place of 20 and 8), so sign-off times a pin skew of 30 ps either way at SS, TT
 and FF, and the release run passed it. Beyond that window, the layout tolerates
 the skew below, on top of the SDC's derates.
 
-.. list-table:: Pin skew that the layout of release 1.2 tolerates between the two clocks
+.. list-table:: Pin skew that the layout of release 1.3 tolerates between the two clocks
    :header-rows: 1
 
    * - ``lite_clk`` at its pin
@@ -121,28 +90,24 @@ the skew below, on top of the SDC's derates.
      - FF
      - Limiting check
    * - later than ``core_clk``
-     - 125 ps
-     - 105 ps
-     - 79 ps
-     - register file to the pre-filter's line clock gate, setup at SS;
-       a fit result into the register file's read data, hold at TT and FF
+     - 92 ps
+     - 103 ps
+     - 80 ps
+     - register file to the fit unit's phase-table read entry, setup at SS;
+       a core result into the register file's read data, hold at TT and FF
    * - earlier than ``core_clk``
-     - 82 ps
-     - 56 ps
+     - 89 ps
+     - 55 ps
      - 37 ps
-     - register file to the search store's context window, hold at every
-       corner
+     - register file to the pre-filter's frame size and to the fit solver's
+       operands, hold at every corner
 
 Each figure is 30 ps plus the worst slack of the paths between the two clocks
 that the skew shortens: for ``lite_clk`` late the setup of paths from the
 register file into the core and the hold of paths from the core into the
 register file, and for ``lite_clk`` early the other two. The slacks come from
-``tools/worst_paths.sh`` on the ECO layout with OpenROAD's extraction, which
-equals sign-off's (``runs/eco_blank.rst``). The 1.1 layout gives the same
-figures at SS and FF within 0.1 ps. These notes gave 118 ps late at FF for
-1.1, read from the removal of the core reset's synchronizer into the register
-file (88.6 ps of slack). The hold of ``u_regs.read_data[1]`` from a fit result
-has less, 48.7 ps on 1.1 and on 1.2, so the figure is 79 ps on both.
+``tools/worst_paths.sh`` on the layout of 1.3 with OpenROAD's extraction,
+which equals sign-off's.
 The register port's own paths are timed against
 ``lite_clk`` alone and are not moved by this skew. The register port is timed against ``lite_clk``, so the
 AXI4-Lite master must drive and sample it with ``lite_clk`` or a clock of the
@@ -381,11 +346,10 @@ Scan
 The block has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``,
 enabled by ``scan_en``. The chains are stitched in the layout after global
 placement, so the placed, routed and final DEFs and netlists contain them,
-while the RTL ties the scan outputs low. In the layout of release 1.2 the
-chains hold 1,719 or 1,720 flops each (1,718 or 1,719 in 1.1), and ten lockup
-latches stand where a chain passes from one clock domain to the next (the
-chain trace of ``make checks-eco``). The ECO's scan order file replaces the
-one of 1.1. The scan chapter of the specification gives the order
+while the RTL ties the scan outputs low. In the layout of release 1.3 the
+27,524 scan flops are stitched into 16 chains of 1,720 or 1,721, and eleven
+lockup latches stand where a chain passes from one clock domain to the next
+(``make check-scan-chains``). The scan chapter of the specification gives the order
 file and the chains by domain.
 
 The scan flip-flops have only an inverted output and every flop inverts the
@@ -429,7 +393,7 @@ Hand-off views
      - ``constraints/``, the functional and scan shift modes
    * - routed database, for the layout tool and for an ECO on the block
      - ``mcr.odb``
-     - the final layout after routing, fill and the ECO
+     - the final layout after routing, the flow's own ECO and hold stages, and fill
    * - DEF, for tools that can't read the database
      - ``mcr.def``
      - the final layout, with every cell, wire, pin and strap
