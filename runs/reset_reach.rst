@@ -78,25 +78,32 @@ clears, followed into the core domain, which the lite reset does not clear.
 The mend
 ========
 
-``mcr_reset_sync`` gives the logic a register of its own clock that samples the first stage, so every
-domain takes a reset at the first edge after its input falls and is released as before, and gives the port
-handshakes and the pixel FIFO an asynchronous copy that releases no earlier than the logic. The register
-port reads the core reset only from its own synchronizer's register on ``lite_clk``. On the RTL of
-commit cef8dfe the check passes::
+``mcr_reset_sync`` gives the logic a register of its own clock behind the two-flop synchronizer, so every
+domain takes a reset at the first edge after its input falls and is released at the third after it rises,
+and gives the port handshakes a copy that asserts at once and releases with the logic. The pixel FIFO, all
+of whose flops the resets clear, keeps the synchronizer's second stage. The register port reads the core
+reset only from its own synchronizer's register on ``lite_clk``, and the lite reset's copy clears only its
+held flags, which take the handshakes as the port shows them.
 
-   reset reach: PASS (core_rst_n: 5 synchronizer flops, 54 sequential cells reached, 0 not cleared,
-   0 in other domains; pix_rst_n: 4 synchronizer flops, 53 sequential cells reached, 0 not cleared,
-   0 in other domains; lite_rst_n: 2 synchronizer flops, 3 sequential cells reached, 0 not cleared,
+A first version sampled the synchronizer's first stage (commit cef8dfe). Sign-off's crossing check, run
+on its layout, failed it: the first stage of a reset synchronizer must feed the second alone. The
+register now samples the second stage (commit fb27092). On the RTL of that commit and of the release the
+check passes, here on the synthesis of the layout run that sign-off's checks then passed (crossings 6 of
+6, slack 39 of 39)::
+
+   reset reach: PASS (core_rst_n: 6 synchronizer flops, 54 sequential cells reached, 0 not cleared,
+   0 in other domains; pix_rst_n: 4 synchronizer flops, 51 sequential cells reached, 0 not cleared,
+   0 in other domains; lite_rst_n: 2 synchronizer flops, 6 sequential cells reached, 0 not cleared,
    0 in other domains)
 
-The cells reached are the synchronizers' own registers and the pixel FIFO's pointers, synchronizers and
-valid flags. The sign-off command's bench check passed 17 of 17 on that RTL.
+The cells reached are the synchronizers' own registers, the pixel FIFO's pointers, synchronizers and valid
+flags, and the register port's three held flags.
 
 Planted faults
 ==============
 
-Each patch below puts one of the two faults back into a copy of the RTL. Synthesized by the project's
-script and checked as above, each fails:
+Each patch below puts one of the two faults back into a copy of the RTL of commit fb27092. Synthesized by
+the project's script and checked as above, each fails:
 
 .. list-table::
    :header-rows: 1
@@ -106,9 +113,8 @@ script and checked as above, each fails:
    * - ``regs_async_core_reset``, the port's readies and registers on the core reset's asynchronous copy
      - FAIL, ``core_rst_n`` 649 not cleared and 16 in other domains, the register file's handshakes and
        read-write registers
-   * - ``prefilter_async_abort``, the pre-filter and the FIFO's read side on the pixel reset's
-       asynchronous copy
-     - FAIL, ``pix_rst_n`` 376 not cleared and 5 in other domains, the pre-filter's state
+   * - ``prefilter_async_abort``, the pre-filter's abort on the pixel reset's asynchronous copy
+     - FAIL, ``pix_rst_n`` 376 not cleared, the pre-filter's state
 
 What the check does not cover
 =============================
@@ -116,6 +122,6 @@ What the check does not cover
 The check follows combinational paths from the asynchronously cleared registers, and one register
 further only into other clock domains. A register that a reset clears, whose input the walk reached, can
 hold a wrong value for one cycle, and a register of the same domain that takes it then is not followed.
-After the mend no register that a reset clears is reached except the synchronizers' and the FIFO's own,
-so nothing is left unfollowed on this RTL. Metastability of the new registers is not modelled: each has a
+After the mend the registers reached are the synchronizers', the FIFO's and the register port's held
+flags, whose outputs stay in their own domain, so nothing is left unfollowed on this RTL. Metastability of the new registers is not modelled: each has a
 full cycle of its clock, less the reset tree, to settle.
