@@ -103,7 +103,6 @@
       "+test=midframe",
       "+test=scale",
       "+test=overlap",
-      "+test=cut_capture",
       "+test=workload"
     ]
   },

@@ -447,7 +447,8 @@ port's state and the pre-filter's on the netlist of 1.2.
        latched frame, joins the request of the frame that is already
        latched, or that latches in the same cycle, and stays pending only
        when there is none.
-     - cut_capture, and the store unit bench. The planted fault
+     - midframe, whose second part is the failing case with the cut in
+       seven rows, and the store unit bench. The planted fault
        ``cut_capture_pending``.
      - passes
    * - F2
@@ -510,7 +511,7 @@ or for F2 and F3 the reset reach check on the synthesized netlist.
    * - ``cut_capture_pending``
      - work that a cut or dropped frame hands back goes to pending after
        the next frame has latched its request (F1)
-     - cut_capture, RESULT_7 after the first cut
+     - midframe, RESULT_7 after the first cut
    * - ``regs_async_core_reset``
      - the register port's handshakes and registers read the core reset's
        asynchronous copy (F2)

@@ -2,6 +2,94 @@
 Releases
 ========
 
+Release 1.3
+===========
+
+Release 1.3 mends three faults of the released RTL (design review, F1 to F3)
+and is a new layout of the mended RTL, built by the flow from synthesis to
+GDS. It adds no function.
+
+- F1: a template capture cut short by a start of frame inside the frame is
+  now taken by the frame that this start begins. Templates that a cut frame
+  did not finish, and the request of a frame dropped by an abort, join the
+  request of the frame already latched, or latching in the same cycle, and
+  stay pending only when there is none, so each command still gives exactly
+  one capture (the search store chapter, Template capture).
+- F2 and F3: every reset reaches the logic through a register on its
+  domain's clock, so state that a reset keeps never sees the reset's
+  asynchronous edge. The register port takes a core reset at the first
+  ``lite_clk`` rising edge after ``core_rst_n`` falls, and the pre-filter
+  takes a pixel reset's abort at the second ``core_clk`` rising edge after
+  ``pix_rst_n`` falls. The port handshakes that a reset stops at once, and
+  the pixel FIFO, still see the input directly. A new own check follows each
+  reset's asynchronous edge through the synthesized netlist
+  (``make check-reset-reach``).
+- The logic leaves each reset one edge later than in 1.2, at the third rising
+  edge of its clock after the reset input rises, and the register port
+  accepts from the fourth ``lite_clk`` rising edge (the interface
+  description, Register port after a reset). The pixel port's timing after a
+  reset and the minimum reset lengths are those of 1.2.
+- The warp engine latches its tile counts with the frame size, which the new
+  layout needed to meet setup.
+
+CTRL bit 12 (``blank_untracked``) of release 1.2 is now part of ``rtl/`` and
+of the reference model, so the layout is built from the RTL that 1.2 signed
+off as an ECO, with the three mends. The testbench stays as written; its
+changes since are patches in ``tests/bench/`` that ``make bench-src`` applies
+to a copy in the build folder, which ``design.json`` names. The top-level
+run ``midframe`` has a second part with the input of F1, since sign-off
+allows twelve runs.
+
+The ECO of release 1.2 (``eco/blank_untracked/``, ``tools/eco_src.mk``,
+``tools/eco_blank.mk``, ``tools/eco_blank.tcl`` and
+``signoff/mcr_eco.toml``) stays in the tree but is no longer part of the build
+or of CI. It runs at commit f57a765, on the 1.1 layout that that commit
+builds.
+
+What changes for the chip
+-------------------------
+
+The ports and the register map are those of 1.2. The reset timing at the
+ports, the pin positions along their edges and the timing models change, as
+the integration notes say (Release 1.3). The LEF abstract keeps the outline,
+the pin edges, layers and supply straps of 1.2.
+
+Tests of the mends
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Test, and what it gave on the RTL of 1.2
+   * - F1, capture cut by a start of frame
+     - the second part of the top-level run ``midframe`` (the fault's
+       input, with the first frame cut in rows 70, 10, 40, 63, 66, 80 and
+       94). As a script of its own it failed on the RTL of 1.2 with 20
+       errors, the first RESULT_7 0x0009BCEC for 0x0009C8EC, and passed on
+       the mended RTL at ``LANES`` 16 and 64. Folded into ``midframe`` it
+       fails with the hand-back of 1.2 put back (20 errors, the first the
+       CRC of a tile drawn from the phase entry fitted after the first cut)
+       and passes on the mended RTL. Store unit bench cases ``handover`` and ``handover_drop``:
+       both fail on 1.2. Planted fault ``cut_capture_pending``.
+   * - F2, register port and the core reset's edge
+     - ``make check-reset-reach`` on the synthesized netlist: on 1.2 it
+       lists 649 registers of the register file that ``core_rst_n`` reaches
+       and does not clear, and 16 command pulse registers of the core that
+       the lite reset reaches (``runs/reset_reach.rst``). The register file's
+       unit bench checks the new edges exactly. Planted fault
+       ``regs_async_core_reset``.
+   * - F3, pre-filter and the pixel reset's edge
+     - the same check: on 1.2 it lists 229 registers of the pre-filter and 70
+       of the FIFO's read data that ``pix_rst_n`` reaches and does not clear.
+       The pre-filter's unit bench checks the abort edge. Planted fault
+       ``prefilter_async_abort``.
+
+A zero-delay simulation orders a reset's edge against a clock edge, so no
+simulation shows F2 or F3. Their test is the check, which follows each
+asynchronously cleared flip-flop's output through the combinational cells to
+the first sequential inputs.
+
 Release 1.2
 ===========
 

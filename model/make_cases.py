@@ -1023,6 +1023,10 @@ def case_midframe():
     expect_found(s, 3, 0)
     if (s.engine.fit_status >> 8) & 0xFF != 3 or s.engine.fit_status & 3 != 0:
         raise SystemExit(f"midframe: fit status {s.engine.fit_status:04x}, expected three points, affine")
+
+    # then, every window off and frames of 128 x 128, template captures cut by a start of frame
+    enable_windows(s, 8, enable=False)
+    cut_capture(s, 2)
     s.save()
 
 
@@ -1153,8 +1157,7 @@ def case_overlap():
     s.save()
 
 
-def case_cut_capture():
-    s = Script("cut_capture", 4000)
+def cut_capture(s, first_note):
     setup(s)
     shift = translation(0.75, -0.5)
     template = (73, 60)
@@ -1167,7 +1170,7 @@ def case_cut_capture():
     # five pixels left of and fourteen above the centre of window 7's search. The other cuts
     # fall before the template's rows, in its first rows and in its middle, and the last one
     # before input row 95, which gives its last filtered row.
-    for note, row in enumerate((70, 10, 40, 63, 66, 80, 94), start=1):
+    for note, row in enumerate((70, 10, 40, 63, 66, 80, 94), start=first_note):
         s.note(note)
         s.write(m.TEMPLATE_BASE + 4 * 7, (template[1] << 16) | template[0])
         s.write(m.WINDOW_BASE + 8 * 7 + 4, 0)
@@ -1187,7 +1190,7 @@ def case_cut_capture():
 
     # the command gives one capture only: C, with template 7 moved, scores window 7 against
     # B's template, shown in C with its corner at (8, 62)
-    s.note(8)
+    s.note(first_note + 7)
     s.write(m.TEMPLATE_BASE + 4 * 7, (90 << 16) | 10)
     copied = (69, 56, 4, 58, 40, 40)
     again = deepcopy(s.engine)
@@ -1199,7 +1202,6 @@ def case_cut_capture():
     if again.results[7] == s.engine.results[7]:
         raise SystemExit("cut_capture: a second capture of template 7 would not change RESULT_7")
     expect_displacement(s, 7, -80, 40)
-    s.save()
 
 
 CASES = {
@@ -1214,7 +1216,6 @@ CASES = {
     "scale": case_scale,
     "overlap": case_overlap,
     "workload": case_workload,
-    "cut_capture": case_cut_capture,
 }
 
 
