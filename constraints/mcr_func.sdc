@@ -90,12 +90,6 @@ set_false_path -hold -from [get_clocks pix_clk] -to [get_clocks core_clk]
 set_max_delay 714 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks pix_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks pix_clk]
 
-# pixel to register port crossing
-# No function crosses from pix_clk to lite_clk. A scan chain does, through its lockup latch, and shift times
-# that path in its own mode. Here it gets the same bound as the other crossings, and no hold check.
-set_max_delay 714 -ignore_clock_latency -from [get_clocks pix_clk] -to [get_clocks lite_clk]
-set_false_path -hold -from [get_clocks pix_clk] -to [get_clocks lite_clk]
-
 # scan ports
 # Scan data has no function while scan_en is 0, and the specification budgets these ports in shift only, so
 # they get no port delay here. Like the resets, they keep a bound of one core period on their wires, with no

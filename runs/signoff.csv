@@ -3,19 +3,19 @@ mcr,bench_bursts_per_tile,33
 mcr,bench_fetch_beats_per_tile,101
 mcr,bench_fetch_cycles_per_tile,256
 mcr,bench_loop_ns,1.02762e+06
-mcr,cell_area_um2,20116.8
+mcr,cell_area_um2,20380.1
 mcr,core_area_um2,73688.5
 mcr,die_area_um2,76086.6
-mcr,excepted_endpoints,326
-mcr,exceptions,16
-mcr,hold_slack_ns,0.006434
+mcr,excepted_endpoints,330
+mcr,exceptions,14
+mcr,hold_slack_ns,0.006454
 mcr,max_delays_ns,0.714
 mcr,period_ns,0.714
-mcr,power_mw,286.088
-mcr,setup_slack_ns,0.005103
-mcr,synth_cells,112976
-mcr,timed_endpoints,117188
-mcr,wire_length_um,1.14205e+06
+mcr,power_mw,285.099
+mcr,setup_slack_ns,0.005747
+mcr,synth_cells,112820
+mcr,timed_endpoints,117274
+mcr,wire_length_um,1.12145e+06
 mcr_eco,bench_bursts_per_tile,33
 mcr_eco,bench_fetch_beats_per_tile,101
 mcr_eco,bench_fetch_cycles_per_tile,256
