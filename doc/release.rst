@@ -46,6 +46,19 @@ The ECO of release 1.2 (``eco/blank_untracked/``, ``tools/eco_src.mk``,
 or of CI. It runs at commit f57a765, on the 1.1 layout that that commit
 builds.
 
+Status
+------
+
+Release 1.3 is cut at commit 716949a. Before the cut, sign-off's size,
+placement, structure, bench, crossings, electrical, slack, routing, power,
+clocks, constrained, sdc and exceptions checks passed on the layout of its
+RTL, with setup +5.747 ps at SS and hold +6.454 ps, and recorded its figures;
+the flow builds that layout exactly again from the committed files (a CI
+build on 6 threads gave a final DEF equal byte for byte to the 8-thread
+build). ``make signoff SIGNOFF_FLAGS=--release`` of 716949a in a fresh clone
+with an empty build folder started at 16:27 UTC on 25 December 2026, and its
+record is ``runs/release_1_3.rst``.
+
 What changes for the chip
 -------------------------
 
