@@ -107,17 +107,13 @@ them, across the western half of the block, which is why chains 2 to 6 start wit
 flops. In the final netlist the ``scan_en`` tree has 1,108 buffers and inverters in 18 levels, with at
 most 65 loads a net, for 27,714 SE pins (the scan flops and the 211 clock gates).
 
-Chains of release 1.2
+Chains of release 1.3
 ~~~~~~~~~~~~~~~~~~~~~
 
-The ECO of release 1.2 adds three scan flip-flops to the chains of the 1.1 layout without restitching
-them. ``u_regs.cfg_blank_untracked`` goes between ``u_regs.cfg_resp_enable`` and
-``u_regs.cfg_window_y[9]``, inside the ``lite_clk`` segment of chain 5, so no clock change and no lockup
-latch is added. ``u_fit.ovl_untracked`` goes on chain 9 and ``u_warp.blank`` on chain 15. Chains 5 and 9
-then hold 1,720 flops and the other fourteen 1,719, 27,506 in all, with the ten lockup latches of 1.1
-(``make checks-eco``, ``runs/eco_blank.rst``). In the 1.1 layout, whose chains the flow reorders by clock
-leaf, the ``lite_clk`` segments lie on chains 1 to 8, not on the chains of the table above. The ECO's
-own order file is ``build/mcr_eco/final/scan_order.txt``.
+The figures above are those of the 1.1 layout. The layout of release 1.3 is built anew by the same steps:
+its 27,524 scan flops are stitched into 12 chains of 1,720 and 4 of 1,721, with eleven lockup latches
+(``make check-scan-chains`` and the flow's scan order file, ``scan_order.txt`` in the flow's reports).
+Its chain wire lengths were not measured again.
 
 Shift check
 ~~~~~~~~~~~
