@@ -126,3 +126,23 @@ about 30 minutes is nearly met; the mutant checks now set the length.
 The new CI recipe was also run with stand-in targets, each made to fail in turn (the final layout, its
 checks, the self-tests, the ECO): each failure failed ``make ci`` with exit 2 and named the part, and
 with none failing it passed.
+
+Release 1.3
+===========
+
+Release 1.3 is a new layout, so CI no longer builds an ECO: one sign-off group on 8 threads, the unit
+benches, and the layout with its own checks, views and equivalence proof, then the self-tests.
+
+``.ci/run`` of fe5859a, in a clean clone with an empty ``HOME``, failed in 24.3 minutes on two faults that
+the next commits mended: sign-off's design check allowed twelve top-level runs and the bench had thirteen,
+and the early run's exception check found two exceptions of the functional SDC that matched no path of the
+new layout. Its layout, built on 6 threads, gave a final DEF equal byte for byte to the 8-thread build of
+the same RTL.
+
+``.ci/run`` of 716949a, the cut of release 1.3, in a clean clone with an empty ``HOME`` and a fresh build
+folder, passed in 72.1 minutes (16:27:38 to 17:39:46 UTC). It ran at nice 10 beside the release run of the
+same commit, whose sign-off used 13 threads, so the figure is an upper bound; the mutant check alone took
+3,181 s of it. Its sign-off group passed lock, design (14 of 14), bench (17 of 17), coverage and mutants;
+the layout, its own checks (the reset reach check among them), the views and the equivalence proof
+(verdict EQUIVALENT) passed, every unit bench passed, and every own check failed on its bad input as
+expected, the reset reach check's included. CI on an idle machine was not measured for 1.3.
